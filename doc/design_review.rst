@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working
+concrete cases through it. Each row gives the failing case that was shown, its severity, the
+change it caused, and the test or run that covers it. Rows R10 to R15 come from a second
+reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two chain neighbors leave reset on different cycles. A sender released one edge late
+       drops the first beat and its credit, and a receiver reset alone grants its 4 credits on
+       top of the sender's stale count, so 8 beats go into 4 slots.
+     - serious
+     - Link pins on both edges. While either end is down the receiver empties its FIFO and the
+       sender holds its count at zero. Once both are up the receiver grants its full depth.
+     - Bench runs ``reset_core`` and ``links`` (neighbors leave reset 0 to 3 cycles apart, unit
+       reset alone on both chains); pair run ``pair_reset``
+   * - R2
+     - The last unit of a row waits for round-sum beats from the east that never come, so
+       round 1 never ends.
+     - serious
+     - Static input ``east_end``. The unit adds its share to zero and discards its broadcast
+       output.
+     - Bench run ``east_end`` through ten rounds; the pair bench with ``east_end`` on
+       ``u_unit1`` only
+   * - R3
+     - The weight scaling at a tag change stalls the stream for thousands of cycles, so a rate
+       measured over a whole window cannot reach 99 %.
+     - serious
+     - Rates are defined within one tag's run in steady state, and SCALE is a phase of its own
+       with an exact length of 3,104 cycles.
+     - Bench run ``workload`` (``FIGURE distinct_rate_pct``, ``FIGURE random_rate_pct``); run
+       ``tags`` reads SCALE_CYCLES
+   * - R4
+     - A window with no nonzeros never sees a last flag, so the unit never leaves
+       accumulation.
+     - moderate
+     - The stream closes an empty window with one zero-valued nonzero that carries the last
+       flag.
+     - Bench run ``empty`` through ten rounds
+   * - R5
+     - Chain budgets of 330 ps of input and output delay each let both sides use 579 ps, so two
+       units that each pass alone miss the link by about 250 ps.
+     - moderate
+     - Each side owns 330 ps. The unit's constraints give the neighbor the other 607 ps on
+       every chain and link port.
+     - Unit sign-off (sdc, slack); the pair's sign-off from the Liberty models and its flat
+       timing at SS and FF
+   * - R6
+     - At the pair the Liberty model relates the AXI4-Lite pins to core_clk, so a 940 ps budget
+       against a 0.937 ns capture fails before any internal path.
+     - moderate
+     - The pair and the chip time AXI4-Lite against core_clk with a multicycle path (see R10 for
+       the direction).
+     - Bench run ``axi`` (AXI4-Lite inputs sampled only on aclk edges); the pair's sign-off
+       timing
+   * - R7
+     - Synchronous resets need clock edges. A register behind its clock gate keeps X through a
+       reset with no traffic.
+     - moderate
+     - Each domain's reset is ORed into the enable of every clock gate in it, and
+       ``aclk_phase`` keeps toggling through resets.
+     - Four-state reset simulation; bench runs ``reset_core``, ``reset_axi``, ``reset_both``
+   * - R8
+     - A 1.0 % IR share for the pair's grid is below what such a grid drops when fed at bump
+       points.
+     - moderate
+     - 1.0 % inside the unit over its M7 straps and 2.0 % in the pair's grid, fed at bump-sized
+       points.
+     - Sign-off ``ir`` at both levels
+   * - R9
+     - The specification's cell ceiling of 100,000 is twice the 50,000-cell estimate, so the size
+       check would pass a unit three times the plan.
+     - moderate
+     - None to the limit. The planned size is held by the lane count and the 52 % outline.
+     - Cell count in the plan and the README's targets table; utilization by
+       ``scripts/check_floorplan.py``
+   * - R10
+     - The chip's AXI4-Lite fabric runs on aclk while the macro's pins relate to core_clk. A
+       multicycle of two for setup and one for hold, each with its default reference, gives
+       macro outputs 2.811 ns where 1.874 ns exists and makes the input hold check 0.937 ns too
+       loose.
+     - serious
+     - The exceptions are stated by direction in the integration notes: into the macro setup 2
+       and hold 1 with ``-end``, out of the macro both with ``-start``.
+     - The pair's sign-off timing
+   * - R11
+     - An asynchronous reset assertion reaches synchronous-reset flip-flops and clock-gate
+       enables inside their setup windows. Neighbors and the other domain then sample
+       metastable link, credit and status signals.
+     - serious
+     - Assertion and release both pass through the two-stage synchronizer of the domain. The
+       minimum reset lengths include its two cycles.
+     - Bench runs ``reset_core``, ``reset_axi``, ``reset_both``; sign-off ``crossings``
+   * - R12
+     - After one unit is reset alone, its east neighbor sends round-sum beats of the old proof
+       into the fresh FIFO, and they are added into the next proof's sums.
+     - serious
+     - START carries a two-bit proof number, and every round-sum beat carries it in [127:126].
+       Beats of another proof are discarded with their credit returned.
+     - Pair run ``pair_reset``; bench run ``reset_core``
+   * - R13
+     - Scan capture (``scan_mode`` = 1, ``scan_en`` = 0) is timed in neither mode, and the
+       divider bypass shifts the aclk domain's clock earlier, so a hold miss between the domains
+       goes unseen.
+     - moderate
+     - The shift-mode constraints fix only ``scan_mode`` and leave ``scan_en`` free, so scan
+       and functional paths are both timed at 100 MHz.
+     - Sign-off timing in ``shift`` at SS and FF
+   * - R14
+     - Port delays written without the outside clock's latency make a chain output reach its
+       pin before its register is clocked, and give inputs 350 ps too much.
+     - serious
+     - Every port delay is given against the mean clock arrival at the registers
+       (``at_mean_arrival``), which follows the built tree at every corner.
+     - Sign-off ``sdc`` and ``slack``
+   * - R15
+     - The meaning of ``aclk_phase`` is open by one core_clk cycle, so the macro's aclk can rise
+       when the chip's falls and a write is accepted twice.
+     - serious
+     - The specification fixes it: ``aclk_phase`` is 1 in the core_clk cycle that starts with
+       the chip's aclk rising edge, and the macro's aclk rises on the same edges.
+     - Bench run ``axi``; the pair bench
+
+Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
+330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).
