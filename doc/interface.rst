@@ -307,7 +307,8 @@ or doubling credits.
 ``east_end`` is sampled every cycle and must be static while the core_clk domain is out of
 reset. With ``east_end`` high the unit discards its broadcast output without waiting for
 credit (``bcast_out_valid`` stays low), and adds its round-sum share to zero instead of waiting
-for beats from the east. Its east receiver still follows the rules above.
+for beats from the east. Its east receiver still follows the rules above, and discards every
+beat that reaches its head, with the credit returned and no error.
 
 Broadcast beats
 ---------------
@@ -382,6 +383,9 @@ A beat from the east is taken as follows.
    * - This proof, another index (3 included), in SUM
      - Discarded, credit returned, ERROR.RSUM_INDEX
 
+Here SUM means that the unit's own share is ready and the round's third beat has not yet been
+sent. A beat of this proof with a wrong index that arrives earlier is held until then.
+
 Nonzero stream
 --------------
 
@@ -423,7 +427,10 @@ nonzero of value zero with the last flag, which adds nothing.
 
 ``nz_ready`` is registered, so the macro accepts beats into a small input buffer and checks
 them there. A stall at the buffer's head (a tag change, or a nonzero that waits for the load to
-finish) lowers ``nz_ready`` within two cycles.
+finish) lowers ``nz_ready`` at most two edges after the head stops being taken. A beat with
+several faults raises one flag, the first of NZ_PHASE, NZ_FORMAT, WITNESS_COUNT and TAG_ORDER.
+START drops a nonzero that waits at the head, without an error. Beats still in the buffer are
+checked against the new proof.
 
 Proof sequence
 --------------
@@ -497,7 +504,8 @@ Registers
 Byte addresses on AXI4-Lite, 32-bit data. A write and a read that are accepted on the same aclk
 edge complete independently, and the read returns the value from before the write. Writes honor
 ``axi_wstrb`` per byte. A write to a read-only register is ignored with an OKAY response. An
-address that is not listed reads as zero with SLVERR, and a write there is ignored with SLVERR.
+address that is not listed, or not a multiple of four, reads as zero with SLVERR, and a write
+there is ignored with SLVERR.
 Bits not listed read as zero.
 
 .. list-table::
@@ -579,7 +587,9 @@ Bits not listed read as zero.
      - [31:0] free for software
 
 START clears WEIGHT_COUNT, WITNESS_COUNT, NZ_COUNT, FINAL_M and FINAL_Z, and sets PROOF. It does
-not clear ERROR.
+not clear ERROR. STATUS.TAG takes the new tag in the first cycle of SCALE. NZ_COUNT counts a
+nonzero when its product is added, 12 cycles after the port takes it. A SCALE phase that START
+aborts leaves its partial length in SCALE_CYCLES.
 
 The slave takes one write and one read at a time. It raises ``axi_awready`` and ``axi_wready``
 together for one aclk cycle, at least one aclk cycle after both valids are high and while no

@@ -1,0 +1,39 @@
+# Clementine-ISC build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+JOBS ?= 8
+
+include flow/flow.mk
+
+.PHONY: ci model cases bench bench-pair mutants early floorplan-check
+
+# Check the reference model
+model:
+	$(PYTHON) model/check_model.py
+
+# Regenerate the cases and compare them with the committed ones
+cases:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r build/cases tests/cases
+
+# Run the benches on the RTL under sign-off
+bench:
+	signoff run signoff/isc_unit.toml --only lock,design,bench -j $(JOBS) --out build/signoff/isc_unit.bench
+
+bench-pair:
+	signoff run signoff/isc_pair.toml --only lock,design,bench -j $(JOBS) --out build/signoff/isc_pair.bench
+
+mutants:
+	signoff run signoff/isc_unit.toml --only mutants -j $(JOBS) --out build/signoff/isc_unit.mutants
+
+# Judge constraints and taps before routing
+early: $(ISC_BUILD)/5_place.odb
+	signoff run signoff/isc_unit.toml --early $(ISC_BUILD)/5_place.odb -j $(JOBS) --out build/signoff/isc_unit.early
+
+floorplan-check: $(ISC_BUILD)/5_place.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(ISC_BUILD)/5_place.odb
+
+# Continuous integration
+ci: model cases bench bench-pair mutants isc_unit-place early floorplan-check

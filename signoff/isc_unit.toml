@@ -1,0 +1,36 @@
+# Inner-sumcheck unit, hard macro
+include = "signoff/isc_unit.limits.toml"
+design = "designs/isc_unit.json"
+patience = 4
+
+[files]
+synth = "build/isc_unit/1_synth.v"
+odb = "build/isc_unit/6_final.odb"
+gds = "build/isc_unit/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/isc_unit.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/isc_unit.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "aresetn"]
+reason = "asynchronous resets; assertion and release both pass a two-stage synchronizer in their own domain"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
