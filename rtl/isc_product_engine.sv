@@ -1,0 +1,224 @@
+// Extension field product engine
+
+module isc_product_engine #(
+  parameter int TAG_W = 16,
+  parameter int LANES = 4
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             issue_valid,
+  input  logic             issue_ext,
+  input  logic [123:0]     issue_a,
+  input  logic [123:0]     issue_b,
+  input  logic [TAG_W-1:0] issue_tag,
+  output logic             issue_ready,
+  output logic             result_valid,
+  output logic [123:0]     result,
+  output logic [TAG_W-1:0] result_tag
+);
+
+  import isc_pkg::*;
+
+  // Stage n holds a product n cycles after its issue cycle
+  localparam int LAST_STAGE = PRODUCT_LATENCY - 1;
+
+  logic                              accept;
+  logic [1:0]                        hold_count;
+  logic [LAST_STAGE:1]               stage_valid;
+  logic [LAST_STAGE:1]               stage_ext;
+  logic [LAST_STAGE:1][TAG_W-1:0]    stage_tag;
+  logic [123:0]                      operand_a;
+  logic [123:0]                      operand_b;
+  logic [61:0]                       operand_a_sum;
+  logic [61:0]                       operand_b_sum;
+  logic [61:0]                       next_a_sum;
+  logic [61:0]                       next_b_sum;
+  logic                              second_step;
+  logic                              third_step;
+  logic [61:0]                       step_a;
+  logic [61:0]                       step_b;
+  logic [123:0]                      lane_a;
+  logic [123:0]                      lane_b;
+  logic [123:0]                      lane_product;
+  logic [61:0]                       next_partial;
+  logic [61:0]                       partial;
+  logic [61:0]                       first_partial;
+  logic [61:0]                       next_twisted;
+  logic [61:0]                       twisted;
+  logic [61:0]                       next_diagonal;
+  logic [61:0]                       diagonal;
+  logic [123:0]                      extension_result;
+  logic [2:0][123:0]                 base_delay;
+
+  // Accept an issue
+  assign issue_ready = (hold_count == 2'd0);
+  assign accept = issue_valid & issue_ready;
+
+  // Block issue while an extension product holds the lanes
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_count <= 2'd0;
+    end else if (accept & issue_ext) begin
+      hold_count <= 2'd2;
+    end else if (hold_count != 2'd0) begin
+      hold_count <= hold_count - 2'd1;
+    end
+  end
+
+  // Capture operands
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      operand_a <= issue_a;
+      operand_b <= issue_b;
+    end
+  end
+
+  // Track products through the stages
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= '0;
+      result_valid <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[LAST_STAGE-1:1], accept};
+      result_valid <= stage_valid[LAST_STAGE];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_ext <= {stage_ext[LAST_STAGE-1:1], issue_ext};
+    stage_tag <= {stage_tag[LAST_STAGE-1:1], issue_tag};
+    result_tag <= stage_tag[LAST_STAGE];
+  end
+
+  // Add the CM31 halves for the Karatsuba middle product
+  isc_m31_add #(.COUNT(2)) u_a_sum (
+    .a        (operand_a[61:0]),
+    .b        (operand_a[123:62]),
+    .subtract (2'b00),
+    .sum      (next_a_sum)
+  );
+
+  isc_m31_add #(.COUNT(2)) u_b_sum (
+    .a        (operand_b[61:0]),
+    .b        (operand_b[123:62]),
+    .subtract (2'b00),
+    .sum      (next_b_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    operand_a_sum <= next_a_sum;
+    operand_b_sum <= next_b_sum;
+  end
+
+  // Select the CM31 factors of this lane cycle
+  // An extension product takes the lanes for x0 y0, x1 y1 and (x0 + x1)(y0 + y1) in stages 1, 2 and 3.
+  assign second_step = stage_valid[2] & stage_ext[2];
+  assign third_step = stage_valid[3] & stage_ext[3];
+
+  always_comb begin
+    if (third_step) begin
+      step_a = operand_a_sum;
+      step_b = operand_b_sum;
+    end else if (second_step) begin
+      step_a = operand_a[123:62];
+      step_b = operand_b[123:62];
+    end else begin
+      step_a = operand_a[61:0];
+      step_b = operand_b[61:0];
+    end
+  end
+
+  // Spread the factors over the lanes
+  // Lanes 0 to 3 form re re, im im, re im and im re of a CM31 product, or the four components times a base value.
+  always_comb begin
+    if (stage_ext[1] | second_step | third_step) begin
+      lane_a = {step_a[61:31], step_a[30:0], step_a[61:31], step_a[30:0]};
+      lane_b = {step_b[30:0], step_b[61:31], step_b[61:31], step_b[30:0]};
+    end else begin
+      lane_a = operand_a;
+      lane_b = {4{operand_b[30:0]}};
+    end
+  end
+
+  // Multiply in the lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : multiplier
+    isc_m31_mul u_lane (
+      .clk     (clk),
+      .a       (lane_a[31*lane +: 31]),
+      .b       (lane_b[31*lane +: 31]),
+      .product (lane_product[31*lane +: 31])
+    );
+  end
+
+  // Combine lane products into a CM31 product
+  isc_m31_add #(.COUNT(2)) u_partial (
+    .a        ({lane_product[92:62], lane_product[30:0]}),
+    .b        ({lane_product[123:93], lane_product[61:31]}),
+    .subtract (2'b01),
+    .sum      (next_partial)
+  );
+
+  always_ff @(posedge clk) begin
+    partial <= next_partial;
+  end
+
+  // Keep x0 y0 until the last CM31 product arrives
+  always_ff @(posedge clk) begin
+    if (stage_valid[6] & stage_ext[6]) begin
+      first_partial <= partial;
+    end
+  end
+
+  // Multiply x1 y1 by 2 + i
+  // Doubling a component is a rotation by one bit, because 2^31 = 1 mod p.
+  isc_m31_add #(.COUNT(2)) u_twist (
+    .a        ({partial[30:0], partial[29:0], partial[30]}),
+    .b        ({partial[60:31], partial[61], partial[61:31]}),
+    .subtract (2'b01),
+    .sum      (next_twisted)
+  );
+
+  // Add x0 y0 and x1 y1
+  isc_m31_add #(.COUNT(2)) u_diagonal (
+    .a        (first_partial),
+    .b        (partial),
+    .subtract (2'b00),
+    .sum      (next_diagonal)
+  );
+
+  always_ff @(posedge clk) begin
+    twisted <= next_twisted;
+    diagonal <= next_diagonal;
+  end
+
+  // Form x0 y0 + (2 + i) x1 y1 and the middle term
+  isc_m31_add #(.COUNT(4)) u_finish (
+    .a        ({partial, first_partial}),
+    .b        ({diagonal, twisted}),
+    .subtract (4'b1100),
+    .sum      (extension_result)
+  );
+
+  // Delay base products to the common latency
+  always_ff @(posedge clk) begin
+    base_delay <= {base_delay[1:0], lane_product};
+  end
+
+  // Register the result
+  always_ff @(posedge clk) begin
+    if (stage_ext[LAST_STAGE]) begin
+      result <= extension_result;
+    end else begin
+      result <= base_delay[2];
+    end
+  end
+
+  // Check the supported configuration
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (LANES == 4);
+      assert (PRODUCT_LATENCY == 9);
+    end
+  end
+
+endmodule
