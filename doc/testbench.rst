@@ -1,0 +1,312 @@
+Testbench
+=========
+
+The testbench checks ``isc_unit`` at its ports against Interface of isc_unit and against the
+reference model. ``isc_unit_tb`` places the macro once, as ``dut``, between a west and an east
+neighbor, drives its nonzero stream and acts as the chip's AXI4-Lite master. Every round-sum beat
+that leaves west and every final value is compared with the case files that the model writes (see
+Reference model, Case format). ``isc_pair_tb`` does the same for ``isc_pair``, with two units in a
+row and ``east_end`` high on ``u_unit1``.
+
+The bench is written from the specification alone. Where the macro and the specification
+disagree, the bench follows the specification and the run fails.
+
+How the bench drives the macro
+------------------------------
+
+Each neighbor behaves as a unit would at its side of a link (Interface of isc_unit, Chain links
+and credits). A sender counts credits, holds the count at zero and sends nothing while its link is
+down. A receiver holds a FIFO of 4 beats, grants 4 credits when its link comes up and returns one
+credit for each beat that leaves the FIFO. Each neighbor registers its inputs and its outputs, so
+that its timing matches that of a real neighbor, and drives its link pin high while it is out of
+reset. A neighbor can be slowed down (gaps between beats, late credits), held (no credit returned)
+or reset on its own.
+
+Every input of the macro changes at the falling edge of ``core_clk``, half a cycle before the
+rising edge that samples it. You therefore get the same result whatever order the simulator gives
+to the macro's derived clocks, on RTL and on a zero-delay netlist alike. ``aclk_phase`` toggles on
+every cycle and is 1 in the cycle that starts with the chip's aclk rising edge, also through
+every reset. The AXI4-Lite master changes its outputs for the aclk edges only. In the core_clk
+cycle between two aclk edges it drives random values on every AXI4-Lite input, which the macro
+must ignore.
+
+The table lists the modules. Each file holds one module, and ``tb/tb_pkg.sv`` holds the error
+count and the cycle count that the modules share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Module
+     - Role
+   * - ``tb/isc_unit_tb.sv``
+     - ``isc_unit_tb``
+     - Top of the unit bench: clock, resets, scoreboards and the runs
+   * - ``tb/isc_pair_tb.sv``
+     - ``isc_pair_tb``
+     - Top of the pair bench
+   * - ``tb/chain_sender.sv``
+     - ``chain_sender``
+     - Sender side of a link: the west broadcast source and the east round-sum source
+   * - ``tb/chain_receiver.sv``
+     - ``chain_receiver``
+     - Receiver side of a link, with its FIFO, credits and arrival log
+   * - ``tb/nz_driver.sv``
+     - ``nz_driver``
+     - Nonzero stream source and the throughput count
+   * - ``tb/axi_master.sv``
+     - ``axi_master``
+     - AXI4-Lite master on the chip's aclk, with the handshake checks
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Round sums
+     - Every beat that leaves west equals the model's, in order, and no other beat leaves west
+   * - Broadcast chain
+     - Every beat sent from the west leaves east unchanged and in order, and none leaves east with
+       ``east_end`` high
+   * - Credits
+     - A sender never holds more than 4 credits, a receiver never gets a beat with its FIFO
+       full, and once the chains drain each neighbor holds exactly 4 credits again
+   * - Links
+     - No beat leaves and no credit is returned on a link that has been down for 4 cycles
+   * - Core reset
+     - At edges n + 2 to m + 1 of a core reset, ``nz_ready``, both credits, both valids and both
+       link outputs are low, and both link outputs are high at edge m + 2
+   * - aclk reset
+     - While the aclk domain is in reset, ``axi_awready``, ``axi_wready``, ``axi_arready``,
+       ``axi_bvalid`` and ``axi_rvalid`` are low
+   * - AXI4-Lite handshakes
+     - ``axi_awready`` equals ``axi_wready``, a ready comes one aclk cycle after its valids at the
+       earliest, no response comes without a request, and a response stays until it is taken
+   * - aclk edges
+     - No AXI4-Lite output changes on a core_clk edge between aclk edges
+   * - End of a proof
+     - STATUS in DONE, FINAL_M0 to FINAL_Z3, WEIGHT_COUNT, WITNESS_COUNT, NZ_COUNT, SCALE_CYCLES
+       (3,104) after a window with a tag change, and an ERROR of 0 unless a run injects errors
+   * - Start of a proof
+     - STATUS shows LOAD and the new proof number, the counters and final values read 0, and
+       ERROR is unchanged
+   * - Each round
+     - STATUS shows CHALLENGE and the round before the bench sends the round's challenge
+
+Runs
+----
+
+Each run is one plusargs entry, for example ``+test=basic``. The cycle counts and times were
+measured on the RTL with Verilator 5.046.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it checks
+     - Cycles
+     - Time (s)
+   * - ``workload``
+     - workload
+     - The whole proof with ``nz_valid`` high throughout. ``FIGURE distinct_rate_pct`` over
+       tag A, ``FIGURE random_rate_pct`` over tag B and ``FIGURE cycles`` for the proof. The
+       rates must reach 99 % and 75 %
+     - 38,668
+     - 0.28
+   * - ``basic``
+     - basic
+     - Random gaps and slow credits on both chains and on the stream. Broadcast crossing in at
+       most 3 cycles whenever the east credit had arrived. Round-sum crossing in at most 3
+       cycles for east beats sent after the unit's share was ready. CONTROL.PAUSE holds
+       ``nz_ready`` low for 300 cycles
+     - 31,025
+     - 0.24
+   * - ``east_end``
+     - east_end
+     - ``east_end`` high for ten rounds with the east pins tied low: no broadcast output, no
+       east credit, the unit's share alone goes west, STATUS.EAST_END set and LINK_EAST_UP clear
+     - 29,929
+     - 0.22
+   * - ``empty``
+     - empty
+     - An empty window closed by one zero-valued nonzero, through ten rounds
+     - 23,929
+     - 0.17
+   * - ``conflict``
+     - conflict
+     - Runs of one column, repeats at distance 1 to 8, one-bank runs and dense column 0, with
+       the stream never idle
+     - 31,159
+     - 0.24
+   * - ``tags``
+     - skip_b, start_c
+     - skip_b stopped by the START of start_c right after challenge 3, start_c whole, then skip_b
+       whole with an ERROR flag carried over its START. SCALE_CYCLES reads 3,104 after each
+     - 74,397
+     - 0.53
+   * - ``errors``
+     - basic
+     - Every error of Interface of isc_unit, Errors, in IDLE, LOAD, the stream, the rounds and
+       DONE, each with its flag and outcome, and the proof still correct. Too few weights and a
+       missing ρ hold the stream in LOAD until the next START. Write-one-to-clear with byte
+       strobes, and a flag set on every cycle while it is cleared
+     - 57,135
+     - 0.43
+   * - ``axi``
+     - none
+     - Reset values, byte strobes, read-only writes, unmapped addresses (SLVERR, including
+       aliases of mapped ones), a write and a read accepted on one aclk edge, 400 cycles of noise
+       between aclk edges, slow ``axi_bready`` and ``axi_rready``
+     - 3,201
+     - 0.02
+   * - ``reset_core``
+     - basic, empty, skip_b
+     - ``core_rst_n`` alone in LOAD with traffic on both chains and the stream, then in round 2
+       with the neighbors leaving reset at a random skew of up to 3 cycles. Accesses in the first
+       cycle after each reset. Stale round sums of the old proof are dropped. A whole proof with
+       the round-sum sender held to its 4 credits. A 100-cycle reset in which core registers
+       read their reset values and the aclk domain keeps its own. A reset in each of 8 cycles of
+       a STATUS read and of an ERROR clear
+     - 41,707
+     - 0.30
+   * - ``reset_axi``
+     - basic
+     - ``aresetn`` alone while a write is offered, with PAUSE set, which it must release. In
+       each of 8 cycles of an ERROR clear, and across a STATUS read after each challenge. An
+       access in the first aclk cycle after each. The proof must finish correctly
+     - 29,731
+     - 0.21
+   * - ``reset_both``
+     - basic
+     - ``core_rst_n`` alone, then both resets together, each at its minimum length after a
+       random stretch of traffic (``+seed``). Then ``aresetn`` alone in a third proof, which must
+       finish correctly
+     - 37,827
+     - 0.28
+   * - ``links``
+     - empty
+     - The unit's reset with both neighbors leaving reset 3 cycles before to 3 after it. Credits
+       counted on both chains after each, the broadcast sender held to 4 credits. Each neighbor
+       reset alone while beats flow. Then a whole proof
+     - 25,577
+     - 0.19
+
+The twelve runs take about 3.4 s together, and the two pair runs about 1.6 s. The pair bench has
+two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Cycles
+     - Time (s)
+   * - ``pair_basic``
+     - One proof through both units with back-pressure at the west edge. The west beats carry
+       the sum of both shares, and each unit's final values and counters match its own
+     - 30,109
+     - 0.38
+   * - ``pair_reset``
+     - ``u_unit1`` reset alone in round 2, after which ``u_unit0`` waits and a new START with a
+       new proof number completes. Then ``u_unit0`` reset alone in round 2, after which
+       ``u_unit1`` sends round sums of the old proof into its fresh FIFO, and a new proof
+       completes
+     - 96,925
+     - 1.25
+
+Running the bench
+-----------------
+
+Build from the repository root, with the RTL package first. The local models of the SRAM and
+clock-gate cells are in ``tb/models/``::
+
+   verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module isc_unit_tb \
+     --Mdir build/tb/isc_unit_tb rtl/isc_pkg.sv $(ls rtl/*.sv | grep -v isc_pkg) tb/models/*.sv \
+     tb/tb_pkg.sv tb/chain_sender.sv tb/chain_receiver.sv tb/nz_driver.sv tb/axi_master.sv \
+     tb/isc_unit_tb.sv -o isc_unit_tb
+
+Then run each test from the repository root, since the bench reads ``tests/cases/``::
+
+   build/tb/isc_unit_tb/isc_unit_tb +test=basic +period_ns=0.937
+
+The pair bench builds the same way with ``--top-module isc_pair_tb`` and ``tb/isc_pair_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Use
+   * - ``+test=NAME``
+     - ``basic`` (``pair_basic``)
+     - The run
+   * - ``+seed=N``
+     - Verilator's
+     - Seed of every random choice: gaps, credit delays, injected values, reset points
+   * - ``+period_ns=T``
+     - 0.937
+     - Period of ``core_clk``
+
+Each run prints its progress, one line per step, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+An error prints a line that starts with the cycle and ``ERROR``. A run stops after 40 errors, and
+a watchdog ends it after 150,000 cycles (120,000 for ``workload``, 200,000 in the pair bench).
+
+Figures
+-------
+
+The runs print these figures. The values are those of ``workload`` on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Value
+   * - ``distinct_rate_pct``
+     - Nonzeros taken per cycle over tag A, whose columns change bank or repeat, as a share of
+       min(1, LANES/4)
+     - 100.00
+   * - ``random_rate_pct``
+     - The same over tag B, whose columns are uniformly random
+     - 97.39
+   * - ``cycles``
+     - The proof from START to DONE in ``workload``, the whole run elsewhere
+     - 38,668
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - Times of the START and of DONE in ``workload``, which bound the activity window for power
+     - 14.1, 36,246.0
+
+The rates are measured within one tag's run. The first 256 nonzeros of each tag are left out,
+because the input buffer takes the first beats of a tag before the stall at the tag change, and
+the window would then include the drain and SCALE (Interface of isc_unit, Throughput). Each rate
+is still taken over 4,144 nonzeros, from the first to the last of them.
+
+Known misses
+------------
+
+- The ``errors`` run fails on the RTL as it stands. A round-sum beat of the running proof with
+  index 3, or with index 1 where index 0 is due, is discarded without setting ERROR.RSUM_INDEX.
+- A set and a clear of one ERROR flag on one edge is judged from outside only. The bench sets
+  ERROR.NZ_PHASE on every cycle in DONE and requires every read after a clear to show it. A clear
+  that wins for a single cycle is caught only if a read samples that cycle.
+- The round-sum crossing is timed only for beats 1 and 2 of a round that the east neighbor holds
+  back until beat 0 has left west, because the ports don't show when the share is ready.
+- The broadcast crossing is timed only for beats whose east credit reached the unit at least one
+  edge before the beat. Beats that wait for credit are not timed.
+- The length of SCALE is checked only through SCALE_CYCLES.
+- A write and a read on one aclk edge are judged only when the slave accepts them on one edge.
+  The bench offers them at five relative offsets and fails if none lands on one edge.
+- A write to ERROR while the core_clk domain is in reset is answered OKAY, and nothing else about
+  it can be seen.
+- The specification does not say what START does to beats already in the nonzero input buffer,
+  nor what happens to a stream beat after the last flag while the pipeline drains. The bench
+  restarts a proof only while the stream is idle or with a reset, and sends nothing after the
+  last flag.
+- Unaligned AXI4-Lite addresses are not sent.
+- STATUS is polled, so the order of short phases is not checked. The phase is checked in LOAD,
+  before each challenge and in DONE.
+- Scan mode is not exercised.

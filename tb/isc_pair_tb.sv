@@ -1,0 +1,742 @@
+// Two-unit row testbench
+
+module isc_pair_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tb_pkg::*;
+
+  // The specification's numbers
+  localparam int SCALE_CYCLES = 3104;
+  localparam int ROUNDS = 10;
+  localparam int ROUND_BEATS = 3 * ROUNDS;
+  localparam int LOAD_BEATS = 1026;
+  localparam int WEIGHTS = 1024;
+  localparam int WITNESS_BEATS = 512;
+  localparam int FIFO_DEPTH = 4;
+  localparam int CORE_RESET_EDGES = 4;
+
+  // Registers
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERROR = 12'h00c;
+  localparam logic [11:0] REG_WEIGHT_COUNT = 12'h010;
+  localparam logic [11:0] REG_WITNESS_COUNT = 12'h014;
+  localparam logic [11:0] REG_NZ_COUNT = 12'h018;
+  localparam logic [11:0] REG_SCALE_CYCLES = 12'h01c;
+  localparam logic [11:0] REG_FINAL_M0 = 12'h020;
+  localparam logic [11:0] REG_FINAL_Z0 = 12'h030;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [31:0] LINK_BITS = 32'h0000_0c00;
+
+  // Phases and flags
+  localparam int PHASE_LOAD = 1;
+  localparam int PHASE_SUM = 4;
+  localparam int PHASE_CHALLENGE = 5;
+  localparam int PHASE_DONE = 7;
+  localparam int ERROR_NZ_PHASE = 7;
+
+  // Clock, resets and straps
+  logic       core_clk = 1'b0;
+  logic       aclk_phase = 1'b0;
+  logic       east_end = 1'b1;
+  logic       scan_en = 1'b0;
+  logic       scan_mode = 1'b0;
+  logic       u0_core_rst_n = 1'b0;
+  logic       u0_aresetn = 1'b0;
+  logic       u1_core_rst_n = 1'b0;
+  logic       u1_aresetn = 1'b0;
+  logic [7:0] u0_scan_in = '0;
+  logic [7:0] u1_scan_in = '0;
+  wire  [7:0] u0_scan_out;
+  wire  [7:0] u1_scan_out;
+
+  // West edge, with a neighbor
+  wire         bcast_in_valid;
+  wire [127:0] bcast_in_data;
+  wire         bcast_in_credit;
+  wire         rsum_out_valid;
+  wire [127:0] rsum_out_data;
+  wire         rsum_out_credit;
+  wire         link_west_out;
+  logic        link_west_in = 1'b0;
+
+  // East edge, tied off as at the end of a row
+  wire         bcast_out_valid;
+  wire [127:0] bcast_out_data;
+  logic        bcast_out_credit = 1'b0;
+  logic        rsum_in_valid = 1'b0;
+  logic [127:0] rsum_in_data = '0;
+  wire         rsum_in_credit;
+  wire         link_east_out;
+  logic        link_east_in = 1'b0;
+
+  // Streams and registers of each unit
+  wire        u0_nz_valid;
+  wire [63:0] u0_nz_data;
+  wire        u0_nz_ready;
+  wire        u1_nz_valid;
+  wire [63:0] u1_nz_data;
+  wire        u1_nz_ready;
+  wire        u0_axi_awvalid, u0_axi_awready, u0_axi_wvalid, u0_axi_wready, u0_axi_bvalid, u0_axi_bready;
+  wire        u0_axi_arvalid, u0_axi_arready, u0_axi_rvalid, u0_axi_rready;
+  wire [11:0] u0_axi_awaddr, u0_axi_araddr;
+  wire [31:0] u0_axi_wdata, u0_axi_rdata;
+  wire [3:0]  u0_axi_wstrb;
+  wire [1:0]  u0_axi_bresp, u0_axi_rresp;
+  wire        u1_axi_awvalid, u1_axi_awready, u1_axi_wvalid, u1_axi_wready, u1_axi_bvalid, u1_axi_bready;
+  wire        u1_axi_arvalid, u1_axi_arready, u1_axi_rvalid, u1_axi_rready;
+  wire [11:0] u1_axi_awaddr, u1_axi_araddr;
+  wire [31:0] u1_axi_wdata, u1_axi_rdata;
+  wire [3:0]  u1_axi_wstrb;
+  wire [1:0]  u1_axi_bresp, u1_axi_rresp;
+
+  isc_pair dut (
+    .core_clk        (core_clk),
+    .aclk_phase      (aclk_phase),
+    .east_end        (east_end),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .bcast_in_valid  (bcast_in_valid),
+    .bcast_in_data   (bcast_in_data),
+    .bcast_in_credit (bcast_in_credit),
+    .rsum_out_valid  (rsum_out_valid),
+    .rsum_out_data   (rsum_out_data),
+    .rsum_out_credit (rsum_out_credit),
+    .link_west_out   (link_west_out),
+    .link_west_in    (link_west_in),
+    .bcast_out_valid (bcast_out_valid),
+    .bcast_out_data  (bcast_out_data),
+    .bcast_out_credit(bcast_out_credit),
+    .rsum_in_valid   (rsum_in_valid),
+    .rsum_in_data    (rsum_in_data),
+    .rsum_in_credit  (rsum_in_credit),
+    .link_east_out   (link_east_out),
+    .link_east_in    (link_east_in),
+    .u0_core_rst_n   (u0_core_rst_n),
+    .u0_aresetn      (u0_aresetn),
+    .u0_nz_valid     (u0_nz_valid),
+    .u0_nz_data      (u0_nz_data),
+    .u0_nz_ready     (u0_nz_ready),
+    .u0_axi_awvalid  (u0_axi_awvalid),
+    .u0_axi_awaddr   (u0_axi_awaddr),
+    .u0_axi_awready  (u0_axi_awready),
+    .u0_axi_wvalid   (u0_axi_wvalid),
+    .u0_axi_wdata    (u0_axi_wdata),
+    .u0_axi_wstrb    (u0_axi_wstrb),
+    .u0_axi_wready   (u0_axi_wready),
+    .u0_axi_bvalid   (u0_axi_bvalid),
+    .u0_axi_bresp    (u0_axi_bresp),
+    .u0_axi_bready   (u0_axi_bready),
+    .u0_axi_arvalid  (u0_axi_arvalid),
+    .u0_axi_araddr   (u0_axi_araddr),
+    .u0_axi_arready  (u0_axi_arready),
+    .u0_axi_rvalid   (u0_axi_rvalid),
+    .u0_axi_rdata    (u0_axi_rdata),
+    .u0_axi_rresp    (u0_axi_rresp),
+    .u0_axi_rready   (u0_axi_rready),
+    .u0_scan_in      (u0_scan_in),
+    .u0_scan_out     (u0_scan_out),
+    .u1_core_rst_n   (u1_core_rst_n),
+    .u1_aresetn      (u1_aresetn),
+    .u1_nz_valid     (u1_nz_valid),
+    .u1_nz_data      (u1_nz_data),
+    .u1_nz_ready     (u1_nz_ready),
+    .u1_axi_awvalid  (u1_axi_awvalid),
+    .u1_axi_awaddr   (u1_axi_awaddr),
+    .u1_axi_awready  (u1_axi_awready),
+    .u1_axi_wvalid   (u1_axi_wvalid),
+    .u1_axi_wdata    (u1_axi_wdata),
+    .u1_axi_wstrb    (u1_axi_wstrb),
+    .u1_axi_wready   (u1_axi_wready),
+    .u1_axi_bvalid   (u1_axi_bvalid),
+    .u1_axi_bresp    (u1_axi_bresp),
+    .u1_axi_bready   (u1_axi_bready),
+    .u1_axi_arvalid  (u1_axi_arvalid),
+    .u1_axi_araddr   (u1_axi_araddr),
+    .u1_axi_arready  (u1_axi_arready),
+    .u1_axi_rvalid   (u1_axi_rvalid),
+    .u1_axi_rdata    (u1_axi_rdata),
+    .u1_axi_rresp    (u1_axi_rresp),
+    .u1_axi_rready   (u1_axi_rready),
+    .u1_scan_in      (u1_scan_in),
+    .u1_scan_out     (u1_scan_out)
+  );
+
+  // West neighbor, streams and register masters
+  bit west_up = 1'b0;
+
+  chain_sender u_west_sender (
+    .core_clk (core_clk),
+    .up       (west_up),
+    .valid    (bcast_in_valid),
+    .data     (bcast_in_data),
+    .credit   (bcast_in_credit),
+    .link_in  (link_west_out)
+  );
+
+  chain_receiver u_west_receiver (
+    .core_clk (core_clk),
+    .up       (west_up),
+    .valid    (rsum_out_valid),
+    .data     (rsum_out_data),
+    .credit   (rsum_out_credit),
+    .link_in  (link_west_out)
+  );
+
+  nz_driver u_nz0 (
+    .core_clk (core_clk),
+    .nz_valid (u0_nz_valid),
+    .nz_data  (u0_nz_data),
+    .nz_ready (u0_nz_ready)
+  );
+
+  nz_driver u_nz1 (
+    .core_clk (core_clk),
+    .nz_valid (u1_nz_valid),
+    .nz_data  (u1_nz_data),
+    .nz_ready (u1_nz_ready)
+  );
+
+  axi_master u_axi0 (
+    .core_clk    (core_clk),
+    .aclk_phase  (aclk_phase),
+    .aresetn     (u0_aresetn),
+    .axi_awvalid (u0_axi_awvalid),
+    .axi_awaddr  (u0_axi_awaddr),
+    .axi_awready (u0_axi_awready),
+    .axi_wvalid  (u0_axi_wvalid),
+    .axi_wdata   (u0_axi_wdata),
+    .axi_wstrb   (u0_axi_wstrb),
+    .axi_wready  (u0_axi_wready),
+    .axi_bvalid  (u0_axi_bvalid),
+    .axi_bresp   (u0_axi_bresp),
+    .axi_bready  (u0_axi_bready),
+    .axi_arvalid (u0_axi_arvalid),
+    .axi_araddr  (u0_axi_araddr),
+    .axi_arready (u0_axi_arready),
+    .axi_rvalid  (u0_axi_rvalid),
+    .axi_rdata   (u0_axi_rdata),
+    .axi_rresp   (u0_axi_rresp),
+    .axi_rready  (u0_axi_rready)
+  );
+
+  axi_master u_axi1 (
+    .core_clk    (core_clk),
+    .aclk_phase  (aclk_phase),
+    .aresetn     (u1_aresetn),
+    .axi_awvalid (u1_axi_awvalid),
+    .axi_awaddr  (u1_axi_awaddr),
+    .axi_awready (u1_axi_awready),
+    .axi_wvalid  (u1_axi_wvalid),
+    .axi_wdata   (u1_axi_wdata),
+    .axi_wstrb   (u1_axi_wstrb),
+    .axi_wready  (u1_axi_wready),
+    .axi_bvalid  (u1_axi_bvalid),
+    .axi_bresp   (u1_axi_bresp),
+    .axi_bready  (u1_axi_bready),
+    .axi_arvalid (u1_axi_arvalid),
+    .axi_araddr  (u1_axi_araddr),
+    .axi_arready (u1_axi_arready),
+    .axi_rvalid  (u1_axi_rvalid),
+    .axi_rdata   (u1_axi_rdata),
+    .axi_rresp   (u1_axi_rresp),
+    .axi_rready  (u1_axi_rready)
+  );
+
+  // Run state
+  string  test = "pair_basic";
+  real    period_ns = 0.937;
+  longint watchdog_limit = 200000;
+  bit     checking = 1'b0;
+  bit     abort = 1'b0;
+  int     stop_round = 0;
+
+  // Edges at which each unit's core_clk domain must be quiet
+  longint quiet_first [2] = '{3, 3};
+  longint quiet_last [2] = '{64'h7fff_ffff_ffff_ffff, 64'h7fff_ffff_ffff_ffff};
+  longint up_edge [2] = '{-1, -1};
+
+  // Case data
+  logic [31:0]  case_info [0:8];
+  logic [127:0] case_load [0:LOAD_BEATS - 1];
+  logic [63:0]  case_stream0 [0:4095];
+  logic [63:0]  case_stream1 [0:4095];
+  logic [127:0] case_challenge [0:ROUNDS - 1];
+  logic [127:0] case_west [0:ROUND_BEATS - 1];
+  logic [31:0]  case_final0 [0:7];
+  logic [31:0]  case_final1 [0:7];
+  int           stream_beats [2] = '{0, 0};
+  int           nonzeros [2] = '{0, 0};
+  int           last_tag [2] = '{0, 0};
+  int           scale_phases [2] = '{0, 0};
+  int           proof = 0;
+
+  // Round-sum scoreboard
+  logic [127:0] west_expected [$];
+  int           west_received = 0;
+  longint       proof_start_edge = 0;
+
+  always @(posedge core_clk) begin
+    tb_pkg::cycle <= tb_pkg::cycle + 1;
+  end
+
+  always @(negedge core_clk) begin
+    aclk_phase <= !aclk_phase;
+    link_west_in <= west_up;
+    watch_ports();
+    score_round_sums();
+    if (cycle >= watchdog_limit) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test, cycle));
+      finish_run();
+    end
+    if (errors >= 40) begin
+      note("stopping after 40 errors");
+      finish_run();
+    end
+  end
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    note($sformatf("%s: %0d errors", test, errors));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endfunction
+
+  function automatic void watch_ports();
+    if (cycle >= quiet_first[0] && cycle <= quiet_last[0]
+        && (u0_nz_ready || bcast_in_credit || rsum_out_valid || link_west_out)) begin
+      fail($sformatf("u_unit0 in reset at edge %0d, yet a west port or its stream is active", cycle));
+    end
+    if (cycle >= quiet_first[1] && cycle <= quiet_last[1]
+        && (u1_nz_ready || bcast_out_valid || rsum_in_credit || link_east_out)) begin
+      fail($sformatf("u_unit1 in reset at edge %0d, yet an east port or its stream is active", cycle));
+    end
+    if (cycle == up_edge[0] && !link_west_out) begin
+      fail($sformatf("link_west_out not high at edge %0d, the first edge out of reset", cycle));
+    end
+    if (cycle == up_edge[1] && !link_east_out) begin
+      fail($sformatf("link_east_out not high at edge %0d, the first edge out of reset", cycle));
+    end
+    if (checking && (bcast_out_valid || rsum_in_credit)) begin
+      fail("u_unit1 drives its east edge with east_end high and the east link down");
+    end
+  endfunction
+
+  function automatic void score_round_sums();
+    logic [127:0] beat;
+    logic [127:0] expected;
+    int           index;
+    while (u_west_receiver.arrived_data.size() > 0) begin
+      beat = u_west_receiver.arrived_data.pop_front();
+      void'(u_west_receiver.arrived_edge.pop_front());
+      void'(u_west_receiver.arrived_ordinal.pop_front());
+      if (west_expected.size() == 0) begin
+        fail($sformatf("round-sum beat %032h left west when none was due", beat));
+        continue;
+      end
+      expected = west_expected.pop_front();
+      index = west_received;
+      west_received++;
+      if (beat != expected) begin
+        fail($sformatf("proof %0d round %0d beat %0d: west %032h, model %032h", proof, index / 3 + 1, index % 3,
+                       beat, expected));
+      end
+    end
+  endfunction
+
+  // Case files
+
+  function automatic void count_stream(input int unit);
+    logic [63:0] beat;
+    int          tag;
+    int          last;
+    last = 0;
+    nonzeros[unit] = 0;
+    scale_phases[unit] = 0;
+    for (int i = WITNESS_BEATS; i < stream_beats[unit]; i++) begin
+      beat = unit == 0 ? case_stream0[i] : case_stream1[i];
+      tag = int'(beat[53:52]);
+      if (tag != last) begin
+        scale_phases[unit]++;
+        last = tag;
+      end
+      nonzeros[unit]++;
+    end
+    last_tag[unit] = last;
+  endfunction
+
+  task automatic load_case();
+    string folder;
+    folder = "tests/cases/pair_basic/";
+    $readmemh({folder, "info.hex"}, case_info);
+    $readmemh({folder, "load.hex"}, case_load);
+    $readmemh({folder, "u0_nz.hex"}, case_stream0);
+    $readmemh({folder, "u1_nz.hex"}, case_stream1);
+    $readmemh({folder, "challenge.hex"}, case_challenge);
+    $readmemh({folder, "west.hex"}, case_west);
+    $readmemh({folder, "u0_final.hex"}, case_final0);
+    $readmemh({folder, "u1_final.hex"}, case_final1);
+    stream_beats[0] = int'(case_info[0]);
+    stream_beats[1] = int'(case_info[8]);
+    count_stream(0);
+    count_stream(1);
+    if (nonzeros[0] != int'(case_info[4] + case_info[5] + case_info[6]) || scale_phases[0] != int'(case_info[7])) begin
+      fail("u_unit0 stream disagrees with info.hex");
+    end
+    note($sformatf("case pair_basic: u_unit0 %0d nonzeros, %0d SCALE; u_unit1 %0d nonzeros, %0d SCALE",
+                   nonzeros[0], scale_phases[0], nonzeros[1], scale_phases[1]));
+  endtask
+
+  // Register access
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic read_register(input int unit, input logic [11:0] address, output logic [31:0] value);
+    logic [1:0] resp;
+    int         status;
+    if (unit == 0) begin
+      u_axi0.read(address, value, resp, status);
+    end else begin
+      u_axi1.read(address, value, resp, status);
+    end
+    if (status != ANSWERED || resp != OKAY) begin
+      fail($sformatf("u_unit%0d read of 0x%03h: status %0d, response %0d", unit, address, status, resp));
+    end
+  endtask
+
+  task automatic write_register(input int unit, input logic [11:0] address, input logic [31:0] value);
+    logic [1:0] resp;
+    int         status;
+    if (unit == 0) begin
+      u_axi0.write(address, value, 4'hf, resp, status);
+    end else begin
+      u_axi1.write(address, value, 4'hf, resp, status);
+    end
+    if (status != ANSWERED || resp != OKAY) begin
+      fail($sformatf("u_unit%0d write of 0x%03h: status %0d, response %0d", unit, address, status, resp));
+    end
+  endtask
+
+  task automatic expect_register(input int unit, input logic [11:0] address, input logic [31:0] expected,
+                                 input string what, input logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] value;
+    read_register(unit, address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("u_unit%0d %s: 0x%03h reads 0x%08h, expected 0x%08h", unit, what, address, value & mask,
+                     expected & mask));
+    end
+  endtask
+
+  task automatic wait_phase(input int unit, input int phase, input int number, input int round, input int timeout);
+    logic [31:0] status;
+    longint      limit;
+    limit = cycle + timeout;
+    forever begin
+      read_register(unit, REG_STATUS, status);
+      if (int'(status[2:0]) == phase && int'(status[9:8]) == number && (round < 0 || int'(status[7:4]) == round)) begin
+        return;
+      end
+      if (abort) begin
+        return;
+      end
+      if (cycle > limit) begin
+        fail($sformatf("u_unit%0d: PHASE %0d of proof %0d not reached in %0d cycles (STATUS 0x%08h)", unit, phase,
+                       number, timeout, status));
+        abort = 1'b1;
+        return;
+      end
+      wait_cycles(4);
+    end
+  endtask
+
+  function automatic logic [31:0] status_word(input int phase, input int number, input bit west, input bit east,
+                                              input bit strap, input int tag);
+    return {17'd0, 2'(tag), strap, east, west, 2'(number), 4'd0, 1'b0, 3'(phase)};
+  endfunction
+
+  // Proof steps
+  // The case runs under any proof number, since only the beat headers carry it.
+
+  task automatic begin_proof(input int number);
+    proof = number;
+    west_expected.delete();
+    for (int k = 0; k < ROUND_BEATS; k++) begin
+      west_expected.push_back({2'(number), case_west[k][125:0]});
+    end
+    west_received = 0;
+    u_west_sender.push({case_load[0][127:2], 2'(number)});
+    proof_start_edge = cycle;
+    note($sformatf("START of proof %0d sent", number));
+    fork
+      wait_phase(0, PHASE_LOAD, number, -1, 4000);
+      wait_phase(1, PHASE_LOAD, number, -1, 4000);
+    join
+    for (int unit = 0; unit < 2; unit++) begin
+      expect_register(unit, REG_NZ_COUNT, 32'd0, "NZ_COUNT after START");
+      expect_register(unit, REG_FINAL_M0, 32'd0, "FINAL_M0 after START");
+    end
+  endtask
+
+  task automatic feed();
+    for (int i = 1; i < LOAD_BEATS; i++) begin
+      u_west_sender.push(case_load[i]);
+    end
+    for (int i = 0; i < stream_beats[0]; i++) begin
+      u_nz0.push(case_stream0[i]);
+    end
+    for (int i = 0; i < stream_beats[1]; i++) begin
+      u_nz1.push(case_stream1[i]);
+    end
+  endtask
+
+  task automatic run_rounds();
+    longint limit;
+    for (int round = 1; round <= ROUNDS; round++) begin
+      limit = cycle + 150000;
+      while (west_received < 3 * round && !abort && cycle < limit) begin
+        @(negedge core_clk);
+      end
+      if (abort) begin
+        return;
+      end
+      if (west_received < 3 * round) begin
+        fail($sformatf("proof %0d: %0d of %0d round-sum beats left west", proof, west_received, 3 * round));
+        abort = 1'b1;
+        return;
+      end
+      fork
+        wait_phase(0, PHASE_CHALLENGE, proof, round, 200);
+        wait_phase(1, PHASE_CHALLENGE, proof, round, 200);
+      join
+      u_west_sender.push(case_challenge[round - 1]);
+      note($sformatf("proof %0d round %0d: sum of both shares matches, challenge sent", proof, round));
+      if (round == stop_round) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic end_proof();
+    fork
+      wait_phase(0, PHASE_DONE, proof, -1, 60000);
+      wait_phase(1, PHASE_DONE, proof, -1, 60000);
+    join
+    if (abort) begin
+      return;
+    end
+    if (west_received != ROUND_BEATS) begin
+      fail($sformatf("proof %0d: %0d round-sum beats left west", proof, west_received));
+    end
+    for (int unit = 0; unit < 2; unit++) begin
+      expect_register(unit, REG_STATUS, status_word(PHASE_DONE, proof, 1'b1, unit == 0, unit == 1, last_tag[unit]),
+                      "STATUS in DONE");
+      for (int i = 0; i < 4; i++) begin
+        expect_register(unit, REG_FINAL_M0 + 12'(4 * i), unit == 0 ? case_final0[i] : case_final1[i],
+                        $sformatf("FINAL_M%0d", i));
+        expect_register(unit, REG_FINAL_Z0 + 12'(4 * i), unit == 0 ? case_final0[4 + i] : case_final1[4 + i],
+                        $sformatf("FINAL_Z%0d", i));
+      end
+      expect_register(unit, REG_WEIGHT_COUNT, WEIGHTS, "WEIGHT_COUNT");
+      expect_register(unit, REG_WITNESS_COUNT, WITNESS_BEATS, "WITNESS_COUNT");
+      expect_register(unit, REG_NZ_COUNT, nonzeros[unit], "NZ_COUNT");
+      if (scale_phases[unit] > 0) begin
+        expect_register(unit, REG_SCALE_CYCLES, SCALE_CYCLES, "SCALE_CYCLES");
+      end
+      expect_register(unit, REG_ERROR, 32'd0, "ERROR");
+    end
+    note($sformatf("proof %0d: DONE in %0d cycles, final M and Z of both units match", proof,
+                   cycle - proof_start_edge));
+  endtask
+
+  task automatic run_proof(input int number);
+    begin_proof(number);
+    fork
+      feed();
+      run_rounds();
+    join
+    if (stop_round == 0) begin
+      end_proof();
+    end
+  endtask
+
+  // One unit's core reset, with a stream beat and a STATUS read at its first edge after
+  task automatic unit_reset(input int unit);
+    longint low_edge;
+    longint release_edge;
+    int          number;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          status;
+    longint      limit;
+
+    note($sformatf("u_unit%0d: core_rst_n low for %0d edges, alone", unit, CORE_RESET_EDGES));
+    abort = 1'b1;
+    low_edge = cycle + 1;
+    release_edge = low_edge + CORE_RESET_EDGES;
+    quiet_first[unit] = low_edge + 2;
+    quiet_last[unit] = release_edge + 1;
+    up_edge[unit] = release_edge + 2;
+    if (unit == 0) begin
+      u0_core_rst_n <= 1'b0;
+      u_nz0.flush();
+      u_west_sender.flush();
+    end else begin
+      u1_core_rst_n <= 1'b0;
+      u_nz1.flush();
+    end
+    while (cycle < release_edge - 1) begin
+      @(negedge core_clk);
+    end
+    if (unit == 0) begin
+      u0_core_rst_n <= 1'b1;
+      u_nz0.push({2'd0, 8'd0, 2'd0, 1'b0, 10'd3, 10'd5, 31'd9}, 1'b1);
+      u_axi0.start_read(REG_STATUS, up_edge[0], number);
+      u_axi0.finish_read(number, value, resp, status);
+    end else begin
+      u1_core_rst_n <= 1'b1;
+      u_nz1.push({2'd0, 8'd0, 2'd0, 1'b0, 10'd3, 10'd5, 31'd9}, 1'b1);
+      u_axi1.start_read(REG_STATUS, up_edge[1], number);
+      u_axi1.finish_read(number, value, resp, status);
+    end
+    if (status != ANSWERED || resp != OKAY || (value & ~LINK_BITS & ~32'h1000) != 32'd0) begin
+      fail($sformatf("u_unit%0d: STATUS at the first aclk edge after reset reads 0x%08h, expected IDLE", unit,
+                     value));
+    end
+    if (unit == 0) begin
+      west_expected.delete();
+    end
+    abort = 1'b0;
+
+    // The stream beat offered at the first edge is dropped in IDLE
+    limit = cycle + 100;
+    while (!(unit == 0 ? u_nz0.hold : u_nz1.hold) && cycle < limit) begin
+      @(negedge core_clk);
+    end
+    expect_register(unit, REG_ERROR, 32'd1 << ERROR_NZ_PHASE, "stream beat in IDLE after reset");
+    write_register(unit, REG_ERROR, 32'd1 << ERROR_NZ_PHASE);
+    if (unit == 0) begin
+      u_nz0.hold = 1'b0;
+    end else begin
+      u_nz1.hold = 1'b0;
+    end
+  endtask
+
+  task automatic check_idle_credits(input string what);
+    longint limit;
+    limit = cycle + 4000;
+    while (!(u_west_sender.idle() && u_nz0.idle() && u_nz1.idle()) && cycle < limit) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(40);
+    if (u_west_sender.credits != FIFO_DEPTH) begin
+      fail($sformatf("%s: the west neighbor holds %0d broadcast credits once drained, expected %0d", what,
+                     u_west_sender.credits, FIFO_DEPTH));
+    end
+  endtask
+
+  // Runs
+
+  task automatic test_pair_basic();
+    note("pair_basic: two units, east_end on u_unit1, back-pressure at the west edge");
+    u_west_sender.gap_percent = 15;
+    u_west_receiver.take_percent = 40;
+    u_west_receiver.slow_cycles = 200;
+    u_nz0.gap_percent = 20;
+    u_nz1.gap_percent = 35;
+    load_case();
+    run_proof(int'(case_info[2]));
+    u_west_receiver.take_percent = 100;
+    check_idle_credits("pair_basic");
+  endtask
+
+  task automatic test_pair_reset();
+    note("pair_reset: each unit reset alone in round 2, then a new proof");
+    load_case();
+
+    // Reset u_unit1 alone, leaving u_unit0 waiting for its round sums
+    stop_round = 1;
+    run_proof(0);
+    wait_cycles(200);
+    unit_reset(1);
+    wait_phase(0, PHASE_SUM, 0, 2, 20000);
+    note("u_unit0 waits in round 2 for the round sums of its east neighbor");
+    stop_round = 0;
+    run_proof(1);
+
+    // Reset u_unit0 alone, then let u_unit1 send old round sums into its fresh FIFO
+    stop_round = 1;
+    run_proof(2);
+    wait_cycles(200);
+    unit_reset(0);
+    wait_phase(1, PHASE_CHALLENGE, 2, 2, 20000);
+    note("u_unit1 sent its round 2 beats of proof 2 into the restarted u_unit0");
+    stop_round = 0;
+    run_proof(3);
+    check_idle_credits("pair_reset");
+  endtask
+
+  initial begin
+    int  seed;
+    real high_ns;
+    real low_ns;
+
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    fork
+      forever begin
+        #(low_ns) core_clk = 1'b1;
+        #(high_ns) core_clk = 1'b0;
+      end
+    join_none
+    u_west_sender.name = "west neighbor";
+    u_west_receiver.name = "west neighbor";
+    note($sformatf("test %s, core_clk period %0.3f ns", test, period_ns));
+
+    // Power-up
+    while (cycle < 10) begin
+      @(negedge core_clk);
+      if (cycle == 6) begin
+        checking = 1'b1;
+        u_west_receiver.checking = 1'b1;
+      end
+    end
+    u0_core_rst_n <= 1'b1;
+    u1_core_rst_n <= 1'b1;
+    u0_aresetn <= 1'b1;
+    u1_aresetn <= 1'b1;
+    quiet_last = '{12, 12};
+    up_edge = '{13, 13};
+    wait_cycles(2);
+    west_up <= 1'b1;
+    wait_cycles(8);
+    u_axi0.checking = 1'b1;
+    u_axi1.checking = 1'b1;
+    while (!(u_west_sender.link_up && u_west_receiver.link_up) && cycle < 80) begin
+      @(negedge core_clk);
+    end
+    if (!u_west_sender.link_up) begin
+      fail("west link not up after reset");
+    end
+    note("resets released, west link up");
+
+    case (test)
+      "pair_basic": test_pair_basic();
+      "pair_reset": test_pair_reset();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
