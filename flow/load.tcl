@@ -1,0 +1,121 @@
+# Stage loading and checks
+
+source flow/settings.tcl
+set_thread_count 8
+
+# Silence the kit's known Liberty differences between corners
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+
+# Read the slow and fast Liberty
+proc read_libraries {} {
+  global libs sram_lib
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib $libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $sram_lib
+  }
+}
+
+# Open a checkpoint with its views, constraints and parasitic estimates
+# SLVT cells stay barred until timing repair asks for them.
+proc open_stage {database {mode func} {slvt 0}} {
+  global platform dont_use_cells slvt_cells signal_layers clock_layers routing_adjustment
+  read_db $database
+  read_libraries
+  read_sdc constraints/isc_unit.$mode.sdc
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  set_dont_use $dont_use_cells
+  if {!$slvt} {
+    set_dont_use $slvt_cells
+  }
+}
+
+# Connect every supply pin, new cells too
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Fail on a supply pin off VDD or VSS, and on a grid that misses a pin
+proc check_supplies {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr loose
+      }
+    }
+  }
+  if {$loose} {
+    error "$loose supply pins are off VDD and VSS"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  puts "CHECK supplies connected"
+}
+
+# Fail on a missing or unconstrained timing check
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose
+  set setup [string trim [sta::redirect_string_end]]
+  if {$setup ne ""} {
+    puts $setup
+    error "check_setup reports problems"
+  }
+  puts "CHECK constraints clean"
+}
+
+# Fail on a macro off the grid, outside the core, overlapping or unfixed
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set tech [ord::get_db_tech]
+  set grid [$tech getManufacturingGrid]
+  set track [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+  set pitch [expr {[lindex $track 1] - [lindex $track 0]}]
+  set origin [expr {[lindex $track 0] % $pitch}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      error "macro $name is not fixed"
+    }
+    if {$x0 % $grid || $y0 % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    if {($y0 + 60 - $origin) % $pitch} {
+      error "macro $name has its pins off the M4 tracks"
+    }
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach {other ox0 oy0 ox1 oy1} $boxes {
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name $x0 $y0 $x1 $y1
+  }
+  puts "CHECK [expr {[llength $boxes] / 5}] macros legal"
+}
