@@ -5,6 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 
 include flow/flow.mk
+include flow/checks.mk
 
 .PHONY: ci model cases bench bench-pair mutants early floorplan-check
 
@@ -36,4 +37,4 @@ floorplan-check: $(ISC_BUILD)/5_place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(ISC_BUILD)/5_place.odb
 
 # Continuous integration
-ci: model cases bench bench-pair mutants isc_unit-place early floorplan-check
+ci: model cases check-reset-x bench bench-pair mutants isc_unit-place early floorplan-check

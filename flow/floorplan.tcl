@@ -49,10 +49,13 @@ set core_area [expr {$core_area + $tap_area / $target_utilization}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 
 # Snap the outline to whole sites and rows
+# The die width is a multiple of 1.728 um, the least common multiple of the site width and the
+# M1, M3, M5 and M7 pitches, so that an abutted copy stays on the site grid and on every track.
 set margin 1.08
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+set abutment_pitch 1.728
+set die_width [expr {ceil(($core_width + 2 * $margin) / $abutment_pitch) * $abutment_pitch}]
+set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "FLOORPLAN cells %.0f um2 (%d flops), scan swap +%.0f um2, repair allowance %.0f%%, placed cells %.0f um2" \
   $cell_area $flops $scan_area [expr {100 * $repair_growth}] $placed_area]

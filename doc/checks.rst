@@ -1,0 +1,260 @@
+Own checks
+==========
+
+``isc_unit`` is signed off by the ``signoff`` command and by five short scripts of its own. The
+scripts measure the targets that the command leaves to the project: unknown control outputs
+after reset, scan shift through every chain, the SLVT share, clock insertion delay with the skew
+at the port registers, and the Liberty views against the routed macro. Each prints its progress
+and ends with one line, ``CHECK <name> PASS`` or ``CHECK <name> FAIL: <reason>``, with exit
+status 0 or 1. A missing input, a line that cannot be read, a crash or a time-out gives FAIL.
+
+You run them with the make targets of ``flow/checks.mk``. The targets take no build
+dependencies, so each one judges the files that are there and fails when its input is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Measures
+     - Reads
+   * - ``check-reset-x``
+     - ``scripts/reset_x_sim.sh``, ``tb/reset_x_tb.sv``
+     - No control output is unknown after each reset
+     - ``rtl/`` (``isc_pair.sv`` aside), ``tb/models/``
+   * - ``check-scan``
+     - ``scripts/scan_shift_sim.sh``, ``tb/scan_shift_tb.sv``
+     - Every chain shifts its pattern from ``scan_in`` to ``scan_out``
+     - ``CHECK_NETLIST`` (default ``build/isc_unit/6_final.v``), ``CHECK_CHAINS``
+       (``build/isc_unit/6_scan_chains.rpt``), the kit's Verilog cell models
+   * - ``check-vt``
+     - ``scripts/check_vt.py``
+     - SLVT share of the standard cells
+     - ``CHECK_DATABASE`` (default ``build/isc_unit/6_final.odb``) or a netlist
+   * - ``check-clocks``
+     - ``scripts/check_clocks.tcl``
+     - Insertion delay of core_clk and aclk, skew among the port registers
+     - ``CHECK_DATABASE``, the SPEF of each corner under ``CHECK_VIEWS``
+       (``build/isc_unit/views/isc_unit_<corner>.spef``), both SDC files
+   * - ``check-liberty``
+     - ``scripts/check_liberty.tcl``
+     - Setup, hold and clock-to-output of every port, view against routed
+     - ``CHECK_VIEWS`` (``isc_unit_<corner>.lib`` and ``.spef``), ``CHECK_DATABASE``
+
+For example:
+
+.. code-block:: sh
+
+   make check-scan CHECK_NETLIST=build/isc_unit/7_repair.odb
+   make check-clocks CHECK_DATABASE=build/isc_unit/7_repair.odb
+
+Limits
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Where
+   * - SLVT share of standard cells
+     - 32 %
+     - ``check_vt.py``
+   * - core_clk insertion delay, latest register
+     - 350 ps
+     - ``check_clocks.tcl``
+   * - aclk insertion delay, latest register
+     - 420 ps
+     - ``check_clocks.tcl``
+   * - Skew among the port registers of one clock
+     - 80 ps
+     - ``check_clocks.tcl``
+   * - View against routed, each port figure
+     - 10 ps
+     - ``check_liberty.tcl``
+
+Reset simulation
+----------------
+
+Icarus (``iverilog -g2012``) simulates the RTL in four states with the local models of the kit
+cells and the SRAM. The bench drives ``core_clk`` at 937 ps and toggles ``aclk_phase`` in every
+cycle, resets included. Each reset is held for exactly its minimum length: 4 core_clk edges for
+``core_rst_n`` and 4 aclk edges for ``aresetn``. Every input other than the clock and the resets
+is unknown wherever the interface document allows it:
+
+- data buses whenever their valid is low;
+- every AXI4-Lite input in the core_clk cycle between two aclk edges;
+- ``bready`` and ``rready`` while no response is due;
+- the neighbors' link, valid and credit pins until the neighbors' own reset;
+- ``east_end`` until the end of the first core_clk reset, and ``scan_in`` throughout.
+
+The valid inputs of the nonzero stream and of AXI4-Lite stay low while their domain is in
+reset, as the protocols require.
+
+The mid-cycle sample of ``nz_ready``, ``bcast_in_credit``, ``rsum_in_credit``,
+``bcast_out_valid``, ``rsum_out_valid``, ``link_west_out``, ``link_east_out`` and ``scan_out``
+must be known from the edge at which the core_clk reset acts (edge n + 2 after the first low
+sample n). The same holds for ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
+``axi_rvalid`` from the edge at which the aclk reset acts. ``nz_ready`` also reads
+CONTROL.PAUSE, so outside a core_clk reset it is checked from two aclk cycles after the aclk reset.
+
+The script runs eight simulations: four starts at two alignments to aclk (the second one with
+``east_end`` high). Each then resets the core_clk domain alone during a broadcast beat and an
+AXI4-Lite write, the aclk domain alone during a read, and both together in traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Power-up
+   * - ``power_on``
+     - Both resets low from time zero, each for its minimum length
+   * - ``core_first``
+     - ``core_rst_n`` for its minimum length while ``aresetn`` stays low longer
+   * - ``axi_first``
+     - ``aresetn`` for its minimum length while ``core_rst_n`` stays low longer
+   * - ``running``
+     - Both resets high over unknown state for a few cycles, then both at minimum length
+
+The RTL's assertions are compiled out (``-gno-assertions``), because they fire on the unknown
+state before the first reset. Icarus reports 44 selects in ``always_comb`` blocks
+(``isc_product_engine.sv``, ``isc_round_engine.sv``, ``isc_scatter_accumulate.sv``,
+``isc_weight_loader.sv``, ``isc_weight_scaler.sv``) whose sensitivity it widens to the whole
+vector. That changes no result. It refused no construct.
+
+Note that Verilog takes the ``else`` branch of an ``if`` on an unknown condition. During the two
+edges before a reset synchronizer's output is known, a register assigned a constant outside
+reset therefore becomes known without its reset. The simulation cannot catch a lost reset on
+such a register (``link_west_out``, for example). A lost reset on a register that holds or counts
+is caught.
+
+Scan shift simulation
+---------------------
+
+Icarus simulates the netlist with ``scan_mode`` and ``scan_en`` high at 100 MHz, every functional
+input held at a known value and the SRAMs as black boxes. The cell models are the kit's
+behavioural Verilog (``$FLOW_HOME/platforms/asap7/verilog/stdcell``), copied under
+``build/checks/scan_shift`` for each threshold voltage, with their timing checks removed and
+10 ps on each flop output. That delay keeps a flop behind a deeper clock branch from taking its
+neighbor's new value in the same edge of the zero-delay clock tree. An ``.odb`` given instead of
+a netlist is first written out with ``write_verilog``.
+
+The bench flushes zeros through all eight chains. Each ``scan_out`` then settles at 0 or 1, which
+gives the chain's inversion, because SDFH has only QN. It then shifts a marker, the chain's
+number and ``0011`` repeated from a phase of the chain's own. The first output that leaves the
+settled value gives the chain's length, which must equal the count in the stitching report, and
+every later bit must be the input bit delayed by that length and inverted as the chain inverts.
+The run takes two to five minutes at 11,700 flops.
+
+SLVT share
+----------
+
+The script counts the standard cells of a database (under ``openroad -python``) or a netlist by
+the suffix of their master: ``_L`` LVT, ``_R`` RVT, ``_SL`` SLVT. Taps, fill, decaps and macros
+are left out. A master of no known flavor fails the check.
+
+Clock insertion delay and port skew
+-----------------------------------
+
+``check_clocks.tcl`` runs one OpenROAD session for each corner (SS, TT, FF) and mode (func,
+shift), since a session with several corners mixes the divided clock's latency between them. Each
+session reads the corner's Liberty and SPEF, then the mode's SDC with ``clock_tree_built`` set,
+and propagates every clock.
+
+- The tree must be built: no net may clock more than 64 registers directly.
+- The aclk domain is every register reached from ``u_clock_divider/u_aclk_mux`` through buffers
+  and gates. Its limit applies in shift mode too, where core_clk reaches it through the same
+  multiplexer. Every other register, SRAM clock pins included, belongs to core_clk.
+- Insertion delay is the late arrival of the rising edge at each register, from the
+  ``core_clk`` pin. The latest register of each domain is held to its limit.
+- Port registers are those that ``get_fanout`` and ``get_fanin`` find directly behind the
+  chain, link, nonzero-stream, AXI4-Lite, ``aclk_phase`` and ``east_end`` pins, under the mode's
+  case analysis. Resets and scan pins are left out, since they carry no transfer with a neighbor.
+  Their skew is the spread of their nominal latency (midway between early and late) within one
+  domain.
+
+A missing SPEF fails the corner. The session then estimates parasitics from placement, so that
+you still see the figures.
+
+Liberty views
+-------------
+
+``check_liberty.tcl`` times each corner twice under the same constraints. The first session
+(``sta``) places the view's ``isc_unit`` cell alone under a generated top with the same ports.
+The second (``openroad``) reads the routed database with the corner's standard cells and SPEF.
+Both create core_clk at 937 ps on its pin (and aclk on the divider in the routed macro),
+propagate the clocks, so that the view's clock tree path counts, hold ``scan_mode`` and
+``scan_en`` at 0, drive every data input with ``BUFx2_ASAP7_75t_R``, load outputs as the
+functional SDC does, and give every port zero delay against core_clk. There is no uncertainty
+and no derate. Each input's setup (period less the worst setup slack) and hold (less the worst
+hold slack), and each output's clock-to-output maximum and minimum, must agree within 10 ps. A
+figure that only one side has is also a miss.
+
+Seen to fail
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Reset simulation
+     - A copy of ``rtl/`` in which ``isc_chain_rx.sv`` loses ``credit <= 1'b0`` from its reset
+       branch
+     - ``bcast_in_credit`` and ``rsum_in_credit`` unknown as soon as the reset acts, in all
+       eight runs, FAIL
+   * - Scan shift
+     - The netlist written from ``7_repair.odb``, with the ``SI`` connections of cells 100 and
+       700 of chain 2 swapped
+     - Chain 2 is 866 flops long against 1,466 in the report, FAIL
+   * - SLVT share
+     - The netlist written from ``7_repair.odb``, with every RVT master renamed to its SLVT twin
+     - SLVT 84.25 % of 83,164 cells, FAIL
+   * - Insertion delay and skew
+     - ``7_repair.odb``, placed, with ideal clocks and no SPEF
+     - ``core_clk`` clocks 9,056 registers directly: the tree is not built, FAIL
+   * - Liberty views
+     - No views under ``build/isc_unit/views``
+     - ``no Liberty view build/isc_unit/views/isc_unit_SS.lib``, FAIL
+
+The Liberty check was also run on a view that ``write_timing_model`` wrote at SS from the
+clock-tree database (``8_cts.odb``) with the functional SDC and placement parasitics, against the
+same database. It compared 1,207 figures and failed. The worst differences were 16.8 ps of setup
+and 12.8 ps of hold at ``nz_valid``, and 59 ps and 76 ps of clock-to-output at ``scan_out``. Note
+that such a view carries the SDC's uncertainty and derates, which this check leaves out. The view
+had no arcs for the AXI4-Lite pins, ``scan_in`` and three ``scan_out`` bits.
+
+Results on the placed design
+----------------------------
+
+These figures come from the RTL and from ``7_repair.odb``, before the clock tree. They are not
+sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Figure
+     - Verdict
+   * - Reset simulation
+     - RTL
+     - 8 runs, no unknown control output
+     - PASS
+   * - Scan shift
+     - Netlist of ``7_repair.odb``
+     - 8 chains of 1,465 and 1,466 flops, chains 0 and 4 inverting, no wrong bit
+     - PASS
+   * - SLVT share
+     - ``7_repair.odb``
+     - 431 of 83,476 cells (0.52 %); LVT 16.99 %, RVT 82.50 %
+     - PASS
+   * - Insertion delay and skew
+     - ``7_repair.odb``
+     - No tree (``core_clk`` clocks 9,056 registers directly), no SPEF
+     - FAIL
+   * - Liberty views
+     - none
+     - No views
+     - FAIL
