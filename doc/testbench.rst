@@ -288,8 +288,13 @@ is still taken over 4,144 nonzeros, from the first to the last of them.
 Known misses
 ------------
 
-- The ``errors`` run fails on the RTL as it stands. A round-sum beat of the running proof with
-  index 3, or with index 1 where index 0 is due, is discarded without setting ERROR.RSUM_INDEX.
+- The ``errors`` run first failed because Verilator 5.046 returns zero from ``pop_front()`` on an
+  element of an array of queues, so the injected round-sum beats of the running proof arrived as
+  beats of proof 0 and were rightly discarded without a flag. The bench now reads the head and
+  deletes it. The RTL was not changed.
+- From an all-ones start, the RTL's flow-control assertions in ``isc_chain_tx`` fire at time 0,
+  before the first reset has acted. Runs start from zeros or from a random state, where they do
+  not fire.
 - A set and a clear of one ERROR flag on one edge is judged from outside only. The bench sets
   ERROR.NZ_PHASE on every cycle in DONE and requires every read after a clear to show it. A clear
   that wins for a single cycle is caught only if a read samples that cycle.

@@ -854,7 +854,8 @@ module isc_unit_tb;
   endtask
 
   task automatic feed_east();
-    int first;
+    int           first;
+    logic [127:0] extra_beat;
     if (east_end) begin
       return;
     end
@@ -866,8 +867,11 @@ module isc_unit_tb;
       if (abort) begin
         return;
       end
+      // Read and delete the head: Verilator 5.046 returns zero from pop_front() on an array of queues
       while (east_extra[round].size() > 0) begin
-        u_east_sender.push(east_extra[round].pop_front());
+        extra_beat = east_extra[round][0];
+        east_extra[round].delete(0);
+        u_east_sender.push(extra_beat);
       end
       first = 3 * (round - 1);
       if (late_east) begin
