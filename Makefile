@@ -6,8 +6,9 @@ JOBS ?= 8
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/pair.mk
 
-.PHONY: ci model cases bench bench-pair mutants early floorplan-check
+.PHONY: ci model cases bench bench-pair mutants early early-pair
 
 # Check the reference model
 model:
@@ -33,8 +34,8 @@ mutants:
 early: $(ISC_BUILD)/5_place.odb
 	signoff run signoff/isc_unit.toml --early $(ISC_BUILD)/5_place.odb -j $(JOBS) --out build/signoff/isc_unit.early
 
-floorplan-check: $(ISC_BUILD)/5_place.odb
-	openroad -python -no_splash -exit scripts/check_floorplan.py $(ISC_BUILD)/5_place.odb
+early-pair: build/isc_pair/1_synth.v
+	signoff run signoff/isc_pair.toml --early build/isc_pair/1_synth.v -j $(JOBS) --out build/signoff/isc_pair.early
 
 # Continuous integration
-ci: model cases check-reset-x bench bench-pair mutants isc_unit-place early floorplan-check
+ci: model cases check-reset-x bench bench-pair mutants isc_unit-place early early-pair isc_unit-check-place

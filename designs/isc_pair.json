@@ -79,7 +79,8 @@
   "spec": "doc/interface.rst",
   "model": "model/unit.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "isc_unit"
   ],
   "platform": "asap7",
   "flow": {

@@ -230,7 +230,63 @@ aclk reset alone the proof goes on, and a pending AXI4-Lite response is lost.
 Floorplan
 ---------
 
-The floorplan section is written with the first placed layout.
+The outline is sized from the synthesized netlist by ``flow/floorplan.tcl``. The cell area, the
+area that the scan flip-flops add, an allowance of 8 % for timing repair, the nine SRAMs and the
+tap cells must cover 52 % of the core, in a strip four times as tall as it is wide. The die width
+is then rounded up to a multiple of 1.728 um, the least common multiple of the site width and the
+M1, M3, M5 and M7 pitches, so that the east neighbor of an abutted row stays on the site grid and
+on every track. For the first synthesis (run place-2) this gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um²)
+   * - Standard cells, synthesized
+     - 10,264
+   * - Scan flip-flops over plain ones
+     - 855
+   * - Repair allowance (8 %)
+     - 890
+   * - SRAMs (9 x 16.72 x 84.0 um)
+     - 12,640
+   * - Tap cells
+     - 299
+   * - Core at 52 %
+     - 47,989 (109.5 x 438.2 um)
+
+From north to south the core holds four bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - North
+     - 86.0
+     - ``u_sram_w`` against the west edge, the nonzero input, sequencer, AXI4-Lite registers,
+       divider and the clock entry at the centre of the north edge
+   * - Weight shelf
+     - 84.0
+     - ``u_sram_e0`` (MY) flush west, ``u_sram_e1`` (R0) and ``u_sram_e2`` (MY) back to back,
+       ``u_sram_e3`` (R0) flush east, so that the pins face two channels of 21.2 um
+   * - Datapath
+     - 184.2
+     - Multiply lanes, round engine, scatter-accumulate, and the chain ports with their pins on
+       both edges
+   * - Accumulator shelf
+     - 84.0
+     - ``u_sram_a0`` to ``u_sram_a3``, arranged as the weight shelf, flush with the south edge
+
+The channels are wider than the 13 um of the first estimate because the cell area is 70 % above
+it. Weight reads flow south from the weight shelf into the lanes, and the accumulator
+read-modify-write stays between the lanes and the accumulator shelf.
+
+Pins follow the committed table ``flow/pin_order.csv``, which ``flow/pin_order.py`` generates.
+West and east pins are partners at the same height, on M4 and M6, within the datapath band. The
+north pins are on M5, with ``core_clk`` at the centre. The power grid uses M1 and M2 rails, M5
+straps that cross the SRAMs' M4 rails, M6, and M7 straps that are the macro's supply pins.
 
 Timing budgets
 --------------
