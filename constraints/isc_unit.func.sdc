@@ -101,5 +101,3 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 420 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-# Cut the scan outputs, because no functional receiver reads them and the shift constraints time them.
-set_false_path -to $scan_outputs

@@ -19,6 +19,25 @@ sdc = ["constraints/isc_unit.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# Clock and reset pins in functional mode: the chip drives them like the other north pins
+[[timing.port]]
+name = "core_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "aresetn"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # Resets
 [[crossing]]
 scheme = "reset"
