@@ -7,6 +7,7 @@ JOBS ?= 8
 include flow/flow.mk
 include flow/checks.mk
 include flow/pair.mk
+include flow/backend.mk
 
 .PHONY: ci model cases bench bench-pair mutants early early-pair
 

@@ -1,0 +1,73 @@
+# Back end of isc_unit, from the clock tree to the hand-off views
+
+ISC_VIEWS := $(ISC_BUILD)/views
+ISC_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ISC_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+ISC_LEFS := $(ISC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ISC_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ISC_PLATFORM)/lef/fakeram_256x128.lef
+ISC_CELL_GDS := $(foreach vt,L R SL,$(ISC_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ISC_CORNERS := SS TT FF
+ISC_MODES := func shift
+ISC_HANDOFF := $(foreach corner,$(ISC_CORNERS),$(ISC_VIEWS)/isc_unit_$(corner).lib) \
+  $(foreach mode,$(ISC_MODES),$(ISC_VIEWS)/isc_unit.$(mode).sdc) \
+  $(ISC_VIEWS)/isc_unit.gds
+
+.PHONY: isc_unit-cts isc_unit-groute isc_unit-route isc_unit-final isc_unit-gds isc_unit-views
+
+isc_unit-cts: $(ISC_BUILD)/9_cts_repair.odb
+isc_unit-groute: $(ISC_BUILD)/10_groute.odb
+isc_unit-route: $(ISC_BUILD)/11_route.odb
+isc_unit-final: $(ISC_BUILD)/6_final.odb
+isc_unit-gds: $(ISC_BUILD)/6_final.gds
+isc_unit-views: $(ISC_HANDOFF)
+
+# Stage inputs
+$(ISC_BUILD)/cts.stamp: $(ISC_BUILD)/7_repair.odb flow/cts.tcl $(ISC_TCL)
+$(ISC_BUILD)/cts_repair.stamp: $(ISC_BUILD)/8_cts.odb flow/cts_repair.tcl $(ISC_TCL)
+$(ISC_BUILD)/groute.stamp: $(ISC_BUILD)/9_cts_repair.odb flow/global_route.tcl $(ISC_TCL)
+$(ISC_BUILD)/route.stamp: $(ISC_BUILD)/10_groute.odb flow/route.tcl $(ISC_TCL)
+$(ISC_BUILD)/final.stamp: $(ISC_BUILD)/11_route.odb flow/finish.tcl $(ISC_TCL)
+$(ISC_BUILD)/gds.stamp: $(ISC_BUILD)/6_final.def flow/gds.py
+$(ISC_BUILD)/views.stamp: $(ISC_BUILD)/6_final.odb flow/views.tcl $(ISC_TCL) constraints/isc_unit.shift.sdc
+
+# Stages
+$(ISC_BUILD)/8_cts.odb: $(ISC_BUILD)/cts.stamp
+	@$(call isc_run,8_cts,$(ISC_OPENROAD) flow/cts.tcl)
+
+$(ISC_BUILD)/9_cts_repair.odb: $(ISC_BUILD)/cts_repair.stamp
+	@$(call isc_run,9_cts_repair,$(ISC_OPENROAD) flow/cts_repair.tcl)
+
+$(ISC_BUILD)/10_groute.odb: $(ISC_BUILD)/groute.stamp
+	@$(call isc_run,10_groute,$(ISC_OPENROAD) flow/global_route.tcl)
+
+$(ISC_BUILD)/11_route.odb: $(ISC_BUILD)/route.stamp
+	@$(call isc_run,11_route,$(ISC_OPENROAD) flow/route.tcl)
+
+$(ISC_BUILD)/6_final.odb: $(ISC_BUILD)/final.stamp
+	@$(call isc_run,6_final,$(ISC_OPENROAD) flow/finish.tcl)
+
+$(ISC_BUILD)/6_final.def $(ISC_BUILD)/6_final.v: $(ISC_BUILD)/6_final.odb
+
+# Stream the layout with the kit's cells as instances, and draw it
+$(ISC_BUILD)/6_final.gds: $(ISC_BUILD)/gds.stamp
+	@$(call isc_run,6_gds,$(ISC_KLAYOUT_PYTHON) flow/gds.py --design isc_unit --def $(ISC_BUILD)/6_final.def \
+	  --tech $(ISC_PLATFORM)/KLayout/asap7.lyt --lef $(ISC_LEFS) --gds $(ISC_CELL_GDS) \
+	  --black-box fakeram_256x128 --out $@ \
+	  --picture $(ISC_BUILD)/routed.png --layer-properties $(ISC_PLATFORM)/KLayout/asap7.lyp)
+
+$(ISC_BUILD)/routed.png: $(ISC_BUILD)/6_final.gds
+
+# Views, one session each
+$(ISC_VIEWS)/isc_unit_%.lib: $(ISC_BUILD)/views.stamp
+	@$(call isc_run,views_$*,VIEW=$* $(ISC_OPENROAD) flow/views.tcl)
+
+$(ISC_VIEWS)/isc_unit.%.sdc: $(ISC_BUILD)/views.stamp
+	@$(call isc_run,views_$*,VIEW=$* $(ISC_OPENROAD) flow/views.tcl)
+
+$(ISC_VIEWS)/isc_unit_%.spef: $(ISC_VIEWS)/isc_unit_%.lib
+$(ISC_VIEWS)/isc_unit.lef $(ISC_VIEWS)/isc_unit.v: $(ISC_VIEWS)/isc_unit.func.sdc
+
+$(ISC_VIEWS)/isc_unit.gds: $(ISC_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@

@@ -1,0 +1,38 @@
+# Fill and final database of isc_unit
+
+source flow/load.tcl
+set ::clock_tree_built 1
+open_stage $build/11_route.odb func 1
+set block [ord::get_db_block]
+
+# Fill every gap in the rows
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement $fillers
+check_placement -verbose
+
+# Count the taps, which must survive to the layout
+set taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    incr taps
+  }
+}
+if {!$taps} {
+  error "no tap cells left"
+}
+puts "FINAL $taps taps"
+
+# Connect and check the supplies
+connect_supplies
+check_supplies
+check_macros
+check_antennas -report_file $build/reports/6_antennas.rpt
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+report_design_area
+
+# Write the database, the DEF and the netlist
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells [concat $fillers $tap_cell] $build/6_final.v

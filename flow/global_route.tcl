@@ -1,0 +1,64 @@
+# Global routing of isc_unit
+
+source flow/load.tcl
+set ::clock_tree_built 1
+open_stage $build/9_cts_repair.odb func 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# Give the clock nets above the leaves double width and spacing
+# Leaf nets keep the default rule, because their pin access on M1 and M2 is tight.
+create_ndr -name clock_double -width {*2} -spacing {*2}
+set rule [$block findNonDefaultRule clock_double]
+set trunks 0
+foreach net [sta::find_all_clk_nets] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "CLK" || [[$iterm getInst] isBlock])} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    $net setNonDefaultRule $rule
+    incr trunks
+  }
+}
+puts "ROUTE $trunks clock nets under the double rule"
+
+# Route globally and stop on overflow
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/reports/10_congestion.rpt
+estimate_parasitics -global_routing
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold with global-route parasitics, and reroute the nets that changed
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/10_congestion_repair.rpt
+
+# Repair antenna violations
+# The kit's technology LEF states no antenna rules, so this finds nothing on ASAP7.
+check_antennas -report_file $build/reports/10_antennas.rpt
+repair_antennas -iterations 3 -jumper_only
+check_placement -verbose
+connect_supplies
+
+# Report timing with global-route parasitics
+estimate_parasitics -global_routing
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+set reports $build/10_groute_timing.rpt
+report_checks -path_delay max -corner SS -group_path_count 5 -format end > $reports
+report_checks -path_delay min -corner FF -group_path_count 5 -format end >> $reports
+
+write_db $build/10_groute.odb
