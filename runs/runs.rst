@@ -14,7 +14,7 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - Hold (ps)
      - Overflow
      - DRC
-     - Cell area (um²)
+     - Area (um²)
      - Record
    * - place-1
      - global placement, before repair
@@ -23,7 +23,7 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - not run
      - 0 (estimate)
      - not run
-     - 11,794
+     - 11,794 (cells)
      - ``2026-12-25-place.rst``
    * - place-2
      - scan and placement repair (``7_repair.odb``)
@@ -32,5 +32,23 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - −12.5 (ideal clocks, unrepaired)
      - 
      - not run
-     - 12,009 (estimate)
+     - 12,009 (cells, estimate)
      - ``2026-12-25-place.rst``
+   * - cts-1
+     - clock tree and repair
+     - +3.8
+     - 0
+     - −25.3 (FF alone)
+     - 
+     - not run
+     - 25,517 (cells and SRAMs, 53 %)
+     - ``2026-12-25-cts-route.rst``
+   * - route-1
+     - global route; detailed route pass 3
+     - +10.0 (global route)
+     - 0
+     - −77.9 (both corners loaded)
+     - 0
+     - 6,250 router markers after pass 3
+     - 25,559 (cells and SRAMs)
+     - ``2026-12-25-cts-route.rst``
