@@ -288,6 +288,16 @@ West and east pins are partners at the same height, on M4 and M6, within the dat
 north pins are on M5, with ``core_clk`` at the centre. The power grid uses M1 and M2 rails, M5
 straps that cross the SRAMs' M4 rails, M6, and M7 straps that are the macro's supply pins.
 
+Power grid and IR drop
+----------------------
+
+The static IR limit is shared between the levels, because their drops add: 1.0 % of the supply
+inside the unit, fed over its M7 straps, and 2.0 % in the pair's grid, each SRAM counted at 3 mW.
+The pair stands in for the chip's grid with M8 and M9 straps 1.6 um wide at a 5.4 um pitch, fed
+at bump-sized points: each rail's bumps are 50 um apart under 16 um pads, VDD at
+(12.5 + 50i, 25 + 50j) um and VSS 25 um east of them. The pair's flow and figures are in the pair
+document.
+
 Timing budgets
 --------------
 
