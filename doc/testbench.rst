@@ -303,6 +303,11 @@ Known misses
 - The broadcast crossing is timed only for beats whose east credit reached the unit at least one
   edge before the beat. Beats that wait for credit are not timed.
 - The length of SCALE is checked only through SCALE_CYCLES.
+- Mutant 3 of the default draw survives: ``group_propagate[15]`` of component c in the round
+  engine's accumulating adder (``isc_m31_add``) stuck at 0. It changes a sum only when a carry
+  must ripple through the whole group of bits 0 to 15, which no case's round sums reach. A case
+  with round-sum operands of long carry chains in that component is the test it needs; it is not
+  written yet.
 - A write and a read on one aclk edge are judged only when the slave accepts them on one edge.
   The bench offers them at five relative offsets and fails if none lands on one edge.
 - A write to ERROR while the core_clk domain is in reset is answered OKAY, and nothing else about
