@@ -237,7 +237,7 @@ chip drives ``aclk_phase`` from a core_clk register. It is 1 in exactly the core
 starts with the chip's aclk rising edge, and 0 in the next cycle, and it keeps toggling through
 every reset. The macro's aclk rises on the same core_clk edges as the chip's aclk. So if
 ``aclk_phase`` is sampled high at edge n, the macro's aclk falls at edge n and rises at edge
-n + 1. The divider has no reset and follows ``aclk_phase`` from the first edge.
+n + 1. The divider has no reset and follows ``aclk_phase`` from the second edge.
 
 The AXI4-Lite ports are sampled and driven only on aclk rising edges. An AXI4-Lite input may
 change in the core_clk cycle in between without any effect.

@@ -193,9 +193,11 @@ zero.
 Clocks
 ------
 
-``core_clk`` enters at the north edge. The divider register ``u_clock_divider/u_aclk_reg`` samples
-``aclk_phase`` and its inverted output is the divided clock, so aclk falls at the edge that
-samples ``aclk_phase`` high and rises at the next. The clock multiplexer
+``core_clk`` enters at the north edge. A port register captures ``aclk_phase``, and the divider
+register ``u_clock_divider/u_aclk_reg`` takes its inverse, so its inverted output, the divided
+clock, rises one edge after ``aclk_phase`` is sampled high and falls at the next. Because no port
+budget ends on the divider register, the clock tree may clock it early to balance aclk against
+core_clk. The clock multiplexer
 ``u_clock_divider/u_aclk_mux`` (an AO22 cell, since the kit has no MUX2) selects core_clk instead
 when ``scan_mode`` is 1, so that every scan chain shifts on one clock and one edge. The aclk
 generated clock is defined on the multiplexer's output.

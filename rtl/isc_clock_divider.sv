@@ -8,15 +8,26 @@ module isc_clock_divider (
   output logic aclk_tick
 );
 
+  logic phase_port;
+  logic next_high;
   logic divided_clk;
   logic functional_mode;
 
+  // Capture the phase in a port register
+  // The divider register is then free to be clocked early for aclk balance, since no port budget
+  // ends on it.
+  always_ff @(posedge core_clk) begin
+    phase_port <= aclk_phase;
+  end
+
+  assign next_high = !phase_port;
+
   // Divide core_clk by two in the chip's phase
   // The register and the mux are kit cells with fixed instance names, so that the constraints can
-  // define aclk on them. The inverted output falls at the edge that samples aclk_phase high.
+  // define aclk on them. The inverted output rises one edge after aclk_phase is sampled high.
   DFFHQNx1_ASAP7_75t_R u_aclk_reg (
     .CLK(core_clk),
-    .D(aclk_phase),
+    .D(next_high),
     .QN(divided_clk)
   );
 
