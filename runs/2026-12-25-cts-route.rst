@@ -84,6 +84,8 @@ Detailed route
 --------------
 
 Detailed routing took 22, 25 and 18 minutes for its first three passes and left 33,191, 7,243 and
-6,250 markers, with 32 GB of peak memory. It was still converging when this record was written.
-Not yet run on this database: extraction, sign-off timing, DRC, LVS, IR drop, the views and the
-Liberty comparison.
+6,250 markers, with 32 GB of peak memory. The process ended during the fourth pass, 75 minutes in,
+when the session that ran it stopped, so no routed database exists. The markers fell by a factor
+of 4.6 and then only 14 %, so the next run should read the remaining markers by layer before it
+routes again. Not run: extraction, sign-off timing, DRC, LVS, IR drop, the views and the Liberty
+comparison.

@@ -44,7 +44,7 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 25,517 (cells and SRAMs, 53 %)
      - ``2026-12-25-cts-route.rst``
    * - route-1
-     - global route; detailed route pass 3
+     - global route; detailed route stopped in pass 4
      - +10.0 (global route)
      - 0
      - −77.9 (both corners loaded)
