@@ -8,8 +8,9 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/pair.mk
 include flow/backend.mk
+include flow/signoff.mk
 
-.PHONY: ci model cases bench bench-pair mutants early early-pair
+.PHONY: ci model cases bench bench-pair mutants coverage early early-pair
 
 # Check the reference model
 model:
@@ -31,6 +32,9 @@ bench-pair:
 mutants:
 	signoff run signoff/isc_unit.toml --only mutants -j $(JOBS) --out build/signoff/isc_unit.mutants
 
+coverage:
+	signoff run signoff/isc_unit.toml --only coverage -j $(JOBS) --out build/signoff/isc_unit.coverage
+
 # Judge constraints and taps before routing
 early: $(ISC_BUILD)/5_place.odb
 	signoff run signoff/isc_unit.toml --early $(ISC_BUILD)/5_place.odb -j $(JOBS) --out build/signoff/isc_unit.early
@@ -39,4 +43,4 @@ early-pair: build/isc_pair/1_synth.v
 	signoff run signoff/isc_pair.toml --early build/isc_pair/1_synth.v -j $(JOBS) --out build/signoff/isc_pair.early
 
 # Continuous integration
-ci: model cases check-reset-x bench bench-pair mutants isc_unit-place early early-pair isc_unit-check-place
+ci: model cases check-reset-x bench bench-pair mutants coverage isc_unit-place early early-pair isc_unit-check-place

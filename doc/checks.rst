@@ -1,12 +1,13 @@
 Own checks
 ==========
 
-``isc_unit`` is signed off by the ``signoff`` command and by five short scripts of its own. The
+``isc_unit`` is signed off by the ``signoff`` command and by six short scripts of its own. The
 scripts measure the targets that the command leaves to the project: unknown control outputs
-after reset, scan shift through every chain, the SLVT share, clock insertion delay with the skew
-at the port registers, and the Liberty views against the routed macro. Each prints its progress
-and ends with one line, ``CHECK <name> PASS`` or ``CHECK <name> FAIL: <reason>``, with exit
-status 0 or 1. A missing input, a line that cannot be read, a crash or a time-out gives FAIL.
+after reset, scan shift through every chain, the SLVT share, the utilization of the core, clock
+insertion delay with the skew at the port registers, and the Liberty views against the routed
+macro. Each prints its progress and ends with one line, ``CHECK <name> PASS`` or
+``CHECK <name> FAIL: <reason>``, with exit status 0 or 1. A missing input, a line that cannot be
+read, a crash or a time-out gives FAIL.
 
 You run them with the make targets of ``flow/checks.mk``. The targets take no build
 dependencies, so each one judges the files that are there and fails when its input is missing.
@@ -31,6 +32,10 @@ dependencies, so each one judges the files that are there and fails when its inp
      - ``scripts/check_vt.py``
      - SLVT share of the standard cells
      - ``CHECK_DATABASE`` (default ``build/isc_unit/6_final.odb``) or a netlist
+   * - ``check-utilization``
+     - ``scripts/check_utilization.py``
+     - Standard cells, taps and SRAMs as a share of the core area
+     - ``CHECK_DATABASE``
    * - ``check-clocks``
      - ``scripts/check_clocks.tcl``
      - Insertion delay of core_clk and aclk, skew among the port registers
@@ -60,6 +65,9 @@ Limits
    * - SLVT share of standard cells
      - 32 %
      - ``check_vt.py``
+   * - Utilization of the core
+     - 52 %
+     - ``check_utilization.py``
    * - core_clk insertion delay, latest register
      - 350 ps
      - ``check_clocks.tcl``
@@ -153,6 +161,27 @@ The script counts the standard cells of a database (under ``openroad -python``) 
 the suffix of their master: ``_L`` LVT, ``_R`` RVT, ``_SL`` SLVT. Taps, fill, decaps and macros
 are left out. A master of no known flavor fails the check.
 
+Utilization
+-----------
+
+The script sums the area of every placed instance that lies in the core and divides it by the
+area of the core box. Standard cells, tap cells and the nine SRAMs count, the SRAMs with their
+whole footprint and without their keep-outs. Taps count because the floorplan sizes the core for
+the cells, the SRAMs and the taps together. Filler cells are left out, because they only occupy
+the row space that placement left free, and a filled layout would otherwise read close to 100 %.
+They are found by their LEF class, CORE SPACER, which in this kit also holds the ``DECAP`` cells.
+The flow inserts no decaps. This is the count of ``report_design_area`` in the flow's logs. An
+instance that is not placed fails the check.
+
+The script also prints the width, height, area and aspect ratio (height over width) of the core
+and the die, and the outline that would give exactly 52 % at the core's present aspect ratio. That
+outline keeps the present margins. The die width is rounded to the nearest multiple of 1.728 um,
+the abutment pitch of ``flow/floorplan.tcl``, and the core height up to whole rows, so the outline
+given lands just under 52 %. ``--limit PCT`` replaces the bar, for a test.
+
+OpenDB aborts the whole process on a file that is not a database, so the script reads the
+database in a child process and fails with the signal that stopped it.
+
 Clock insertion delay and port skew
 -----------------------------------
 
@@ -211,12 +240,24 @@ Seen to fail
    * - SLVT share
      - The netlist written from ``7_repair.odb``, with every RVT master renamed to its SLVT twin
      - SLVT 84.25 % of 83,164 cells, FAIL
+   * - Utilization
+     - ``10_groute.odb`` of run route-1, after global route
+     - 25,558.9 um² in a 47,989.3 um² core, 53.26 %, above 52.0 %, FAIL
+   * - Utilization
+     - ``7_repair.odb`` with ``--limit 10``
+     - 50.71 %, above 10.0 %, FAIL
+   * - Utilization
+     - A text file named ``garbage.odb``
+     - ``garbage.odb cannot be read, the reader stopped on signal 6``, FAIL
    * - Insertion delay and skew
      - ``7_repair.odb``, placed, with ideal clocks and no SPEF
      - ``core_clk`` clocks 9,056 registers directly: the tree is not built, FAIL
    * - Liberty views
      - No views under ``build/isc_unit/views``
      - ``no Liberty view build/isc_unit/views/isc_unit_SS.lib``, FAIL
+
+The utilization check was also run on the route-1 database after the kit's fillers of all three
+threshold voltages (714,495 instances) had been placed in it. The figure stayed at 53.26 %.
 
 The Liberty check was also run on a view that ``write_timing_model`` wrote at SS from the
 clock-tree database (``8_cts.odb``) with the functional SDC and placement parasitics, against the
@@ -249,6 +290,15 @@ sign-off figures.
    * - SLVT share
      - ``7_repair.odb``
      - 431 of 83,476 cells (0.52 %); LVT 16.99 %, RVT 82.50 %
+     - PASS
+   * - Utilization
+     - ``7_repair.odb``
+     - 24,286.5 um² in a 109.512 x 438.210 um core (50.61 %): cells 11,461.3, taps 185.0,
+       SRAMs 12,640.3 um²
+     - PASS
+   * - Utilization
+     - ``7_repair.odb``, rebuilt on a 110.160 x 433.350 um core
+     - 24,209.8 um² of 47,737.8 um² (50.71 %). At 52 % the die would be 110.592 x 431.730 um.
      - PASS
    * - Insertion delay and skew
      - ``7_repair.odb``

@@ -6,9 +6,11 @@ CHECK_CHAINS ?= build/isc_unit/6_scan_chains.rpt
 CHECK_VIEWS ?= build/isc_unit/views
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: checks check-reset-x check-scan check-vt check-clocks check-liberty
+CHECK_TARGETS := check-reset-x check-scan check-vt check-utilization check-clocks check-liberty
 
-checks: check-reset-x check-scan check-vt check-clocks check-liberty
+.PHONY: checks $(CHECK_TARGETS)
+
+checks: $(CHECK_TARGETS)
 
 # Four-state reset simulation of the RTL
 check-reset-x:
@@ -21,6 +23,10 @@ check-scan:
 # SLVT share of the standard cells
 check-vt:
 	openroad -python -no_splash -exit scripts/check_vt.py $(CHECK_DATABASE)
+
+# Standard cells, taps and SRAMs against the core area
+check-utilization:
+	openroad -python -no_splash -exit scripts/check_utilization.py $(CHECK_DATABASE)
 
 # Insertion delay and port register skew at each corner and mode, with the views' SPEF
 check-clocks:

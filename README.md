@@ -39,10 +39,34 @@ KLayout, Python 3 and `signoff`, the sign-off command of this machine. Build out
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (19 minutes on a clean clone of this machine): model check, case check, reset simulation, both benches under `signoff`, mutants, the flow through global placement, `signoff --early`, and the floorplan check |
+| `make ci` | The test command (19 minutes on a clean clone of this machine): model check, case check, reset simulation, both benches under `signoff`, mutants, coverage, the flow through global placement, `signoff --early`, and the floorplan check |
 | `make bench` | The unit's bench on the RTL under `signoff` |
 | `make isc_unit-placed` | Synthesis to placement repair and scan |
-| `make checks` | The project's own checks (reset, scan, Vt, clocks, Liberty) |
+| `make checks` | The project's own checks (reset, scan, Vt, utilization, clocks, Liberty) |
+| `make coverage` | Line and branch coverage of the unit's RTL under `signoff` |
+| `make signoff` | Every level rebuilt to GDS and judged, outside CI (hours) |
+
+## Signing off
+
+`make signoff` builds both levels from the checkout to GDS and runs the sign-off command and the
+own checks on them. It takes hours, so it is run by hand and not in CI. The steps run in this
+order, and each one runs even when an earlier one has failed:
+
+| Step | Runs |
+|---|---|
+| `isc_unit-gds`, `isc_unit-views` | The unit's flow to `build/isc_unit/6_final.gds`, then its Liberty, LEF, netlist, SPEF and SDC |
+| `signoff-isc_unit` | `signoff run signoff/isc_unit.toml -j 8 --out build/signoff/isc_unit --record` |
+| `check-reset-x` to `check-liberty` | Every target of `make checks`, on the RTL and on `build/isc_unit/6_final.odb` with its views |
+| `isc_pair`, `isc_pair-flat` | The pair's flow to GDS on the routed unit's views (`UNIT_SOURCE=unit`), then its flat timing |
+| `signoff-isc_pair` | `signoff run signoff/isc_pair.toml -j 8 --out build/signoff/isc_pair --record` |
+
+The target ends with a table of the steps, each PASS or FAIL with the last verdict line of its
+log, and exits non-zero if any step failed. A sign-off run passes only with `SIGNOFF PASS`, since
+`SIGNOFF OPEN` also exits 0, and a step that could not run is a FAIL. When the unit's layout
+fails, the later steps are not allowed to route it again, so they fail on its missing files. The
+logs are in `build/signoff/steps/`. `--record` writes each run's figures to `runs/signoff.csv`,
+against which later runs are held within 2 %, so commit that file only after a run whose figures
+you keep.
 
 ## Documents
 
