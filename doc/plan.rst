@@ -211,6 +211,16 @@ The wide register banks that load rarely sit behind kit clock gates (``isc_clock
 gate's enable is ORed with its domain's reset, so a gated register sees the edges that reset it,
 and its test enable is ``scan_en``.
 
+The tree is built from the north pin by ``flow/cts.tcl``. A BUFx24 at the pin drives the trunk to
+the root, which the tree builder places at the middle of the registers. Every clock buffer is
+SLVT, which took about 45 ps off the mean insertion delay at SS against LVT buffers in the same
+tree. The nine SRAMs are held off the tree while it is built and then hang on the leaf that
+clocks most of their wrapper registers. The divider register is tapped from the trunk at the
+pin and delayed by buffers until aclk arrives with core_clk, and each clock gate whose
+registers arrive early gets buffers in front of its clock pin. Timing repair after the tree runs
+one corner a session, setup at SS and hold at FF, because with both corners loaded the timer
+gives aclk the slow latency up to its divider at the fast corner too.
+
 Resets
 ------
 

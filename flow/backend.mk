@@ -13,11 +13,12 @@ ISC_HANDOFF := $(foreach corner,$(ISC_CORNERS),$(ISC_VIEWS)/isc_unit_$(corner).l
   $(foreach mode,$(ISC_MODES),$(ISC_VIEWS)/isc_unit.$(mode).sdc) \
   $(ISC_VIEWS)/isc_unit.gds
 
-.PHONY: isc_unit-cts isc_unit-groute isc_unit-route isc_unit-final isc_unit-gds isc_unit-views
+.PHONY: isc_unit-cts isc_unit-groute isc_unit-route isc_unit-eco isc_unit-final isc_unit-gds isc_unit-views
 
 isc_unit-cts: $(ISC_BUILD)/9_cts_repair.odb
 isc_unit-groute: $(ISC_BUILD)/10_groute.odb
 isc_unit-route: $(ISC_BUILD)/11_route.odb
+isc_unit-eco: $(ISC_BUILD)/12_eco.odb
 isc_unit-final: $(ISC_BUILD)/6_final.odb
 isc_unit-gds: $(ISC_BUILD)/6_final.gds
 isc_unit-views: $(ISC_HANDOFF)
@@ -27,7 +28,8 @@ $(ISC_BUILD)/cts.stamp: $(ISC_BUILD)/7_repair.odb flow/cts.tcl $(ISC_TCL)
 $(ISC_BUILD)/cts_repair.stamp: $(ISC_BUILD)/8_cts.odb flow/cts_repair.tcl $(ISC_TCL)
 $(ISC_BUILD)/groute.stamp: $(ISC_BUILD)/9_cts_repair.odb flow/global_route.tcl $(ISC_TCL)
 $(ISC_BUILD)/route.stamp: $(ISC_BUILD)/10_groute.odb flow/route.tcl $(ISC_TCL)
-$(ISC_BUILD)/final.stamp: $(ISC_BUILD)/11_route.odb flow/finish.tcl $(ISC_TCL)
+$(ISC_BUILD)/eco.stamp: $(ISC_BUILD)/11_route.odb flow/eco.tcl $(ISC_TCL)
+$(ISC_BUILD)/final.stamp: $(ISC_BUILD)/12_eco.odb flow/finish.tcl $(ISC_TCL)
 $(ISC_BUILD)/gds.stamp: $(ISC_BUILD)/6_final.def flow/gds.py
 $(ISC_BUILD)/views.stamp: $(ISC_BUILD)/6_final.odb flow/views.tcl $(ISC_TCL) constraints/isc_unit.shift.sdc
 
@@ -36,13 +38,20 @@ $(ISC_BUILD)/8_cts.odb: $(ISC_BUILD)/cts.stamp
 	@$(call isc_run,8_cts,$(ISC_OPENROAD) flow/cts.tcl)
 
 $(ISC_BUILD)/9_cts_repair.odb: $(ISC_BUILD)/cts_repair.stamp
-	@$(call isc_run,9_cts_repair,$(ISC_OPENROAD) flow/cts_repair.tcl)
+	@$(call isc_run,9_cts_setup,REPAIR=setup $(ISC_OPENROAD) flow/cts_repair.tcl)
+	@$(call isc_run,9_cts_repair,REPAIR=hold $(ISC_OPENROAD) flow/cts_repair.tcl)
 
 $(ISC_BUILD)/10_groute.odb: $(ISC_BUILD)/groute.stamp
 	@$(call isc_run,10_groute,$(ISC_OPENROAD) flow/global_route.tcl)
 
 $(ISC_BUILD)/11_route.odb: $(ISC_BUILD)/route.stamp
 	@$(call isc_run,11_route,$(ISC_OPENROAD) flow/route.tcl)
+
+# Take the surplus hold buffers off the paths that miss setup, and route again
+$(ISC_BUILD)/12_eco.odb: $(ISC_BUILD)/eco.stamp
+	@$(call isc_run,12_eco_find,ECO=find $(ISC_OPENROAD) flow/eco.tcl)
+	@$(call isc_run,12_eco_choose,ECO=choose $(ISC_OPENROAD) flow/eco.tcl)
+	@$(call isc_run,12_eco,ECO=apply $(ISC_OPENROAD) flow/eco.tcl)
 
 $(ISC_BUILD)/6_final.odb: $(ISC_BUILD)/final.stamp
 	@$(call isc_run,6_final,$(ISC_OPENROAD) flow/finish.tcl)

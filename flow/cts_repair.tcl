@@ -2,17 +2,30 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage $build/8_cts.odb func 1
+set step $::env(REPAIR)
+
+# Open one corner at a time
+# With both corners loaded, the timer gives aclk the slow latency up to its divider at the fast corner
+# too, and hold repair then chases misses that exist at neither corner.
+if {$step eq "setup"} {
+  open_stage $build/8_cts.odb func 1 SS
+} else {
+  open_stage $build/9_cts_setup.odb func 1 FF
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup at the slow corner and hold at the fast one
-# The hold margin covers the few ps that the abutted pair reads worse than the block alone.
-repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 5
+# Repair setup at the slow corner, or hold at the fast one
+# The hold margin covers the few ps that the abutted pair reads worse than the block alone, and the
+# change from placement estimates to routed parasitics.
+if {$step eq "setup"} {
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+} else {
+  repair_timing -hold -hold_margin 10
+}
 
 # Legalize the repair
 detailed_placement
@@ -23,19 +36,18 @@ check_supplies
 
 # Report the tree and timing
 estimate_parasitics -placement
-foreach corner {SS FF} {
-  puts [format "CTS %s mean arrival core_clk %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
-}
 report_clock_skew
 report_design_area
 report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-set reports $build/9_cts_repair_timing.rpt
-report_checks -path_delay max -corner SS -group_path_count 5 -format end > $reports
-report_checks -path_delay min -corner FF -group_path_count 5 -format end >> $reports
-report_checks -path_delay max -corner SS >> $reports
-report_checks -path_delay min -corner FF >> $reports
-
-write_db $build/9_cts_repair.odb
+if {$step eq "setup"} {
+  report_checks -path_delay max -group_path_count 5 -format end > $build/9_cts_setup_timing.rpt
+  report_checks -path_delay max >> $build/9_cts_setup_timing.rpt
+  write_db $build/9_cts_setup.odb
+} else {
+  report_checks -path_delay min -group_path_count 5 -format end > $build/9_cts_repair_timing.rpt
+  report_checks -path_delay min >> $build/9_cts_repair_timing.rpt
+  write_db $build/9_cts_repair.odb
+}

@@ -2,11 +2,15 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage $build/11_route.odb func 1
+open_stage $build/12_eco.odb func 1 SS
 set block [ord::get_db_block]
 
 # Fill every gap in the rows
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavor has its own implant layer, so every gap takes the filler of its neighbors' flavor.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fillers
 check_placement -verbose
 

@@ -2,9 +2,18 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage $build/9_cts_repair.odb func 1
+
+# Open the slow corner alone
+# Hold at the fast corner was repaired after the tree, in a session of its own.
+open_stage $build/9_cts_repair.odb func 1 SS
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Hold back more of M2 and M3
+# The first detailed route found most of its markers on M2 and M3 (end-of-line keep-out, shorts and
+# spacing at pin access), so the global router is given less of them and lifts more wire to M4 and M5.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
 file mkdir $build/reports
 
 # Give the clock nets above the leaves double width and spacing
@@ -36,7 +45,7 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold with global-route parasitics, and reroute the nets that changed
+# Repair setup and hold at the slow corner with global-route parasitics, and reroute the nets that changed
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
@@ -58,7 +67,8 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 set reports $build/10_groute_timing.rpt
-report_checks -path_delay max -corner SS -group_path_count 5 -format end > $reports
-report_checks -path_delay min -corner FF -group_path_count 5 -format end >> $reports
+report_checks -path_delay max -group_path_count 5 -format end > $reports
+report_checks -path_delay min -group_path_count 5 -format end >> $reports
+report_checks -path_delay max >> $reports
 
 write_db $build/10_groute.odb

@@ -8,11 +8,11 @@ suppress_message STA 1111
 suppress_message STA 1140
 suppress_message STA 1212
 
-# Read the slow and fast Liberty
-proc read_libraries {} {
+# Read the slow and fast Liberty, or one of them
+proc read_libraries {{corners {SS FF}}} {
   global libs sram_lib
-  define_corners SS FF
-  foreach corner {SS FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib $libs($corner) {
       read_liberty -corner $corner $lib
     }
@@ -22,10 +22,10 @@ proc read_libraries {} {
 
 # Open a checkpoint with its views, constraints and parasitic estimates
 # SLVT cells stay barred until timing repair asks for them.
-proc open_stage {database {mode func} {slvt 0}} {
+proc open_stage {database {mode func} {slvt 0} {corners {SS FF}}} {
   global platform dont_use_cells slvt_cells signal_layers clock_layers routing_adjustment
   read_db $database
-  read_libraries
+  read_libraries $corners
   read_sdc constraints/isc_unit.$mode.sdc
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5

@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage $build/10_groute.odb func 1
+open_stage $build/10_groute.odb func 1 SS
 set_propagated_clock [all_clocks]
 
 # Route along the global guides
@@ -33,22 +33,22 @@ report_design_area
 
 write_db $build/11_route.odb
 
-# Time the routed design with extracted parasitics at both corners
+# Time the routed design at the slow corner with extracted parasitics
+# The fast corner is timed by sign-off, one corner a session.
 # Extraction drops the router's patches from the session, so it follows write_db.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/11_route.spef
-read_spef -corner SS $build/11_route.spef
-read_spef -corner FF $build/11_route.spef
+read_spef $build/11_route.spef
 report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
 set reports $build/11_route_timing.rpt
-report_checks -path_delay max -corner SS -group_path_count 5 -format end > $reports
-report_checks -path_delay min -corner FF -group_path_count 5 -format end >> $reports
-report_checks -path_delay max -corner SS -group_path_count 5 >> $reports
-report_checks -path_delay min -corner FF -group_path_count 5 >> $reports
+report_checks -path_delay max -group_path_count 5 -format end > $reports
+report_checks -path_delay min -group_path_count 5 -format end >> $reports
+report_checks -path_delay max -group_path_count 5 >> $reports
+report_checks -path_delay min -group_path_count 5 >> $reports
 if {$markers} {
   error "$markers DRC markers after detailed routing"
 }

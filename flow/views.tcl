@@ -39,10 +39,39 @@ if {$view in {SS TT FF}} {
   write_spef $views/isc_unit_$view.spef
   read_spef $views/isc_unit_$view.spef
 
-  # Write the timing model
+  # Write the timing model with core_clk alone on the clock pin
   report_worst_slack -max
   report_worst_slack -min
-  write_timing_model -library_name isc_unit_$view -cell_name isc_unit $views/isc_unit_$view.lib
+  set core_model $build/views_core_$view.lib
+  write_timing_model -library_name isc_unit_$view -cell_name isc_unit $core_model
+
+  # Write it again with aclk on the clock pin as well
+  # write_timing_model drops the arcs of a clock that is defined on no port, such as aclk on the divider. Stopped at
+  # the pin, aclk still reaches its registers only through the divider, so their arcs count from the core_clk rising
+  # edge on which aclk rises.
+  set divider [get_property [get_clocks aclk] sources]
+  create_generated_clock -name aclk -source [get_ports core_clk] -master_clock core_clk -divide_by 2 -add \
+    [concat [get_ports core_clk] $divider]
+  set_sense -type clock -stop_propagation -clocks [get_clocks aclk] [get_ports core_clk]
+  set_propagated_clock [all_clocks]
+  set aclk_model $build/views_aclk_$view.lib
+  write_timing_model -library_name isc_unit_$view -cell_name isc_unit $aclk_model
+
+  # Take the clock pin from the first model
+  # A pin with two clocks gets no clock tree path, and the pair reads the unit's insertion delay from it.
+  set clock_pin_group {\n    pin\("core_clk"\) \{\n.*?\n    \}\n}
+  set source [open $core_model]
+  set core_text [read $source]
+  close $source
+  set source [open $aclk_model]
+  set aclk_text [read $source]
+  close $source
+  if {![regexp $clock_pin_group $core_text clock_pin] || ![regexp -indices $clock_pin_group $aclk_text place]} {
+    error "views: no core_clk pin in $core_model or $aclk_model"
+  }
+  set model [open $views/isc_unit_$view.lib w]
+  puts -nonewline $model [string replace $aclk_text {*}$place $clock_pin]
+  close $model
   puts "VIEWS wrote $views/isc_unit_$view.lib and .spef"
 } else {
   # Resolve the mode's constraints against the built tree
@@ -60,7 +89,11 @@ if {$view in {SS TT FF}} {
   # Write the abstract and the netlist with the functional mode
   if {$view eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views/isc_unit.lef
-    write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $views/isc_unit.v
+    set physical TAPCELL_ASAP7_75t_R
+    foreach vt {R L SL} {
+      lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    }
+    write_verilog -remove_cells $physical $views/isc_unit.v
     puts "VIEWS wrote $views/isc_unit.lef and isc_unit.v"
   }
 }
