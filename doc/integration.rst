@@ -77,5 +77,14 @@ so the chip's grid may use the rest of its budget (2.0 % at the pair).
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the LEF abstract, the Liberty models at SS, TT and FF, the netlist,
-the SPEF and the SDC of each mode under ``build/isc_unit/views/``.
+``make isc_unit-views`` builds the GDS, the LEF abstract, the Liberty models at SS, TT and FF,
+the netlist, the SPEF and the SDC of each mode under ``build/isc_unit/views/``. Each model is
+written in a session with its corner alone and from constraints without ``set_driving_cell``.
+
+The AXI4-Lite arcs of a model refer to the rising ``core_clk`` edge on which the macro's aclk
+rises, and include the divider and the aclk tree (about 310 ps at SS). The multicycle commands
+above supply the second edge, which a Liberty arc cannot express. ``write_timing_model`` drops
+every arc of a clock that is defined only inside the macro, so ``flow/views.tcl`` writes a second
+model in which aclk is also defined on the ``core_clk`` port and stopped there, and takes its
+``core_clk`` pin group from the first model. ``axi_bresp[0]`` and ``axi_rresp[0]`` are constant
+and have no arcs.
