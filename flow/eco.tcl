@@ -84,11 +84,17 @@ if {$step eq "find"} {
   puts "ECO [dict size $removed] hold buffers to remove"
 } else {
   # Remove the chosen buffers and route the changed nets again
+  # The incremental global router starts from the routed wires, so it runs on the routed database.
   open_stage $build/11_route.odb func 1 SS
   set source [open $removals]
   set names [string trim [read $source]]
   close $source
   set block [ord::get_db_block]
+  if {![llength $names]} {
+    puts "ECO no buffers to remove"
+    write_db $build/12_eco.odb
+    exit 0
+  }
   global_route -start_incremental
   if {[llength $names]} {
     # remove_buffers with no argument would strip every buffer, the clock tree included
@@ -97,7 +103,22 @@ if {$step eq "find"} {
         error "no buffer $name"
       }
     }
+    set nets {}
+    foreach name $names {
+      foreach pin {A Y} {
+        lappend nets [[[$block findInst $name] findITerm $pin] getNet]
+      }
+    }
+    set net_names [lmap net $nets {$net getName}]
     remove_buffers {*}$names
+
+    # Drop the wires of the nets that lost a buffer, so that the router connects them again
+    foreach net_name [lsort -unique $net_names] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
   }
   global_route -end_incremental
   detailed_route -output_drc $build/reports/12_eco_drc.rpt -verbose 1

@@ -161,3 +161,45 @@ corner's repair placed, with placement parasitics, on paths that have 137 ps of 
 
 Not done here: the tree was not rebuilt to fix its spread, so insertion delay, port-register
 skew and clock-pin slew stay open, and the hold buffers they cause stay in the layout.
+
+Detailed route
+--------------
+
+Run route-2 routed the cts-2 database. Holding back M2 and M3 in global routing cut the markers of
+the first passes by about a fifth against route-1, but the last of them did not clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - route-1
+     - route-2
+   * - 0
+     - 33,191
+     - 29,303
+   * - 1
+     - 7,243
+     - 5,799
+   * - 2
+     - 6,250
+     - 4,924
+   * - 3 to 9
+     - not reached
+     - 1,695, 1,234, 1,043, 982, 890, 853, 802
+   * - 10
+     - 
+     - 767
+
+.. code-block:: text
+
+   violation type: Rect Only
+           srcs: net:clknet_0_u_bcast_port.u_west_rx.g_entry\[2\].entry_clk
+           bbox = (23.9640, 232.3080) - (23.9880, 232.3440) on Layer M4
+        20 violation type: Metal Spacing
+       747 violation type: Rect Only
+
+Every rectangle-only marker lay on one of 136 clock nets under the double-width rule, where the
+wide wire meets a via or a pin, and each pass cleared only about 5 % of them. At four minutes a
+pass the router would have needed hours, so route-2 was stopped after pass 10 without a database.
+Route-3 takes the rule off the clock nets before detailed routing. Global routing still reserves
+double tracks for them.
