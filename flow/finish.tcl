@@ -26,6 +26,18 @@ if {!$taps} {
 }
 puts "FINAL $taps taps"
 
+# Rename each net that shares its name with an instance
+# The clock tree's delay buffers were made with nets of their own names, which a Verilog netlist
+# cannot hold.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "FINAL $renamed nets renamed"
+
 # Connect and check the supplies
 connect_supplies
 check_supplies

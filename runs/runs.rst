@@ -52,3 +52,30 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 6,250 router markers after pass 3
      - 25,559 (cells and SRAMs)
      - ``2026-12-25-cts-route.rst``
+   * - place-3
+     - scan and placement repair, die width on 1.728 um
+     - +34.7
+     - 0
+     - −12.2 (ideal clocks, unrepaired)
+     - 
+     - not run
+     - 24,210 (cells and SRAMs, 50.7 %)
+     - ``2026-12-26-cts2.rst``
+   * - cts-2
+     - clock tree (SLVT buffers), repair one corner a session, global route
+     - −153.6 (global route), +3.1 after the tree
+     - −414 (global route)
+     - +9.2 at FF after the tree, +5.1 at SS after global route
+     - 0
+     - not run
+     - 25,602 (cells, taps and SRAMs, 53.6 %)
+     - ``2026-12-26-cts2.rst``
+   * - route-2
+     - detailed route of cts-2, stopped after pass 10
+     - 
+     - 
+     - 
+     - 
+     - 767 router markers, 747 of them rectangle-only on clock nets
+     - 
+     - ``2026-12-26-cts2.rst``
