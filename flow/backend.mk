@@ -13,7 +13,7 @@ ISC_HANDOFF := $(foreach corner,$(ISC_CORNERS),$(ISC_VIEWS)/isc_unit_$(corner).l
   $(foreach mode,$(ISC_MODES),$(ISC_VIEWS)/isc_unit.$(mode).sdc) \
   $(ISC_VIEWS)/isc_unit.gds
 
-.PHONY: isc_unit-cts isc_unit-groute isc_unit-route isc_unit-eco isc_unit-final isc_unit-gds isc_unit-views
+.PHONY: isc_unit-cts isc_unit-groute isc_unit-route isc_unit-eco isc_unit-final isc_unit-gds isc_unit-image-routed isc_unit-views
 
 isc_unit-cts: $(ISC_BUILD)/9_cts_repair.odb
 isc_unit-groute: $(ISC_BUILD)/10_groute.odb
@@ -21,6 +21,7 @@ isc_unit-route: $(ISC_BUILD)/11_route.odb
 isc_unit-eco: $(ISC_BUILD)/12_eco.odb
 isc_unit-final: $(ISC_BUILD)/6_final.odb
 isc_unit-gds: $(ISC_BUILD)/6_final.gds
+isc_unit-image-routed: $(ISC_BUILD)/routed.png
 isc_unit-views: $(ISC_HANDOFF)
 
 # Stage inputs
@@ -29,7 +30,7 @@ $(ISC_BUILD)/cts_repair.stamp: $(ISC_BUILD)/8_cts.odb flow/cts_repair.tcl $(ISC_
 $(ISC_BUILD)/groute.stamp: $(ISC_BUILD)/9_cts_repair.odb flow/global_route.tcl $(ISC_TCL)
 $(ISC_BUILD)/route.stamp: $(ISC_BUILD)/10_groute.odb flow/route.tcl $(ISC_TCL)
 $(ISC_BUILD)/eco.stamp: $(ISC_BUILD)/11_route.odb flow/eco.tcl $(ISC_TCL)
-$(ISC_BUILD)/final.stamp: $(ISC_BUILD)/12_eco.odb flow/finish.tcl $(ISC_TCL)
+$(ISC_BUILD)/final.stamp: $(ISC_BUILD)/11_route.odb flow/finish.tcl $(ISC_TCL)
 $(ISC_BUILD)/gds.stamp: $(ISC_BUILD)/6_final.def flow/gds.py
 $(ISC_BUILD)/views.stamp: $(ISC_BUILD)/6_final.odb flow/views.tcl $(ISC_TCL) constraints/isc_unit.shift.sdc
 
@@ -48,6 +49,7 @@ $(ISC_BUILD)/11_route.odb: $(ISC_BUILD)/route.stamp
 	@$(call isc_run,11_route,$(ISC_OPENROAD) flow/route.tcl)
 
 # Take the surplus hold buffers off the paths that miss setup, and route again
+# Not yet part of the chain: global_route -start_incremental stops with GRT-0703 on the routed database.
 $(ISC_BUILD)/12_eco.odb: $(ISC_BUILD)/eco.stamp
 	@$(call isc_run,12_eco_find,ECO=find $(ISC_OPENROAD) flow/eco.tcl)
 	@$(call isc_run,12_eco_choose,ECO=choose $(ISC_OPENROAD) flow/eco.tcl)
@@ -62,10 +64,10 @@ $(ISC_BUILD)/6_final.def $(ISC_BUILD)/6_final.v: $(ISC_BUILD)/6_final.odb
 $(ISC_BUILD)/6_final.gds: $(ISC_BUILD)/gds.stamp
 	@$(call isc_run,6_gds,$(ISC_KLAYOUT_PYTHON) flow/gds.py --design isc_unit --def $(ISC_BUILD)/6_final.def \
 	  --tech $(ISC_PLATFORM)/KLayout/asap7.lyt --lef $(ISC_LEFS) --gds $(ISC_CELL_GDS) \
-	  --black-box fakeram_256x128 --out $@ \
-	  --picture $(ISC_BUILD)/routed.png --layer-properties $(ISC_PLATFORM)/KLayout/asap7.lyp)
+	  --black-box fakeram_256x128 --out $@)
 
-$(ISC_BUILD)/routed.png: $(ISC_BUILD)/6_final.gds
+$(ISC_BUILD)/routed.png: $(ISC_BUILD)/6_final.gds flow/routed_image.py
+	$(ISC_KLAYOUT_PYTHON) flow/routed_image.py $< $@
 
 # Views, one session each
 $(ISC_VIEWS)/isc_unit_%.lib: $(ISC_BUILD)/views.stamp

@@ -101,6 +101,12 @@ scheme = "reset"
 from = ["u0_core_rst_n", "u1_core_rst_n", "u0_aresetn", "u1_aresetn"]
 reason = "asynchronous resets; each unit synchronizes assertion and release in its own domain"
 
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["u0_axi_bresp[0]", "u0_axi_rresp[0]", "u1_axi_bresp[0]", "u1_axi_rresp[0]"]
+reason = "the macro answers OKAY or SLVERR only, so the low bit of each AXI4-Lite response is always 0"
+
 [power]
 workload = "test=pair_basic"
 # Feed points on the M9 straps under 16 um bumps, each rail's bumps 50 um apart (written by flow/pair/finish.tcl)

@@ -51,5 +51,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
 
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the macro answers OKAY or SLVERR only, so the low bit of each AXI4-Lite response is always 0"
+
 [power]
 workload = "test=workload"
