@@ -97,7 +97,7 @@ $(PAIR_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(UNIT_LEF)
 	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(UNIT_LEF)),<lef-files>$(lef)</lef-files>)#' $< > $@
 
 $(PAIR_BUILD)/6_final.gds: $(PAIR_BUILD)/6_final.odb $(PAIR_BUILD)/klayout.lyt $(UNIT_GDS)
-	@$(call pair_run,6_gds,GDS_ALLOW_EMPTY=$(if $(UNIT_GDS),,isc_unit) klayout -zz -rd design_name=isc_pair \
+	@$(call pair_run,6_gds,GDS_ALLOW_EMPTY='fakeram_256x128$(if $(UNIT_GDS),,|isc_unit)' klayout -zz -rd design_name=isc_pair \
 	  -rd in_def=$(PAIR_BUILD)/6_final.def -rd tech_file=$(PAIR_BUILD)/klayout.lyt -rd layer_map= -rd seal_file= \
 	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(UNIT_GDS)" \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)

@@ -38,6 +38,19 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan ports in functional mode: timed like the other north pins
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+load_ff = 10
+
 # Resets
 [[crossing]]
 scheme = "reset"
