@@ -308,3 +308,32 @@ sign-off figures.
      - none
      - No views
      - FAIL
+
+Results on the routed design
+----------------------------
+
+These figures come from ``6_final.odb`` of run route-3 and its views, extracted at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Verdict
+   * - Scan shift
+     - 8 chains of 1,465 and 1,466 flops, 96 bits each, no wrong bit
+     - PASS
+   * - SLVT share
+     - 1.97 % of cells
+     - PASS
+   * - Utilization
+     - 25,602.0 um² in a 47,737.8 um² core (53.63 %). At 52 % the die would be
+       114.048 x 442.260 um.
+     - FAIL
+   * - Insertion delay and skew
+     - core_clk 491.9 ps at SS at ``u_sram_w.u_macro/clk``, 421.4 ps at TT, 387.2 ps at FF;
+       port-register skew 91.9, 95.6 and 101.0 ps; aclk up to 323.3 ps with 14.2 ps of skew
+     - FAIL
+   * - Liberty views
+     - 1,887 of 4,278 figures over 10 ps, up to 80 ps on the AXI4-Lite clock-to-output at SS
+     - FAIL

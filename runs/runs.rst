@@ -79,3 +79,12 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 767 router markers, 747 of them rectangle-only on clock nets
      - 
      - ``2026-12-26-cts2.rst``
+   * - route-3
+     - detailed route of cts-2 without the clock rule, fill, GDS, views, ``signoff``
+     - −122.0 (SS, sign-off)
+     - −1,143 (SS, sign-off)
+     - −23.8 (FF, sign-off)
+     - 0
+     - 0 router markers; ``signoff`` drc and lvs pass
+     - 25,602 (cells, taps and SRAMs, 53.6 %)
+     - ``2026-12-26-route3-signoff.rst``

@@ -97,15 +97,9 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["u0_core_rst_n", "u1_core_rst_n", "u0_aresetn", "u1_aresetn"]
-reason = "asynchronous resets; each unit synchronizes assertion and release in its own domain"
-
-# Constant outputs
-[[allow]]
-what = "constant_output"
-names = ["u0_axi_bresp[0]", "u0_axi_rresp[0]", "u1_axi_bresp[0]", "u1_axi_rresp[0]"]
-reason = "the macro answers OKAY or SLVERR only, so the low bit of each AXI4-Lite response is always 0"
+reason = "asynchronous resets that go straight into the hardened units, each of which synchronizes assertion and release in its own domain (the unit's crossings check, reset scheme)"
 
 [power]
 workload = "test=pair_basic"

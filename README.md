@@ -8,28 +8,42 @@ round polynomial into a chain that runs along a row of abutted instances. It hol
 multiply lanes and nine 256 x 128 SRAMs. `isc_pair` is two abutted instances that prove the chain
 ports close.
 
-![Placed isc_unit, north at the top: SRAMs red, flip-flops blue](runs/isc_unit_placed.png)
+![Routed isc_unit, north at the top, metals M2 to M7 (run route-3)](runs/isc_unit_routed.png)
 
-**Status: not signed off.** The RTL, testbench and flow through placement are in place; the
-clock tree, routing, views and the pair are in progress, and every open item is listed in
-`signoff/pending` and `tb/pending`.
+**Status: not signed off.** The unit has been routed with no router marker, streamed to GDS and
+run through `signoff` (run route-3). It misses setup at SS by 122 ps on a few SRAM write paths,
+its clock tree misses the insertion, port-skew and clock-slew targets, and its utilization is
+53.6 % against 52 %. The pair has been built on the routed unit's views. Every open item is
+listed in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen as it stands since commit 437319f (the divider's port register). The 52 %
+outline, from the routed unit's cell, tap and SRAM area (25,602 um², run route-3), is a die of
+114.048 x 442.260 um (50,439 um²) with a core of 111.888 x 440.100 um. After freeze an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets
 
+Figures are at SS in `func` unless a corner is named. Runs are recorded under `runs/`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period, SS, setup | 0.937 ns, WNS ≥ 0 | +39.8 ps after placement repair, ideal clocks | place-2 (`runs/2026-12-25-place.rst`) |
-| Hold at FF | ≥ 0 | not yet measured on a built tree | |
-| Cells | about 50,000 (ceiling 150,000 at synthesis) | 80,901 synthesized, 83,476 placed | place-2 |
-| Utilization | 52 % of the core | 50.6 % after placement repair | place-2 |
-| Outline | strip about 4:1 | core 109.5 x 438.2 um (4.00:1) | place-2 |
-| SLVT share | ≤ 32 % of cells | 0.5 % | place-2 |
+| core_clk period, setup | 0.937 ns, slack ≥ 0 | −122.0 ps at SS (75 endpoints), +132 ps at TT, +169 ps at FF | route-3, `signoff` |
+| Hold | ≥ 0 | −2.3 ps at SS, −4.1 ps at TT, −23.8 ps at FF; shift mode −70 ps | route-3, `signoff` |
+| Router markers | 0 | 0 after six passes | route-3 |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no deck) | route-3, `signoff` |
+| Cells | about 50,000 (ceiling 150,000 at synthesis) | 79,785 synthesized, 99,394 placed with taps and hold buffers | route-3, `signoff` |
+| Utilization | 52 % of the core | 53.63 % | route-3, `check_utilization.py` |
+| Outline | strip about 4:1 | die 112.320 x 435.510 um, core 3.93:1 | route-3 |
+| SLVT share | ≤ 32 % of cells | 1.97 % | route-3, `check_vt.py` |
+| Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 491.9 ps (SRAM pin), aclk 323 ps | route-3, `check_clocks.tcl` |
+| Port register skew | ≤ 80 ps | core_clk 91.9 ps (101.0 at FF), aclk 14.2 ps | route-3, `check_clocks.tcl` |
+| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | 0.86 % in the unit, fed at its M7 pins | route-3, `signoff` |
+| Power | | 92.8 mW on the workload, SRAMs estimated | route-3, `signoff` |
+| Liberty against layout | within 10 ps | 1,887 figures over, up to 80 ps | route-3, `check_liberty.tcl` |
+| Scan chains | 8, every chain shifts | 8 of 1,465 to 1,466 flops, no wrong bit | route-3, `scan_shift_sim.sh` |
 | Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100 % | bench run `workload` |
 | Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % | bench run `workload` |
-| Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | open | |
-| Port register skew | ≤ 80 ps | open | |
-| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | open | |
-| Liberty against layout | within 10 ps | open | |
+| Coverage | 90 % of lines and branches | 100 % of 976 lines and 402 branches | `signoff` |
 
 ## Using it
 
