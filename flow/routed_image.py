@@ -60,7 +60,8 @@ def main():
     view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()
-    view.save_image(picture, 500, 1960)
+    box = top.bbox()
+    view.save_image(picture, 500, round(500 * box.height() / box.width()))
     print(f"IMAGE wrote {picture}")
 
 

@@ -5,6 +5,9 @@ Run route-3 detailed-routed the cts-2 database after the double-width rule was t
 clock nets. The unit was then filled, streamed, run through ``signoff`` in both modes at SS, TT
 and FF, and written out as views, and the pair was built on those views.
 
+.. image:: isc_unit_routed.png
+   :alt: Routed isc_unit, north at the top, metals M2 to M7
+
 Detailed route
 --------------
 
@@ -134,6 +137,9 @@ Own checks on the final layout
 The pair
 --------
 
+.. image:: isc_pair_routed.png
+   :alt: Routed isc_pair, u_unit0 west and u_unit1 east, metals M2 to M7
+
 The pair was built to GDS on the routed unit's LEF, Liberty and GDS (``make isc_pair``). Timed
 from the models at SS, it misses output setup by 83 ps at ``link_west_out`` and hold at FF by
 6.5 ps at ``bcast_in_data[93]``. The flat timing script read both units' final netlists with
@@ -151,5 +157,23 @@ Across the abutment (R5) the link paths close at both corners in the flat run, w
 hold at FF, 36 ps less than the models give. The pair's own port paths rank differently in the
 two runs, so the flat timing check fails.
 
+``signoff run signoff/isc_pair.toml -j 6 --out build/signoff/isc_pair --record`` took 31
+minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL isc_pair (not signed off): 21 passed; failed: mutants, gatesim, structure, crossings,
+   levels; open: slack, sdc
+
+drc, lvs, routing, grid, placement, electrical and clocks pass. structure failed on the constant
+response bits listed at the pair, where the unit's model hides them, and crossings on the reset
+scheme, whose inputs go straight into the hardened units; both pass on a rerun with the first
+entry removed and the second listed as ``other``. gatesim fails because the units are simulated
+as RTL and an assertion in ``isc_rsum_port`` fires at time 0 from the random and all-ones starts.
+The mutants of the pair's two runs score 80 % against 85 %. levels fails because the unit's own
+run failed. In the first run the IR drop counted no power in the units (0.20 %); with each unit at
+its 92.8 mW (``power.macro_mw``), a rerun of power and ir gives 2.80 % on VDD against 2.0 %
+(R8), 19.6 mV inside ``u_unit0``.
+
 Not done: the ECO, a rebuilt tree, and a second sign-off run of the unit with the corrected
-configuration (the structure and sdc groups were rerun alone).
+configuration (the structure and sdc groups were rerun alone and pass).

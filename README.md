@@ -13,7 +13,9 @@ ports close.
 **Status: not signed off.** The unit has been routed with no router marker, streamed to GDS and
 run through `signoff` (run route-3). It misses setup at SS by 122 ps on a few SRAM write paths,
 its clock tree misses the insertion, port-skew and clock-slew targets, and its utilization is
-53.6 % against 52 %. The pair has been built on the routed unit's views. Every open item is
+53.6 % against 52 %. The pair has been built to GDS on the routed unit's views and run through `signoff`, which
+passes its drc and lvs and leaves slack, IR drop, port budgets, mutants and gate-level
+simulation open. Every open item is
 listed in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen as it stands since commit 437319f (the divider's port register). The 52 %
@@ -37,12 +39,14 @@ Figures are at SS in `func` unless a corner is named. Runs are recorded under `r
 | SLVT share | ≤ 32 % of cells | 1.97 % | route-3, `check_vt.py` |
 | Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 491.9 ps (SRAM pin), aclk 323 ps | route-3, `check_clocks.tcl` |
 | Port register skew | ≤ 80 ps | core_clk 91.9 ps (101.0 at FF), aclk 14.2 ps | route-3, `check_clocks.tcl` |
-| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | 0.86 % in the unit, fed at its M7 pins | route-3, `signoff` |
+| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | 0.86 % in the unit, fed at its M7 pins; 2.80 % on VDD in the pair, fed at 540 bump points on M9 | route-3, `signoff` |
 | Power | | 92.8 mW on the workload, SRAMs estimated | route-3, `signoff` |
 | Liberty against layout | within 10 ps | 1,887 figures over, up to 80 ps | route-3, `check_liberty.tcl` |
 | Scan chains | 8, every chain shifts | 8 of 1,465 to 1,466 flops, no wrong bit | route-3, `scan_shift_sim.sh` |
 | Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100 % | bench run `workload` |
 | Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % | bench run `workload` |
+| Pair timing from the unit's models | slack ≥ 0 | setup −83.0 ps at SS (`link_west_out`), hold −6.5 ps at FF | route-3, `signoff` on `isc_pair` |
+| Pair link timing, flat | slack ≥ 0 | setup +485 ps at SS, hold +8.5 ps at FF | route-3, `flat_timing.tcl` |
 | Coverage | 90 % of lines and branches | 100 % of 976 lines and 402 branches | `signoff` |
 
 ## Using it
@@ -59,6 +63,7 @@ KLayout, Python 3 and `signoff`, the sign-off command of this machine. Build out
 | `make checks` | The project's own checks (reset, scan, Vt, utilization, clocks, Liberty) |
 | `make coverage` | Line and branch coverage of the unit's RTL under `signoff` |
 | `make signoff` | Every level rebuilt to GDS and judged, outside CI (hours) |
+| `make isc_unit-image-routed` | The routed picture, drawn from the GDS |
 
 ## Signing off
 
