@@ -133,3 +133,28 @@ reading of the plan.
 
 Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
 330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).
+
+Results on the routed design
+----------------------------
+
+Run route-3 gave the first results on the routed unit and on the pair built from its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Result
+   * - R5
+     - The flat timing of both units' final netlists with their SPEF closes the links at SS
+       (setup +485 ps) and at FF (hold +8.5 ps, against +44 ps from the models). The pair's own
+       port paths rank differently in the flat run and in the models, which stays open.
+   * - R6
+     - The unit's models now carry AXI4-Lite arcs against core_clk, and the pair's sign-off
+       times every AXI4-Lite pin with the multicycle paths of the integration notes; none of
+       them is among the pair's misses.
+   * - R8
+     - The unit drops 0.86 % over its M7 pins. The pair, fed at 540 bump-sized points on M9 and
+       with each unit at its 92.8 mW, drops 2.80 % on VDD against 2.0 %, so its grid must grow.
+
+The insertion delay to the far sinks was not a close call after all: the routed tree reaches
+491.9 ps at an SRAM clock pin at SS.

@@ -87,6 +87,11 @@ logs are in `build/signoff/steps/`. `--record` writes each run's figures to `run
 against which later runs are held within 2 %, so commit that file only after a run whose figures
 you keep.
 
+The figures now in `runs/signoff.csv` come from the two sign-off runs of route-3, started by hand
+with the commands above on the cached build. `make signoff` has not yet been run from a clean
+checkout. The pair's power and IR drop in that file count no power in the units; the
+configuration now gives each unit its 92.8 mW, so the next whole run will differ there.
+
 ## Documents
 
 - `doc/plan.rst`: the plan, with sizes, cycle counts, clocking and floorplan
