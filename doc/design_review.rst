@@ -150,8 +150,10 @@ Run route-3 gave the first results on the routed unit and on the pair built from
        port paths rank differently in the flat run and in the models, which stays open.
    * - R6
      - The unit's models now carry AXI4-Lite arcs against core_clk, and the pair's sign-off
-       times every AXI4-Lite pin with the multicycle paths of the integration notes; none of
-       them is among the pair's misses.
+       times the AXI4-Lite pins with the multicycle paths of the integration notes. The worst
+       paths it reports are at chain ports (``link_west_out``, ``rsum_out_data``,
+       ``bcast_in_data``). Whether an AXI4-Lite pin is among its 25 setup and 84 hold misses has
+       not been read endpoint by endpoint.
    * - R8
      - The unit drops 0.86 % over its M7 pins. The pair, fed at 540 bump-sized points on M9 and
        with each unit at its 92.8 mW, drops 2.80 % on VDD against 2.0 %, so its grid must grow.
