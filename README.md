@@ -57,7 +57,7 @@ KLayout, Python 3 and `signoff`, the sign-off command of this machine. Build out
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (22 minutes on a clean clone of this machine, beside a detailed route): model check, case check, reset simulation, both benches under `signoff`, mutants, coverage, the flow through global placement, `signoff --early`, and the floorplan check |
+| `make ci` | The test command (20 minutes on a clean clone of this machine): model check, case check, reset simulation, both benches under `signoff`, mutants, coverage, the flow through global placement, `signoff --early`, and the floorplan check |
 | `make bench` | The unit's bench on the RTL under `signoff` |
 | `make isc_unit-placed` | Synthesis to placement repair and scan |
 | `make checks` | The project's own checks (reset, scan, Vt, utilization, clocks, Liberty) |
