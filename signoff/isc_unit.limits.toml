@@ -115,3 +115,8 @@ min = 99.0
 [[goal]]
 figure = "bench_random_rate_pct"
 min = 75.0
+
+# Outline at RTL freeze: 52 % utilization, die 114.048 x 442.260 um
+[[goal]]
+figure = "die_area_um2"
+max = 50439.0
