@@ -30,9 +30,9 @@ proc required_lib_cells {patterns} {
 # Clocks
 create_clock -name core_clk -period 937 [required_ports core_clk]
 
-# Define aclk on the divider's clock mux, not on its register, so the tree builder sees one clock per pin.
-create_generated_clock -name aclk -source [required_ports core_clk] -divide_by 2 \
-  [required_pins u_clock_divider.u_aclk_mux/Y]
+# Define aclk on the divider's clock gate: one core_clk pulse in two, high for half a core_clk period.
+create_generated_clock -name aclk -source [required_ports core_clk] -edges {1 2 5} \
+  [required_pins u_clock_divider.u_aclk_gate/GCLK]
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -130,6 +130,53 @@ reading of the plan.
      - The specification fixes it: ``aclk_phase`` is 1 in the core_clk cycle that starts with
        the chip's aclk rising edge, and the macro's aclk rises on the same edges.
      - Bench run ``axi``; the pair bench
+   * - R16
+     - With the divider made a clock gate on core_clk, an ``aclk_phase`` that is high at two
+       edges in a row (a chip phase register stuck high) passes both core_clk pulses, and aclk
+       runs at 1,067 MHz in a domain timed for 1,874 ps. The divider register that the gate
+       replaced only stretched aclk.
+     - moderate
+     - The phase port register takes ``aclk_phase`` only if it was low at the previous edge, and
+       ``aclk_tick`` uses the same term, so aclk never rises at two edges in a row. A toggling
+       phase gives the same edges as before.
+     - Unit bench and four-state reset simulation (pass with the change). A bench run with a
+       faulty phase was not written, and stays open.
+   * - R17
+     - Every clock-gate enable carries the synchronized core_clk reset across the strip, and the
+       designed tree clocks the gates 130 to 210 ps ahead of their registers. After setup repair
+       on the tree, ``clone_1_u_nz_input.u_head_gate`` missed its gating check by 5.67 ps at SS
+       (placement parasitics).
+     - moderate
+     - Repair at global route and the routed ECO take the miss. A register copy of the reset for
+       each band, placed by its gates, is the fix if they don't. It moves the reset timing one
+       edge later and was not made.
+     - Sign-off ``slack`` at SS on the routed unit
+   * - R18
+     - The SRAM taps lead their read registers by more than 100 ps where a register tap is
+       padded late, so read hold falls to about 40 ps at SS and FF on the typical-only SRAM
+       view, not the 80 ps first estimated.
+     - minor
+     - The plan states the lead as "up to 100 ps" against the latest register tap and gives the
+       read hold margin as an estimate on the SRAM's typical view.
+     - Sign-off hold at SS and FF on the SRAM read paths
+   * - R19
+     - The interface document said aclk falls at the edge that samples ``aclk_phase`` high, but
+       the gate's aclk falls half a core_clk period after it rises. The divider instantiates the
+       kit gate directly, not the ``isc_clock_gate`` wrapper.
+     - minor
+     - The interface text is corrected. The kit gate stays unwrapped, because the wrapper's
+       reset term has no use for a gate that must follow ``aclk_phase`` through every reset.
+     - Sign-off ``sdc`` (aclk is defined on the gate's output pin)
+   * - R20
+     - With ``scan_mode`` on the gate's test enable, the gate is open in every scan cycle, so a
+       stuck-at fault on its enable or latch cannot be found by scan.
+     - minor
+     - None in the RTL, because the bypass keeps every chain on one clock and one edge. The
+       faults are untestable by scan, and the bench covers the enable.
+     - Bench run ``axi``
+
+Rows R16 to R20 come from a reading of the clock-gate divider and the designed clock tree, made
+before their first layout run.
 
 Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
 330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).

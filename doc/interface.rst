@@ -236,8 +236,11 @@ Clocks
 chip drives ``aclk_phase`` from a core_clk register. It is 1 in exactly the core_clk cycle that
 starts with the chip's aclk rising edge, and 0 in the next cycle, and it keeps toggling through
 every reset. The macro's aclk rises on the same core_clk edges as the chip's aclk. So if
-``aclk_phase`` is sampled high at edge n, the macro's aclk falls at edge n and rises at edge
-n + 1. The divider has no reset and follows ``aclk_phase`` from the second edge.
+``aclk_phase`` is sampled high at edge n, the macro's aclk rises at edge n + 1 and falls half a
+core_clk period later. It is a kit clock gate on core_clk, so its high phase is that of core_clk.
+The divider has no reset and follows ``aclk_phase`` from the second edge. A phase that is high
+at two edges in a row counts only at the first, so aclk never rises at two core_clk edges in a
+row.
 
 The AXI4-Lite ports are sampled and driven only on aclk rising edges. An AXI4-Lite input may
 change in the core_clk cycle in between without any effect.

@@ -9,42 +9,33 @@ module isc_clock_divider (
 );
 
   logic phase_port;
-  logic next_high;
-  logic divided_clk;
-  logic functional_mode;
+  logic phase_rise;
 
   // Capture the phase in a port register
-  // The divider register is then free to be clocked early for aclk balance, since no port budget
-  // ends on it.
+  // A phase that is high on two edges in a row counts once, so aclk never rises on two core_clk edges in a
+  // row, even while the chip's phase register is stuck.
+  assign phase_rise = aclk_phase && !phase_port;
+
   always_ff @(posedge core_clk) begin
-    phase_port <= aclk_phase;
+    phase_port <= phase_rise;
   end
 
-  assign next_high = !phase_port;
-
-  // Divide core_clk by two in the chip's phase
-  // The register and the mux are kit cells with fixed instance names, so that the constraints can
-  // define aclk on them. The inverted output rises one edge after aclk_phase is sampled high.
-  DFFHQNx1_ASAP7_75t_R u_aclk_reg (
+  // Pass every second core_clk pulse as aclk
+  // The kit clock gate latches the phase while core_clk is low, so aclk rises on the edge after
+  // aclk_phase is sampled high and falls half a period later. Its rising edges pass the same tree stages
+  // as core_clk's, so aclk needs no early tap. The aclk registers use only the rising edge. In scan mode
+  // the test enable passes every core_clk pulse, so every scan chain shifts on one clock and one edge.
+  // The gate is a kit cell with a fixed instance name, so that the constraints can define aclk on it.
+  ICGx1_ASAP7_75t_R u_aclk_gate (
     .CLK(core_clk),
-    .D(next_high),
-    .QN(divided_clk)
-  );
-
-  // Select core_clk in scan mode
-  assign functional_mode = !scan_mode;
-
-  AO22x2_ASAP7_75t_R u_aclk_mux (
-    .A1(divided_clk),
-    .A2(functional_mode),
-    .B1(core_clk),
-    .B2(scan_mode),
-    .Y(aclk)
+    .ENA(phase_port),
+    .SE(scan_mode),
+    .GCLK(aclk)
   );
 
   // Mark core cycles that end with an aclk rising edge
   always_ff @(posedge core_clk) begin
-    aclk_tick <= aclk_phase || scan_mode;
+    aclk_tick <= phase_rise || scan_mode;
   end
 
 endmodule

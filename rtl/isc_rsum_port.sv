@@ -183,10 +183,21 @@ module isc_rsum_port (
     .out_data(rsum_out_data)
   );
 
+  // Count edges in reset, for the check below
+  // A simulation that starts from random or all-ones registers sees any reset, share and share_valid
+  // before the first reset has acted, so the check waits for four edges in reset, more than the reset
+  // synchronizer's random start can give.
+  logic [2:0] reset_edges = 3'd0;
+  always @(posedge clk) begin
+    if (reset && reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
   // Check that the share was ready one edge before share_valid
   always @(posedge clk) begin
     share_valid_before <= share_valid;
-    if (!reset && share_valid && !share_valid_before) begin
+    if (reset_edges == 3'd4 && !reset && share_valid && !share_valid_before) begin
       assert (share == share_g0);
     end
   end

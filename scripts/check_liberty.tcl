@@ -244,8 +244,8 @@ if {$kind eq "model"} {
 # view too, so that its clock tree path counts as latency.
 create_clock -name $clock_port -period $clock_period [get_ports $clock_port]
 if {$kind eq "flat"} {
-  create_generated_clock -name aclk -source [get_ports $clock_port] -divide_by 2 \
-    [get_pins u_clock_divider.u_aclk_mux/Y]
+  create_generated_clock -name aclk -source [get_ports $clock_port] -edges {1 2 5} \
+    [get_pins u_clock_divider.u_aclk_gate/GCLK]
 }
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
