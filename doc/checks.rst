@@ -77,6 +77,9 @@ Limits
    * - Skew among the port registers of one clock
      - 80 ps
      - ``check_clocks.tcl``
+   * - Slew at a register, gate or SRAM clock pin, at TT
+     - 60 ps
+     - ``check_clocks.tcl``
    * - View against routed, each port figure
      - 10 ps
      - ``check_liberty.tcl``
@@ -177,7 +180,9 @@ The script also prints the width, height, area and aspect ratio (height over wid
 and the die, and the outline that would give exactly 52 % at the core's present aspect ratio. That
 outline keeps the present margins. The die width is rounded to the nearest multiple of 1.728 um,
 the abutment pitch of ``flow/floorplan.tcl``, and the core height up to whole rows, so the outline
-given lands just under 52 %. ``--limit PCT`` replaces the bar, for a test.
+given lands just under 52 %. The check fails above 52 % and below 51 %, since a core filled less
+than that is larger than the cells need and its outline should shrink. ``--limit PCT`` and
+``--floor PCT`` replace the two bars, for a test.
 
 OpenDB aborts the whole process on a file that is not a database, so the script reads the
 database in a child process and fails with the signal that stopped it.
@@ -186,14 +191,19 @@ Clock insertion delay and port skew
 -----------------------------------
 
 ``check_clocks.tcl`` runs one OpenROAD session for each corner (SS, TT, FF) and mode (func,
-shift), since a session with several corners mixes the divided clock's latency between them. Each
-session reads the corner's Liberty and SPEF, then the mode's SDC with ``clock_tree_built`` set,
-and propagates every clock.
+shift), since a session with several corners mixes the generated aclk's latency between them.
+Each session reads the corner's Liberty and SPEF, then the mode's SDC with ``clock_tree_built``
+set, and propagates every clock. In shift mode it frees ``scan_mode``, because the timer passes
+no rising edge through a clock gate whose test enable is held at 1, and the aclk registers would
+have no clock.
 
 - The tree must be built: no net may clock more than 64 registers directly.
-- The aclk domain is every register reached from ``u_clock_divider/u_aclk_mux`` through buffers
+- The aclk domain is every register reached from ``u_clock_divider/u_aclk_gate`` through buffers
   and gates. Its limit applies in shift mode too, where core_clk reaches it through the same
-  multiplexer. Every other register, SRAM clock pins included, belongs to core_clk.
+  gate. Every other register, SRAM clock pins included, belongs to core_clk.
+- The slew is read at every pin of every clock net: the clock pins of registers, clock gates and
+  SRAMs, and the pins of the buffers and gates between them. The clock pins are held to 60 ps at
+  TT. The other pins are reported at each corner, with the worst of each kind.
 - Insertion delay is the late arrival of the rising edge at each register, from the
   ``core_clk`` pin. The latest register of each domain is held to its limit.
 - Port registers are those that ``get_fanout`` and ``get_fanin`` find directly behind the
@@ -247,11 +257,18 @@ Seen to fail
      - ``7_repair.odb`` with ``--limit 10``
      - 50.71 %, above 10.0 %, FAIL
    * - Utilization
+     - ``7_repair.odb`` of run route-3, placed, with the default bars
+     - 50.71 %, below 51.0 %, FAIL
+   * - Utilization
      - A text file named ``garbage.odb``
      - ``garbage.odb cannot be read, the reader stopped on signal 6``, FAIL
    * - Insertion delay and skew
      - ``7_repair.odb``, placed, with ideal clocks and no SPEF
      - ``core_clk`` clocks 9,056 registers directly: the tree is not built, FAIL
+   * - Clock-pin slew
+     - ``8_cts.odb`` of run cts-3, with placement parasitics
+     - ``24 clock pins over 60 ps of slew at TT, worst 120.3 ps at beat_data[124]$_DFF_P_/CLK``,
+       FAIL
    * - Liberty views
      - No views under ``build/isc_unit/views``
      - ``no Liberty view build/isc_unit/views/isc_unit_SS.lib``, FAIL

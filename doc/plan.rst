@@ -109,14 +109,119 @@ reduce them to two in the third, and one modular add with an end-around carry gi
 in the fourth. The engine spends the remaining five cycles forming x0 + x1 and y0 + y1 ahead of
 the lanes and combining the CM31 products after them, one modular add deep per stage.
 
-Lane count
-~~~~~~~~~~
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
 
-The requirements accept 3 to 6 lanes and ask for the count nearest 50,000 placed cells. The
-datapath is built around one CM31 product per cycle, which needs exactly four lanes, and three
-lanes would leave the accumulation below its rate of one nonzero per cycle. Four is therefore
-the only count built. The first synthesis gave 75,422 cells, 50 % above the estimate; the
-difference and its cause are tracked in the README's targets table.
+The unit synthesizes to about 80,000 standard cells and the nine SRAMs, not the 50,000 placed
+cells that the specification estimates for four lanes. The flow's own synthesis of the current
+RTL gives 80,467 standard cells (``make isc_unit-synth``, commit 8beeb14 with the clock-gate
+divider). Run route-3 synthesized 79,785 before the divider change and placed 99,394 with taps,
+timing repair and hold buffers.
+
+The table shows where the cells go. It comes from a second synthesis of the same RTL with
+``flow/synth.tcl`` and ``flow/settings.tcl``, changed only so that the count keeps the units
+apart: ``read_slang`` takes ``--keep-hierarchy``, every module except ``isc_m31_add`` is marked
+``keep_hierarchy`` before ``synth -flatten``, and ``stat -top isc_unit`` counts the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flip-flops
+     - Share
+   * - Multiply lanes
+     - ``u_product_engine.multiplier[0..3].u_lane``
+     - 26,180
+     - 1,364
+     - 27.9 %
+   * - Product engine around the lanes (operand sums, CM31 and QM31 combining, tags)
+     - ``u_product_engine``
+     - 9,897
+     - 1,279
+     - 10.5 %
+   * - Round engine
+     - ``u_round_engine``
+     - 15,056
+     - 1,535
+     - 16.0 %
+   * - Scatter-accumulate
+     - ``u_scatter_accumulate``
+     - 15,836
+     - 2,296
+     - 16.9 %
+   * - SRAM wrappers, without the nine macros
+     - ``u_sram_*``
+     - 8,550
+     - 2,412
+     - 9.1 %
+   * - Chain ports and FIFOs
+     - ``u_bcast_port``, ``u_rsum_port``, ``u_link_*``
+     - 7,182
+     - 1,839
+     - 7.7 %
+   * - Nonzero input
+     - ``u_nz_input``
+     - 1,155
+     - 470
+     - 1.2 %
+   * - Weight loader and scaler
+     - ``u_weight_loader``, ``u_weight_scaler``
+     - 2,622
+     - 474
+     - 2.8 %
+   * - Sequencer and AXI4-Lite registers
+     - ``u_sequencer``, ``u_axi_regs``
+     - 2,847
+     - 612
+     - 3.0 %
+   * - Clock gates, divider and synchronizers
+     - every ``isc_clock_gate``, ``u_clock_divider``, ``u_*_reset_sync``
+     - 106
+     - 6
+     - 0.1 %
+   * - Grants of the SRAM banks and the product engine
+     - ``isc_unit`` itself
+     - 4,380
+     - 1
+     - 4.7 %
+   * - Total with the hierarchy kept
+     - 
+     - 93,811
+     - 12,288
+     - 100 %
+   * - Total of the flow's flat synthesis
+     - 
+     - 80,467
+     - 11,726
+     - 
+
+The hierarchical total is 13,344 cells above the flat one, because a kept boundary stops the
+optimizer at it. The flat run merges registers that hold the same value in several units, such
+as the write data that the four weight wrappers register alike (562 flip-flops in all), and maps
+the logic of neighboring units together. Read the rows for the split and the flat total for the
+size.
+
+One lane costs 6,545 cells (341 flip-flops, 796 um²), 7 % of the unit. Most of the rest is
+spent on 124-bit extension values. The round engine, the scatter-accumulate and the product
+engine each hold extension adders and pipeline registers of 124 bits, and the scatter-accumulate
+also compares the columns of 11 stages for its forwarding.
+
+The specification accepts 3 to 6 lanes at a rate of min(1, LANES/4), so the rate of 0.75 that
+three lanes give is allowed and is no reason for four. The specification plans four lanes, and
+its estimate of 50,000 cells is for four. The reason is the nonzero stream, which carries one
+nonzero per core_clk cycle, where core_clk is the command clock of the memory that holds the
+matrices. Four is the fewest lanes that take that stream at its full rate,
+since one extension-by-base product is exactly four M31 products and leaves the lanes in one
+cycle. More lanes do not raise the accumulation rate above one. They only shorten SCALE and the
+rounds.
+
+Three lanes would save at most one lane, 6,545 cells or 7 %, and the flat count would stay near
+74,000 cells. The engine would then need registers to assemble a product over two cycles, which takes
+back part of that saving. ACCUMULATE would take a third longer at 0.75 nonzeros per cycle, and
+SCALE would take 4,096 product cycles instead of 3,072. Four lanes are kept. The count is held
+against the specification's estimate as an open item of ``signoff/pending``.
 
 Memories
 --------
@@ -193,14 +298,15 @@ zero.
 Clocks
 ------
 
-``core_clk`` enters at the north edge. A port register captures ``aclk_phase``, and the divider
-register ``u_clock_divider/u_aclk_reg`` takes its inverse, so its inverted output, the divided
-clock, rises one edge after ``aclk_phase`` is sampled high and falls at the next. Because no port
-budget ends on the divider register, the clock tree may clock it early to balance aclk against
-core_clk. The clock multiplexer
-``u_clock_divider/u_aclk_mux`` (an AO22 cell, since the kit has no MUX2) selects core_clk instead
-when ``scan_mode`` is 1, so that every scan chain shifts on one clock and one edge. The aclk
-generated clock is defined on the multiplexer's output.
+``core_clk`` enters at the north edge. A port register captures ``aclk_phase``, and a kit clock
+gate, ``u_clock_divider/u_aclk_gate``, passes every second core_clk pulse as aclk. The gate
+latches the phase while core_clk is low, so aclk rises on the core_clk edge after ``aclk_phase``
+is sampled high and falls half a core_clk period later. A phase that is high at two edges in a
+row counts only at the first, so aclk never rises at two edges in a row. The aclk registers use
+only the rising edge, which passes the same tree stages as core_clk's, so aclk needs no early tap
+and is balanced like any gated branch. In scan mode the gate's test enable, ``scan_mode``, passes
+every core_clk pulse, so that every scan chain shifts on one clock and one edge. The aclk
+generated clock is defined on the gate's output with the edges 1, 2 and 5 of core_clk.
 
 A core_clk-domain register, ``aclk_tick``, is 1 in the cycle that ends with an aclk rising edge.
 Core logic that takes a value from the aclk domain, such as the ERROR clear mask, acts only in
@@ -211,15 +317,99 @@ The wide register banks that load rarely sit behind kit clock gates (``isc_clock
 gate's enable is ORed with its domain's reset, so a gated register sees the edges that reset it,
 and its test enable is ``scan_en``.
 
-The tree is built from the north pin by ``flow/cts.tcl``. A BUFx24 at the pin drives the trunk to
-the root, which the tree builder places at the middle of the registers. Every clock buffer is
-SLVT, which took about 45 ps off the mean insertion delay at SS against LVT buffers in the same
-tree. The nine SRAMs are held off the tree while it is built and then hang on the leaf that
-clocks most of their wrapper registers. The divider register is tapped from the trunk at the
-pin and delayed by buffers until aclk arrives with core_clk, and each clock gate whose
-registers arrive early gets buffers in front of its clock pin. Timing repair after the tree runs
-one corner a session, setup at SS and hold at FF, because with both corners loaded the timer
-gives aclk the slow latency up to its divider at the fast corner too.
+Clock tree
+~~~~~~~~~~
+
+The tree is written in ``flow/cts.tcl`` and follows the floorplan's bands. A spine of BUFx24
+buffers runs from the pin down the middle of the strip, over E1 and E2, to the foot of the
+datapath. Its nodes stand at the pin, at the foot of the north band, in the middle of the
+datapath and at its foot. Each node below the pin drives only the next node, one branch buffer
+beside it, and the gate and SRAM taps of its band, so that the edge reaches the far end without
+the load of the bands on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Fed from
+     - Drives
+   * - Register taps (ten)
+     - The branch buffer at the band's node
+     - The tree builder's leaf tree over one band or half band (north, weight shelf channels,
+       upper and lower datapath, accumulator shelf channels, west and east)
+   * - Gate taps (one a band)
+     - The spine node, a branch buffer ahead of the registers
+     - The clock pins of the band's clock gates and of the aclk gate
+   * - SRAM taps (one a shelf half, and W)
+     - The spine node
+     - The SRAM clock pins, and nothing else
+
+The tree builder builds the leaf trees under the register taps and under every clock gate, with
+leaves of at most 24 registers within 50 um. The script then times the tree and delays each early
+register tap and clock gate with buffers in front of its input, until its registers arrive with
+the latest register tap. Each SRAM tap is delayed to lead that arrival by up to 100 ps.
+
+An SRAM that is clocked with its registers needs its 50 ps of hold (typical view, derated 10 %)
+on every address and data pin from hold buffers, and that is where most of the 15,582 hold
+buffers of run route-3 went. On route-3's layout the read paths from the SRAMs had 450 to 560 ps
+of setup slack at SS and 150 to 220 ps of hold slack at FF, and the write paths 390 to 610 ps of
+setup slack. A lead of up to 100 ps at SS (about 70 ps at FF) leaves every read path over 300 ps
+of setup slack, and lets the write data hold without buffers. Read hold then falls to about 40 ps
+where a register tap is padded late (an estimate, on the SRAM's typical view). The
+accumulator shelf sits at the far end of the spine, so its SRAMs lead by as much as their node
+allows.
+
+The tree is balanced at SS and FF together. The spine's delay is mostly wire, which hardly
+changes between corners, while the padding is made of buffers, whose delay falls to about two
+thirds at FF. Each padding count therefore splits the remaining error evenly between the two
+corners. The delay buffers are SLVT like the clock buffers, because LVT ones fall further.
+
+After the tree, each scan chain is stitched again, leaf by leaf, so that most scan hops stay on
+one leaf. A chain keeps its flops, its length and its last flop.
+
+The budget at SS with placement parasitics (run cts-3, late arrivals with the 5 % derate) is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Arrival at its output (ps)
+   * - Port and spine node 0 at the pin
+     - 39
+   * - Spine node 1, foot of the north band (85 um)
+     - 92
+   * - Spine node 2, middle of the datapath (176 um)
+     - 226
+   * - Spine node 3, foot of the datapath (87 um)
+     - 277
+   * - Branch buffer
+     - 27 to 38 after its node
+   * - Register tap, after padding
+     - 305 to 367 at its input, 19 to 24 more at its output
+   * - Leaf tree under a tap
+     - 60 to 90 after the tap
+   * - Clock gate and its tree
+     - 100 to 150 after the gate's clock pin
+   * - Registers, after balancing (midway between early and late)
+     - 386 to 445, mean 407; groups of a tap or a gate at 379 to 417
+   * - Port registers
+     - 391 to 428, mean 410
+   * - SRAM clock pins
+     - 308 to 330
+
+At FF the groups arrive at 266 to 296 ps.
+
+The structure holds the port registers within 19 ps of their mean, inside the 40 ps that the
+80 ps skew target and the sign-off window of 46.9 ps (5 % of the period) allow. The latest
+register arrives about 95 ps later than the insertion target of 350 ps. The spine alone takes
+about 280 ps to the foot of a 440 um strip at the estimate of M5 wire (19 ohm/um), and the taps
+and leaf trees take 110 to 170 ps below it. The target is listed as open in the sign-off pending
+list with the figures of the routed run.
+
+Timing repair after the tree runs one corner and mode a session: slew and setup at SS, hold at
+FF in ``func`` and then in ``shift``. With both corners loaded, the timer gives the generated
+aclk the slow latency at the fast corner too.
 
 Resets
 ------

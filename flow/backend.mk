@@ -14,23 +14,25 @@ ISC_HANDOFF := $(foreach corner,$(ISC_CORNERS),$(ISC_VIEWS)/isc_unit_$(corner).l
   $(ISC_VIEWS)/isc_unit.gds
 
 .PHONY: isc_unit-cts isc_unit-groute isc_unit-route isc_unit-eco isc_unit-final isc_unit-gds isc_unit-image-routed isc_unit-views
+.PHONY: isc_unit-image-tree
 
 isc_unit-cts: $(ISC_BUILD)/9_cts_repair.odb
 isc_unit-groute: $(ISC_BUILD)/10_groute.odb
 isc_unit-route: $(ISC_BUILD)/11_route.odb
-isc_unit-eco: $(ISC_BUILD)/12_eco.odb
+isc_unit-eco: $(ISC_BUILD)/12_eco_hold.rpt
 isc_unit-final: $(ISC_BUILD)/6_final.odb
 isc_unit-gds: $(ISC_BUILD)/6_final.gds
 isc_unit-image-routed: $(ISC_BUILD)/routed.png
+isc_unit-image-tree: $(ISC_BUILD)/tree.png
 isc_unit-views: $(ISC_HANDOFF)
 
 # Stage inputs
 $(ISC_BUILD)/cts.stamp: $(ISC_BUILD)/7_repair.odb flow/cts.tcl $(ISC_TCL)
-$(ISC_BUILD)/cts_repair.stamp: $(ISC_BUILD)/8_cts.odb flow/cts_repair.tcl $(ISC_TCL)
+$(ISC_BUILD)/cts_repair.stamp: $(ISC_BUILD)/8_cts.odb flow/cts_repair.tcl $(ISC_TCL) constraints/isc_unit.shift.sdc
 $(ISC_BUILD)/groute.stamp: $(ISC_BUILD)/9_cts_repair.odb flow/global_route.tcl $(ISC_TCL)
 $(ISC_BUILD)/route.stamp: $(ISC_BUILD)/10_groute.odb flow/route.tcl $(ISC_TCL)
-$(ISC_BUILD)/eco.stamp: $(ISC_BUILD)/11_route.odb flow/eco.tcl $(ISC_TCL)
-$(ISC_BUILD)/final.stamp: $(ISC_BUILD)/11_route.odb flow/finish.tcl $(ISC_TCL)
+$(ISC_BUILD)/eco.stamp: $(ISC_BUILD)/11_route.odb $(ISC_BUILD)/11_route.spef flow/eco.tcl $(ISC_TCL)
+$(ISC_BUILD)/final.stamp: $(ISC_BUILD)/12_eco.odb flow/finish.tcl $(ISC_TCL)
 $(ISC_BUILD)/gds.stamp: $(ISC_BUILD)/6_final.def flow/gds.py
 $(ISC_BUILD)/views.stamp: $(ISC_BUILD)/6_final.odb flow/views.tcl $(ISC_TCL) constraints/isc_unit.shift.sdc
 
@@ -40,7 +42,8 @@ $(ISC_BUILD)/8_cts.odb: $(ISC_BUILD)/cts.stamp
 
 $(ISC_BUILD)/9_cts_repair.odb: $(ISC_BUILD)/cts_repair.stamp
 	@$(call isc_run,9_cts_setup,REPAIR=setup $(ISC_OPENROAD) flow/cts_repair.tcl)
-	@$(call isc_run,9_cts_repair,REPAIR=hold $(ISC_OPENROAD) flow/cts_repair.tcl)
+	@$(call isc_run,9_cts_hold,REPAIR=hold $(ISC_OPENROAD) flow/cts_repair.tcl)
+	@$(call isc_run,9_cts_repair,REPAIR=shift $(ISC_OPENROAD) flow/cts_repair.tcl)
 
 $(ISC_BUILD)/10_groute.odb: $(ISC_BUILD)/groute.stamp
 	@$(call isc_run,10_groute,$(ISC_OPENROAD) flow/global_route.tcl)
@@ -48,14 +51,22 @@ $(ISC_BUILD)/10_groute.odb: $(ISC_BUILD)/groute.stamp
 $(ISC_BUILD)/11_route.odb: $(ISC_BUILD)/route.stamp
 	@$(call isc_run,11_route,$(ISC_OPENROAD) flow/route.tcl)
 
-# Take the surplus hold buffers off the paths that miss setup, and route again
-# Not yet part of the chain: global_route -start_incremental stops with GRT-0703 on the routed database.
+$(ISC_BUILD)/11_route.spef: $(ISC_BUILD)/11_route.odb
+
+# Take the surplus hold buffers off the paths that miss setup, mend hold and setup, and route again
+# Each session times one corner: the slow one to find, apply and route, the fast one to choose and check.
 $(ISC_BUILD)/12_eco.odb: $(ISC_BUILD)/eco.stamp
 	@$(call isc_run,12_eco_find,ECO=find $(ISC_OPENROAD) flow/eco.tcl)
 	@$(call isc_run,12_eco_choose,ECO=choose $(ISC_OPENROAD) flow/eco.tcl)
-	@$(call isc_run,12_eco,ECO=apply $(ISC_OPENROAD) flow/eco.tcl)
+	@$(call isc_run,12_eco_apply,ECO=apply $(ISC_OPENROAD) flow/eco.tcl)
+	@$(call isc_run,12_eco,ECO=route $(ISC_OPENROAD) flow/eco.tcl)
 
-$(ISC_BUILD)/6_final.odb: $(ISC_BUILD)/final.stamp
+$(ISC_BUILD)/12_eco.spef: $(ISC_BUILD)/12_eco.odb
+
+$(ISC_BUILD)/12_eco_hold.rpt: $(ISC_BUILD)/12_eco.odb
+	@$(call isc_run,12_eco_check,ECO=check $(ISC_OPENROAD) flow/eco.tcl)
+
+$(ISC_BUILD)/6_final.odb: $(ISC_BUILD)/final.stamp | $(ISC_BUILD)/12_eco_hold.rpt
 	@$(call isc_run,6_final,$(ISC_OPENROAD) flow/finish.tcl)
 
 $(ISC_BUILD)/6_final.def $(ISC_BUILD)/6_final.v: $(ISC_BUILD)/6_final.odb
@@ -68,6 +79,11 @@ $(ISC_BUILD)/6_final.gds: $(ISC_BUILD)/gds.stamp
 
 $(ISC_BUILD)/routed.png: $(ISC_BUILD)/6_final.gds flow/routed_image.py
 	$(ISC_KLAYOUT_PYTHON) flow/routed_image.py $< $@
+
+# Draw the clock tree over the floorplan: spine, taps, gates, delay and leaf buffers
+$(ISC_BUILD)/tree.png: $(ISC_BUILD)/8_cts.odb flow/tree_image.py
+	openroad -python -no_splash -exit flow/tree_image.py dump $< $(ISC_BUILD)/tree.json
+	$(ISC_KLAYOUT_PYTHON) flow/tree_image.py draw $(ISC_BUILD)/tree.json $@
 
 # Views, one session each
 $(ISC_VIEWS)/isc_unit_%.lib: $(ISC_BUILD)/views.stamp

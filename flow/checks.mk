@@ -2,7 +2,7 @@
 
 CHECK_DATABASE ?= build/isc_unit/6_final.odb
 CHECK_NETLIST ?= build/isc_unit/6_final.v
-CHECK_CHAINS ?= build/isc_unit/6_scan_chains.rpt
+CHECK_CHAINS ?= build/isc_unit/8_cts_chains.rpt
 CHECK_VIEWS ?= build/isc_unit/views
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 

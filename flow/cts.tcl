@@ -2,28 +2,388 @@
 
 source flow/load.tcl
 
-# Open the placed design at the slow corner alone
-# With two corners loaded, the timer mixes them in the latency of the divided clock, which is balanced here.
+# Open the placed design at the slow and fast corners
+# The tree is balanced at both, because its spine wire scales less between them than its buffers do.
 read_db $build/7_repair.odb
-foreach lib $libs(SS) {
-  read_liberty $lib
-}
-read_liberty $sram_lib
-read_sdc constraints/isc_unit.func.sdc
+read_libraries {SS FF}
+
+# Constrain core_clk alone while the tree is built and balanced
+# With both corners loaded, the generated aclk would take the slow corner's latency at the fast one too.
+# Without it, core_clk reaches the aclk registers through the divider's gate, as its edges do.
+source /opt/signoff/sdc.tcl
+create_clock -name core_clk -period $clock_period [get_ports core_clk]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $dont_use_cells $slvt_cells]
 
 # Free the SLVT clock buffers
-# They take about 45 ps off the mean insertion delay at the slow corner, for a few hundred cells.
-set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-unset_dont_use [get_lib_cells $clock_buffers]
+# The delay buffers are SLVT too, so that a padded branch scales between SS and FF as the spine does. LVT
+# ones left the padded north taps 40 ps early at FF against the south taps (run cts-3, trial t6).
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tap_buffer BUFx16f_ASAP7_75t_SL
+set leaf_buffer BUFx12f_ASAP7_75t_SL
+set delay_buffer BUFx4_ASAP7_75t_SL
+unset_dont_use [get_lib_cells [list $trunk_buffer $tap_buffer $leaf_buffer $delay_buffer]]
 set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
 
-# Print the clock arrival at the registers of each clock, all of them and those on port paths
-# Arrivals are midway between early and late, as the port budgets count them. The divider register is
-# left out, because it is clocked early on purpose.
+# Read the bands from the SRAMs
+# The weight shelf and the accumulator shelf each hold four SRAMs, E1 and E2 back to back in the middle, so
+# the spine runs over the shelves at the core's middle and its repeaters stand in the bands between them.
+proc box_um {inst} {
+  global micron
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] \
+    [expr {[$box xMax] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
+}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  regexp {u_sram_([ewa][0-3]?)\.} [$inst getName] -> role
+  dict set srams $role $inst
+}
+set core [$block getCoreArea]
+set core_y1 [expr {[$core yMax] / double($micron)}]
+lassign [box_um [dict get $srams e0]] - weight_y0 - weight_y1
+lassign [box_um [dict get $srams e1]] middle_x0 - - -
+lassign [box_um [dict get $srams e2]] - - middle_x1 -
+lassign [box_um [dict get $srams a0]] - - - accumulator_y1
+set spine_x [expr {($middle_x0 + $middle_x1) / 2.0}]
+set datapath_y [expr {($accumulator_y1 + $weight_y0) / 2.0}]
+puts [format "CTS spine at x %.1f um, bands: accumulator below %.1f, datapath to %.1f, weight shelf to %.1f, north to %.1f" \
+  $spine_x $accumulator_y1 $weight_y0 $weight_y1 $core_y1]
+
+# Name the band of a point
+# Registers sort into ten register taps, one or two a band, so that every tap drives a tree of one to two
+# thousand registers and the stock builder gives each the same depth.
+proc band_of {x y} {
+  global spine_x datapath_y accumulator_y1 weight_y0 weight_y1
+  set side [expr {$x < $spine_x ? "west" : "east"}]
+  if {$y >= $weight_y1} {
+    return north_$side
+  } elseif {$y >= $weight_y0} {
+    return weight_$side
+  } elseif {$y >= $datapath_y} {
+    return upper_$side
+  } elseif {$y >= $accumulator_y1} {
+    return lower_$side
+  }
+  return accumulator_$side
+}
+
+# Spine node that feeds a band's taps
+proc node_of {band} {
+  return [dict get {north 1 weight 1 upper 2 lower 2 accumulator 3} [lindex [split $band _] 0]]
+}
+
+# Centre of a list of pins
+proc centre {iterms} {
+  global micron
+  set xs 0.0
+  set ys 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$xs / $count / $micron}] [expr {$ys / $count / $micron}]]
+}
+
+# Take every sink off core_clk
+# Registers go to their band's tap, clock gates to their band's gate tap, and SRAMs to a tap for each
+# half of a shelf.
+set core_net [$block findNet core_clk]
+set register_sinks {}
+set gate_sinks {}
+set sram_sinks {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($micron)}]
+  set y [expr {$y / double($micron)}]
+  if {$master eq $sram_master} {
+    regexp {u_sram_([ewa])} [$inst getName] -> shelf
+    set side [expr {$x < $spine_x ? "west" : "east"}]
+    dict lappend sram_sinks [dict get {w north e weight a accumulator} $shelf]_$side $iterm
+  } elseif {[string match ICG* $master]} {
+    dict lappend gate_sinks [band_of $x $y] $iterm
+  } else {
+    dict lappend register_sinks [band_of $x $y] $iterm
+  }
+  $iterm disconnect
+}
+
+# Place a clock buffer on a new net
+# Net names differ from instance names, so that the netlist can hold both.
+proc clock_buffer {name master input x y} {
+  global block db micron
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Build the spine from the north pin
+# Node 0 stands at the pin, 1 at the foot of the north band, 2 in the middle of the datapath and 3 at its
+# foot. The spine crosses the weight shelf over E1 and E2, where no buffer can stand. Nodes 44 um apart
+# made the spine 38 ps slower at the foot than these (run cts-3, trial t6).
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
+set pin_y [expr {[$pin_box yMin] / double($micron)}]
+set node_y [list [expr {$pin_y - 2.0}] [expr {$weight_y1 + 2.5}] $datapath_y [expr {$accumulator_y1 + 3.0}]]
+set nodes {}
+set source $core_net
+foreach y $node_y {
+  set x [expr {[llength $nodes] ? $spine_x : $pin_x}]
+  set source [clock_buffer clock_spine_[llength $nodes] $trunk_buffer $source $x $y]
+  lappend nodes $source
+}
+
+# Branch off the spine at each node below the pin
+# A spine buffer drives only the next one, its branch buffer, and the gate and SRAM taps, so the edge
+# reaches the far end of the spine without the load of the bands on the way.
+set branches {}
+foreach node {1 2 3} {
+  set net [clock_buffer clock_branch_$node $trunk_buffer [lindex $nodes $node] [expr {$spine_x + 1.0}] \
+    [lindex $node_y $node]]
+  dict set branches $node $net
+}
+
+# Hang the register taps on the branches
+# Each tap stands at the centre of its registers and is fed from the branch at its band.
+set register_taps {}
+dict for {band iterms} $register_sinks {
+  lassign [centre $iterms] x y
+  set net [clock_buffer clock_tap_$band $tap_buffer [dict get $branches [node_of $band]] $x $y]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set register_taps $band $net
+  puts [format "CTS tap %s: %d registers, at %.1f %.1f um from spine node %d" $band [llength $iterms] $x $y \
+    [node_of $band]]
+}
+
+# Hang the clock gates on gate taps, one a band, straight from the spine
+# A gate's registers lie a gate and a tree behind its clock pin, so the gate sees the clock a branch buffer
+# ahead of the register taps.
+set gate_taps {}
+dict for {band iterms} $gate_sinks {
+  lassign [centre $iterms] x y
+  set net [clock_buffer clock_gates_$band $tap_buffer [lindex $nodes [node_of $band]] $x $y]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set gate_taps $band $net
+  puts [format "CTS gate tap %s: %d clock gates, from spine node %d" $band [llength $iterms] [node_of $band]]
+}
+
+# Hang the SRAMs on SRAM taps
+set sram_taps {}
+dict for {shelf iterms} $sram_sinks {
+  lassign [centre $iterms] x y
+  set node [dict get {north 0 weight 1 accumulator 3} [lindex [split $shelf _] 0]]
+  set clock_pins {}
+  foreach iterm $iterms {
+    lappend clock_pins [$iterm getBBox]
+  }
+  set xs [lmap box $clock_pins {expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}}]
+  set ys [lmap box $clock_pins {expr {[$box yMax] / double($micron)}}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {min([tcl::mathfunc::max {*}$ys] + 2.5, $core_y1 - 1.0)}]
+  set net [clock_buffer clock_sram_$shelf $tap_buffer [lindex $nodes $node] $x $y]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set sram_taps $shelf $net
+}
+
+# Build the leaf trees under the register taps and the clock gates
+# With the nets listed, the builder leaves the spine alone. It takes them as one string of database names. Leaves of up to 24 registers within 50 um keep the
+# clock-pin slew under the limit.
+set gated_nets {}
+foreach net [dict values $gate_taps] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend gated_nets [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+}
+set tree_nets [lmap net [concat [dict values $register_taps] $gated_nets] {$net getName}]
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -root_buf $tap_buffer \
+  -buf_list [list $leaf_buffer] \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 50 \
+  -apply_ndr none \
+  -dont_use_dummy_load
+
+# Time the tree with placement parasitics
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the tap, gate or SRAM tap that feeds a clock pin
+proc feeder {iterm} {
+  set net [$iterm getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set name [$driver getName]
+    if {[string match clock_tap_* $name] || [string match clock_sram_* $name] || \
+        [string match ICG* [[$driver getMaster] getName]]} {
+      return $name
+    }
+    if {[$driver findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Mean register arrival under each tap and gate, and SRAM arrival under each SRAM tap, at SS and FF
+# An SRAM pin's arrival property is the slow one, so its FF figure is left empty.
+proc group_arrivals {} {
+  global sram_taps
+  set groups {}
+  lassign [::clock_arrival::measure core_clk] name pins
+  dict for {pin corners} $pins {
+    dict lappend groups [feeder [sta::sta_to_db_pin $pin]] \
+      [list [expr {[dict get $corners SS] * 1e12}] [expr {[dict get $corners FF] * 1e12}]]
+  }
+  dict for {shelf net} $sram_taps {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      dict lappend groups clock_sram_$shelf [list [get_property $pin arrival_max_rise] ""]
+    }
+  }
+  return [dict map {group times} $groups {
+    set slow [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
+    set fast [lmap time $times {lindex $time 1}]
+    if {"" in $fast} {
+      list $slow ""
+    } else {
+      list $slow [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]
+    }
+  }]
+}
+
+# Insert delay buffers in series in front of a pin
+proc delay_pin {iterm count} {
+  global block db delay_buffer
+  set location [[$iterm getInst] getLocation]
+  set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  for {set index 0} {$index < $count} {incr index} {
+    set suffix 0
+    while {[$block findInst clock_delay_${name}_$suffix] ne "NULL"} {
+      incr suffix
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] clock_delay_${name}_$suffix]
+    set net [odb::dbNet_create $block clock_delay_${name}_${suffix}_clk]
+    $net setSigType CLOCK
+    set source [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# Print the arrival of each group
+proc report_groups {title} {
+  set arrivals [group_arrivals]
+  foreach group [lsort [dict keys $arrivals]] {
+    lassign [dict get $arrivals $group] slow fast
+    puts [format "CTS %s %-45s SS %6.1f ps, FF %s" $title $group $slow \
+      [expr {$fast eq "" ? "not measured" : [format "%.1f ps" $fast]}]]
+  }
+  return $arrivals
+}
+report_worst_slack -max
+set arrivals [report_groups built]
+
+# Measure the delay of one buffer on the earliest register tap, at both corners
+set target_slow 0.0
+set target_fast 0.0
+set earliest ""
+dict for {group time} $arrivals {
+  if {![string match clock_tap_* $group]} continue
+  lassign $time slow fast
+  set target_slow [expr {max($target_slow, $slow)}]
+  set target_fast [expr {max($target_fast, $fast)}]
+  if {$earliest eq "" || $slow < [lindex [dict get $arrivals $earliest] 0]} {
+    set earliest $group
+  }
+}
+set sram_lead 100.0
+delay_pin [[$block findInst $earliest] findITerm A] 1
+estimate_parasitics -placement
+lassign [dict get [group_arrivals] $earliest] slow fast
+set step_slow [expr {$slow - [lindex [dict get $arrivals $earliest] 0]}]
+set step_fast [expr {$fast - [lindex [dict get $arrivals $earliest] 1]}]
+puts [format "CTS target %.1f ps at SS and %.1f ps at FF, one delay buffer %.1f and %.1f ps" \
+  $target_slow $target_fast $step_slow $step_fast]
+
+# Delay every early tap and gate to the latest register tap, and each SRAM tap to lead it
+# A tap is delayed at its input and a gate at its clock pin, so that only the late branch is slowed. Where
+# both corners are measured, the count splits the remaining error evenly between them. An SRAM clocked
+# with its registers would need its 50 ps of hold on every address and data pin from hold buffers, and
+# the read paths have about 450 ps to spare, so the SRAMs take their edge up to 100 ps ahead. A buffer's
+# delay depends on what it drives, so a second pass takes up what the first left.
+foreach pass {1 2} {
+  dict for {group time} $arrivals {
+    lassign $time slow fast
+    if {$group eq ""} {
+      puts [format "CTS registers under no tap or gate at %.1f ps" $slow]
+      continue
+    }
+    set pin [expr {[string match clock_\[ts\]* $group] ? "A" : "CLK"}]
+    set lead [expr {[string match clock_sram_* $group] ? $sram_lead : 0.0}]
+    set early_slow [expr {$target_slow - $lead - $slow}]
+    if {$fast eq ""} {
+      set count [expr {int(round($early_slow / $step_slow))}]
+      set early_fast "not measured"
+    } else {
+      set early [expr {$target_fast - $fast}]
+      set count [expr {int(round(($early_slow + $early) / ($step_slow + $step_fast)))}]
+      set early_fast [format "%.1f ps" $early]
+    }
+    set count [expr {$count - ($pass == 1 && $group eq $earliest)}]
+    if {$count > 0} {
+      delay_pin [[$block findInst $group] findITerm $pin] $count
+    }
+    puts [format "CTS pass %d: %s %.1f ps early at SS, %s at FF, %d delay buffers" $pass $group $early_slow \
+      $early_fast [expr {max($count, 0) + ($pass == 1 && $group eq $earliest)}]]
+  }
+  estimate_parasitics -placement
+  set arrivals [group_arrivals]
+}
+
+report_groups balanced
+
+# Keep the spine and the taps as built
+foreach net [concat $nodes [dict values $branches] [dict values $gate_taps] [dict values $sram_taps]] {
+  set_dont_touch [get_nets [$net getName]]
+}
+
+# Read the constraints of the flow for the report
+read_sdc constraints/isc_unit.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the arrivals and the skew
 proc report_arrivals {} {
   set inputs [get_ports -filter "direction == input" {bcast_* rsum_* link_* nz_* axi_* aclk_phase east_end}]
   set outputs [get_ports -filter "direction == output" {bcast_* rsum_* link_* nz_* axi_*}]
@@ -39,7 +399,6 @@ proc report_arrivals {} {
     foreach group {all port} {
       set times {}
       dict for {pin corners} $pins {
-        if {[get_full_name [$pin instance]] eq "u_clock_divider.u_aclk_reg"} continue
         if {$group eq "port" && ![dict exists $on_port [get_full_name [$pin instance]]]} continue
         lappend times [expr {[lindex $corners 1] * 1e12}]
       }
@@ -53,168 +412,145 @@ proc report_arrivals {} {
     }
   }
 }
-
-# Take the SRAM clock pins off core_clk
-# The tree builder would give the nine SRAMs a macro tree of their own, well ahead of the flops, so they
-# join the register tree once it is built.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
-  set clock_pin [$inst findITerm clk]
-  lappend srams $inst
-  $clock_pin disconnect
-}
-puts "CTS [llength $srams] SRAM clock pins held back"
-
-# Take the divider's scan bypass off core_clk
-# The tree builder would treat the mux input as a macro pin and balance the whole register tree against it.
-# It only matters in scan mode, and joins the divider register's net after the tree is built.
-set bypass_pin [[$block findInst u_clock_divider.u_aclk_mux] findITerm B1]
-$bypass_pin disconnect
-set micron [$block getDbUnitsPerMicron]
-
-# Build the tree from the north pin
-# Clock wires are estimated on M5, not the platform's 51 ohm/um. Leaves of up to 30 registers keep the
-# tree one level shallower than the default clusters.
-clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_SL \
-  -buf_list {BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
-  -apply_ndr none \
-  -dont_use_dummy_load
-
-# Drive the trunk from a BUFx24 at the north pin
-# The tree's root lies at the middle of the registers, so the trunk runs south from the pin over the weight
-# shelf, and the port's own driver would otherwise see all of it.
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
-set entry_y [expr {[$pin_box yMin] / double($micron) - 2.0}]
-insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net core_clk -location [list $entry_x $entry_y] \
-  -buffer_name clock_entry -net_name core_clk_trunk
-
-# Hang each SRAM on the leaf net that clocks most of its wrapper registers
-# Those registers face the macro across the channel, so the SRAM gets their arrival and a short wire.
-foreach sram $srams {
-  set wrapper [string range [$sram getName] 0 [string last . [$sram getName]]]
-  set counts {}
-  foreach inst [$block getInsts] {
-    if {![string match "${wrapper}*" [$inst getName]] || $inst eq $sram} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    dict incr counts [[$clock_pin getNet] getName]
-  }
-  set best ""
-  dict for {net count} $counts {
-    if {$best eq "" || $count > [dict get $counts $best]} {
-      set best $net
-    }
-  }
-  if {$best eq ""} {
-    error "no clock leaf found for [$sram getName]"
-  }
-  [$sram findITerm clk] connect [$block findNet $best]
-  puts "CTS [$sram getName] clocked from $best ([dict get $counts $best] wrapper registers)"
-}
-
-# Time the tree with placement parasitics
-set ::clock_tree_built 1
-read_sdc constraints/isc_unit.func.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_arrivals
-
-# Insert buffers in series in front of a clock pin, next to its cell
-# The buffers are made in the database, because insert_buffer -load_pins crashes on these pins.
-proc delay_clock_pin {iterm count} {
-  global block
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set location [[$iterm getInst] getLocation]
-  set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-  for {set i 0} {$i < $count} {incr i} {
-    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_delay_${name}_*]]
-    set buffer [odb::dbInst_create $block $master clock_delay_${name}_$index]
-    set net [odb::dbNet_create $block clock_delay_${name}_$index]
-    set source [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-  }
-  estimate_parasitics -placement
-}
-
-# Tap the divider register and the scan bypass from the trunk at the pin
-# aclk reaches its registers through the divider's clock-to-output, the mux and a tree of its own, so the
-# divider must be clocked well ahead of the core_clk registers, and the pin is the earliest point near it.
-set entry_output [[[lindex [[$block findNet core_clk] getITerms] 0] getInst] findITerm Y]
-set tap [$entry_output getNet]
-set divider_pin [[$block findInst u_clock_divider.u_aclk_reg] findITerm CLK]
-$divider_pin disconnect
-$divider_pin connect $tap
-$bypass_pin connect $tap
-estimate_parasitics -placement
-
-# Delay the divider until aclk arrives with core_clk
-# One buffer first gives its delay, from which the rest are counted.
-set early [expr {[mean_clock_arrival core_clk] - [mean_clock_arrival aclk]}]
-delay_clock_pin $divider_pin 1
-set step [expr {$early - ([mean_clock_arrival core_clk] - [mean_clock_arrival aclk])}]
-set count [expr {max(0, round(($early - $step) / $step))}]
-delay_clock_pin $divider_pin $count
-puts [format "CTS aclk was %.1f ps early, divider delayed by %d buffers of %.1f ps" $early [expr {$count + 1}] $step]
-
-# Delay the scan bypass to the divider's output, so aclk keeps its arrival in scan mode
-set lag [expr {[get_property [get_pins u_clock_divider.u_aclk_mux/A1] arrival_max_rise] - \
-  [get_property [get_pins u_clock_divider.u_aclk_mux/B1] arrival_max_rise]}]
-set count [expr {max(0, round($lag / $step))}]
-delay_clock_pin $bypass_pin $count
-puts [format "CTS scan bypass delayed by %d buffers for %.1f ps" $count $lag]
-
-# Delay each clock gate whose registers arrive early
-# The tree builder balances the gated branches only coarsely. A later gate clock also widens the window of
-# its enable. One buffer on the earliest gate gives the step for the rest.
-set gate_times {}
-lassign [::clock_arrival::measure core_clk] name pins
-dict for {pin corners} $pins {
-  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
-  while {[$net getFirstOutput] ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      dict lappend gate_times [$driver getName] [expr {[lindex $corners 1] * 1e12}]
-      break
-    }
-    if {![string match BUF* $master]} break
-    set net [[$driver findITerm A] getNet]
-  }
-}
-set core_mean [mean_clock_arrival core_clk]
-set gates {}
-dict for {gate times} $gate_times {
-  lappend gates [list $gate [expr {$core_mean - [tcl::mathop::+ {*}$times] / [llength $times]}]]
-}
-set gates [lsort -real -decreasing -index 1 $gates]
-set gate [lindex $gates 0 0]
-set clock_pin [[$block findInst $gate] findITerm CLK]
-set before [get_property [get_pins $gate/CLK] arrival_max_rise]
-delay_clock_pin $clock_pin 1
-set step [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] - $before}]
-foreach entry $gates {
-  lassign $entry gate early
-  set count [expr {round($early / $step) - ($entry eq [lindex $gates 0])}]
-  if {$count > 0} {
-    delay_clock_pin [[$block findInst $gate] findITerm CLK] $count
-  }
-  puts [format "CTS gate %s: registers %.1f ps early, %d buffers of %.1f ps" $gate $early \
-    [expr {max(0, $count) + ($entry eq [lindex $gates 0])}] $step]
-}
-
 report_arrivals
 report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Find the flop whose scan input a net feeds, through port and repair buffers
+proc scan_load {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth < 4} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set found [scan_load [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Order flops by nearest neighbour from a point
+proc nearest_order {insts x y} {
+  set order {}
+  while {[llength $insts]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $insts $best]
+    lappend order $inst
+    set insts [lreplace $insts $best $best]
+    lassign [$inst getLocation] x y
+  }
+  return $order
+}
+
+# Restitch each scan chain leaf by leaf
+# Stitched by location before the tree, a chain hops between leaves of different arrival, and most of those
+# hops then missed hold at FF (2,735 of the 3,596 hold endpoints of run cts-3 were scan inputs). Each chain
+# keeps its flops, its length and its last flop, which never sits on a synchronizer's first stage, and
+# takes the rest one leaf at a time, each leaf and each flop in it nearest first.
+set report [open $build/8_cts_chains.rpt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set net $head
+  while {[set inst [scan_load $net]] ne ""} {
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      error "scan chain $chain stops at [$inst getName] with no QN net"
+    }
+  }
+  if {[llength $flops] < 2} {
+    error "scan chain $chain: found [llength $flops] flops from scan_in\[$chain\]"
+  }
+  set last [lindex $flops end]
+  set leaves {}
+  foreach inst [lrange $flops 0 end-1] {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  lassign [[lindex $flops 0] getLocation] x y
+  set order {}
+  while {[dict size $leaves]} {
+    set best ""
+    set best_distance ""
+    dict for {leaf insts} $leaves {
+      foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    set leaf_order [nearest_order [dict get $leaves $best] $x $y]
+    lappend order {*}$leaf_order
+    lassign [[lindex $leaf_order end] getLocation] x y
+    dict unset leaves $best
+  }
+  lappend order $last
+
+  # Rewire the scan inputs in the new order
+  set source [[[lindex $flops 0] findITerm SI] getNet]
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  set net $source
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # Remove the repair buffers that the old order left without loads
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+    }
+  }
+  set hops 0
+  set previous ""
+  foreach inst $order {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$leaf ne $previous} {
+      incr hops
+    }
+    set previous $leaf
+  }
+  puts $report "chain $chain length [llength $order]"
+  foreach inst $order {
+    puts $report "  [$inst getName]"
+  }
+  puts [format "CTS scan chain %d: %d flops on %d leaf runs" $chain [llength $order] $hops]
+}
+close $report
 
 # Legalize the clock buffers
 detailed_placement

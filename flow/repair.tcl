@@ -2,6 +2,47 @@
 
 source flow/load.tcl
 open_stage $build/6_scan.odb func 1
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Buffer every switching port that meets logic directly
+# Synthesis leaves the resets, a scan input and a scan output wired straight to their flops. Ports held
+# by a tie cell don't switch and keep it.
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] eq "core_clk" || [$net getSigType] in {POWER GROUND}} continue
+  set iterms [$net getITerms]
+  set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+  if {[llength $iterms] == 1 && [string match BUF* [lindex $masters 0]]} continue
+  if {[lsearch -glob $masters TIE*] >= 0} continue
+  set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "REPAIR port [$bterm getName] buffered by $name"
+  incr buffered
+}
+puts "REPAIR $buffered ports buffered"
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

@@ -88,3 +88,13 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 0 router markers; ``signoff`` drc and lvs pass
      - 25,602 (cells, taps and SRAMs, 53.6 %)
      - ``2026-12-26-route3-signoff.rst``
+   * - cts-3
+     - clock-gate divider, designed tree, scan chains restitched, repair in both modes, global
+       route
+     - −449.7 before repair, +10.2 after global route
+     - 
+     - −49.0 at FF before repair, +5.1 at SS after global route
+     - 0
+     - not run
+     - 24,905 (cells, taps and SRAMs, 52 %)
+     - ``2026-12-26-cts3.rst``

@@ -7,6 +7,8 @@ set corners {SS TT FF}
 set modes {func shift}
 set insertion_limit_ps {core_clk 350 aclk 420}
 set skew_limit_ps 80
+set slew_limit_ps 60
+set slew_corner TT
 set session_seconds 1800
 
 # A net that clocks more registers than this directly has no tree above it.
@@ -155,9 +157,71 @@ set ::clock_tree_built 1
 read_sdc constraints/isc_unit.$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Free scan_mode in shift
+# The timer passes no rising edge through a clock gate whose test enable is held at 1, which would leave the
+# aclk registers without a clock here. Free, the divider's gate passes core_clk as it does in shift.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_mode]
+}
+
+# Read the slew at every pin of the clock tree
+# The clock pins of registers, gates and SRAMs are held to the limit at TT. Buffer and gate pins on the way
+# are reported at every corner.
+set seen {}
+set sink_count 0
+set tree_count 0
+set worst_sink ""
+set worst_tree ""
+set slow_sinks {}
+foreach clock [all_clocks] {
+  foreach db_net [sta::find_clk_nets $clock] {
+    if {[dict exists $seen [$db_net getName]]} continue
+    dict set seen [$db_net getName] 1
+    set net [get_nets -quiet [$db_net getName]]
+    if {$net eq ""} {
+      miss "clock net [$db_net getName] is unknown to the timer"
+      continue
+    }
+    foreach pin [get_pins -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} {
+        miss "no slew at clock pin [get_full_name $pin]"
+        continue
+      }
+      set sink [expr {[get_property $pin direction] eq "input" && [get_property $pin name] in {CLK clk}}]
+      if {$sink} {
+        incr sink_count
+        if {$worst_sink eq "" || $slew > [lindex $worst_sink 1]} {
+          set worst_sink [list [get_full_name $pin] $slew]
+        }
+        if {$slew > $slew_limit_ps} {
+          lappend slow_sinks [list [get_full_name $pin] $slew]
+        }
+      } else {
+        incr tree_count
+        if {$worst_tree eq "" || $slew > [lindex $worst_tree 1]} {
+          set worst_tree [list [get_full_name $pin] $slew]
+        }
+      }
+    }
+  }
+}
+if {$worst_sink eq ""} {
+  miss "no clock pin found on the clock nets"
+} else {
+  puts [format "CLOCKS %s %s slew: %d clock pins, worst %.1f ps at %s, %d over %d ps" $corner $mode $sink_count \
+    [lindex $worst_sink 1] [lindex $worst_sink 0] [llength $slow_sinks] $slew_limit_ps]
+  puts [format "CLOCKS %s %s slew: %d other tree pins, worst %.1f ps at %s" $corner $mode $tree_count \
+    [lindex $worst_tree 1] [lindex $worst_tree 0]]
+  if {$corner eq $slew_corner && [llength $slow_sinks]} {
+    miss [format "%d clock pins over %d ps of slew at %s, worst %.1f ps at %s" [llength $slow_sinks] \
+      $slew_limit_ps $corner [lindex $worst_sink 1] [lindex $worst_sink 0]]
+  }
+}
+
 # Find the aclk domain by tracing the divider's output through buffers and gates
 set domain {}
-set front [get_pins u_clock_divider.u_aclk_mux/Y]
+set front [get_pins u_clock_divider.u_aclk_gate/GCLK]
 set register_cells {}
 foreach cell [all_registers -cells] {
   dict set register_cells [get_full_name $cell] 1

@@ -6,6 +6,7 @@ import sys
 
 NAME = "utilization"
 UTILIZATION_LIMIT_PCT = 52.0
+UTILIZATION_FLOOR_PCT = 51.0
 ABUTMENT_PITCH_UM = 1.728
 FILL_TYPES = {"CORE_SPACER"}
 
@@ -21,21 +22,26 @@ def verdict(reason=None):
 def arguments():
     path = "build/isc_unit/6_final.odb"
     limit = UTILIZATION_LIMIT_PCT
+    floor = UTILIZATION_FLOOR_PCT
     words = sys.argv[1:]
     while words:
         word = words.pop(0)
-        if word == "--limit":
+        if word in ("--limit", "--floor"):
             if not words:
-                verdict("--limit needs a percentage")
+                verdict(f"{word} needs a percentage")
             try:
-                limit = float(words.pop(0))
+                value = float(words.pop(0))
             except ValueError:
-                verdict("--limit needs a percentage")
+                verdict(f"{word} needs a percentage")
+            if word == "--limit":
+                limit = value
+            else:
+                floor = value
         elif word.startswith("-"):
             verdict(f"unknown option {word}")
         else:
             path = word
-    return path, limit
+    return path, limit, floor
 
 
 def overlap(box, x0, y0, x1, y1):
@@ -44,7 +50,7 @@ def overlap(box, x0, y0, x1, y1):
     return max(width, 0) * max(height, 0)
 
 
-def measure(path, limit):
+def measure(path, limit, floor):
     try:
         import odb
     except ImportError:
@@ -133,17 +139,20 @@ def measure(path, limit):
           f"(core {core_width:.3f} x {core_height:.3f} um, height/width {core_height / core_width:.3f}, "
           f"{100.0 * um(um(used)) / (core_width * core_height):.2f}%)")
 
-    # Hold the core to the limit
+    # Hold the core between the floor and the limit
+    # A core filled below the floor is larger than the cells need, and the outline should shrink.
     if utilization > limit:
         verdict(f"utilization is {utilization:.2f}% of the core, above {limit:.1f}%")
-    print(f"{NAME}: {utilization:.2f}% of the core, limit {limit:.1f}%")
+    if utilization < floor:
+        verdict(f"utilization is {utilization:.2f}% of the core, below {floor:.1f}%")
+    print(f"{NAME}: {utilization:.2f}% of the core, between {floor:.1f}% and {limit:.1f}%")
     verdict()
 
 
 # Read the database in a child process
 # OpenDB aborts the whole process on a file that is not a database, so the parent is left to report it.
 def main():
-    path, limit = arguments()
+    path, limit, floor = arguments()
     print(f"{NAME}: reading {path}")
     if not os.path.isfile(path):
         verdict(f"no {path}")
@@ -152,7 +161,7 @@ def main():
     if child == 0:
         code = 1
         try:
-            measure(path, limit)
+            measure(path, limit, floor)
         except SystemExit as stop:
             code = stop.code
         except Exception as error:
