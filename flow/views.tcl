@@ -9,6 +9,181 @@ file mkdir $views
 set ::clock_tree_built 1
 read_db $build/6_final.odb
 
+# Port timing and Liberty edits
+
+# Arrivals at an output (max rise, max fall, min rise, min fall), or none where one is missing
+proc output_arrivals {port} {
+  set pin [sta::get_port_pin $port]
+  set times {}
+  foreach key {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    set time [get_property $pin $key]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      return {}
+    }
+    lappend times $time
+  }
+  return $times
+}
+
+# Delay tables of a driving cell: the index lists and values of its rise and fall delays, by input slew and load
+proc driver_tables {cell files} {
+  foreach file $files {
+    set channel [open $file rb]
+    if {[string match *.gz $file]} {
+      zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+    set start [string first "cell ($cell)" $text]
+    if {$start < 0} continue
+    set tables {}
+    foreach table {cell_rise cell_fall} {
+      set pattern [string map [list TABLE $table] {TABLE \(\S+\) \{\s*index_1 \("([^"]*)"\);\s*index_2 \("([^"]*)"\);\s*values \(([^)]*)\)}]
+      if {![regexp -start $start $pattern $text -> slews loads values]} {
+        error "views: no $table table for $cell in $file"
+      }
+      set axes {}
+      foreach numbers [list $slews $loads [string map {\\ "" \" ""} $values]] {
+        lappend axes [lmap number [split $numbers ,] {string trim $number}]
+      }
+      dict set tables $table $axes
+    }
+    return $tables
+  }
+  error "views: no Liberty of $cell among the corner's files"
+}
+
+# Segment of an axis around a value and the fraction along it, the end segments extended as the timer does
+proc axis_position {axis value} {
+  set i 0
+  while {$i < [llength $axis] - 2 && $value > [lindex $axis $i+1]} {
+    incr i
+  }
+  lassign [lrange $axis $i $i+1] low high
+  return [list $i [expr {($value - $low) / ($high - $low)}]]
+}
+
+# Delay of a driving cell into a lumped load, less its delay into none, from an ideal input edge
+# This is the delay that OpenSTA puts on an input port for set_driving_cell.
+proc driver_delay {tables table load} {
+  lassign [dict get $tables $table] slews loads values
+  lassign [axis_position $slews 0.0] row slew_fraction
+  set delays {}
+  foreach cap [list $load 0.0] {
+    lassign [axis_position $loads $cap] column load_fraction
+    set corners {}
+    foreach r [list $row [expr {$row + 1}]] {
+      set low [lindex $values [expr {$r * [llength $loads] + $column}]]
+      set high [lindex $values [expr {$r * [llength $loads] + $column + 1}]]
+      lappend corners [expr {$low + $load_fraction * ($high - $low)}]
+    }
+    lassign $corners near far
+    lappend delays [expr {$near + $slew_fraction * ($far - $near)}]
+  }
+  return [expr {[lindex $delays 0] - [lindex $delays 1]}]
+}
+
+# Hand every pin group of a Liberty text to a command, with the pin's name, its header and its timing groups
+proc rewrite_pins {text command} {
+  set result {}
+  set pin ""
+  foreach line [split $text \n] {
+    if {$pin eq ""} {
+      if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} {
+        set header [list $line]
+        set groups {}
+        set group ""
+      } else {
+        lappend result $line
+      }
+    } elseif {$group ne ""} {
+      append group \n $line
+      if {$line eq "      \}"} {
+        lappend groups $group
+        set group ""
+      }
+    } elseif {$line eq "      timing() \{"} {
+      set group $line
+    } elseif {$line eq "    \}"} {
+      lappend result [{*}$command $pin [join $header \n] $groups] $line
+      set pin ""
+    } else {
+      lappend header $line
+    }
+  }
+  return [join $result \n]
+}
+
+# Add an offset to the values of one table or constraint of a timing group
+proc shift_values {group table offset} {
+  set pattern [string map [list TABLE $table] {TABLE\([^)]*\) \{[^\}]*values\("([^"]*)"\)}]
+  if {![regexp -indices $pattern $group -> place]} {
+    error "views: no $table in\n$group"
+  }
+  set values [lmap value [split [string range $group {*}$place] ,] {
+    format %.5f [expr {[string trim $value] + $offset}]
+  }]
+  return [string replace $group {*}$place [join $values ,]]
+}
+
+# Value of a load table of a timing group at one load, interpolated as the timer does
+proc table_value {group table load} {
+  set pattern [string map [list TABLE $table] {TABLE\([^)]*\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}]
+  if {![regexp $pattern $group -> index values]} {
+    error "views: no $table table in\n$group"
+  }
+  set loads [lmap value [split $index ,] {string trim $value}]
+  set delays [lmap value [split $values ,] {string trim $value}]
+  lassign [axis_position $loads $load] i fraction
+  lassign [lrange $delays $i $i+1] low high
+  return [expr {$low + $fraction * ($high - $low)}]
+}
+
+# Shift a clock-to-output arc so that it gives the rise and fall arrivals at the load
+proc anchor_arc {group load rise fall} {
+  set group [shift_values $group cell_rise [expr {$rise - [table_value $group cell_rise $load]}]]
+  return [shift_values $group cell_fall [expr {$fall - [table_value $group cell_fall $load]}]]
+}
+
+# Set the arcs of one port to the measured figures
+# Setup and hold lose the input driver's delay. An output gets one clock-to-output arc from the late arrivals and
+# one from the early ones, since the kit's capacitance ranges make early paths some 5% faster and the tool writes
+# only the late arc. OpenSTA keeps a second arc between the same pins only if their conditions differ, so the early
+# arc carries an SDF condition.
+proc set_port_arcs {pin header groups} {
+  global driver output_arrivals
+  set pin_load 0.0
+  regexp {capacitance : ([0-9.]+);} $header -> pin_load
+  set setup "*timing_type : setup_*"
+  set hold "*timing_type : hold_*"
+  if {[llength [lsearch -all -glob $groups $setup]] || [llength [lsearch -all -glob $groups $hold]]} {
+    set rise [driver_delay $driver cell_rise $pin_load]
+    set fall [driver_delay $driver cell_fall $pin_load]
+    set groups [lmap group $groups {
+      if {[string match $setup $group]} {
+        set group [shift_values $group rise_constraint [expr {-$rise}]]
+        shift_values $group fall_constraint [expr {-$fall}]
+      } elseif {[string match $hold $group]} {
+        set group [shift_values $group rise_constraint $rise]
+        shift_values $group fall_constraint $fall
+      } else {
+        set group
+      }
+    }]
+  }
+  set edge "*timing_type : rising_edge;*"
+  set arcs [lsearch -all -inline -glob $groups $edge]
+  if {[dict exists $output_arrivals $pin] && [llength $arcs]} {
+    lassign [dict get $output_arrivals $pin] load max_rise max_fall min_rise min_fall
+    set load [expr {$load + $pin_load}]
+    set late [anchor_arc [lindex $arcs 0] $load $max_rise $max_fall]
+    set early [anchor_arc [lindex $arcs 0] $load $min_rise $min_fall]
+    set early [string map {"rising_edge;" "rising_edge;\n        sdf_cond : \"early\";"} $early]
+    set groups [concat [lsearch -all -inline -not -glob $groups $edge] [list $late $early]]
+  }
+  return [join [concat [list $header] $groups] \n]
+}
+
 if {$view in {SS TT FF}} {
   # Read the corner's Liberty alone
   foreach vt {LVT RVT SLVT} {
@@ -21,10 +196,14 @@ if {$view in {SS TT FF}} {
   read_liberty $sram_lib
 
   # Constrain without input drivers
-  # write_timing_model counts the driving cell of the clock port into every arc, so the copy leaves it out.
+  # write_timing_model counts the driving cell of the clock port into every arc, so the copy leaves it out. The data
+  # inputs get their driver back further down.
   set source [open constraints/isc_unit.func.sdc]
   set constraints [read $source]
   close $source
+  if {![regexp -line {^set_driving_cell -lib_cell (\S+)} $constraints -> input_driver]} {
+    error "views: no set_driving_cell in constraints/isc_unit.func.sdc"
+  }
   regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
   set undriven $build/views_undriven.sdc
   set copy [open $undriven w]
@@ -33,15 +212,40 @@ if {$view in {SS TT FF}} {
   read_sdc $undriven
   set_propagated_clock [all_clocks]
 
+  # Time the arcs alone
+  # write_timing_model leaves derates out, and the arrivals measured below for its arcs must do the same. The hold
+  # cut on the resets would drop their hold arcs, which a top cuts on its own.
+  unset_timing_derate
+  unset_path_exceptions -hold -from [get_ports {core_rst_n aresetn}]
+
   # Extract the routed parasitics
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/isc_unit_$view.spef
   read_spef $views/isc_unit_$view.spef
-
-  # Write the timing model with core_clk alone on the clock pin
   report_worst_slack -max
   report_worst_slack -min
+
+  # Measure the clock-to-output of every output at its SDC load
+  # write_timing_model adds the output driver's delay into the load to an arrival that already holds it, and keeps
+  # one arc where both clocks launch an output, so its tables are moved onto these arrivals below.
+  set output_arrivals {}
+  foreach port [all_outputs] {
+    set times [output_arrivals $port]
+    if {[llength $times]} {
+      set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+      dict set output_arrivals [get_full_name $port] [list $load {*}$times]
+    }
+  }
+  puts "VIEWS measured [dict size $output_arrivals] outputs"
+
+  # Drive the data inputs
+  # The driver sets the slew at each pin, but write_timing_model also counts its delay into the setup and hold arcs,
+  # where a top adds the delay of its own driver, so that delay is taken out of the arcs below.
+  set_driving_cell -lib_cell $input_driver [all_inputs -no_clocks]
+  set driver [driver_tables $input_driver [lmap lib [get_libs *] {get_property $lib filename}]]
+
+  # Write the timing model with core_clk alone on the clock pin
   set core_model $build/views_core_$view.lib
   write_timing_model -library_name isc_unit_$view -cell_name isc_unit $core_model
 
@@ -50,7 +254,7 @@ if {$view in {SS TT FF}} {
   # the pin, aclk still reaches its registers only through the divider, so their arcs count from the core_clk rising
   # edge on which aclk rises.
   set divider [get_property [get_clocks aclk] sources]
-  create_generated_clock -name aclk -source [get_ports core_clk] -master_clock core_clk -divide_by 2 -add \
+  create_generated_clock -name aclk -source [get_ports core_clk] -master_clock core_clk -edges {1 2 5} -add \
     [concat [get_ports core_clk] $divider]
   set_sense -type clock -stop_propagation -clocks [get_clocks aclk] [get_ports core_clk]
   set_propagated_clock [all_clocks]
@@ -69,8 +273,11 @@ if {$view in {SS TT FF}} {
   if {![regexp $clock_pin_group $core_text clock_pin] || ![regexp -indices $clock_pin_group $aclk_text place]} {
     error "views: no core_clk pin in $core_model or $aclk_model"
   }
+  set model_text [string replace $aclk_text {*}$place $clock_pin]
+
+  # Set the port arcs to the measured figures
   set model [open $views/isc_unit_$view.lib w]
-  puts -nonewline $model [string replace $aclk_text {*}$place $clock_pin]
+  puts -nonewline $model [rewrite_pins $model_text set_port_arcs]
   close $model
   puts "VIEWS wrote $views/isc_unit_$view.lib and .spef"
 } else {
