@@ -5,16 +5,27 @@ set ::clock_tree_built 1
 set step $::env(ECO)
 set candidates $build/12_eco_candidates.tcl
 set removals $build/12_eco_removals.tcl
+set hold_fixes $build/12_eco_hold.tcl
+set changed_nets $build/12_eco_nets.tcl
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_target 5.0
+set setup_margin 5.0
 
-# Time the routed database at one corner with extracted parasitics
-proc open_routed {database corner} {
-  global platform build
+# Time a routed database at one corner with its extracted parasitics
+proc open_routed {database spef corner} {
   open_stage $database func 1 $corner
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/12_eco_$corner.spef
-  read_spef $build/12_eco_$corner.spef
+  read_spef $spef
+}
+
+# Report the worst slack, the total negative slack and the failing endpoints
+proc report_slack {min_max corner label} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
+  set count [sta::endpoint_violation_count $min_max]
+  set check [expr {$min_max eq "max" ? "setup" : "hold"}]
+  puts [format "ECO %s %s at %s: worst %.1f ps, total %.1f ps, %d endpoints failing" \
+    $label $check $corner $worst $total $count]
 }
 
 # Delay of a buffer at the session's corner, input to output, rising
@@ -27,12 +38,83 @@ proc buffer_delay {name kind} {
   return [expr {$out - $in}]
 }
 
+# Median delay of the hold cell, read from the hold buffers already placed
+proc hold_cell_delay {kind} {
+  global hold_cell
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $hold_cell || ![string match hold* [$inst getName]]} continue
+    lappend delays [buffer_delay [$inst getName] $kind]
+    if {[llength $delays] >= 400} break
+  }
+  set delays [lsort -real $delays]
+  return [lindex $delays [expr {[llength $delays] / 2}]]
+}
+
+# Take a buffer out by moving its loads to its input net
+# remove_buffers merges the two nets, and the incremental global router then stops with GRT-0703,
+# because it cannot join routes loaded from the guides of a routed database at the buffer's pins.
+# Connecting the loads one by one leaves the router an ordinary dirty net instead.
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]]} {
+    return ""
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return [$input getName]
+}
+
+# Put a buffer in front of one load pin
+# insert_buffer -load_pins stops with signal 8 in the detailed placer (dpl::Opendp::pointOffMacro)
+# when no placement has run in the session, so the buffer is made in the database.
+proc add_buffer {iterm master name x y} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set output [odb::dbNet_create $block ${name}_net]
+  set inst [odb::dbInst_create $block $master $name]
+  $iterm disconnect
+  $iterm connect $output
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Put a buffer in front of an output port
+# The port keeps its net, and the driver and every other load move to a new one.
+proc add_port_buffer {bterm master name x y} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set input [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 if {$step eq "find"} {
   # List the hold buffers on every path that misses setup at the slow corner
   # Hold repair at the fast corner, timed with placement estimates, strung up to 12 buffers on some
   # paths, which then miss setup once routed.
-  open_routed $build/11_route.odb SS
-  report_worst_slack -max
+  open_routed $build/11_route.odb $build/11_route.spef SS
+  report_slack max SS before
   set failing {}
   foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     set buffers {}
@@ -57,8 +139,8 @@ if {$step eq "find"} {
   puts "ECO $count endpoints miss setup at SS"
 } elseif {$step eq "choose"} {
   # Keep enough hold buffers on each failing path to hold 25 ps of hold slack at the fast corner
-  open_routed $build/11_route.odb FF
-  report_worst_slack -min
+  open_routed $build/11_route.odb $build/11_route.spef FF
+  report_slack min FF before
   set removed {}
   set source [open $candidates]
   foreach line [split [string trim [read $source]] \n] {
@@ -82,55 +164,197 @@ if {$step eq "find"} {
   puts $out [dict keys $removed]
   close $out
   puts "ECO [dict size $removed] hold buffers to remove"
-} else {
-  # Remove the chosen buffers and route the changed nets again
-  # The incremental global router starts from the routed wires, so it runs on the routed database.
-  open_stage $build/11_route.odb func 1 SS
+
+  # List the endpoints under the hold target with the delay that each needs at the fast corner
+  set delay [hold_cell_delay min]
+  set out [open $hold_fixes w]
+  puts $out [list $hold_cell $delay]
+  set count 0
+  foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_full_name [[$end vertex] pin]]
+    puts $out [list $pin [expr {$hold_target - [sta::time_sta_ui [$end slack]]}]]
+    incr count
+  }
+  close $out
+  puts [format "ECO %d endpoints under %.1f ps of hold at FF, %s takes %.1f ps there" $count $hold_target $hold_cell $delay]
+} elseif {$step eq "apply"} {
+  # Open the slow corner with the extracted parasitics
+  # Nets that change are estimated from their new global routes, and every other net keeps its extracted model.
+  open_routed $build/11_route.odb $build/11_route.spef SS
+  est::set_parasitics_src global_routing
+  set block [ord::get_db_block]
   set source [open $removals]
   set names [string trim [read $source]]
   close $source
-  set block [ord::get_db_block]
-  if {![llength $names]} {
-    puts "ECO no buffers to remove"
-    write_db $build/12_eco.odb
+  set source [open $hold_fixes]
+  set hold_lines [split [string trim [read $source]] \n]
+  close $source
+  lassign [lindex $hold_lines 0] hold_cell fast_delay
+  set hold_lines [lrange $hold_lines 1 end]
+  if {![llength $names] && ![llength $hold_lines] && [sta::worst_slack_cmd max] >= 0} {
+    puts "ECO nothing to change"
+    set out [open $changed_nets w]
+    close $out
+    write_db $build/12_eco_placed.odb
     exit 0
   }
-  global_route -start_incremental
-  if {[llength $names]} {
-    # remove_buffers with no argument would strip every buffer, the clock tree included
-    foreach name $names {
-      if {[$block findInst $name] eq "NULL"} {
-        error "no buffer $name"
-      }
-    }
-    set nets {}
-    foreach name $names {
-      foreach pin {A Y} {
-        lappend nets [[[$block findInst $name] findITerm $pin] getNet]
-      }
-    }
-    set net_names [lmap net $nets {$net getName}]
-    remove_buffers {*}$names
 
-    # Drop the wires of the nets that lost a buffer, so that the router connects them again
-    foreach net_name [lsort -unique $net_names] {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  # Note each cell's master, so that only new and resized cells are legalized
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+
+  # Remove the chosen hold buffers
+  set touched {}
+  set kept 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no buffer $name"
+    }
+    set net [remove_buffer $inst]
+    if {$net eq ""} {
+      incr kept
+    } else {
+      lappend touched $net
+    }
+  }
+  puts "ECO [expr {[llength $names] - $kept}] hold buffers removed, $kept kept on ports"
+
+  # Delay each endpoint under the hold target by buffers at its pin, as far as its setup slack allows
+  set slow_delay [hold_cell_delay max]
+  set master [[ord::get_db] findMaster $hold_cell]
+  set added 0
+  set short 0
+  set index 0
+  foreach line $hold_lines {
+    lassign $line endpoint need
+    set pin [get_pins -quiet $endpoint]
+    if {[llength $pin]} {
+      set setup [get_property $pin slack_max]
+    } else {
+      set port [get_ports $endpoint]
+      set setup [get_property $port slack_max]
+    }
+    set wanted [expr {int(ceil($need / $fast_delay))}]
+    set allowed [expr {int(floor(($setup - $setup_margin) / $slow_delay))}]
+    set count [expr {min($wanted, max($allowed, 0))}]
+    if {$count < $wanted} {
+      incr short
+      puts [format "ECO %s: %d of %d buffers, setup %.1f ps at SS" $endpoint $count $wanted $setup]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      if {[llength $pin]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        add_buffer $iterm $master eco_hold$index [$box xCenter] [$box yCenter]
+      } else {
+        set bterm [sta::sta_to_db_port $port]
+        set box [$bterm getBBox]
+        add_port_buffer $bterm $master eco_hold$index [$box xCenter] [$box yCenter]
+      }
+      incr index
+      incr added
+    }
+  }
+  puts "ECO $added hold buffers added, $short endpoints short of the hold target"
+
+  # Repair setup at the slow corner, with every hold buffer left as it is
+  # Pin swaps and gate clones move loads between nets of cells that keep their master, which the
+  # rerouting below would miss, so both are left out.
+  set_dont_touch [get_cells {hold* eco_hold*}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  unset_dont_touch [get_cells {hold* eco_hold*}]
+
+  # Legalize only the new and resized cells
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "ECO [llength $changed] new or resized cells legalized"
+
+  # Drop the wires of every changed net, so that the detailed router connects it again
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched [$net getName]
       }
     }
   }
+  set touched [lsort -unique $touched]
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO [llength $touched] nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/12_eco_drc.rpt -verbose 1
+  connect_supplies
+  set out [open $changed_nets w]
+  puts $out $touched
+  close $out
+  write_db $build/12_eco_placed.odb
+} elseif {$step eq "route"} {
+  open_stage $build/12_eco_placed.odb func 1 SS
+  set_propagated_clock [all_clocks]
+  set source [open $changed_nets]
+  set touched [string trim [read $source]]
+  close $source
+  if {![llength $touched]} {
+    puts "ECO nothing to route"
+    write_db $build/12_eco.odb
+    file copy -force $build/11_route.spef $build/12_eco.spef
+    exit 0
+  }
+
+  # Route the changed nets along their new guides
+  # On a routed database the router assigns tracks to every net's guides and passes over the whole
+  # block again, so this step needs about the memory of the first detailed route (over 26 GB).
+  # Nets made special to hold their wires lost them when the router wrote back.
+  puts "ECO [llength $touched] nets to route"
+  detailed_route \
+    -output_drc $build/reports/12_eco_drc.rpt \
+    -droute_end_iter 20 \
+    -verbose 1
+  check_antennas -report_file $build/reports/12_eco_antennas.rpt
   set report [open $build/reports/12_eco_drc.rpt]
   set markers [llength [lsearch -all [split [read $report] \n] "*violation type:*"]]
   close $report
-  puts "ECO [llength $names] buffers removed, $markers DRC markers"
-  if {![design_is_routed]} {
+  puts "ECO $markers DRC markers"
+  if {![design_is_routed -verbose]} {
     error "the design has unrouted nets"
   }
   write_db $build/12_eco.odb
+
+  # Time the result at the slow corner with extracted parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/12_eco.spef
+  read_spef $build/12_eco.spef
+  report_slack max SS after
   if {$markers} {
     error "$markers DRC markers after the ECO route"
   }
+} else {
+  # Time the result at the fast corner
+  open_routed $build/12_eco.odb $build/12_eco.spef FF
+  report_slack min FF after
+  report_checks -path_delay min -group_path_count 20 -format end > $build/12_eco_hold.rpt
 }

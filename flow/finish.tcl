@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage $build/11_route.odb func 1 SS
+open_stage $build/12_eco.odb func 1 SS
 set block [ord::get_db_block]
 
 # Fill every gap in the rows
