@@ -19,17 +19,21 @@ proc required_pins {patterns} {
   return $found
 }
 
-# Find the clock arrival at a unit's registers
-# With the units as Liberty models at_mean_arrival finds no register, or only a unit's clock pin in a session
-# without a database. Once the clock is propagated, the registers sit behind the macro's clock pin, after the
-# model's internal insertion delay, taken midway between its min and max clock tree paths. An ideal clock already
-# removes that delay, and with the units' netlists at_mean_arrival finds the registers itself.
-proc unit_arrival {unit} {
-  set outside [at_mean_arrival core_clk]
-  set register [lindex $outside 3]
-  set found [expr {$register ne "" && [[[$register instance] cell] name] ne "isc_unit"}]
-  if {$found || ![[sta::find_clock core_clk] is_propagated]} {
-    return [list $outside 0.0]
+# Find when core_clk reaches a unit's registers inside its model, as the early and late latency
+# Once the clock is propagated, the registers see it at the unit's clock pin plus the model's insertion delay,
+# taken midway between its min and max clock tree paths. The figure is fixed when the SDC is read, so stop if the
+# clock wire has no parasitics yet, which would make it early by that wire's delay.
+proc unit_latency {unit} {
+  if {![[sta::find_clock core_clk] is_propagated]} {
+    return {0.0 0.0}
+  }
+  set pin [required_pins $unit/core_clk]
+  set driver [get_pins -quiet -of_objects [$pin net] -filter "direction == output"]
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [sta::redirect_string_end]
+  if {[llength $driver] && [lsearch -exact $unannotated [get_full_name $driver]] >= 0} {
+    error "SDC: read the parasitics before this file, because $unit's latency comes from [get_full_name $driver]"
   }
   sta::redirect_string_begin
   report_clock_latency -include_internal_latency -clock core_clk
@@ -38,14 +42,13 @@ proc unit_arrival {unit} {
   if {[regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) internal clock latency} $report -> early late]} {
     set insertion [expr {($early + $late) / 2.0}]
   }
-  set pin [required_pins $unit/core_clk]
-  return [list [list -clock core_clk -reference_pin $pin] $insertion]
+  set early [expr {[get_property $pin arrival_min_rise] + $insertion}]
+  set late [expr {[get_property $pin arrival_max_rise] + $insertion}]
+  return [list $early $late]
 }
 
 # Clock
 create_clock -name core_clk -period 937 [required_ports core_clk]
-set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
 
 # Derates
 set_timing_derate -early 0.95
@@ -64,31 +67,51 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 4 $chain_outputs
 set_load 10 [required_ports {u?_nz_ready u?_axi_*ready u?_axi_bvalid u?_axi_bresp[*] u?_axi_rvalid u?_axi_rdata[*] u?_axi_rresp[*] u?_scan_out[*]}]
 
+# Clocks at the units' registers
+# The port budgets count from the registers of the unit behind each port, which its neighbour in the row and the
+# chip see at the same time. With the units' netlists at_mean_arrival finds those registers. With their models it
+# finds none, so a virtual copy of core_clk for each unit carries that unit's latency instead, and each budget
+# keeps the unit's own figure. West ports count from the west unit and east ports from the east unit.
+set west [at_mean_arrival core_clk]
+set east $west
+set register [lindex $west 3]
+if {$register eq "" || [[[$register instance] cell] name] eq "isc_unit"} {
+  lassign [unit_latency u_unit0] west_early west_late
+  lassign [unit_latency u_unit1] east_early east_late
+  create_clock -name core_clk_west -period 937
+  create_clock -name core_clk_east -period 937
+  set_clock_latency -min $west_early [get_clocks core_clk_west]
+  set_clock_latency -max $west_late [get_clocks core_clk_west]
+  set_clock_latency -min $east_early [get_clocks core_clk_east]
+  set_clock_latency -max $east_late [get_clocks core_clk_east]
+  set west [list -clock core_clk_west]
+  set east [list -clock core_clk_east]
+}
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
 # Chain and link ports at the ends of the row
-# West ports count from the west unit's registers and east ports from the east unit's.
-lassign [unit_arrival u_unit0] west west_insertion
-lassign [unit_arrival u_unit1] east east_insertion
 set west_inputs [required_ports {bcast_in_valid bcast_in_data[*] rsum_out_credit link_west_in}]
 set west_outputs [required_ports {bcast_in_credit rsum_out_valid rsum_out_data[*] link_west_out}]
 set east_inputs [required_ports {bcast_out_credit rsum_in_valid rsum_in_data[*] link_east_in}]
 set east_outputs [required_ports {bcast_out_valid bcast_out_data[*] rsum_in_credit link_east_out}]
-set_input_delay {*}$west -max [expr {607 + $west_insertion}] $west_inputs
-set_input_delay {*}$west -min $west_insertion $west_inputs
-set_output_delay {*}$west -max [expr {607 - $west_insertion}] $west_outputs
-set_output_delay {*}$west -min [expr {-$west_insertion}] $west_outputs
-set_input_delay {*}$east -max [expr {607 + $east_insertion}] $east_inputs
-set_input_delay {*}$east -min $east_insertion $east_inputs
-set_output_delay {*}$east -max [expr {607 - $east_insertion}] $east_outputs
-set_output_delay {*}$east -min [expr {-$east_insertion}] $east_outputs
+set_input_delay {*}$west -max 607 $west_inputs
+set_input_delay {*}$west -min 0 $west_inputs
+set_output_delay {*}$west -max 607 $west_outputs
+set_output_delay {*}$west -min 0 $west_outputs
+set_input_delay {*}$east -max 607 $east_inputs
+set_input_delay {*}$east -min 0 $east_inputs
+set_output_delay {*}$east -max 607 $east_outputs
+set_output_delay {*}$east -min 0 $east_outputs
 
 # Divider phase and row end
-set_input_delay {*}$west -max [expr {420 + $west_insertion}] [required_ports aclk_phase]
-set_input_delay {*}$west -min $west_insertion [required_ports aclk_phase]
-set_input_delay {*}$east -max [expr {420 + $east_insertion}] [required_ports east_end]
-set_input_delay {*}$east -min $east_insertion [required_ports east_end]
+set_input_delay {*}$west -max 420 [required_ports aclk_phase]
+set_input_delay {*}$west -min 0 [required_ports aclk_phase]
+set_input_delay {*}$east -max 420 [required_ports east_end]
+set_input_delay {*}$east -min 0 [required_ports east_end]
 
 # Ports of each unit on the north edge
-foreach prefix {u0 u1} reference [list $west $east] insertion [list $west_insertion $east_insertion] {
+foreach prefix {u0 u1} reference [list $west $east] {
   set stream_inputs [required_ports "${prefix}_nz_valid ${prefix}_nz_data[*]"]
   set stream_outputs [required_ports ${prefix}_nz_ready]
   set axi_inputs [required_ports "${prefix}_axi_awvalid ${prefix}_axi_awaddr[*] ${prefix}_axi_wvalid ${prefix}_axi_wdata[*] ${prefix}_axi_wstrb[*] ${prefix}_axi_bready ${prefix}_axi_arvalid ${prefix}_axi_araddr[*] ${prefix}_axi_rready"]
@@ -98,16 +121,16 @@ foreach prefix {u0 u1} reference [list $west $east] insertion [list $west_insert
   set scan_outputs [required_ports ${prefix}_scan_out[*]]
 
   # Nonzero stream
-  set_input_delay {*}$reference -max [expr {420 + $insertion}] $stream_inputs
-  set_input_delay {*}$reference -min $insertion $stream_inputs
-  set_output_delay {*}$reference -max [expr {420 - $insertion}] $stream_outputs
-  set_output_delay {*}$reference -min [expr {-$insertion}] $stream_outputs
+  set_input_delay {*}$reference -max 420 $stream_inputs
+  set_input_delay {*}$reference -min 0 $stream_inputs
+  set_output_delay {*}$reference -max 420 $stream_outputs
+  set_output_delay {*}$reference -min 0 $stream_outputs
 
   # AXI4-Lite, against core_clk
-  set_input_delay {*}$reference -max [expr {940 + $insertion}] $axi_inputs
-  set_input_delay {*}$reference -min $insertion $axi_inputs
-  set_output_delay {*}$reference -max [expr {940 - $insertion}] $axi_outputs
-  set_output_delay {*}$reference -min [expr {-$insertion}] $axi_outputs
+  set_input_delay {*}$reference -max 940 $axi_inputs
+  set_input_delay {*}$reference -min 0 $axi_inputs
+  set_output_delay {*}$reference -max 940 $axi_outputs
+  set_output_delay {*}$reference -min 0 $axi_outputs
 
   # Give AXI4-Lite inputs two core_clk cycles to their capture, because the unit's registers sample them only on aclk edges.
   set_multicycle_path -setup 2 -end -from $axi_inputs
@@ -118,17 +141,17 @@ foreach prefix {u0 u1} reference [list $west $east] insertion [list $west_insert
   set_multicycle_path -hold 1 -start -to $axi_outputs
 
   # Resets
-  set_input_delay {*}$reference $insertion $reset_inputs
+  set_input_delay {*}$reference 0 $reset_inputs
 
   # Bound the asynchronous resets by one period and drop their hold checks, because each unit synchronizes them.
   set_max_delay -ignore_clock_latency 937 -from $reset_inputs
   set_false_path -hold -from $reset_inputs
 
   # Scan
-  set_input_delay {*}$reference -max [expr {420 + $insertion}] $scan_inputs
-  set_input_delay {*}$reference -min $insertion $scan_inputs
-  set_output_delay {*}$reference -max [expr {420 - $insertion}] $scan_outputs
-  set_output_delay {*}$reference -min [expr {-$insertion}] $scan_outputs
+  set_input_delay {*}$reference -max 420 $scan_inputs
+  set_input_delay {*}$reference -min 0 $scan_inputs
+  set_output_delay {*}$reference -max 420 $scan_outputs
+  set_output_delay {*}$reference -min 0 $scan_outputs
 
   # Cut the scan outputs, because no functional receiver reads them and the shift constraints time them.
   set_false_path -to $scan_outputs

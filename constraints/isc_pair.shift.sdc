@@ -19,17 +19,21 @@ proc required_pins {patterns} {
   return $found
 }
 
-# Find the clock arrival at a unit's registers
-# With the units as Liberty models at_mean_arrival finds no register, or only a unit's clock pin in a session
-# without a database. Once the clock is propagated, the registers sit behind the macro's clock pin, after the
-# model's internal insertion delay, taken midway between its min and max clock tree paths. An ideal clock already
-# removes that delay, and with the units' netlists at_mean_arrival finds the registers itself.
-proc unit_arrival {unit} {
-  set outside [at_mean_arrival core_clk]
-  set register [lindex $outside 3]
-  set found [expr {$register ne "" && [[[$register instance] cell] name] ne "isc_unit"}]
-  if {$found || ![[sta::find_clock core_clk] is_propagated]} {
-    return [list $outside 0.0]
+# Find when core_clk reaches a unit's registers inside its model, as the early and late latency
+# Once the clock is propagated, the registers see it at the unit's clock pin plus the model's insertion delay,
+# taken midway between its min and max clock tree paths. The figure is fixed when the SDC is read, so stop if the
+# clock wire has no parasitics yet, which would make it early by that wire's delay.
+proc unit_latency {unit} {
+  if {![[sta::find_clock core_clk] is_propagated]} {
+    return {0.0 0.0}
+  }
+  set pin [required_pins $unit/core_clk]
+  set driver [get_pins -quiet -of_objects [$pin net] -filter "direction == output"]
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [sta::redirect_string_end]
+  if {[llength $driver] && [lsearch -exact $unannotated [get_full_name $driver]] >= 0} {
+    error "SDC: read the parasitics before this file, because $unit's latency comes from [get_full_name $driver]"
   }
   sta::redirect_string_begin
   report_clock_latency -include_internal_latency -clock core_clk
@@ -38,14 +42,13 @@ proc unit_arrival {unit} {
   if {[regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) internal clock latency} $report -> early late]} {
     set insertion [expr {($early + $late) / 2.0}]
   }
-  set pin [required_pins $unit/core_clk]
-  return [list [list -clock core_clk -reference_pin $pin] $insertion]
+  set early [expr {[get_property $pin arrival_min_rise] + $insertion}]
+  set late [expr {[get_property $pin arrival_max_rise] + $insertion}]
+  return [list $early $late]
 }
 
 # Clock
 create_clock -name core_clk -period 10000 [required_ports core_clk]
-set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
 
 # Derates
 set_timing_derate -early 0.95
@@ -62,9 +65,28 @@ set_case_analysis 0 [required_ports {u0_axi_bresp[0] u0_axi_rresp[0] u1_axi_bres
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
 
+# Clocks at the units' registers
+# Every port counts from the registers of its own unit, found by at_mean_arrival with the units' netlists or
+# stood for by a virtual copy of core_clk with the unit's latency when the units are models.
+set west [at_mean_arrival core_clk]
+set east $west
+set register [lindex $west 3]
+if {$register eq "" || [[[$register instance] cell] name] eq "isc_unit"} {
+  lassign [unit_latency u_unit0] west_early west_late
+  lassign [unit_latency u_unit1] east_early east_late
+  create_clock -name core_clk_west -period 10000
+  create_clock -name core_clk_east -period 10000
+  set_clock_latency -min $west_early [get_clocks core_clk_west]
+  set_clock_latency -max $west_late [get_clocks core_clk_west]
+  set_clock_latency -min $east_early [get_clocks core_clk_east]
+  set_clock_latency -max $east_late [get_clocks core_clk_east]
+  set west [list -clock core_clk_west]
+  set east [list -clock core_clk_east]
+}
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
 # Every port against the tester's core_clk at the registers of its own unit
-lassign [unit_arrival u_unit0] west west_insertion
-lassign [unit_arrival u_unit1] east east_insertion
 set east_inputs [required_ports {u1_* bcast_out_credit rsum_in_valid rsum_in_data[*] link_east_in east_end}]
 set east_outputs [required_ports {u1_* bcast_out_valid bcast_out_data[*] rsum_in_credit link_east_out}]
 set east_inputs [get_ports -quiet $east_inputs -filter "direction == input"]
@@ -81,11 +103,11 @@ foreach port [all_outputs] {
     lappend west_outputs $port
   }
 }
-set_input_delay {*}$west -max [expr {2000 + $west_insertion}] $west_inputs
-set_input_delay {*}$west -min $west_insertion $west_inputs
-set_output_delay {*}$west -max [expr {2000 - $west_insertion}] $west_outputs
-set_output_delay {*}$west -min [expr {-$west_insertion}] $west_outputs
-set_input_delay {*}$east -max [expr {2000 + $east_insertion}] $east_inputs
-set_input_delay {*}$east -min $east_insertion $east_inputs
-set_output_delay {*}$east -max [expr {2000 - $east_insertion}] $east_outputs
-set_output_delay {*}$east -min [expr {-$east_insertion}] $east_outputs
+set_input_delay {*}$west -max 2000 $west_inputs
+set_input_delay {*}$west -min 0 $west_inputs
+set_output_delay {*}$west -max 2000 $west_outputs
+set_output_delay {*}$west -min 0 $west_outputs
+set_input_delay {*}$east -max 2000 $east_inputs
+set_input_delay {*}$east -min 0 $east_inputs
+set_output_delay {*}$east -max 2000 $east_outputs
+set_output_delay {*}$east -min 0 $east_outputs

@@ -1,90 +1,365 @@
 Integration notes
 =================
 
-You place ``isc_unit`` in rows of abutted instances, each owning 1,024 columns. This page gives
-what the chip must do around the macro. The ports and registers are specified in the interface
+``isc_unit`` is a hard macro that the chip places in four rows of eight abutted instances, each
+owning 1,024 columns of the constraint matrices. Neighbors in a row talk only through the chain
+pins on their shared edge, so a row needs no routing between its instances. This page gives what
+the chip must do around the macro. The ports and registers are specified in the interface
 document, and the floorplan and clocking in the plan.
 
-Abutment
---------
+The macro is not signed off. Figures on this page come from run route-3, the routed unit and the
+pair built on its views, unless another run is named.
 
-The west edge carries the broadcast input, the round-sum output and the west link pins. The east
-edge carries their partners at the same heights, on the same layers and in the same order, so
-two instances connect by abutment with no routing between them. The pin order table
-``flow/pin_order.csv`` lists every pin with its edge, layer and position. North carries the
-nonzero stream, AXI4-Lite, the clock, ``aclk_phase``, ``east_end``, the resets and scan. South is
-empty.
+Placing a row
+-------------
 
-At the ends of a row:
+Every instance of a row is placed upright (R0) at the same y, with the next instance's origin one
+macro width to the east. The west and east chain pins are partners at the same height, on the
+same layer and in the same order, so abutted pins touch and connect. A mirrored instance would
+put its pins on the wrong edge and in the wrong order. The macro width is a whole number of
+1.728 um steps, so if the first instance's x lies on a multiple of 1.728 um from the chip's track
+origin, every instance of the row lies on the site grid and on the M1, M3, M5 and M7 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Route-3
+   * - Outline
+     - 112.320 x 435.510 um, width 65 steps of 1.728 um
+   * - West and east pins
+     - 262 on each edge, M4 and M6 alternating, between y = 87.420 and 262.032 um
+   * - North pins
+     - 195 on M5, ``core_clk`` at x = 56.172 um
+   * - South pins
+     - none
+
+The outline at RTL freeze is 114.048 x 442.260 um (66 steps), and the final run will be built to
+it. The pin order table ``flow/pin_order.csv`` lists every pin with its edge, layer and order
+along the edge, and the hand-off holds it next to the LEF that it was checked against.
+
+Tie ``east_end`` high on the last instance of each row and low on every other. It must not
+change while the core_clk domain is out of reset. At the ends of a row:
 
 - the west end's ``bcast_in_*``, ``rsum_out_*`` and ``link_west_*`` connect to the fabric router,
   which must follow the link and credit rules of the interface document;
-- the east end's ``east_end`` is tied high. Its ``bcast_out_credit``, ``rsum_in_valid`` and
-  ``link_east_in`` may be tied low.
+- the east end's ``bcast_out_credit``, ``rsum_in_valid`` and ``link_east_in`` may be tied low,
+  and its other east pins left open.
 
 Clock and phase
 ---------------
 
-``core_clk`` is the macro's only clock pin. The macro divides it by two for its AXI4-Lite
-registers and follows ``aclk_phase``. You must drive ``aclk_phase`` from a core_clk register as
-1 in the core_clk cycle that starts with the chip's aclk rising edge, and keep it toggling through
-every reset. The macro's aclk then rises on the same edges as the chip's.
+``core_clk`` is the macro's only clock pin. It enters at the centre of the north edge, and the
+tree inside runs south from it. The macro forms aclk itself with a kit clock gate on core_clk
+(``u_clock_divider.u_aclk_gate``). A port register samples ``aclk_phase`` and enables the gate,
+so aclk rises on the core_clk edge after ``aclk_phase`` is sampled high and stays high for half a
+core_clk period. In scan mode the gate passes every core_clk pulse.
 
-The Liberty models relate every pin to ``core_clk``. Because the AXI4-Lite registers inside the
-macro change and sample only on aclk edges, time the AXI4-Lite pins against core_clk with these
-exceptions. Into the macro the capture moves, and out of the macro the launch moves, so the
-setup and hold references differ by direction. Never give them without ``-start`` or ``-end``.
+You must drive ``aclk_phase`` from a core_clk register, high in exactly the core_clk cycle that
+starts with the chip's aclk rising edge, and keep it toggling through every reset. The macro's aclk
+then rises on the same core_clk edges as the chip's. ``aclk_phase`` is an ordinary core_clk input
+with the 420 ps budget of the nonzero stream.
 
-.. code-block:: tcl
+Note that route-3 was built before this divider. Its aclk came from a divider register and an
+AO22 clock multiplexer, and its views define aclk with ``-divide_by 2`` on that multiplexer. The
+final run's views define aclk with ``-edges {1 2 5}`` on the gate's output, and their aclk figures
+will differ from those below.
 
-   # AXI4-Lite inputs: sampled on every second core_clk edge
-   set axi_in [get_pins -of_objects [get_cells u_unit*] -filter "direction == input" \
-       -regexp {.*/axi_(aw|w|ar)(valid|addr|data|strb)|.*/axi_(b|r)ready}]
-   set_multicycle_path -setup 2 -end -to $axi_in
-   set_multicycle_path -hold 1 -end -to $axi_in
+Every port budget counts from the mean clock arrival at the macro's port registers. Your own
+registers that drive or sample the macro's north pins, and the fabric router at the west end,
+must therefore be clocked as late as those port registers are. The table gives the latency that
+the budgets assume.
 
-   # AXI4-Lite outputs: launched on every second core_clk edge
-   set axi_out [get_pins -of_objects [get_cells u_unit*] -filter "direction == output" \
-       -regexp {.*/axi_.*}]
-   set_multicycle_path -setup 2 -start -from $axi_out
-   set_multicycle_path -hold 1 -start -from $axi_out
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival after the ``core_clk`` pin
+     - SS
+     - TT
+     - FF
+   * - core_clk at the port registers
+     - 366 ps
+     - 301 ps
+     - 269 ps
+   * - aclk at the AXI4-Lite port registers (divider register and multiplexer)
+     - 292 ps
+     - 208 ps
+     - 162 ps
+   * - Clock tree paths of the Liberty model for a rising edge, minimum to maximum
+     - 72 to 454 ps
+     - 55 to 391 ps
+     - 45 to 362 ps
+
+The specification limits the insertion delay to 350 ps for core_clk and 420 ps for aclk. The
+model's range is wider than the spread of the port registers, because it spans every clock pin
+inside, from the divider register that route-3 clocked early to the SRAM clock pins. Balance
+your clock tree against the mean arrival, not against the model's extremes.
+
+Neighbors must see matched clock latency. Skew between the ``core_clk`` pins of two abutted
+instances adds directly to one side of the link and takes from the other. In the pair, both pins
+are driven from one buffer midway between them, and the flat timing of the link leaves 8.5 ps of
+hold at FF and 485 ps of setup at SS. Skew between neighbors beyond that hold slack can break
+the link.
 
 Resets
 ------
 
-``core_rst_n`` and ``aresetn`` are asynchronous inputs. The macro synchronizes both the assertion
-and the release, so each must stay low for at least four rising edges of its own clock. One
+``core_rst_n`` resets the core_clk domain and ``aresetn`` the aclk domain. Both are asynchronous
+inputs. The macro synchronizes their assertion and release in their own domain, so each takes
+effect two edges after it is sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - While it acts
+   * - ``core_rst_n``
+     - 4 rising edges of core_clk
+     - No chain, link or nonzero port accepts or sends, and both link outputs are low
+   * - ``aresetn``
+     - 4 rising edges of aclk (8 of core_clk)
+     - The AXI4-Lite interface accepts nothing and answers nothing
+
+The divider has no reset, so ``aclk_phase`` must keep toggling while either reset is low. One
 instance can be reset alone: its neighbors see its link pins fall, empty their FIFOs and zero
-their credits, and the proof in progress must be restarted with a new START and a new proof
-number.
+their credits. The proof in progress must then be restarted with a new START and a new proof
+number. The hand-off constraints drop the hold checks of both reset pins.
 
-Timing budgets
---------------
+AXI4-Lite commands
+------------------
 
-Each side of a chain link owns 330 ps of the 0.937 ns period. The macro's constraints therefore
-give the neighbor 607 ps of input and output delay on every chain and link pin, measured from the
-mean clock arrival at the port registers. Clock insertion delay at the port registers is held to
-at most 350 ps, and skew among them to at most 80 ps, so that neighbors see matched latency. The
-nonzero stream has 420 ps on the chip's side, and AXI4-Lite 940 ps of aclk.
+Each instance has its own AXI4-Lite slave with a 12-bit address. Proofs are started and fed
+through the broadcast chain and the nonzero stream, so the chip uses AXI4-Lite to watch and
+control them. The slave takes one write and one read at a time and answers OKAY or SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Register
+     - Use
+   * - Read 0x000
+     - ID
+     - Reads 0x4953_4301 on every instance
+   * - Write 0x004
+     - CONTROL
+     - PAUSE (bit 0) holds ``nz_ready`` low, so that you can stop one instance's stream
+   * - Read 0x008
+     - STATUS
+     - PHASE, ROUND, PROOF, both links, EAST_END and TAG. Poll PHASE for DONE (7)
+   * - Read, then write 1s to 0x00C
+     - ERROR
+     - Sticky error flags, cleared by the bits written as 1
+   * - Read 0x010 to 0x01C
+     - WEIGHT_COUNT, WITNESS_COUNT, NZ_COUNT, SCALE_CYCLES
+     - Progress of the load and accumulation, for a stalled stream
+   * - Read 0x020 to 0x03C
+     - FINAL_M0 to FINAL_M3, FINAL_Z0 to FINAL_Z3
+     - The final M and Z after round 10
+
+The Liberty models relate every pin to ``core_clk``. Because the macro's AXI4-Lite registers
+change and sample only on aclk edges, the AXI4-Lite pins are timed against core_clk with a
+multicycle path of two for setup and one for hold, stated by direction (``-end`` into the macro,
+and ``-start`` through its outputs). The hand-off constraints ``isc_unit.chip.sdc`` hold these
+exceptions. Note that a model's output pin is not a startpoint for the timer, so the output
+exception names the paths through the pin. A ``-from`` on the pin is ignored with a warning.
+
+The AXI4-Lite arcs of a model refer to the rising ``core_clk`` edge on which the macro's aclk
+rises, and include the divider and the aclk tree (about 310 ps at SS in route-3). The multicycle
+paths supply the second edge, which a Liberty arc cannot express. ``axi_bresp[0]`` and
+``axi_rresp[0]`` are constant, have no arcs, and are held at 0 by case analysis.
+
+Chain budgets
+-------------
+
+A chain link joins the output register of one instance to the input register of its neighbor,
+so both sides share one period of 937 ps. Each side owns 330 ps of it, from its register to the
+pin or from the pin to its register. Each macro's constraints therefore give the neighbor the
+other 607 ps as input and output delay on every chain and link pin, counted from the mean clock
+arrival at the port registers. When both sides of a link keep their own 330 ps, the link closes
+with 277 ps of setup to spare, which covers the clock skew between the neighbors. Hold has no
+such reserve, because the minimum outside delay is 0 on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Inside the macro
+     - Outside
+   * - Chain and link
+     - 330 ps
+     - 607 ps
+   * - Nonzero stream, ``aclk_phase``, ``east_end``
+     - 517 ps
+     - 420 ps
+   * - AXI4-Lite
+     - 934 ps of the 1,874 ps aclk period
+     - 940 ps
+   * - Scan, in shift at 100 MHz
+     - 8,000 ps
+     - 2,000 ps
+
+The hand-off lists these budgets per port in ``isc_unit.budgets.csv``. At the west end of a row,
+the fabric router owns the 607 ps outside the macro. In the pair, timed from the models, the
+west-end output ``link_west_out`` misses setup by 83.0 ps at SS and ``bcast_in_data[93]`` misses
+hold by 6.5 ps at FF, so a router that uses its whole 607 ps will not close against route-3's
+models.
+
+Input pins load the chip with under 1 fF at the median, but the SS model of route-3 gives up to
+21.4 fF on the nonzero stream (``nz_data[2]``) and 10.4 fF on ``scan_mode``.
 
 Power
 -----
 
-The macro's supply pins are its M7 straps (VDD and VSS). M8 and M9 above it belong to the chip's
-grid, which must strap down to M7. The macro's own static IR drop is held to 1.0 % of the supply,
-so the chip's grid may use the rest of its budget (2.0 % at the pair).
+The macro's supply pins are its M7 straps. They run north to south over the whole core, from
+y = 1.071 to 434.439 um, each 0.544 um wide, with one VDD and one VSS strap 0.128 um apart in
+every 10.8 um (11 VDD and 12 VSS straps in route-3). M8 and M9 above the macro belong to the
+chip's grid. Your M8 straps must cross the macro's M7 straps at intervals over its whole height
+and drop vias onto every strap of their rail, and your M9 straps must feed those M8 straps. In the
+pair, M8 and M9 straps 0.9 um wide at a 2.8 um pitch, with 0.5 um between VDD and VSS, stand in
+for the chip's grid, fed by 16 um bumps in rows 50 um apart. Note that the default via arrays
+break the deck's cut spacing between M8 and M9, and the pair spaces those cuts 0.114 um apart.
+
+The sign-off solver draws the macro's current at the middle of each M7 strap (y = 217.755 um in
+the macro). Put an M8 strap of each rail within about 0.25 um of that line, and a row of bumps
+within about 9 um of it. With the row 12.5 um off the line the pair's drop rose to 2.2 %, and to
+2.8 % at 25 um.
+
+The specification allows a static drop of 3 % per rail with each SRAM at 3 mW, and shares it out
+between the levels because their drops add. The macro keeps 1.0 % of the supply, fed at its M7
+straps, and leaves 2.0 % to the chip's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-3
+   * - Static drop inside the macro
+     - 0.86 % (6.0 mV), against 1.0 %
+   * - Static drop in the pair's grid, each unit at its workload power
+     - 2.80 % on VDD with the first grid; 1.52 % on VDD and 1.29 % on VSS with the grid above
+       (rebuilt on route-3's views), against 2.0 %
+   * - Power on the workload at SS
+     - 92.8 mW, of which 54.1 mW in the SRAMs (estimate from their typical model) and 8.9 mW in
+       the clock network
+   * - Power density
+     - 1.9 W/mm² of die, about 3.0 W for 32 instances
+
+The pair's first grid, with straps 1.6 um wide at 5.4 um, put a VSS strap right over the line of
+strap middles, so each VDD strap's current ran 1.4 um along M7 to the nearest VDD strap. The grid
+above keeps its share. The pair's document derives it.
+
+Routing over the macro
+----------------------
+
+The LEF abstract blocks M1 to M7 over the whole macro except a strip 1.021 um tall along the
+south edge, which holds no shape of the layout on any layer. Route no signal over the macro on
+M1 to M7, and keep your own M7 shapes off its supply straps. M8 and M9 over the macro carry the
+chip's power grid, whose width the IR share needs. Nothing may be placed or routed on the abutment
+line between two instances of a row, where the chain pins touch.
 
 Hand-off views
 --------------
 
-``make isc_unit-views`` builds the GDS, the LEF abstract, the Liberty models at SS, TT and FF,
-the netlist, the SPEF and the SDC of each mode under ``build/isc_unit/views/``. Each model is
-written in a session with its corner alone and from constraints without ``set_driving_cell``.
+``make handoff HANDOFF_RUN=NAME`` copies the built views of ``build/isc_unit/`` into
+``build/handoff/``. It rebuilds nothing and fails, naming every missing file, when a view is
+absent. It also fails unless every checked-in input recorded in the stage stamps of the build
+(scripts, settings, constraints, RTL and the pin table) matches the commit given as
+``HANDOFF_COMMIT`` (the checkout's HEAD by default). The views are therefore tied to a commit
+whose files made them.
 
-The AXI4-Lite arcs of a model refer to the rising ``core_clk`` edge on which the macro's aclk
-rises, and include the divider and the aclk tree (about 310 ps at SS). The multicycle commands
-above supply the second edge, which a Liberty arc cannot express. ``write_timing_model`` drops
-every arc of a clock that is defined only inside the macro, so ``flow/views.tcl`` writes a second
-model in which aclk is also defined on the ``core_clk`` port and stopped there, and takes its
-``core_clk`` pin group from the first model. ``axi_bresp[0]`` and ``axi_rresp[0]`` are constant
-and have no arcs.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``isc_unit.gds``
+     - The layout, with the kit's cells as instances and the SRAMs as black boxes
+   * - ``isc_unit.lef``
+     - The abstract: outline, pins, supply straps and obstructions
+   * - ``isc_unit_SS.lib``, ``isc_unit_TT.lib``, ``isc_unit_FF.lib``
+     - Timing models, every pin related to ``core_clk``
+   * - ``isc_unit.v``
+     - The routed netlist without fill and taps
+   * - ``isc_unit_SS.spef``, ``isc_unit_TT.spef``, ``isc_unit_FF.spef``
+     - Extracted parasitics of the routed netlist
+   * - ``isc_unit.func.sdc``, ``isc_unit.shift.sdc``
+     - The macro's own constraints of each mode, resolved against its built clock tree
+   * - ``isc_unit.pins.csv``
+     - The pin order: edge, layer and order of every pin
+   * - ``isc_unit.chip.sdc``
+     - The chip's constraints around the macros: case analysis of the test controls,
+       ``east_end`` and the constant response bits, the AXI4-Lite multicycle paths and the reset
+       hold exceptions
+   * - ``isc_unit.budgets.csv``
+     - The budget of every port in each mode, read from the mode's constraints
+   * - ``MANIFEST.csv``
+     - Name, size, MD5, run and commit of every file
+
+Every file except the GDS carries a comment at its top that names the run and the commit. A file
+taken from the checkout rather than the build, such as the chip constraints, carries the suffix
+``+local`` on its commit when it differs from that commit. Before you source
+``isc_unit.chip.sdc``, set ``isc_units`` to every instance and ``isc_row_ends`` to the last
+instance of each row.
+
+The kit has no layout for its SRAM, so each SRAM is an empty cell ``fakeram_256x128`` in the
+GDS. The chip's stream must accept that empty cell, as the pair's does.
+
+The target ends with ``scripts/check_pin_order.py``, which holds the pin order to the LEF. It
+fails on a pin that is missing from either file, on another layer or edge, out of its order
+along the edge, or off the height of its partner on the other edge, and on any pin on the south
+edge. When it fails, the target removes ``build/handoff/`` and exits non-zero.
+
+Open items
+----------
+
+These items of the pending list in ``signoff/pending`` change what the chip sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Route-3
+     - What it means for the chip
+   * - Sign-off of the unit (``isc_pair:levels``)
+     - FAIL, so no passing run has judged the GDS
+     - The views are from the best routed database, not a signed-off one
+   * - Setup and hold (``isc_unit:slack``)
+     - Setup −122.0 ps at SS on 75 internal SRAM write paths, hold −23.8 ps at FF, shift-mode
+       hold −66 ps on the core reset synchronizer and −70 ps on ``axi_rdata`` outputs
+     - The macro does not yet run at 1,067 MHz at SS, and its shift-mode outputs need hold
+       margin on the chip's side
+   * - Clock insertion and port skew (``clock_insertion``, ``port_skew``, ``isc_unit:clocks``)
+     - 491.9 ps at SS to an SRAM clock pin against 350 ps, port-register skew 91.9 ps at SS and
+       101.0 ps at FF against 80 ps
+     - The latency table above will change with the final tree
+   * - Liberty against the layout (``liberty``)
+     - 1,887 of 4,278 port figures more than 10 ps off, AXI4-Lite clock-to-output up to 80 ps
+       high at SS, no ``aresetn`` hold in the models
+     - Port timing from the models is pessimistic on AXI4-Lite outputs and silent on the
+       ``aresetn`` hold
+   * - Unbuffered pins (``isc_unit:electrical``)
+     - ``aresetn``, ``core_rst_n``, ``scan_in[4]`` and ``scan_out[2]`` meet logic without a port
+       buffer, and ``scan_en`` reaches the clock gates with up to 0.83 ns of slew
+     - Those pins load the chip with internal nets
+   * - Utilization (``utilization``)
+     - 53.63 % against 52 %
+     - The outline grows to the frozen 114.048 x 442.260 um, which changes the row pitch
+   * - Pair timing from the models (``isc_pair:slack``, ``flat_timing``)
+     - Setup −83.0 ps at SS at ``link_west_out``, hold −6.5 ps at FF at ``bcast_in_data[93]``.
+       Flat, the worst pair port is ``bcast_in_data[83]`` at −46.9 ps
+     - Row ends against the fabric router do not close yet, and the models and the flat timing
+       rank those ports differently
+   * - Pair port budgets (``isc_pair:sdc``)
+     - A budget above the macro cannot count from the mean arrival at registers that sit
+       inside a model
+     - The pair counts from the clock pin plus the midpoint of the model's clock tree paths, and
+       your constraints face the same choice
+   * - Pair IR drop (``isc_pair:ir``)
+     - 2.80 % on VDD against 2.0 %
+     - The chip's grid over the macros needs more metal or bumps than the stand-in
+   * - Simulation from a random start (``isc_pair:gatesim``)
+     - The share-ready assertion in ``isc_rsum_port`` fires at time 0 from random and all-ones
+       starts
+     - A chip simulation with the unit's RTL sees the same until the assertion waits for a reset

@@ -108,18 +108,82 @@ chip's grid, and a macro grid joins each unit's M7 straps (its supply pins) to t
      - 10.8 um
      - margin, and inside the units
    * - M8, M9
-     - 1.6 um
-     - 5.4 um
+     - 0.9 um
+     - 2.8 um
      - whole die
 
-The cuts between M6 and M7 are spaced at 0.34 x 0.08 um and those between M8 and M9 at 0.114 um,
-because the default via arrays break the deck's via spacing there.
+VDD and VSS straps on M8 and M9 are 0.5 um apart, the spacing that the technology LEF asks of
+straps narrower than 1 um (wider ones need 1 um). The KLayout deck's M8.S.8 and M9.S.8 ask for 1 um
+beside any edge longer than 1 um, which every long wire at the LEF's 0.08 um track pitch breaks as
+well. Sign-off counts those two rules among the classes that stock blocks break, and its drc check
+on the rebuilt pair found no other marker. The M8 straps are placed so that a gap between a
+VDD and a VSS strap is centred on the middle of the units' M7 straps (217.755 um above the die's
+south edge), which ``flow/pair/pdn.tcl`` finds from the units' supply pins. The cuts between M6 and
+M7 are spaced at 0.34 x 0.08 um and those between M8 and M9 at 0.114 um, because the default via
+arrays break the deck's via spacing there. Each crossing of a unit strap and an M8 strap holds
+12 x 7 cuts, and each M8 and M9 crossing 8 x 8.
+
+Sizing the grid
+~~~~~~~~~~~~~~~
+
+The static drop of the pair's grid must stay within 2.0 % of the supply (14.0 mV at 0.7 V), on top
+of the unit's own 1.0 %. Each unit draws 92.8 mW, or 132.6 mA on each rail, so the pair's grid
+carries 265 mA. Sign-off's solver draws a macro's current at the middle of each of its supply pin
+shapes, which for a unit is one point halfway up each M7 strap (its current report shows none in
+the straps away from that point): 13.3 mA on each of the 10 VDD straps and 12.1 mA on each of the
+11 VSS straps, all on one line across the die. The drop from that
+line to the bumps is the sum of three terms, with the kit's resistances as sign-off reads them
+(0.401 ohm a square on M7, M8 and M9, 8.2 ohm a V7 cut and 6.3 ohm a V8 cut):
+
+* M7 from a strap's middle to the nearest M8 strap of its net, at 0.737 ohm/um on a 0.544 um strap.
+* The V7 cuts of that crossing.
+* The M8 and M9 mesh from the line to the bump row. With each layer's straps at width w and pitch
+  p, the mesh acts on one rail as a sheet of R = 0.401 p/w ohm a square. Each bump of a row P apart
+  collects I = 265 mA x P / 224.6 um from the line (224.6 um is the width of the two units). With
+  the row d off the line, the drop from a bump's edge (a = 8 um, half the pad) to the point of the
+  line midway between two bumps is
+  I R / (4 pi) x [ln(2 cosh(2 pi d / P) + 2) - ln(2 - 2 cos(2 pi a / P))],
+  which for d = 0 is I R / (2 pi) x ln(1 / sin(pi a / P)).
+
+For the worst VDD strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - 1.6 um at 5.4 um, no gap on the middle
+     - 0.9 um at 2.8 um, gap on the middle
+   * - M7 to M8
+     - 1.39 um below and 2.42 um above: 1.02 ohm in parallel with 1.78 ohm, 0.65 ohm, 8.6 mV
+     - 0.25 um below and 1.65 um above: 0.18 ohm in parallel with 1.22 ohm, 0.16 ohm, 2.1 mV
+   * - V7
+     - 147 cuts, 0.056 ohm, 0.7 mV
+     - 84 cuts, 0.098 ohm, 1.3 mV
+   * - M8 and M9 to the bumps (P = 50 um, I = 59 mA)
+     - R = 1.35 ohm a square, d = 7.2 um: 10.6 mV
+     - R = 1.25 ohm a square, d = 0: 11.7 mV x ln(1 / sin(0.503)) = 11.7 mV x 0.73 = 8.6 mV
+   * - Sum
+     - 19.9 mV, 2.8 %
+     - 12.0 mV, 1.7 %
+
+Most of the old drop was the 1.4 um of M7 between the middle of the unit's VDD straps and the
+nearest VDD strap on M8, because a VSS strap lay across that point. The M7 term is set by the M8
+straps' phase and spacing, so the gap between VDD and VSS straps is placed on the middle, and it is
+made 0.5 um by keeping the straps under 1 um wide. The narrower straps at about half the pitch
+also hold 8 % more metal, which lowers the mesh's sheet resistance by as much. The mesh term
+depends on where the bump rows lie: 8.6 mV with a row on the line, 9.7 mV at 7.2 um off it,
+11.9 mV at 12.5 um and 19.3 mV midway between two rows (25 um). The bump rows are therefore placed
+on the units' middle, and a chip that places the unit rows must keep a bump row within 9 um of each
+unit row's middle, where the sum reaches 14 mV. The sum leaves out that the solver joins the strap
+middles of each unit in one node, so that the better straps carry more of the current, and it
+therefore comes out a little above the solver's figures below.
 
 Bumps and feed points
 ~~~~~~~~~~~~~~~~~~~~~
 
-The grid is fed as from flip-chip bumps. Each rail's bumps are 50 um apart in both directions. The
-bumps stand in rows 50 um apart, and VDD and VSS alternate 25 um apart along each row:
+The grid is fed as from flip-chip micro-bumps with 16 um pads, at a 25 um pitch along a row and
+50 um between rows. Each rail's bumps are 50 um apart in both directions, and VDD and VSS alternate
+along each row. One row lies on the middle of the units' M7 straps:
 
 .. list-table::
    :header-rows: 1
@@ -128,17 +192,36 @@ bumps stand in rows 50 um apart, and VDD and VSS alternate 25 um apart along eac
      - Bump centres (um)
      - Bumps
    * - VDD
-     - x = 12.5 + 50i, y = 25 + 50j
+     - x = 12.5 + 50i, y = 217.755 + 50j
      - 45
    * - VSS
-     - x = 37.5 + 50i, y = 25 + 50j
+     - x = 37.5 + 50i, y = 217.755 + 50j
      - 45
 
-A bump is counted only where its 16 um pad lies wholly on the die. Each bump feeds every M9 strap of
-its rail under the pad (two or three at the 5.4 um pitch), at four points along the strap 4 um
-apart, since a single point per bump overstates the drop of the thin M9. The points are written by the final stage to
-``build/isc_pair/power_sources.toml`` and stand under ``[power]`` in the sign-off configuration. The
-static drop of the pair's grid must stay within 2.0 % of the supply, on top of the unit's own 1.0 %.
+A bump is counted only where its pad lies wholly on the die. Each bump feeds every M9 strap of its
+rail under the pad (five or six at the 2.8 um pitch), at four points along the strap 4 um apart,
+since a single point per bump overstates the drop of the thin M9. The final stage writes the points
+(1,008 on VDD and 1,044 on VSS) to ``build/isc_pair/power_sources.toml``, and they stand under
+``[power]`` in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop, 92.8 mW a unit
+     - VDD
+     - VSS
+   * - 1.6 um straps at 5.4 um, bump rows at y = 25 + 50j
+     - 2.80 %, 19.6 mV
+     - 1.14 %, 8.0 mV
+   * - 0.9 um straps at 2.8 um, gap and bump row on the units' middle
+     - 1.52 %, 10.6 mV
+     - 1.29 %, 9.0 mV
+
+The first row is the pair's sign-off ir check before the change, the second the same check on the
+pair rebuilt with the new grid and bumps. The worst node of each is a unit's supply node, which
+the solver places at the centre of the unit's straps of that net (VDD of ``u_unit0`` at 66.176,
+217.755 um in both runs, and VSS of ``u_unit1`` at 183.224, 217.755 um before and of ``u_unit0`` at
+70.904, 217.755 um after).
 
 Clock
 -----
@@ -157,14 +240,34 @@ a multicycle path of two for setup and one for hold, stated by direction (``-end
 unit answers only OKAY or SLVERR and its model has no arc on that pin.
 
 Port budgets are those of the unit and count from the mean clock arrival at the registers of the
-unit behind the port. With the units as Liberty models their registers are hidden, so once the
-clock is propagated each budget is given against the unit's clock pin plus the model's insertion
-delay, taken midway between its minimum and maximum clock tree paths. In the flat timing the
-registers are visible and ``at_mean_arrival`` finds them. Note that the midpoint follows the model's
-extremes, not the mean at the port registers, so port slack from the models can differ from the
-flat slack by the unit's clock spread. Sign-off's own check of the port delays measures them from its
-mean arrival, which at this level leaves the models' insertion delay out, so it reports every port
-delay as off its budget by that delay.
+unit behind the port, which the neighbouring unit in the row and the chip see at the same time. In
+the flat timing the registers are visible and ``at_mean_arrival`` finds them. With the units as
+Liberty models the pair has no register of its own, so the SDC defines a virtual copy of
+``core_clk`` for each unit, whose latency is that unit's once the clock is propagated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Ports
+     - Latency
+   * - ``core_clk_west``
+     - west chain and link ports, ``aclk_phase``, ``u0_*``
+     - arrival at ``u_unit0/core_clk`` plus the model's insertion delay
+   * - ``core_clk_east``
+     - east chain and link ports, ``east_end``, ``u1_*``
+     - arrival at ``u_unit1/core_clk`` plus the model's insertion delay
+
+The insertion delay is taken midway between the model's minimum and maximum clock tree paths
+(263 ps at SS with the route-3 views). Each port delay is then the budget itself against its unit's clock (607 ps on the
+chain and link ports, for example), and sign-off's check of the port budgets reads it so. The
+latency is fixed when the SDC is read, so a session must read or estimate the parasitics first,
+and the SDC stops with an error where the clock wire has none. Note that the midpoint follows the
+model's extremes, not the mean at the port registers, so port slack from the models can differ from
+the flat slack by the unit's clock spread. The virtual clocks share no clock path with the units,
+so the derates act on the pair's own clock path (55 ps at SS in the rebuilt pair) at both ends of a
+port path, as they would between the pair and a neighbour on another clock branch of the chip. In
+the shift constraints the same two clocks serve every port on the side of their unit.
 
 Building
 --------
@@ -218,8 +321,6 @@ has no power of its own.
      - +445 and +430 ps, +664 and +661 ps, at ``u_unit0/rsum_in_valid`` in both
    * - Chain hold slack between the units, models and flat (SS)
      - -106 and -185 ps
-   * - Static drop, VDD and VSS (80 mW a unit)
-     - 1.28 % and 2.00 %, both at the middle of a unit's height, against 2.0 %
    * - Sign-off layout checks
      - placement, grid, routing, macros, parasitics, electrical and clocks pass
    * - Sign-off slack and sdc

@@ -137,22 +137,8 @@ proc time_view {view corner} {
     link_design isc_pair
   }
 
-  # Read the pair's functional constraints on the built trees
-  set ::clock_tree_built 1
-  read_sdc constraints/isc_pair.func.sdc
-
-  # Give the flat units their divided clocks and the SRAM's typical-only derate, as the unit's constraints do
-  if {$view eq "flat"} {
-    foreach unit {u_unit0 u_unit1} {
-      create_generated_clock -name aclk_$unit -source [get_ports core_clk] -divide_by 2 \
-        [get_pins $unit/u_clock_divider.u_aclk_mux/Y]
-    }
-    set_propagated_clock [all_clocks]
-    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
-  }
-
   # Read the parasitics, each unit's under its instance
+  # The pair's constraints take each unit's clock latency from the extracted clock wire, so they come after.
   # Each unit's file must annotate at least 40% of all drivers and the pair's file some, so a file of another
   # design fails here.
   set files [list $pair_spef {} 0.0]
@@ -175,6 +161,30 @@ proc time_view {view corner} {
     set count $left
   }
   puts "FLAT $count drivers left without parasitics (the abutted nets have no wires)"
+
+  # Read the pair's functional constraints on the built trees
+  set ::clock_tree_built 1
+  read_sdc constraints/isc_pair.func.sdc
+
+  # Give the flat units their divided clocks and the SRAM's typical-only derate, as the unit's constraints do
+  if {$view eq "flat"} {
+    foreach unit {u_unit0 u_unit1} {
+      create_generated_clock -name aclk_$unit -source [get_ports core_clk] -edges {1 2 5} \
+        [get_pins $unit/u_clock_divider.u_aclk_gate/GCLK]
+    }
+    set_propagated_clock [all_clocks]
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+  }
+
+  # Read the parasitics again, since loads set by the constraints are timed wrongly until then
+  foreach {file path share} $files {
+    if {$path eq ""} {
+      read_spef $file
+    } else {
+      read_spef -path $path $file
+    }
+  }
 
   # Report the clock, the worst paths and each crossing
   report_clock_latency -clock core_clk

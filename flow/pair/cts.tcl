@@ -17,9 +17,10 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # Count port delays from the built tree
+# The SDC takes the units' latency from the clock wires as it is read, so the wires are estimated first.
 set ::clock_tree_built 1
-read_sdc constraints/isc_pair.func.sdc
 estimate_parasitics -placement
+read_sdc constraints/isc_pair.func.sdc
 report_clock_latency -clock core_clk
 
 # Repair slew and setup at the slow corner

@@ -19,12 +19,15 @@ check_supplies
 # List the feed points on M9 for static IR drop
 # Bumps of each rail stand on a 50 um grid, in rows 50 um apart, with VDD and VSS alternating 25 um apart along
 # each row. Each bump feeds every M9 strap of its net under its 16 um pad, at four points along the strap.
+# One row lies on the middle of the units' straps, where sign-off's solver draws the units' current.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($micron)}]
 set height [expr {[$die yMax] / double($micron)}]
 set half_pad [expr {$bump_pad / 2}]
+set middle [unit_supply_middle]
+set first_row [expr {$middle - floor(($middle - $half_pad) / $bump_pitch) * $bump_pitch}]
 set sources [open $pair_build/power_sources.toml w]
 foreach net {VDD VSS} start {12.5 37.5} {
   set straps {}
@@ -36,7 +39,7 @@ foreach net {VDD VSS} start {12.5 37.5} {
   }
   set points {}
   for {set x $start} {$x + $half_pad <= $width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y 25.0} {$y + $half_pad <= $height} {set y [expr {$y + $bump_pitch}]} {
+    for {set y $first_row} {$y + $half_pad <= $height} {set y [expr {$y + $bump_pitch}]} {
       foreach strap [lsort -unique -real $straps] {
         if {abs($strap - $x) > $half_pad} continue
         foreach step {-6 -2 2 6} {
@@ -64,7 +67,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $pair_build/6_final.spef
 
 # Report timing from the units' models, one corner a session
+# The SDC takes the units' latency from the extracted clock wires, so the SPEF is read before it. It is read
+# again after it, because the SDC's port loads are timed wrongly on parasitics read before them.
 set ::clock_tree_built 1
+read_spef $pair_build/6_final.spef
 read_sdc constraints/isc_pair.func.sdc
 read_spef $pair_build/6_final.spef
 report_clock_latency -clock core_clk

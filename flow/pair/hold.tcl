@@ -4,8 +4,8 @@ source flow/pair/load.tcl
 open_pair_stage $pair_build/5_cts.odb FF
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc constraints/isc_pair.func.sdc
 estimate_parasitics -placement
+read_sdc constraints/isc_pair.func.sdc
 
 # Repair hold on the port paths at the fast corner, with a cap on the buffers added
 # Hold across the abutted chain lies inside the units, where the pair has no cells.

@@ -51,6 +51,26 @@ proc connect_supplies {} {
   global_connect
 }
 
+# Find the middle of the units' M7 supply straps, in um from the die's south edge
+proc unit_supply_middle {} {
+  global unit_master
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set middles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $unit_master} continue
+    foreach net {VDD VSS} {
+      set box [[$inst findITerm $net] getBBox]
+      lappend middles [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set middles [lsort -unique -integer $middles]
+  if {[llength $middles] != 1} {
+    error "the units' supply straps have no common middle: $middles"
+  }
+  return [expr {[lindex $middles 0] / double($micron)}]
+}
+
 # Fail on an unconnected supply pin or a grid that misses one
 proc check_supplies {} {
   set loose 0

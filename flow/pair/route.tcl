@@ -4,6 +4,7 @@ source flow/pair/load.tcl
 open_pair_stage $pair_build/5_hold.odb SS
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/isc_pair.func.sdc
 
 # Route signals on M2 to M7, in the margin only

@@ -39,9 +39,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 set shared_port_buffer BUFx6f_ASAP7_75t_R
 
 # Power grid
-# Straps of 1.6 um on M8 and M9 at half the unit's strap pitch, and bumps of each rail 50 um apart under 16 um pads.
-set strap_width 1.6
-set strap_pitch 5.4
+# Straps of 0.9 um on M8 and M9 at a 2.8 um pitch leave 0.5 um between VDD and VSS, the technology LEF's spacing for
+# straps under 1 um wide. Bumps of each rail stand 50 um apart under 16 um pads.
+set strap_width 0.9
+set strap_pitch 2.8
 set bump_pitch 50.0
 set bump_pad 16.0
 

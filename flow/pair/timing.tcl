@@ -8,7 +8,10 @@ read_db $pair_build/6_final.odb
 read_pair_libraries $corner
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+read_spef $pair_build/6_final.spef
 read_sdc constraints/isc_pair.$mode.sdc
+
+# Read the parasitics again, because the SDC's port loads are timed wrongly on parasitics read before them
 read_spef $pair_build/6_final.spef
 
 # Report the clock and the worst paths
