@@ -72,7 +72,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=pair_basic",
-      "+test=pair_reset"
+      "+test=pair_reset",
+      "+test=pair_middle",
+      "+test=pair_window",
+      "+test=pair_clear",
+      "+test=pair_abort"
     ],
     "timescale": "1ns/1ps"
   },

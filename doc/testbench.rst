@@ -195,8 +195,10 @@ measured on the RTL with Verilator 5.046.
      - 25,577
      - 0.19
 
-The twelve runs take about 3.4 s together, and the two pair runs about 1.6 s. The pair bench has
-two runs.
+The twelve runs take about 3.4 s together. The pair bench has six runs, which take about 2.9 s
+together. The last four were written to reach unit logic that the first two leave idle, where the
+pair's mutants survived (the sequencer's accept, the broadcast receiver's oldest select, the
+sender's credit count, the divider tick, a receiver clock gate's enable).
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +219,35 @@ two runs.
        completes
      - 96,925
      - 1.25
+   * - ``pair_middle``
+     - The pair inside a row (``east_end`` low) with a bench neighbor to the east, whose receiver
+       stalls for 30 to 90 cycles every 80 to 240 cycles, so the broadcast chain backs up through
+       both units. Every broadcast beat leaves east unchanged and in order, the west round-sum
+       beats equal the model's plus the east neighbor's random shares, and the east credits and
+       the STATUS link bit are right after the proof
+     - 31,147
+     - 0.38
+   * - ``pair_window``
+     - Two proofs with each unit's nonzeros reordered within their tags. The first proof ends on
+       a column that the first tag also hits, the second starts on it, and a nonzero follows the
+       last flag at once. Results, NZ_COUNT and ERROR (0) match the model
+     - 59,633
+     - 0.72
+   * - ``pair_clear``
+     - In IDLE, nonzeros set ERROR.NZ_PHASE every second cycle on either parity. A read 0 to 3
+       aclk cycles after each clear still shows the flag, eight clears a unit
+     - 265
+     - 0.004
+   * - ``pair_abort``
+     - START arrives while both units add nonzeros of one tag, then a whole proof runs. Only
+       WITNESS_COUNT may appear in ERROR, from beats left in the input buffer
+     - 31,011
+     - 0.37
+
+The four runs rest on two readings of the specification that it does not state outright. A
+nonzero that follows the last flag is taken while the stream is open, waits at the head, and the
+next START drops it without an error. A clear of ERROR takes effect on an aclk edge, because the
+register sits in the aclk domain and an event wins over a clear on the same edge.
 
 Running the bench
 -----------------

@@ -29,6 +29,7 @@ module chain_sender (
   logic link_port = 1'b0;
   bit   link_up = 1'b0;
   int   credits = 0;
+  int   starved_cycles = 0;
 
   // Send log, read by the scoreboards
   logic [127:0] sent_data [$];
@@ -60,6 +61,11 @@ module chain_sender (
     count = now_up ? credits + int'(credit_port) : 0;
     send = 1'b0;
     beat = idle_noise ? {$urandom, $urandom, $urandom, $urandom} : '0;
+
+    // Count cycles in which a beat waits for credit
+    if (now_up && count == 0 && queue.size() > 0 && !hold) begin
+      starved_cycles++;
+    end
 
     // Send one beat per cycle while credit lasts
     if (now_up && count > 0 && queue.size() > 0 && !hold && $urandom_range(99) >= gap_percent) begin

@@ -31,9 +31,11 @@ module isc_pair_tb;
 
   // Phases and flags
   localparam int PHASE_LOAD = 1;
+  localparam int PHASE_ACCUMULATE = 2;
   localparam int PHASE_SUM = 4;
   localparam int PHASE_CHALLENGE = 5;
   localparam int PHASE_DONE = 7;
+  localparam int ERROR_WITNESS_COUNT = 6;
   localparam int ERROR_NZ_PHASE = 7;
 
   // Clock, resets and straps
@@ -61,12 +63,12 @@ module isc_pair_tb;
   wire         link_west_out;
   logic        link_west_in = 1'b0;
 
-  // East edge, tied off as at the end of a row
+  // East edge, with a neighbor that stays down at the end of a row
   wire         bcast_out_valid;
   wire [127:0] bcast_out_data;
-  logic        bcast_out_credit = 1'b0;
-  logic        rsum_in_valid = 1'b0;
-  logic [127:0] rsum_in_data = '0;
+  wire         bcast_out_credit;
+  wire         rsum_in_valid;
+  wire [127:0] rsum_in_data;
   wire         rsum_in_credit;
   wire         link_east_out;
   logic        link_east_in = 1'b0;
@@ -163,7 +165,7 @@ module isc_pair_tb;
     .u1_scan_out     (u1_scan_out)
   );
 
-  // West neighbor, streams and register masters
+  // Neighbors, streams and register masters
   bit west_up = 1'b0;
 
   chain_sender u_west_sender (
@@ -182,6 +184,26 @@ module isc_pair_tb;
     .data     (rsum_out_data),
     .credit   (rsum_out_credit),
     .link_in  (link_west_out)
+  );
+
+  bit east_up = 1'b0;
+
+  chain_receiver u_east_receiver (
+    .core_clk (core_clk),
+    .up       (east_up),
+    .valid    (bcast_out_valid),
+    .data     (bcast_out_data),
+    .credit   (bcast_out_credit),
+    .link_in  (link_east_out)
+  );
+
+  chain_sender u_east_sender (
+    .core_clk (core_clk),
+    .up       (east_up),
+    .valid    (rsum_in_valid),
+    .data     (rsum_in_data),
+    .credit   (rsum_in_credit),
+    .link_in  (link_east_out)
   );
 
   nz_driver u_nz0 (
@@ -277,6 +299,18 @@ module isc_pair_tb;
   int           west_received = 0;
   longint       proof_start_edge = 0;
 
+  // East neighbor's shares and the broadcast scoreboard
+  logic [123:0] east_share [0:ROUND_BEATS - 1];
+  logic [127:0] bcast_expected [$];
+  int           bcast_forwarded = 0;
+  bit           stalling = 1'b0;
+  int           stalls = 0;
+
+  // Streams of the next proof, and the ERROR flags that it may leave
+  logic [63:0]  plan0 [$];
+  logic [63:0]  plan1 [$];
+  logic [31:0]  error_allowed = 32'd0;
+
   always @(posedge core_clk) begin
     tb_pkg::cycle <= tb_pkg::cycle + 1;
   end
@@ -284,8 +318,10 @@ module isc_pair_tb;
   always @(negedge core_clk) begin
     aclk_phase <= !aclk_phase;
     link_west_in <= west_up;
+    link_east_in <= east_up;
     watch_ports();
     score_round_sums();
+    score_broadcast();
     if (cycle >= watchdog_limit) begin
       fail($sformatf("watchdog: %s still running after %0d cycles", test, cycle));
       finish_run();
@@ -322,7 +358,7 @@ module isc_pair_tb;
     if (cycle == up_edge[1] && !link_east_out) begin
       fail($sformatf("link_east_out not high at edge %0d, the first edge out of reset", cycle));
     end
-    if (checking && (bcast_out_valid || rsum_in_credit)) begin
+    if (checking && east_end && (bcast_out_valid || rsum_in_credit)) begin
       fail("u_unit1 drives its east edge with east_end high and the east link down");
     end
   endfunction
@@ -347,6 +383,60 @@ module isc_pair_tb;
                        beat, expected));
       end
     end
+  endfunction
+
+  // Every broadcast beat leaves east unchanged and in order, unless u_unit1 ends the row
+  function automatic void score_broadcast();
+    logic [127:0] beat;
+    logic [127:0] expected;
+    while (u_west_sender.sent_data.size() > 0) begin
+      beat = u_west_sender.sent_data.pop_front();
+      void'(u_west_sender.sent_edge.pop_front());
+      if (!east_end) begin
+        bcast_expected.push_back(beat);
+      end
+    end
+    while (u_east_receiver.arrived_data.size() > 0) begin
+      beat = u_east_receiver.arrived_data.pop_front();
+      void'(u_east_receiver.arrived_edge.pop_front());
+      void'(u_east_receiver.arrived_ordinal.pop_front());
+      if (bcast_expected.size() == 0) begin
+        fail($sformatf("broadcast beat %032h left east but was never sent", beat));
+        continue;
+      end
+      expected = bcast_expected.pop_front();
+      bcast_forwarded++;
+      if (beat != expected) begin
+        fail($sformatf("broadcast beat %0d left east as %032h, sent as %032h", bcast_forwarded, beat, expected));
+      end
+    end
+  endfunction
+
+  // Field arithmetic
+
+  function automatic logic [30:0] m31_add(input logic [30:0] a, input logic [30:0] b);
+    logic [31:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    if (sum >= 32'h7fff_ffff) begin
+      sum = sum - 32'h7fff_ffff;
+    end
+    return sum[30:0];
+  endfunction
+
+  function automatic logic [123:0] qm31_add(input logic [123:0] a, input logic [123:0] b);
+    logic [123:0] sum;
+    for (int i = 0; i < 4; i++) begin
+      sum[31 * i +: 31] = m31_add(a[31 * i +: 31], b[31 * i +: 31]);
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [123:0] random_qm31();
+    logic [123:0] value;
+    for (int i = 0; i < 4; i++) begin
+      value[31 * i +: 31] = 31'($urandom_range(32'h7fff_fffe));
+    end
+    return value;
   endfunction
 
   // Case files
@@ -385,12 +475,94 @@ module isc_pair_tb;
     stream_beats[1] = int'(case_info[8]);
     count_stream(0);
     count_stream(1);
+    plan0.delete();
+    plan1.delete();
+    for (int i = 0; i < stream_beats[0]; i++) begin
+      plan0.push_back(case_stream0[i]);
+    end
+    for (int i = 0; i < stream_beats[1]; i++) begin
+      plan1.push_back(case_stream1[i]);
+    end
     if (nonzeros[0] != int'(case_info[4] + case_info[5] + case_info[6]) || scale_phases[0] != int'(case_info[7])) begin
       fail("u_unit0 stream disagrees with info.hex");
     end
     note($sformatf("case pair_basic: u_unit0 %0d nonzeros, %0d SCALE; u_unit1 %0d nonzeros, %0d SCALE",
                    nonzeros[0], scale_phases[0], nonzeros[1], scale_phases[1]));
   endtask
+
+  // Reorder one unit's nonzeros within their tags, and send one more nonzero after the last flag
+  // Both plans keep the window's nonzeros, so the model's results stand. The first ends the window on
+  // a column that the first tag also hits, and the second starts the window on that column. The extra
+  // nonzero enters the input buffer while the stream is still open, so it raises no error. It waits at
+  // the head and the next START drops it.
+  function automatic void plan_window(input int unit, input bit second);
+    logic [63:0] witness [$];
+    logic [63:0] nonzero [$];
+    logic [63:0] beat;
+    logic [63:0] extra;
+    int          first;
+    int          final_index;
+    string       where;
+
+    // Split the case stream
+    for (int i = 0; i < stream_beats[unit]; i++) begin
+      beat = unit == 0 ? case_stream0[i] : case_stream1[i];
+      if (i < WITNESS_BEATS) begin
+        witness.push_back(beat);
+      end else begin
+        beat[51] = 1'b0;
+        nonzero.push_back(beat);
+      end
+    end
+
+    // Find a column in both the first and the last tag's run
+    first = -1;
+    final_index = -1;
+    for (int i = 0; i < nonzero.size() && first < 0; i++) begin
+      if (nonzero[i][53:52] != nonzero[0][53:52]) begin
+        break;
+      end
+      for (int j = nonzero.size() - 1; j > i; j--) begin
+        if (nonzero[j][53:52] != nonzero[nonzero.size() - 1][53:52]) begin
+          break;
+        end
+        if (nonzero[i][40:31] == nonzero[j][40:31]) begin
+          first = i;
+          final_index = j;
+          break;
+        end
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("u_unit%0d: no column is hit by both the first and the last tag", unit));
+      return;
+    end
+
+    // Move the shared column to the end or to the front
+    if (second) begin
+      beat = nonzero[first];
+      nonzero.delete(first);
+      nonzero.push_front(beat);
+    end else begin
+      beat = nonzero[final_index];
+      nonzero.delete(final_index);
+      nonzero.push_back(beat);
+    end
+    nonzero[nonzero.size() - 1][51] = 1'b1;
+
+    // Follow the last flag at once with a nonzero that the window must not take
+    extra = {2'd0, 8'd0, 2'(last_tag[unit]), 1'b0, 10'($urandom), 10'($urandom),
+             31'($urandom_range(32'h7fff_fffe, 1))};
+    where = second ? "starts" : "ends";
+    note($sformatf("u_unit%0d: window %s on column %0d, then nonzero %016h after the last flag", unit, where,
+                   beat[40:31], extra));
+
+    if (unit == 0) begin
+      plan0 = {witness, nonzero, extra};
+    end else begin
+      plan1 = {witness, nonzero, extra};
+    end
+  endfunction
 
   // Register access
 
@@ -464,13 +636,24 @@ module isc_pair_tb;
   // Proof steps
   // The case runs under any proof number, since only the beat headers carry it.
 
+  // The east neighbor sends its three beats of a round once the challenge before it is out
+  function automatic void push_east_round(input int round);
+    for (int i = 0; i < 3; i++) begin
+      u_east_sender.push({2'(proof), 2'(i), east_share[3 * (round - 1) + i]});
+    end
+  endfunction
+
   task automatic begin_proof(input int number);
     proof = number;
     west_expected.delete();
     for (int k = 0; k < ROUND_BEATS; k++) begin
-      west_expected.push_back({2'(number), case_west[k][125:0]});
+      east_share[k] = east_end ? 124'd0 : random_qm31();
+      west_expected.push_back({2'(number), case_west[k][125:124], qm31_add(case_west[k][123:0], east_share[k])});
     end
     west_received = 0;
+    if (!east_end) begin
+      push_east_round(1);
+    end
     u_west_sender.push({case_load[0][127:2], 2'(number)});
     proof_start_edge = cycle;
     note($sformatf("START of proof %0d sent", number));
@@ -488,11 +671,11 @@ module isc_pair_tb;
     for (int i = 1; i < LOAD_BEATS; i++) begin
       u_west_sender.push(case_load[i]);
     end
-    for (int i = 0; i < stream_beats[0]; i++) begin
-      u_nz0.push(case_stream0[i]);
+    foreach (plan0[i]) begin
+      u_nz0.push(plan0[i]);
     end
-    for (int i = 0; i < stream_beats[1]; i++) begin
-      u_nz1.push(case_stream1[i]);
+    foreach (plan1[i]) begin
+      u_nz1.push(plan1[i]);
     end
   endtask
 
@@ -516,6 +699,9 @@ module isc_pair_tb;
         wait_phase(1, PHASE_CHALLENGE, proof, round, 200);
       join
       u_west_sender.push(case_challenge[round - 1]);
+      if (!east_end && round < ROUNDS) begin
+        push_east_round(round + 1);
+      end
       note($sformatf("proof %0d round %0d: sum of both shares matches, challenge sent", proof, round));
       if (round == stop_round) begin
         return;
@@ -535,8 +721,8 @@ module isc_pair_tb;
       fail($sformatf("proof %0d: %0d round-sum beats left west", proof, west_received));
     end
     for (int unit = 0; unit < 2; unit++) begin
-      expect_register(unit, REG_STATUS, status_word(PHASE_DONE, proof, 1'b1, unit == 0, unit == 1, last_tag[unit]),
-                      "STATUS in DONE");
+      expect_register(unit, REG_STATUS, status_word(PHASE_DONE, proof, 1'b1, unit == 0 || !east_end,
+                                                    unit == 1 && east_end, last_tag[unit]), "STATUS in DONE");
       for (int i = 0; i < 4; i++) begin
         expect_register(unit, REG_FINAL_M0 + 12'(4 * i), unit == 0 ? case_final0[i] : case_final1[i],
                         $sformatf("FINAL_M%0d", i));
@@ -549,7 +735,10 @@ module isc_pair_tb;
       if (scale_phases[unit] > 0) begin
         expect_register(unit, REG_SCALE_CYCLES, SCALE_CYCLES, "SCALE_CYCLES");
       end
-      expect_register(unit, REG_ERROR, 32'd0, "ERROR");
+      expect_register(unit, REG_ERROR, 32'd0, "ERROR", ~error_allowed);
+      if (error_allowed != 32'd0) begin
+        write_register(unit, REG_ERROR, error_allowed);
+      end
     end
     note($sformatf("proof %0d: DONE in %0d cycles, final M and Z of both units match", proof,
                    cycle - proof_start_edge));
@@ -631,13 +820,20 @@ module isc_pair_tb;
   task automatic check_idle_credits(input string what);
     longint limit;
     limit = cycle + 4000;
-    while (!(u_west_sender.idle() && u_nz0.idle() && u_nz1.idle()) && cycle < limit) begin
+    while (!(u_west_sender.idle() && u_east_sender.idle() && u_nz0.idle() && u_nz1.idle()) && cycle < limit) begin
       @(negedge core_clk);
     end
     wait_cycles(40);
     if (u_west_sender.credits != FIFO_DEPTH) begin
       fail($sformatf("%s: the west neighbor holds %0d broadcast credits once drained, expected %0d", what,
                      u_west_sender.credits, FIFO_DEPTH));
+    end
+    if (!east_end && u_east_sender.credits != FIFO_DEPTH) begin
+      fail($sformatf("%s: the east neighbor holds %0d round-sum credits once drained, expected %0d", what,
+                     u_east_sender.credits, FIFO_DEPTH));
+    end
+    if (!east_end && bcast_expected.size() != 0) begin
+      fail($sformatf("%s: %0d broadcast beats never left east", what, bcast_expected.size()));
     end
   endtask
 
@@ -682,6 +878,196 @@ module isc_pair_tb;
     check_idle_credits("pair_reset");
   endtask
 
+  // Stall the east neighbor's receiver now and then, so that the broadcast chain backs up through both units
+  task automatic stall_east();
+    while (stalling) begin
+      wait_cycles($urandom_range(240, 80));
+      if (stalling) begin
+        u_east_receiver.hold = 1'b1;
+        stalls++;
+        wait_cycles($urandom_range(90, 30));
+        u_east_receiver.hold = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic test_pair_middle();
+    note("pair_middle: the pair inside a row, an east neighbor that stalls the broadcast chain");
+    u_west_sender.gap_percent = 5;
+    u_east_sender.gap_percent = 30;
+    u_east_receiver.take_percent = 60;
+    u_west_receiver.take_percent = 60;
+    u_nz0.gap_percent = 10;
+    u_nz1.gap_percent = 10;
+    load_case();
+    stalling = 1'b1;
+    fork
+      stall_east();
+    join_none
+    run_proof(int'(case_info[2]));
+    stalling = 1'b0;
+    u_east_receiver.take_percent = 100;
+    u_west_receiver.take_percent = 100;
+    check_idle_credits("pair_middle");
+    note($sformatf("pair_middle: %0d broadcast beats left east, %0d east stalls, west credit exhausted %0d cycles",
+                   bcast_forwarded, stalls, u_west_sender.starved_cycles));
+    if (u_west_sender.starved_cycles < 100) begin
+      fail("the east stalls never backed the broadcast chain up to the west neighbor");
+    end
+  endtask
+
+  task automatic test_pair_window();
+    note("pair_window: two proofs with the nonzeros reordered within their tags and a nonzero after the last flag");
+    load_case();
+    plan_window(0, 1'b0);
+    plan_window(1, 1'b0);
+    run_proof(1);
+    plan_window(0, 1'b1);
+    plan_window(1, 1'b1);
+    run_proof(2);
+    check_idle_credits("pair_window");
+  endtask
+
+  // Abort a proof with START while both units add nonzeros
+  // Nonzeros left in an input buffer are checked against the new proof, which still waits for its
+  // witness, so they may raise WITNESS_COUNT.
+  task automatic test_pair_abort();
+    note("pair_abort: START while both units add nonzeros of tag A, then a full proof");
+    u_nz0.gap_percent = 50;
+    u_nz1.gap_percent = 50;
+    load_case();
+    begin_proof(1);
+    feed();
+    fork
+      wait_phase(0, PHASE_ACCUMULATE, 1, -1, 8000);
+      wait_phase(1, PHASE_ACCUMULATE, 1, -1, 8000);
+    join
+    wait_cycles(12);
+    u_nz0.flush();
+    u_nz1.flush();
+    u_nz0.gap_percent = 10;
+    u_nz1.gap_percent = 10;
+    note($sformatf("proof 1 aborted after %0d and %0d stream beats", u_nz0.accepted_total, u_nz1.accepted_total));
+    if (u_nz0.accepted_total <= WITNESS_BEATS || u_nz1.accepted_total <= WITNESS_BEATS) begin
+      fail("START reached a unit before it had taken any nonzero");
+    end
+    error_allowed = 32'd1 << ERROR_WITNESS_COUNT;
+    run_proof(2);
+    error_allowed = 32'd0;
+    check_idle_credits("pair_abort");
+  endtask
+
+  function automatic bit storm_missed(input int unit, input longint from, input longint to);
+    if (unit == 0) begin
+      foreach (u_nz0.storm_miss[i]) begin
+        if (u_nz0.storm_miss[i] >= from && u_nz0.storm_miss[i] <= to) begin
+          return 1'b1;
+        end
+      end
+    end else begin
+      foreach (u_nz1.storm_miss[i]) begin
+        if (u_nz1.storm_miss[i] >= from && u_nz1.storm_miss[i] <= to) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Clear NZ_PHASE while nonzeros in IDLE set it once per aclk cycle
+  // A clear acts on an aclk edge and an event on that same edge wins, so no read may return the flag
+  // low. The two parities put the events on either core_clk edge of the aclk cycle.
+  task automatic clear_against_events(input int unit);
+    logic [63:0] beat;
+    int          write_number;
+    int          read_number;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    int          write_status;
+    int          read_status;
+    logic [31:0] value;
+    longint      from;
+    longint      to;
+    int          judged;
+
+    judged = 0;
+    beat = {2'd0, 8'd0, 2'd0, 1'b0, 10'($urandom), 10'($urandom), 31'($urandom_range(32'h7fff_fffe, 1))};
+    for (int parity = 0; parity < 2; parity++) begin
+      // Start the events on one parity
+      if (unit == 0) begin
+        u_nz0.storm_beat = beat;
+        u_nz0.storm_period = 2;
+        u_nz0.storm_phase = parity;
+        u_nz0.storm_miss.delete();
+        u_nz0.storm = 1'b1;
+      end else begin
+        u_nz1.storm_beat = beat;
+        u_nz1.storm_period = 2;
+        u_nz1.storm_phase = parity;
+        u_nz1.storm_miss.delete();
+        u_nz1.storm = 1'b1;
+      end
+      wait_cycles(24);
+
+      // Clear, and read zero to three aclk cycles after the clear is accepted
+      for (int spacing = 0; spacing < 4; spacing++) begin
+        if (unit == 0) begin
+          u_axi0.start_write(REG_ERROR, 32'd1 << ERROR_NZ_PHASE, 4'hf, cycle + 6, write_number);
+          u_axi0.start_read(REG_ERROR, cycle + 6 + 2 * spacing, read_number);
+          u_axi0.finish_write(write_number, write_resp, write_status);
+          u_axi0.finish_read(read_number, value, read_resp, read_status);
+          from = u_axi0.write_accept_edge - 8;
+          to = u_axi0.read_response_edge;
+        end else begin
+          u_axi1.start_write(REG_ERROR, 32'd1 << ERROR_NZ_PHASE, 4'hf, cycle + 6, write_number);
+          u_axi1.start_read(REG_ERROR, cycle + 6 + 2 * spacing, read_number);
+          u_axi1.finish_write(write_number, write_resp, write_status);
+          u_axi1.finish_read(read_number, value, read_resp, read_status);
+          from = u_axi1.write_accept_edge - 8;
+          to = u_axi1.read_response_edge;
+        end
+        if (write_status != ANSWERED || write_resp != OKAY || read_status != ANSWERED || read_resp != OKAY) begin
+          fail($sformatf("u_unit%0d: ERROR clear or read not answered with OKAY", unit));
+          continue;
+        end
+        if (storm_missed(unit, from, to)) begin
+          note($sformatf("u_unit%0d parity %0d spacing %0d: the stream paused near the clear, not judged", unit,
+                         parity, spacing));
+          continue;
+        end
+        judged++;
+        if (!value[ERROR_NZ_PHASE]) begin
+          fail($sformatf("u_unit%0d: ERROR.NZ_PHASE reads 0 %0d aclk cycles after a clear, events at parity %0d",
+                         unit, spacing, parity));
+        end
+      end
+
+      // Stop the events
+      if (unit == 0) begin
+        u_nz0.storm = 1'b0;
+      end else begin
+        u_nz1.storm = 1'b0;
+      end
+      wait_cycles(20);
+    end
+
+    // Leave the flag clear
+    write_register(unit, REG_ERROR, 32'd1 << ERROR_NZ_PHASE);
+    expect_register(unit, REG_ERROR, 32'd0, "ERROR once the events stop");
+    note($sformatf("u_unit%0d: flag kept through %0d of 8 clears", unit, judged));
+    if (judged < 6) begin
+      fail($sformatf("u_unit%0d: the stream paused too often, only %0d of 8 clears judged", unit, judged));
+    end
+  endtask
+
+  task automatic test_pair_clear();
+    note("pair_clear: ERROR clears in IDLE against nonzeros on every second cycle, both units");
+    fork
+      clear_against_events(0);
+      clear_against_events(1);
+    join
+  endtask
+
   initial begin
     int  seed;
     real high_ns;
@@ -692,6 +1078,7 @@ module isc_pair_tb;
       void'($urandom(seed));
     end
     void'($value$plusargs("period_ns=%f", period_ns));
+    east_end = test != "pair_middle";
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = period_ns - high_ns;
     fork
@@ -702,6 +1089,8 @@ module isc_pair_tb;
     join_none
     u_west_sender.name = "west neighbor";
     u_west_receiver.name = "west neighbor";
+    u_east_sender.name = "east neighbor";
+    u_east_receiver.name = "east neighbor";
     note($sformatf("test %s, core_clk period %0.3f ns", test, period_ns));
 
     // Power-up
@@ -710,6 +1099,7 @@ module isc_pair_tb;
       if (cycle == 6) begin
         checking = 1'b1;
         u_west_receiver.checking = 1'b1;
+        u_east_receiver.checking = 1'b1;
       end
     end
     u0_core_rst_n <= 1'b1;
@@ -720,6 +1110,7 @@ module isc_pair_tb;
     up_edge = '{13, 13};
     wait_cycles(2);
     west_up <= 1'b1;
+    east_up <= !east_end;
     wait_cycles(8);
     u_axi0.checking = 1'b1;
     u_axi1.checking = 1'b1;
@@ -729,11 +1120,21 @@ module isc_pair_tb;
     if (!u_west_sender.link_up) begin
       fail("west link not up after reset");
     end
-    note("resets released, west link up");
+    while (!east_end && !(u_east_sender.link_up && u_east_receiver.link_up) && cycle < 80) begin
+      @(negedge core_clk);
+    end
+    if (!east_end && !u_east_sender.link_up) begin
+      fail("east link not up after reset");
+    end
+    note(east_end ? "resets released, west link up" : "resets released, west and east links up");
 
     case (test)
       "pair_basic": test_pair_basic();
       "pair_reset": test_pair_reset();
+      "pair_middle": test_pair_middle();
+      "pair_window": test_pair_window();
+      "pair_clear": test_pair_clear();
+      "pair_abort": test_pair_abort();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -18,6 +18,8 @@ module nz_driver (
   bit idle_noise = 1'b0;
   bit storm = 1'b0;
   logic [63:0] storm_beat = '0;
+  int storm_period = 1;
+  int storm_phase = 0;
   int rate_skip = 256;
 
   // Beats to send, each with a hold after it when marked
@@ -86,9 +88,12 @@ module nz_driver (
   always @(negedge core_clk) begin
     if (!presenting) begin
       if (storm) begin
-        current = storm_beat;
-        current_stop = 1'b0;
-        presenting = 1'b1;
+        // Offer the storm beat only for edges of the chosen phase
+        if ((cycle + 1) % storm_period == longint'(storm_phase)) begin
+          current = storm_beat;
+          current_stop = 1'b0;
+          presenting = 1'b1;
+        end
       end else if (queue.size() > 0 && !hold && $urandom_range(99) >= gap_percent) begin
         current = queue.pop_front();
         current_stop = stop_after.pop_front();
