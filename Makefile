@@ -9,6 +9,7 @@ include flow/checks.mk
 include flow/pair.mk
 include flow/backend.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 .PHONY: ci model cases bench bench-pair mutants coverage early early-pair
 
