@@ -50,13 +50,17 @@ def main():
             cell.shapes(layers[kind]).insert(instance.bbox())
     cell.shapes(layers["outline"]).insert(db.Box(top.bbox()))
 
-    # Fill the boxes solid on a white background
+    save_picture(drawing, CLASSES, picture)
+
+
+# Fill each class's shapes solid on a white background, in drawing order
+def save_picture(drawing, classes, picture):
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.show_layout(drawing, False)
     view.clear_layers()
-    for index, (name, colour) in enumerate(CLASSES):
+    for index, (name, colour) in enumerate(classes):
         properties = lay.LayerPropertiesNode()
         properties.source = f"{index + 1}/0"
         properties.fill_color = int(colour[1:], 16)

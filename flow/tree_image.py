@@ -86,7 +86,7 @@ def dump(database, out):
 
 def draw(source, picture):
     import klayout.db as kdb
-    import klayout.lay as lay
+    from image import save_picture
 
     # Redraw the cells as boxes and the nets as lines of their class
     with open(source) as stream:
@@ -111,24 +111,7 @@ def draw(source, picture):
     cell.shapes(layers["outline"]).insert(kdb.Box(int(x0 * scale), int(y0 * scale), int(x1 * scale),
                                                   int(y1 * scale)))
 
-    # Fill the shapes solid on a white background
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
-    view.clear_layers()
-    for index, (name, colour) in enumerate(CLASSES):
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{index + 1}/0"
-        properties.fill_color = int(colour[1:], 16)
-        properties.frame_color = int(colour[1:], 16)
-        properties.dither_pattern = 1 if name == "outline" else 0
-        properties.width = 2 if name == "outline" else 0
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_fit()
-    view.save_image(picture, 500, 1960)
-    print(f"IMAGE {picture}")
+    save_picture(layout, CLASSES, picture)
 
 
 if __name__ == "__main__":
