@@ -204,6 +204,8 @@ Run route-3 gave the first results on the routed unit and on the pair built from
    * - R8
      - The unit drops 0.86 % over its M7 pins. The pair, fed at 540 bump-sized points on M9 and
        with each unit at its 92.8 mW, drops 2.80 % on VDD against 2.0 %, so its grid must grow.
+       With the grid centred on the units' strap middles and the bump rows on that line, the
+       pair rebuilt on route-3's views drops 1.52 % on VDD and 1.29 % on VSS.
 
 The insertion delay to the far sinks was not a close call after all: the routed tree reaches
 491.9 ps at an SRAM clock pin at SS.

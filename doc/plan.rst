@@ -495,10 +495,11 @@ Power grid and IR drop
 
 The static IR limit is shared between the levels, because their drops add: 1.0 % of the supply
 inside the unit, fed over its M7 straps, and 2.0 % in the pair's grid, each SRAM counted at 3 mW.
-The pair stands in for the chip's grid with M8 and M9 straps 1.6 um wide at a 5.4 um pitch, fed
-at bump-sized points: each rail's bumps are 50 um apart under 16 um pads, VDD at
-(12.5 + 50i, 25 + 50j) um and VSS 25 um east of them. The pair's flow and figures are in the pair
-document.
+The pair stands in for the chip's grid with M8 and M9 straps 0.9 um wide at a 2.8 um pitch, with
+0.5 um between VDD and VSS centred on the line where the units draw their current (the middle of
+their M7 straps). It is fed at bump-sized points: each rail's bumps are 50 um apart under 16 um
+pads, in rows on that line, VDD and VSS alternating 25 um apart along a row. The pair document
+derives the grid and gives the pair's flow and figures.
 
 Timing budgets
 --------------
