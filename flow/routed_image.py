@@ -6,13 +6,13 @@ import klayout.db as db
 import klayout.lay as lay
 
 # GDS layers of the kit's metals, drawn bottom up
+# M7 is left out: its supply straps cover the whole macro and hide the signal routing below.
 METALS = [
     ("M2", 20, "#b0b0b0"),
     ("M3", 30, "#7fa7d9"),
     ("M4", 40, "#7fc97f"),
     ("M5", 50, "#e0a040"),
     ("M6", 60, "#c060c0"),
-    ("M7", 70, "#d04040"),
 ]
 
 
