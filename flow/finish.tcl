@@ -38,6 +38,24 @@ foreach net [$block getNets] {
 }
 puts "FINAL $renamed nets renamed"
 
+# Give each port's net the port's name
+# The repair stage put the buffer of an output port in front of the port and moved the port to a new net,
+# so the net that keeps the port's name drives the buffer. Written to Verilog, that net would be the port
+# and the buffer would drive its own input.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  set namesake [$block findNet $name]
+  if {$namesake ne "NULL"} {
+    $namesake rename port_driver_[regsub -all {[^A-Za-z0-9]} $name _]
+  }
+  $net rename $name
+  incr renamed
+}
+puts "FINAL $renamed port nets renamed"
+
 # Connect and check the supplies
 connect_supplies
 check_supplies
