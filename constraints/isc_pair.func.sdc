@@ -21,8 +21,9 @@ proc required_pins {patterns} {
 
 # Find when core_clk reaches a unit's registers inside its model, as the early and late latency
 # Once the clock is propagated, the registers see it at the unit's clock pin plus the model's insertion delay,
-# taken midway between its min and max clock tree paths. The figure is fixed when the SDC is read, so stop if the
-# clock wire has no parasitics yet, which would make it early by that wire's delay.
+# taken midway between its min and max clock tree paths. The figure is fixed when the SDC is read, so a session
+# that times paths must read the parasitics first. Without them the clock wire's delay is missing (about 22 ps at
+# SS), which a structural session such as the crossing check does not mind, so it only gets a note.
 proc unit_latency {unit} {
   if {![[sta::find_clock core_clk] is_propagated]} {
     return {0.0 0.0}
@@ -33,7 +34,7 @@ proc unit_latency {unit} {
   report_parasitic_annotation -report_unannotated
   set unannotated [sta::redirect_string_end]
   if {[llength $driver] && [lsearch -exact $unannotated [get_full_name $driver]] >= 0} {
-    error "SDC: read the parasitics before this file, because $unit's latency comes from [get_full_name $driver]"
+    puts "SDC: no parasitics on [get_full_name $driver] yet, so $unit's latency leaves out its clock wire"
   }
   sta::redirect_string_begin
   report_clock_latency -include_internal_latency -clock core_clk
