@@ -150,7 +150,8 @@ reading of the plan.
      - Repair at global route and the routed ECO take the miss. A register copy of the reset for
        each band, placed by its gates, is the fix if they don't. It moves the reset timing one
        edge later and was not made.
-     - Sign-off ``slack`` at SS on the routed unit
+     - Sign-off ``slack`` at SS on the routed unit: +5.2 ps in run route-4, every gating check
+       met
    * - R18
      - The SRAM taps lead their read registers by more than 100 ps where a register tap is
        padded late, so read hold falls to about 40 ps at SS and FF on the typical-only SRAM

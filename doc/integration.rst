@@ -7,7 +7,7 @@ pins on their shared edge, so a row needs no routing between its instances. This
 the chip must do around the macro. The ports and registers are specified in the interface
 document, and the floorplan and clocking in the plan.
 
-The macro is not signed off. Figures on this page come from run route-3, the routed unit and the
+The macro is not signed off. Figures on this page come from run route-4, the routed unit and the
 pair built on its views, unless another run is named.
 
 Placing a row
@@ -60,10 +60,7 @@ starts with the chip's aclk rising edge, and keep it toggling through every rese
 then rises on the same core_clk edges as the chip's. ``aclk_phase`` is an ordinary core_clk input
 with the 420 ps budget of the nonzero stream.
 
-Note that route-3 was built before this divider. Its aclk came from a divider register and an
-AO22 clock multiplexer, and its views define aclk with ``-divide_by 2`` on that multiplexer. The
-final run's views define aclk with ``-edges {1 2 5}`` on the gate's output, and their aclk figures
-will differ from those below.
+The views define aclk with ``-edges {1 2 5}`` on the gate's output.
 
 Every port budget counts from the mean clock arrival at the macro's port registers. Your own
 registers that drive or sample the macro's north pins, and the fabric router at the west end,
@@ -73,32 +70,29 @@ the budgets assume.
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival after the ``core_clk`` pin
+   * - Arrival after the ``core_clk`` pin (midway between early and late)
      - SS
      - TT
      - FF
    * - core_clk at the port registers
-     - 366 ps
-     - 301 ps
-     - 269 ps
-   * - aclk at the AXI4-Lite port registers (divider register and multiplexer)
-     - 292 ps
-     - 208 ps
-     - 162 ps
-   * - Clock tree paths of the Liberty model for a rising edge, minimum to maximum
-     - 72 to 454 ps
-     - 55 to 391 ps
-     - 45 to 362 ps
+     - 385 to 420 ps
+     - 304 to 351 ps
+     - 257 to 316 ps
+   * - aclk at the AXI4-Lite port registers (through the divider's gate)
+     - 397 to 411 ps
+     - 308 to 322 ps
+     - 260 to 275 ps
 
 The specification limits the insertion delay to 350 ps for core_clk and 420 ps for aclk. The
-model's range is wider than the spread of the port registers, because it spans every clock pin
-inside, from the divider register that route-3 clocked early to the SRAM clock pins. Balance
-your clock tree against the mean arrival, not against the model's extremes.
+macro's tree misses both at SS (474 ps and 442 ps to the latest register) and is listed below.
+The model's clock-tree paths span every clock pin inside, from the SRAMs, which are clocked up to
+100 ps ahead of their registers, to the latest register. Balance your clock tree against the
+port registers' mean arrival, not against the model's extremes.
 
 Neighbors must see matched clock latency. Skew between the ``core_clk`` pins of two abutted
 instances adds directly to one side of the link and takes from the other. In the pair, both pins
-are driven from one buffer midway between them, and the flat timing of the link leaves 8.5 ps of
-hold at FF and 485 ps of setup at SS. Skew between neighbors beyond that hold slack can break
+are driven from one buffer midway between them, and the flat timing of the link leaves 42.2 ps of
+hold at FF and 465 ps of setup at SS. Skew between neighbors beyond that hold slack can break
 the link.
 
 Resets
@@ -166,7 +160,7 @@ exceptions. Note that a model's output pin is not a startpoint for the timer, so
 exception names the paths through the pin. A ``-from`` on the pin is ignored with a warning.
 
 The AXI4-Lite arcs of a model refer to the rising ``core_clk`` edge on which the macro's aclk
-rises, and include the divider and the aclk tree (about 310 ps at SS in route-3). The multicycle
+rises, and include the divider's gate and the aclk tree. The multicycle
 paths supply the second edge, which a Liberty arc cannot express. ``axi_bresp[0]`` and
 ``axi_rresp[0]`` are constant, have no arcs, and are held at 0 by case analysis.
 
@@ -202,19 +196,19 @@ such reserve, because the minimum outside delay is 0 on both sides.
 
 The hand-off lists these budgets per port in ``isc_unit.budgets.csv``. At the west end of a row,
 the fabric router owns the 607 ps outside the macro. In the pair, timed from the models, the
-west-end output ``link_west_out`` misses setup by 83.0 ps at SS and ``bcast_in_data[93]`` misses
-hold by 6.5 ps at FF, so a router that uses its whole 607 ps will not close against route-3's
-models.
+west-end output ``link_west_out`` misses setup by 0.87 ps at SS, and hold holds by 14.2 ps at FF,
+so a router at the west end must leave about 1 ps of its 607 ps unused.
 
-Input pins load the chip with under 1 fF at the median, but the SS model of route-3 gives up to
-21.4 fF on the nonzero stream (``nz_data[2]``) and 10.4 fF on ``scan_mode``.
+Input pins load the chip with 0.70 fF at the median. Every switching input now has a buffer at
+its pin, and the SS model gives at most 6.0 fF (``rsum_in_valid``) and 5.3 fF on the nonzero
+stream.
 
 Power
 -----
 
 The macro's supply pins are its M7 straps. They run north to south over the whole core, from
 y = 1.071 to 434.439 um, each 0.544 um wide, with one VDD and one VSS strap 0.128 um apart in
-every 10.8 um (11 VDD and 12 VSS straps in route-3). M8 and M9 above the macro belong to the
+every 10.8 um (10 VDD and 11 VSS straps in route-4). M8 and M9 above the macro belong to the
 chip's grid. Your M8 straps must cross the macro's M7 straps at intervals over its whole height
 and drop vias onto every strap of their rail, and your M9 straps must feed those M8 straps. In the
 pair, M8 and M9 straps 0.9 um wide at a 2.8 um pitch, with 0.5 um between VDD and VSS, stand in
@@ -234,14 +228,14 @@ straps, and leaves 2.0 % to the chip's grid.
    :header-rows: 1
 
    * - Figure
-     - Route-3
+     - Route-4
    * - Static drop inside the macro
-     - 0.86 % (6.0 mV), against 1.0 %
+     - 0.77 % on VSS (5.4 mV) and 0.64 % on VDD, against 1.0 %
    * - Static drop in the pair's grid, each unit at its workload power
      - 2.80 % on VDD with the first grid; 1.52 % on VDD and 1.29 % on VSS with the grid above
        (rebuilt on route-3's views), against 2.0 %
    * - Power on the workload at SS
-     - 92.8 mW, of which 54.1 mW in the SRAMs (estimate from their typical model) and 8.9 mW in
+     - 93.6 mW, of which 54.1 mW in the SRAMs (estimate from their typical model) and 9.7 mW in
        the clock network
    * - Power density
      - 1.9 W/mm² of die, about 3.0 W for 32 instances
@@ -320,46 +314,31 @@ These items of the pending list in ``signoff/pending`` change what the chip sees
    :header-rows: 1
 
    * - Item
-     - Route-3
+     - Route-4
      - What it means for the chip
    * - Sign-off of the unit (``isc_pair:levels``)
-     - FAIL, so no passing run has judged the GDS
+     - FAIL on ``clocks`` and ``electrical`` only, so no passing run has judged the GDS
      - The views are from the best routed database, not a signed-off one
-   * - Setup and hold (``isc_unit:slack``)
-     - Setup −122.0 ps at SS on 75 internal SRAM write paths, hold −23.8 ps at FF, shift-mode
-       hold −66 ps on the core reset synchronizer and −70 ps on ``axi_rdata`` outputs
-     - The macro does not yet run at 1,067 MHz at SS, and its shift-mode outputs need hold
-       margin on the chip's side
-   * - Clock insertion and port skew (``clock_insertion``, ``port_skew``, ``isc_unit:clocks``)
-     - 491.9 ps at SS to an SRAM clock pin against 350 ps, port-register skew 91.9 ps at SS and
-       101.0 ps at FF against 80 ps
-     - The latency table above will change with the final tree
-   * - Liberty against the layout (``liberty``)
-     - 1,887 of 4,278 port figures more than 10 ps off, AXI4-Lite clock-to-output up to 80 ps
-       high at SS, no ``aresetn`` hold in the models
-     - Port timing from the models is pessimistic on AXI4-Lite outputs and silent on the
-       ``aresetn`` hold
-   * - Unbuffered pins (``isc_unit:electrical``)
-     - ``aresetn``, ``core_rst_n``, ``scan_in[4]`` and ``scan_out[2]`` meet logic without a port
-       buffer, and ``scan_en`` reaches the clock gates with up to 0.83 ns of slew
-     - Those pins load the chip with internal nets
+   * - Clock-pin slew (``isc_unit:clocks``)
+     - 24 of 11,726 register clock pins over 60 ps at TT, 107.4 ps worst
+     - None at the pins
+   * - Slew inside the macro (``isc_unit:electrical``)
+     - 33 pins over 0.32 ns at SS, the clock gates' SE pins on the scan_en tree and one delay
+       buffer of the tree
+     - None at the pins
+   * - Clock insertion (``clock_insertion``)
+     - 474.3 ps at SS against 350 ps, aclk 441.6 ps against 420 ps
+     - Your tree must reach the macro's port registers about 400 ps after the pin at SS (see the
+       latency table), later than the specification's figure
    * - Utilization (``utilization``)
-     - 53.63 % against 52 %
-     - The outline grows to the frozen 114.048 x 442.260 um, which changes the row pitch
+     - 52.00 %, 0.1 um² over 52 %
+     - The next outline may grow within the frozen 114.048 x 442.260 um, which changes the row
+       pitch
    * - Pair timing from the models (``isc_pair:slack``, ``flat_timing``)
-     - Setup −83.0 ps at SS at ``link_west_out``, hold −6.5 ps at FF at ``bcast_in_data[93]``.
-       Flat, the worst pair port is ``bcast_in_data[83]`` at −46.9 ps
-     - Row ends against the fabric router do not close yet, and the models and the flat timing
-       rank those ports differently
-   * - Pair port budgets (``isc_pair:sdc``)
-     - A budget above the macro cannot count from the mean arrival at registers that sit
-       inside a model
-     - The pair counts from the clock pin plus the midpoint of the model's clock tree paths, and
-       your constraints face the same choice
-   * - Pair IR drop (``isc_pair:ir``)
-     - 2.80 % on VDD against 2.0 %
-     - The chip's grid over the macros needs more metal or bumps than the stand-in
+     - Setup −0.87 ps at SS at ``link_west_out``; the links close flat and from the models, but
+       flat and model timing rank the pair's port paths differently
+     - Leave about 1 ps of the west-end budget unused
    * - Simulation from a random start (``isc_pair:gatesim``)
-     - The share-ready assertion in ``isc_rsum_port`` fires at time 0 from random and all-ones
-       starts
-     - A chip simulation with the unit's RTL sees the same until the assertion waits for a reset
+     - The fold-tag assertion in ``isc_round_engine`` fires before the first reset from random
+       and all-ones starts
+     - A chip simulation with the unit's RTL from a random start sees the same

@@ -98,3 +98,12 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - not run
      - 24,905 (cells, taps and SRAMs, 52 %)
      - ``2026-12-26-cts3.rst``
+   * - route-4
+     - detailed route of cts-3, routed ECO, fill, GDS, views, ``signoff``
+     - +5.2 (SS, sign-off)
+     - 0
+     - +3.2 (FF, sign-off), +2.4 in shift
+     - 0
+     - 0 router markers; ``signoff`` drc and lvs pass
+     - 24,917 (cells, taps and SRAMs, 52.00 %)
+     - ``2026-12-26-route4.rst``
