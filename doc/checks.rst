@@ -1,11 +1,11 @@
 Own checks
 ==========
 
-``isc_unit`` is signed off by the ``signoff`` command and by six short scripts of its own. The
+``isc_unit`` is signed off by the ``signoff`` command and by seven short scripts of its own. The
 scripts measure the targets that the command leaves to the project: unknown control outputs
 after reset, scan shift through every chain, the SLVT share, the utilization of the core, clock
-insertion delay with the skew at the port registers, and the Liberty views against the routed
-macro. Each prints its progress and ends with one line, ``CHECK <name> PASS`` or
+insertion delay with the skew at the port registers and the clock-pin slew, the Liberty views
+against the routed macro, and the pin order of the hand-off against its LEF. Each prints its progress and ends with one line, ``CHECK <name> PASS`` or
 ``CHECK <name> FAIL: <reason>``, with exit status 0 or 1. A missing input, a line that cannot be
 read, a crash or a time-out gives FAIL.
 
@@ -27,7 +27,8 @@ dependencies, so each one judges the files that are there and fails when its inp
      - ``scripts/scan_shift_sim.sh``, ``tb/scan_shift_tb.sv``
      - Every chain shifts its pattern from ``scan_in`` to ``scan_out``
      - ``CHECK_NETLIST`` (default ``build/isc_unit/6_final.v``), ``CHECK_CHAINS``
-       (``build/isc_unit/6_scan_chains.rpt``), the kit's Verilog cell models
+       (``build/isc_unit/8_cts_chains.rpt``, the chains as the tree stage restitched them), the
+       kit's Verilog cell models
    * - ``check-vt``
      - ``scripts/check_vt.py``
      - SLVT share of the standard cells
@@ -45,6 +46,10 @@ dependencies, so each one judges the files that are there and fails when its inp
      - ``scripts/check_liberty.tcl``
      - Setup, hold and clock-to-output of every port, view against routed
      - ``CHECK_VIEWS`` (``isc_unit_<corner>.lib`` and ``.spef``), ``CHECK_DATABASE``
+   * - ``handoff``
+     - ``scripts/check_pin_order.py``, at the end of the target
+     - Edge, layer, order and height of every pin, pin order table against the LEF
+     - ``build/handoff/isc_unit.pins.csv`` and ``isc_unit.lef``
 
 For example:
 
@@ -265,6 +270,11 @@ Seen to fail
    * - Insertion delay and skew
      - ``7_repair.odb``, placed, with ideal clocks and no SPEF
      - ``core_clk`` clocks 9,056 registers directly: the tree is not built, FAIL
+   * - Pin order
+     - A copy of the pin table with ``bcast_in_data[1]`` and ``[2]`` swapped and
+       ``rsum_in_data[3]`` moved to M4
+     - ``CHECK pin_order FAIL: 5 mismatches``; a LEF with ``aclk_phase`` moved 2.4 um east gave 4
+       mismatches on the north edge, and the hand-off target then removed its folder
    * - Clock-pin slew
      - ``8_cts.odb`` of run cts-3, with placement parasitics
      - ``24 clock pins over 60 ps of slew at TT, worst 120.3 ps at beat_data[124]$_DFF_P_/CLK``,

@@ -261,8 +261,9 @@ Liberty models the pair has no register of its own, so the SDC defines a virtual
 The insertion delay is taken midway between the model's minimum and maximum clock tree paths
 (263 ps at SS with the route-3 views). Each port delay is then the budget itself against its unit's clock (607 ps on the
 chain and link ports, for example), and sign-off's check of the port budgets reads it so. The
-latency is fixed when the SDC is read, so a session must read or estimate the parasitics first,
-and the SDC stops with an error where the clock wire has none. Note that the midpoint follows the
+latency is fixed when the SDC is read, so a session that times paths must read or estimate the
+parasitics first. Where the clock wire has none, the SDC prints a note and leaves the wire out,
+which the structural crossing check, reading it without parasitics, does not mind. Note that the midpoint follows the
 model's extremes, not the mean at the port registers, so port slack from the models can differ from
 the flat slack by the unit's clock spread. The virtual clocks share no clock path with the units,
 so the derates act on the pair's own clock path (55 ps at SS in the rebuilt pair) at both ends of a
