@@ -232,8 +232,8 @@ straps, and leaves 2.0 % to the chip's grid.
    * - Static drop inside the macro
      - 0.77 % on VSS (5.4 mV) and 0.64 % on VDD, against 1.0 %
    * - Static drop in the pair's grid, each unit at its workload power
-     - 2.80 % on VDD with the first grid; 1.52 % on VDD and 1.29 % on VSS with the grid above
-       (rebuilt on route-3's views), against 2.0 %
+     - 2.80 % on VDD with the first grid (route-3); 1.56 % on VDD and 1.24 % on VSS with the
+       grid above, each unit at 93.6 mW, against 2.0 %
    * - Power on the workload at SS
      - 93.6 mW, of which 54.1 mW in the SRAMs (estimate from their typical model) and 9.7 mW in
        the clock network

@@ -149,7 +149,8 @@ the latency. Rerun alone with ``sdc`` and ``slack``: crossings and sdc pass, sla
      - −17.1 ps at ``rsum_in_data[70]``
    * - Static IR drop
      - 2.80 % on VDD (first grid)
-     - 1.55 % on VDD, 1.23 % on VSS
+     - 1.55 % on VDD, 1.23 % on VSS with each unit at route-3's 92.8 mW; 1.56 % and 1.24 % at
+       route-4's 93.6 mW (``ir`` rerun alone)
    * - Mutants
      - 24 of 30
      - pass
@@ -162,6 +163,46 @@ The flat script still fails: the models and the flat run rank the pair's port pa
 (at SS the models' worst output is ``link_west_out`` and the flat run's worst input is
 ``rsum_in_data[70]``). The gate-level simulation needs the reset guard in every assertion block of
 the units, an RTL change that would rebuild the layout and was left for the next release.
+
+A slew ECO on route-4 (trial route-4b)
+--------------------------------------
+
+A trial added two steps to the routed ECO, after its hold buffers and setup repair: a slew
+repair of the signal nets with scan_en freed, and an upsizing of the driver of every clock pin
+over 75 ps of slew at SS. It was run through make on route-4's routed database and judged by
+``signoff --only electrical,clocks,slack``, then set aside: the build and ``flow/eco.tcl`` are
+route-4's.
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place6746/Y' ... found route to 1 pins, expected 3
+   (repair_design then ran on placement estimates)
+   [INFO RSZ-0034] Found 4 slew violations.
+   [INFO RSZ-0038] Inserted 6 buffers in 4 nets.
+   ECO 5 clock drivers upsized
+   Number of violations = 679 / ... / 1 / 1 / 0
+   ECO after setup at SS: worst 4.7 ps, total 0.0 ps, 0 endpoints failing
+   ECO after hold at FF: worst -7.7 ps, total -7.7 ps, 1 endpoints failing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - route-4b
+   * - Pins over 0.32 ns at SS (electrical)
+     - 33
+     - 3, all inputs of delay buffers in front of clock gates, at the end of gate-tap wires
+   * - Hold at FF
+     - +3.2 ps
+     - −7.7 ps on one scan hop, ``beat_data[124]`` to ``beat_data[126]/SI``
+   * - Clock-pin slew at TT
+     - 24 pins over 60 ps
+     - 15 pins over 60 ps, 125.0 ps worst at ``beat_data[126]``
+
+The upsized leaf moved one scan hop's capture later than its launch, and the hold buffers had
+been chosen before the upsizing. The fix is to upsize in the find step, ahead of the hold choice,
+and to buffer the gate taps' long wires in the tree stage. Neither fitted in this session.
 
 Not done
 --------

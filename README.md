@@ -8,46 +8,55 @@ round polynomial into a chain that runs along a row of abutted instances. It hol
 multiply lanes and nine 256 x 128 SRAMs. `isc_pair` is two abutted instances that prove the chain
 ports close.
 
-![Routed isc_unit, north at the top, metals M2 to M7 (run route-3)](runs/isc_unit_routed.png)
+![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run cts-3)](runs/isc_unit_tree.png)
 
-**Status: not signed off.** The unit has been routed with no router marker, streamed to GDS and
-run through `signoff` (run route-3). It misses setup at SS by 122 ps on a few SRAM write paths,
-its clock tree misses the insertion, port-skew and clock-slew targets, and its utilization is
-53.6 % against 52 %. The pair has been built to GDS on the routed unit's views and run through `signoff`, which
-passes its drc and lvs and leaves slack, IR drop, port budgets, mutants and gate-level
-simulation open. Every open item is
-listed in `signoff/pending`.
+**Status: not signed off.** Run route-4 built the unit to GDS from this tree and the clock-gate
+divider, and `signoff` passes 25 of its groups (drc, lvs, equivalence, gate-level simulation, IR
+drop, sdc and the rest). Its slack group failed only on a pending row left from route-3 and passes
+on a rerun without it: setup +5.2 ps at SS, hold +2.4 ps. Two groups stay open, both in the clock
+tree: 24 clock pins see more than 60 ps of slew at TT (`clocks`), and 33 pins at SS see more than
+0.32 ns, the clock gates' test-enable pins and one delay buffer (`electrical`). The project's own
+checks miss the insertion delay (474 ps against 350 ps at SS) and utilization (52.00 %, 0.1 um²
+over 52 %). The pair, rebuilt on route-4's views, passes 25 groups of `signoff` (its links close
+flat and from the models, its IR drop is 1.56 % against 2.0 %). Open at the pair: output setup of
+−0.87 ps at the west end, gate-level simulation (an RTL assertion fires before the first reset),
+and the unit's own verdict. Every open item is listed in `signoff/pending` with its figure and cause.
 
-**RTL freeze.** The RTL is frozen as it stands since commit 437319f (the divider's port register). The 52 %
-outline, from the routed unit's cell, tap and SRAM area (25,602 um², run route-3), is a die of
-114.048 x 442.260 um (50,439 um²) with a core of 111.888 x 440.100 um. After freeze an RTL change
-needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
+reason: the divider became a kit clock gate (the clocks report of route-3), a phase high at two
+edges counts once (review R16), and the round-sum share check waits for a reset (the pair's
+gate-level simulation). The frozen outline, at most 50,439 um² (a die of 114.048 x 442.260 um),
+is a goal of the specification's limits; route-4's die is 112.320 x 437.130 um (49,098 um²).
 
 ## Targets
 
-Figures are at SS in `func` unless a corner is named. Runs are recorded under `runs/`.
+Figures are at SS in `func` unless a corner is named. They come from run route-4, whose stages ran
+through make from the scripts of commit b5d6c17, with the sign-off runs started by hand on that
+build (see Signing off). Runs are recorded under
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 0.937 ns, slack ≥ 0 | −122.0 ps at SS (75 endpoints), +132 ps at TT, +169 ps at FF | route-3, `signoff` |
-| Hold | ≥ 0 | −2.3 ps at SS, −4.1 ps at TT, −23.8 ps at FF; shift mode −70 ps | route-3, `signoff` |
-| Router markers | 0 | 0 after six passes | route-3 |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no deck) | route-3, `signoff` |
-| Cells | about 50,000 (ceiling 150,000 at synthesis) | 79,785 synthesized, 99,394 placed with taps and hold buffers | route-3, `signoff` |
-| Utilization | 52 % of the core | 53.63 % | route-3, `check_utilization.py` |
-| Outline | strip about 4:1 | die 112.320 x 435.510 um, core 3.93:1 | route-3 |
-| SLVT share | ≤ 32 % of cells | 1.97 % | route-3, `check_vt.py` |
-| Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 491.9 ps (SRAM pin), aclk 323 ps | route-3, `check_clocks.tcl` |
-| Port register skew | ≤ 80 ps | core_clk 91.9 ps (101.0 at FF), aclk 14.2 ps | route-3, `check_clocks.tcl` |
-| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | 0.86 % in the unit, fed at its M7 pins; 2.80 % on VDD in the pair, fed at 540 bump points on M9 | route-3, `signoff` |
-| Power | | 92.8 mW on the workload, SRAMs estimated | route-3, `signoff` |
-| Liberty against layout | within 10 ps | 1,887 figures over, up to 80 ps | route-3, `check_liberty.tcl` |
-| Scan chains | 8, every chain shifts | 8 of 1,465 to 1,466 flops, no wrong bit | route-3, `scan_shift_sim.sh` |
+| core_clk period, setup | 0.937 ns, slack ≥ 0 | +5.2 ps at SS, +121 ps at TT, +155 ps at FF | route-4, `signoff` |
+| Hold | ≥ 0 | +22.6 ps at SS, +14.2 ps at TT, +3.2 ps at FF; shift mode +2.4 ps at FF | route-4, `signoff` |
+| Router markers | 0 | 0 after seven passes, 0 after the ECO's four | route-4 |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no deck) | route-4, `signoff` |
+| Cells | about 50,000 (ceiling 150,000 at synthesis) | 80,375 synthesized, 88,805 placed with repair, tree, port and hold buffers | route-4, `signoff` |
+| Utilization | 52 % of the core | 52.00 %, 0.1 um² over | route-4, `check_utilization.py` |
+| Outline | at most 50,439 um², strip about 4:1 | die 112.320 x 437.130 um (49,098 um²), core 3.95:1 | route-4, `signoff` goals |
+| SLVT share | ≤ 32 % of cells | 2.10 % | route-4, `check_vt.py` |
+| Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 474.3 ps at SS (390.9 TT, 346.9 FF), aclk 441.6 ps | route-4, `check_clocks.tcl` |
+| Port register skew | ≤ 80 ps | core_clk 34.6 ps at SS, 46.6 ps at TT, 58.3 ps at FF; aclk 14.6 ps | route-4, `check_clocks.tcl` |
+| Clock-pin slew | ≤ 60 ps at TT | 107.4 ps, 24 of 11,726 pins over | route-4, `signoff` |
+| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | unit 0.77 % on VSS, 0.64 % on VDD; pair 1.56 % on VDD, 1.24 % on VSS, each unit at 93.6 mW | route-4, `signoff` |
+| Power | | 93.6 mW on the workload, SRAMs estimated | route-4, `signoff` |
+| Liberty against layout | within 10 ps | every figure within 10 ps at SS, TT and FF | route-4, `check_liberty.tcl` |
+| Scan chains | 8, every chain shifts | 8 of 1,465 to 1,466 flops, no wrong bit | route-4, `scan_shift_sim.sh` |
 | Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100 % | bench run `workload` |
 | Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % | bench run `workload` |
-| Pair timing from the unit's models | slack ≥ 0 | setup −83.0 ps at SS (`link_west_out`), hold −6.5 ps at FF | route-3, `signoff` on `isc_pair` |
-| Pair link timing, flat | slack ≥ 0 | setup +485 ps at SS, hold +8.5 ps at FF | route-3, `flat_timing.tcl` |
-| Coverage | 90 % of lines and branches | 100 % of 976 lines and 402 branches | `signoff` |
+| Pair timing from the unit's models | slack ≥ 0 | setup −0.87 ps at SS (`link_west_out`, 1 of 342 endpoints), hold +14.2 ps at FF | route-4, `signoff` on `isc_pair` |
+| Pair link timing, flat | slack ≥ 0 | setup +465 ps at SS, hold +42.2 ps at FF | route-4, `flat_timing.tcl` |
+| Coverage | 90 % of lines and branches | 100 % | `signoff` |
 
 ## Using it
 
@@ -64,6 +73,8 @@ KLayout, Python 3 and `signoff`, the sign-off command of this machine. Build out
 | `make coverage` | Line and branch coverage of the unit's RTL under `signoff` |
 | `make signoff` | Every level rebuilt to GDS and judged, outside CI (hours) |
 | `make isc_unit-image-routed` | The routed picture, drawn from the GDS |
+| `make isc_unit-image-tree` | The clock tree over the floorplan, drawn from the tree's database |
+| `make handoff HANDOFF_RUN=NAME` | The hand-off views, chip constraints, budgets and manifest in `build/handoff/`, checked against the LEF |
 
 ## Signing off
 
@@ -87,10 +98,11 @@ logs are in `build/signoff/steps/`. `--record` writes each run's figures to `run
 against which later runs are held within 2 %, so commit that file only after a run whose figures
 you keep.
 
-The figures now in `runs/signoff.csv` come from the two sign-off runs of route-3, started by hand
-with the commands above on the cached build. `make signoff` has not yet been run from a clean
-checkout. The pair's power and IR drop in that file count no power in the units; the
-configuration now gives each unit its 92.8 mW, so the next whole run will differ there.
+The figures of route-4 in `runs/signoff.csv` come from the two sign-off runs of route-4, started by
+hand with the commands above on the cached build, after the build's stages had run from the
+committed scripts. `make signoff` has not yet been run end to end from a clean checkout, and the
+release waits for that run. After the first run, the unit's `slack` group was run again alone with
+the pending row of route-3 removed, and passed.
 
 ## Documents
 
