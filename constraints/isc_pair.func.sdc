@@ -92,17 +92,23 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Chain and link ports at the ends of the row
+# An output leaves the pair through the unit's port buffer, the pair's own port buffer and the wire across the
+# margin, and the pair's clock reaches the unit through a root buffer that the derates stretch, so the pair
+# keeps 357 ps of the period for its outputs and leaves the neighbour 580 ps. Route-4's views missed 607 ps at
+# link_west_out by 0.87 ps at SS, 19 ps of which was the pair's port buffer. The neighbour's inputs still get
+# no more than their 330 ps, so the row closes.
+set output_budget 580
 set west_inputs [required_ports {bcast_in_valid bcast_in_data[*] rsum_out_credit link_west_in}]
 set west_outputs [required_ports {bcast_in_credit rsum_out_valid rsum_out_data[*] link_west_out}]
 set east_inputs [required_ports {bcast_out_credit rsum_in_valid rsum_in_data[*] link_east_in}]
 set east_outputs [required_ports {bcast_out_valid bcast_out_data[*] rsum_in_credit link_east_out}]
 set_input_delay {*}$west -max 607 $west_inputs
 set_input_delay {*}$west -min 0 $west_inputs
-set_output_delay {*}$west -max 607 $west_outputs
+set_output_delay {*}$west -max $output_budget $west_outputs
 set_output_delay {*}$west -min 0 $west_outputs
 set_input_delay {*}$east -max 607 $east_inputs
 set_input_delay {*}$east -min 0 $east_inputs
-set_output_delay {*}$east -max 607 $east_outputs
+set_output_delay {*}$east -max $output_budget $east_outputs
 set_output_delay {*}$east -min 0 $east_outputs
 
 # Divider phase and row end

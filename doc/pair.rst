@@ -260,7 +260,11 @@ Liberty models the pair has no register of its own, so the SDC defines a virtual
 
 The insertion delay is taken midway between the model's minimum and maximum clock tree paths
 (263 ps at SS with the route-3 views). Each port delay is then the budget itself against its unit's clock (607 ps on the
-chain and link ports, for example), and sign-off's check of the port budgets reads it so. The
+chain and link inputs, for example), and sign-off's check of the port budgets reads it so. The chain
+and link outputs leave the neighbour 580 ps, not the unit's 607: an output passes the pair's own
+port buffer and margin wire after the unit's (19 ps at SS on ``link_west_out`` in the route-4 pair),
+and the pair's clock root stretches under the derates, so route-4's views missed 607 ps there by
+0.87 ps. The neighbour's inputs keep their 330 ps, so the row still closes. The
 latency is fixed when the SDC is read, so a session that times paths must read or estimate the
 parasitics first. Where the clock wire has none, the SDC prints a note and leaves the wire out,
 which the structural crossing check, reading it without parasitics, does not mind. Note that the midpoint follows the

@@ -227,6 +227,192 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
+# Move each register to the nearest leaf buffer of its own tree
+# The builder's H-tree hands a few far registers to a leaf up to 165 um away, and those clock pins reached
+# 107 ps of slew at TT (run route-4). Leaves of one tree sit at the same depth, so a register moved to a
+# nearer one keeps its arrival and loses the wire.
+proc tree_root {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_* [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+proc distance_um {a b} {
+  global micron
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($micron)}]
+}
+set leaves {}
+set leaf_pins {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && \
+        ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} continue
+  dict lappend leaves [tree_root $inst] $inst
+  dict set leaf_pins [$inst getName] [llength [$net getITerms]]
+}
+set moved 0
+dict for {root insts} $leaves {
+  if {[llength $insts] < 2} continue
+  foreach leaf $insts {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set register [$iterm getInst]
+      set current [distance_um $register $leaf]
+      if {$current < 20.0} continue
+      set best $leaf
+      set best_distance $current
+      foreach other $insts {
+        set distance [distance_um $register $other]
+        if {$distance < $best_distance && [dict get $leaf_pins [$other getName]] < 32} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq $leaf || $current - $best_distance < 10.0} continue
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      dict incr leaf_pins [$best getName]
+      dict incr leaf_pins [$leaf getName] -1
+      incr moved
+    }
+  }
+}
+puts "CTS $moved registers moved to a nearer leaf of their tree"
+
+# Give the registers still far from their leaf a buffer of their own
+# Some gated trees have a few registers 100 um from all the rest (beat_data[124] to [127], 125 um from the
+# nearest leaf of u_bcast_port.local_clk), and those clock pins reached 120 ps of slew at TT on placement
+# estimates. A leaf buffer of its own in the middle of each such group, fed beside the leaf that had them,
+# takes the long wire off their clock pins and keeps their depth. Fed from the leaf instead, it put a north
+# port register 35 ps behind the mean at CTS.
+set reach_distance 30.0
+set reached 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && \
+        [distance_um [$iterm getInst] $inst] > $reach_distance} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far]} {
+    set first [lindex $far 0]
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance_um [$iterm getInst] [$first getInst]] <= 30.0} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    lassign [centre $group] x y
+    set reach [clock_buffer clock_reach_$reached $leaf_buffer [[$inst findITerm A] getNet] $x $y]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $reach
+    }
+    puts [format "CTS reach buffer %d: %d registers of %s at %.1f %.1f um" $reached [llength $group] \
+      [$net getName] $x $y]
+    incr reached
+  }
+}
+
+# Strengthen each clock gate that drives registers with no leaf buffer
+# A gate clone of the builder drove 11 registers from ICGx1 at 92 ps of slew at TT (run route-4).
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx1_(ASAP7_75t_.*)$} $master -> flavor]} continue
+  set registers 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$registers <= 3} continue
+  set size [expr {$registers > 10 ? "x5" : "x3"}]
+  $inst swapMaster [$db findMaster ICG${size}_$flavor]
+  incr upsized
+}
+puts "CTS $upsized clock gates upsized"
+
+# Hang the clock gates again where the builder left them
+# The builder moves each clock gate to the middle of its registers, and clones some, up to 250 um from where
+# placement had it (run route-4), and the gate taps' wires then reached 0.41 ns of slew at SS. So the taps
+# are built again, from the gates' new places, in groups at most 40 um across, each straight from the
+# spine node of its band.
+set gates {}
+dict for {band net} $gate_taps {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+      continue
+    }
+    lappend gates [$iterm getInst]
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $net
+}
+set gate_groups {}
+foreach inst [lsort -command {apply {{a b} {
+  expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}}} $gates] {
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($micron)}]
+  set y [expr {$y / double($micron)}]
+  set band [band_of $x $y]
+  set placed 0
+  set index 0
+  foreach group [dict get [dict merge [list $band {}] $gate_groups] $band] {
+    lassign $group x0 y0 x1 y1 members
+    if {max($x1, $x) - min($x0, $x) <= 40.0 && max($y1, $y) - min($y0, $y) <= 40.0} {
+      set group [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] \
+        [expr {max($y1, $y)}] [concat $members [list $inst]]]
+      dict set gate_groups $band [lreplace [dict get $gate_groups $band] $index $index $group]
+      set placed 1
+      break
+    }
+    incr index
+  }
+  if {!$placed} {
+    dict lappend gate_groups $band [list $x $y $x $y [list $inst]]
+  }
+}
+set gate_taps {}
+dict for {band groups} $gate_groups {
+  set index 0
+  foreach group $groups {
+    set iterms [lmap inst [lindex $group 4] {$inst findITerm CLK}]
+    lassign [centre $iterms] x y
+    set name clock_gates_${band}_$index
+    set net [clock_buffer $name $tap_buffer [lindex $nodes [node_of $band]] $x $y]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    dict set gate_taps ${band}_$index $net
+    puts [format "CTS gate tap %s: %d clock gates, at %.1f %.1f um from spine node %d" $name [llength $iterms] \
+      $x $y [node_of $band]]
+    incr index
+  }
+}
+
 # Time the tree with placement parasitics
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -28,12 +28,13 @@ report_worst_slack -min
 
 # Repair slew and setup at the slow corner, or hold at the fast one
 # scan_en is freed for the slew repair, because the resizer leaves a net under case analysis alone, and the
-# clock gates have moved since placement.
+# clock gates have moved since placement. Repaired to the limit on placement estimates, 33 pins ended up to
+# 0.09 ns over it once routed (run route-4), so the repair keeps 20 % below it.
 # The hold margin covers the few ps that the abutted pair reads worse than the block alone, and the
 # change from placement estimates to routed parasitics.
 if {$step eq "setup"} {
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 20 -repair_tns 100
 } else {

@@ -45,8 +45,12 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold at the slow corner with global-route parasitics, and reroute the nets that changed
+# Repair slew, setup and hold at the slow corner with global-route parasitics, and reroute the nets that changed
+# Slew is repaired with scan_en freed, as after the tree, and 10 % below the limit.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -37,8 +37,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set slvt_cells {*_ASAP7_75t_SL}
 
 # Floorplan
-# The growth allowance covers repair, the clock tree and hold buffers up to routing.
-set target_utilization 0.52
+# The growth allowance covers repair, the clock tree and hold buffers up to routing. The target sits in the
+# middle of the 51 to 52 % that the final layout is held to: route-4 was sized at 52 % and ended at 52.00 %.
+set target_utilization 0.515
 set repair_growth 0.08
 set aspect_ratio 4.0
 set macro_halo 2.0

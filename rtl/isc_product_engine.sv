@@ -213,9 +213,19 @@ module isc_product_engine #(
     end
   end
 
+  // Count edges in reset, for the checks below
+  // A start from random or all-ones registers can show any reset before the first one has acted, so the
+  // checks wait for four edges in reset, as in isc_rsum_port.
+  logic [2:0] reset_edges = 3'd0;
+  always @(posedge clk) begin
+    if (reset && reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
   // Check the supported configuration
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset_edges == 3'd4 && !reset) begin
       assert (LANES == 4);
       assert (PRODUCT_LATENCY == 9);
     end

@@ -423,9 +423,19 @@ module isc_round_engine (
   assign wit_req_valid = ~abort & read_request & base_witness;
   assign wit_req_addr = group;
 
+  // Count edges in reset, for the checks below
+  // A start from random or all-ones registers can show any reset before the first one has acted, so the
+  // checks wait for four edges in reset, as in isc_rsum_port.
+  logic [2:0] reset_edges = 3'd0;
+  always @(posedge clk) begin
+    if (reset && reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
   // Check the sequencing
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset_edges == 3'd4 && !reset) begin
       assert (!(read_request & write_valid));
       assert (!((sum_start | fold_start) & busy));
       assert (!(summing & pe_result_valid) || (result_kind == result_count));

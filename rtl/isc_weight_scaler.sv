@@ -126,9 +126,19 @@ module isc_weight_scaler (
 
   assign wgt_req_wdata = {4'd0, write_data};
 
+  // Count edges in reset, for the checks below
+  // A start from random or all-ones registers can show any reset before the first one has acted, so the
+  // checks wait for four edges in reset, as in isc_rsum_port.
+  logic [2:0] reset_edges = 3'd0;
+  always @(posedge clk) begin
+    if (reset && reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
   // Check the bank schedule
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_edges == 3'd4 && !reset) begin
       assert ((READ_LATENCY + PRODUCT_LATENCY + 1) % 3 != 0);
     end
   end
