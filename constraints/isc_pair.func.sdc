@@ -20,10 +20,10 @@ proc required_pins {patterns} {
 }
 
 # Find when core_clk reaches a unit's registers inside its model, as the early and late latency
-# Once the clock is propagated, the registers see it at the unit's clock pin plus the model's insertion delay,
-# taken midway between its min and max clock tree paths. The figure is fixed when the SDC is read, so a session
-# that times paths must read the parasitics first. Without them the clock wire's delay is missing (about 22 ps at
-# SS), which a structural session such as the crossing check does not mind, so it only gets a note.
+# The unit's views note its registers' mean arrival after its clock pin beside each model, and the unit's own
+# port budgets count from that arrival. The figure is fixed when the SDC is read, so a session that times paths
+# must read the parasitics first. Without them the clock wire's delay is missing (about 22 ps at SS), which a
+# structural session such as the crossing check does not mind, so it only gets a note.
 proc unit_latency {unit} {
   if {![[sta::find_clock core_clk] is_propagated]} {
     return {0.0 0.0}
@@ -36,12 +36,16 @@ proc unit_latency {unit} {
   if {[llength $driver] && [lsearch -exact $unannotated [get_full_name $driver]] >= 0} {
     puts "SDC: no parasitics on [get_full_name $driver] yet, so $unit's latency leaves out its clock wire"
   }
-  sta::redirect_string_begin
-  report_clock_latency -include_internal_latency -clock core_clk
-  set report [sta::redirect_string_end]
-  set insertion 0.0
-  if {[regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) internal clock latency} $report -> early late]} {
-    set insertion [expr {($early + $late) / 2.0}]
+  set model [get_property [get_property [get_lib_cells -of_objects [get_cells $unit]] library] filename]
+  set note [file rootname $model].clock
+  if {![file exists $note]} {
+    error "SDC: no mean register arrival $note beside the model of $unit"
+  }
+  set source [open $note]
+  set text [read $source]
+  close $source
+  if {![regexp -line {^core_clk ([-0-9.]+)$} $text -> insertion]} {
+    error "SDC: no core_clk line in $note"
   }
   set early [expr {[get_property $pin arrival_min_rise] + $insertion}]
   set late [expr {[get_property $pin arrival_max_rise] + $insertion}]
@@ -92,23 +96,22 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Chain and link ports at the ends of the row
-# An output leaves the pair through the unit's port buffer, the pair's own port buffer and the wire across the
-# margin, and the pair's clock reaches the unit through a root buffer that the derates stretch, so the pair
-# keeps 357 ps of the period for its outputs and leaves the neighbour 580 ps. Route-4's views missed 607 ps at
-# link_west_out by 0.87 ps at SS, 19 ps of which was the pair's port buffer. The neighbour's inputs still get
-# no more than their 330 ps, so the row closes.
-set output_budget 580
+# A chain port passes the pair's own port buffer and the wire across the margin as well as the unit's, so the
+# pair keeps 357 ps of the period at each port and leaves the neighbour 580 ps. On route-4's pair the flat
+# netlists missed 607 ps by 17 ps at rsum_in_data[70]. A neighbour unit still takes only 330 ps of its side,
+# so the row closes.
+set chain_budget 580
 set west_inputs [required_ports {bcast_in_valid bcast_in_data[*] rsum_out_credit link_west_in}]
 set west_outputs [required_ports {bcast_in_credit rsum_out_valid rsum_out_data[*] link_west_out}]
 set east_inputs [required_ports {bcast_out_credit rsum_in_valid rsum_in_data[*] link_east_in}]
 set east_outputs [required_ports {bcast_out_valid bcast_out_data[*] rsum_in_credit link_east_out}]
-set_input_delay {*}$west -max 607 $west_inputs
+set_input_delay {*}$west -max $chain_budget $west_inputs
 set_input_delay {*}$west -min 0 $west_inputs
-set_output_delay {*}$west -max $output_budget $west_outputs
+set_output_delay {*}$west -max $chain_budget $west_outputs
 set_output_delay {*}$west -min 0 $west_outputs
-set_input_delay {*}$east -max 607 $east_inputs
+set_input_delay {*}$east -max $chain_budget $east_inputs
 set_input_delay {*}$east -min 0 $east_inputs
-set_output_delay {*}$east -max $output_budget $east_outputs
+set_output_delay {*}$east -max $chain_budget $east_outputs
 set_output_delay {*}$east -min 0 $east_outputs
 
 # Divider phase and row end

@@ -20,10 +20,10 @@ proc required_pins {patterns} {
 }
 
 # Find when core_clk reaches a unit's registers inside its model, as the early and late latency
-# Once the clock is propagated, the registers see it at the unit's clock pin plus the model's insertion delay,
-# taken midway between its min and max clock tree paths. The figure is fixed when the SDC is read, so a session
-# that times paths must read the parasitics first. Without them the clock wire's delay is missing (about 22 ps at
-# SS), which a structural session such as the crossing check does not mind, so it only gets a note.
+# The unit's views note its registers' mean arrival after its clock pin beside each model, and the unit's own
+# port budgets count from that arrival. The figure is fixed when the SDC is read, so a session that times paths
+# must read the parasitics first. Without them the clock wire's delay is missing (about 22 ps at SS), which a
+# structural session such as the crossing check does not mind, so it only gets a note.
 proc unit_latency {unit} {
   if {![[sta::find_clock core_clk] is_propagated]} {
     return {0.0 0.0}
@@ -36,12 +36,16 @@ proc unit_latency {unit} {
   if {[llength $driver] && [lsearch -exact $unannotated [get_full_name $driver]] >= 0} {
     puts "SDC: no parasitics on [get_full_name $driver] yet, so $unit's latency leaves out its clock wire"
   }
-  sta::redirect_string_begin
-  report_clock_latency -include_internal_latency -clock core_clk
-  set report [sta::redirect_string_end]
-  set insertion 0.0
-  if {[regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) internal clock latency} $report -> early late]} {
-    set insertion [expr {($early + $late) / 2.0}]
+  set model [get_property [get_property [get_lib_cells -of_objects [get_cells $unit]] library] filename]
+  set note [file rootname $model].clock
+  if {![file exists $note]} {
+    error "SDC: no mean register arrival $note beside the model of $unit"
+  }
+  set source [open $note]
+  set text [read $source]
+  close $source
+  if {![regexp -line {^core_clk ([-0-9.]+)$} $text -> insertion]} {
+    error "SDC: no core_clk line in $note"
   }
   set early [expr {[get_property $pin arrival_min_rise] + $insertion}]
   set late [expr {[get_property $pin arrival_max_rise] + $insertion}]

@@ -228,7 +228,8 @@ Clock
 
 ``core_clk`` enters at the north centre. One ``BUFx16f_ASAP7_75t_L`` on the abutment line, 4 um
 above the units, drives both units' clock pins, which lie 55.8 um to each side of it, so the two
-branches are alike. Each unit's own insertion delay is in its Liberty model as its clock tree paths.
+branches are alike. Each unit's own insertion delay is in its Liberty model as its clock tree paths, and its
+registers' mean arrival in the note beside the model.
 
 Constraints
 -----------
@@ -239,7 +240,7 @@ a multicycle path of two for setup and one for hold, stated by direction (``-end
 ``-start`` out of it). Bit 0 of each AXI4-Lite response is held at 0 by case analysis, because the
 unit answers only OKAY or SLVERR and its model has no arc on that pin.
 
-Port budgets are those of the unit and count from the mean clock arrival at the registers of the
+Port budgets are those of the unit, apart from the chain and link ports (below), and count from the mean clock arrival at the registers of the
 unit behind the port, which the neighbouring unit in the row and the chip see at the same time. In
 the flat timing the registers are visible and ``at_mean_arrival`` finds them. With the units as
 Liberty models the pair has no register of its own, so the SDC defines a virtual copy of
@@ -253,25 +254,28 @@ Liberty models the pair has no register of its own, so the SDC defines a virtual
      - Latency
    * - ``core_clk_west``
      - west chain and link ports, ``aclk_phase``, ``u0_*``
-     - arrival at ``u_unit0/core_clk`` plus the model's insertion delay
+     - arrival at ``u_unit0/core_clk`` plus the unit's mean register arrival
    * - ``core_clk_east``
      - east chain and link ports, ``east_end``, ``u1_*``
-     - arrival at ``u_unit1/core_clk`` plus the model's insertion delay
+     - arrival at ``u_unit1/core_clk`` plus the unit's mean register arrival
 
-The insertion delay is taken midway between the model's minimum and maximum clock tree paths
-(263 ps at SS with the route-3 views). Each port delay is then the budget itself against its unit's clock (607 ps on the
-chain and link inputs, for example), and sign-off's check of the port budgets reads it so. The chain
-and link outputs leave the neighbour 580 ps, not the unit's 607: an output passes the pair's own
-port buffer and margin wire after the unit's (19 ps at SS on ``link_west_out`` in the route-4 pair),
-and the pair's clock root stretches under the derates, so route-4's views missed 607 ps there by
-0.87 ps. The neighbour's inputs keep their 330 ps, so the row still closes. The
-latency is fixed when the SDC is read, so a session that times paths must read or estimate the
-parasitics first. Where the clock wire has none, the SDC prints a note and leaves the wire out,
-which the structural crossing check, reading it without parasitics, does not mind. Note that the midpoint follows the
-model's extremes, not the mean at the port registers, so port slack from the models can differ from
-the flat slack by the unit's clock spread. The virtual clocks share no clock path with the units,
-so the derates act on the pair's own clock path (55 ps at SS in the rebuilt pair) at both ends of a
-port path, as they would between the pair and a neighbour on another clock branch of the chip. In
+The unit's views note its registers' mean arrival after the clock pin beside each model
+(``isc_unit_SS.clock`` and so on, midway between early and late, without derates), because the
+unit's own budgets count from that arrival and the model's clock tree paths span every clock pin
+from the SRAMs, which lead by up to 100 ps, to the latest register. Route-4's pair took the
+midpoint of those paths instead, 42 ps ahead of the mean at SS with route-4's views (345.5 ps against 388.0 ps), so the models showed the
+outputs worst and the flat netlists the inputs. The latency is fixed when the SDC is read, so a
+session that times paths must read or estimate the parasitics first. Where the clock wire has
+none, the SDC prints a note and leaves the wire out, which the structural crossing check, reading
+it without parasitics, does not mind.
+
+The chain and link ports leave the neighbour 580 ps, not the unit's 607 ps, in both directions. A
+port passes the pair's own port buffer and the wire across the margin as well as the unit's (19 ps
+at SS on ``link_west_out`` in the route-4 pair), and with 607 ps the flat netlists of route-4 missed
+by 17.1 ps at ``rsum_in_data[70]``. A neighbouring unit still takes only its own 330 ps, so the row
+closes. The virtual clocks share no clock path with the units, so the derates act on the pair's own
+clock path (55 ps at SS in the rebuilt pair) at both ends of a port path, as they would between the
+pair and a neighbour on another clock branch of the chip. In
 the shift constraints the same two clocks serve every port on the side of their unit.
 
 Building

@@ -93,6 +93,7 @@ $(ISC_VIEWS)/isc_unit.%.sdc: $(ISC_BUILD)/views.stamp
 	@$(call isc_run,views_$*,VIEW=$* $(ISC_OPENROAD) flow/views.tcl)
 
 $(ISC_VIEWS)/isc_unit_%.spef: $(ISC_VIEWS)/isc_unit_%.lib
+$(ISC_VIEWS)/isc_unit_%.clock: $(ISC_VIEWS)/isc_unit_%.lib
 $(ISC_VIEWS)/isc_unit.lef $(ISC_VIEWS)/isc_unit.v: $(ISC_VIEWS)/isc_unit.func.sdc
 
 $(ISC_VIEWS)/isc_unit.gds: $(ISC_BUILD)/6_final.gds

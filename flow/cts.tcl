@@ -294,11 +294,13 @@ puts "CTS $moved registers moved to a nearer leaf of their tree"
 # Give the registers still far from their leaf a buffer of their own
 # Some gated trees have a few registers 100 um from all the rest (beat_data[124] to [127], 125 um from the
 # nearest leaf of u_bcast_port.local_clk), and those clock pins reached 120 ps of slew at TT on placement
-# estimates. A leaf buffer of its own in the middle of each such group, fed beside the leaf that had them,
-# takes the long wire off their clock pins and keeps their depth. Fed from the leaf instead, it put a north
-# port register 35 ps behind the mean at CTS.
+# estimates. A leaf buffer of its own in the middle of each such group takes the long wire off their clock
+# pins. Fed from the leaf, it put a north port register 35 ps behind the mean at CTS, and fed beside the leaf,
+# 25 ps, because the long wire then sits in front of it. So it is fed from one level further up, beside the
+# leaf's own driver, where there is one.
 set reach_distance 30.0
 set reached 0
+set reach_leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
@@ -322,7 +324,13 @@ foreach inst [$block getInsts] {
     }
     set far $rest
     lassign [centre $group] x y
-    set reach [clock_buffer clock_reach_$reached $leaf_buffer [[$inst findITerm A] getNet] $x $y]
+    set feed [[$inst findITerm A] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [string match clkbuf_* [[$parent getInst] getName]]} {
+      set feed [[[$parent getInst] findITerm A] getNet]
+    }
+    set reach [clock_buffer clock_reach_$reached $leaf_buffer $feed $x $y]
+    dict set reach_leaves [$reach getName] [$net getName]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $reach
@@ -395,6 +403,18 @@ foreach inst [lsort -command {apply {{a b} {
     dict lappend gate_groups $band [list $x $y $x $y [list $inst]]
   }
 }
+
+# Feed the gate taps of each node from a gate branch buffer beside it, on the node's input net, so that the
+# spine node drives only the next node and its band. On node 2 the datapath gate taps made node 3 15 ps later
+# at SS (run route-5, trial of the tree on route-4's placement).
+set gate_branches {}
+foreach node [lsort -unique [lmap band [dict keys $gate_groups] {node_of $band}]] {
+  set spine [$block findInst clock_spine_$node]
+  lassign [$spine getLocation] x y
+  set net [clock_buffer clock_gate_branch_$node $trunk_buffer [[$spine findITerm A] getNet] \
+    [expr {$x / double($micron) - 1.0}] [expr {$y / double($micron)}]]
+  dict set gate_branches $node $net
+}
 set gate_taps {}
 dict for {band groups} $gate_groups {
   set index 0
@@ -402,7 +422,7 @@ dict for {band groups} $gate_groups {
     set iterms [lmap inst [lindex $group 4] {$inst findITerm CLK}]
     lassign [centre $iterms] x y
     set name clock_gates_${band}_$index
-    set net [clock_buffer $name $tap_buffer [lindex $nodes [node_of $band]] $x $y]
+    set net [clock_buffer $name $tap_buffer [dict get $gate_branches [node_of $band]] $x $y]
     foreach iterm $iterms {
       $iterm connect $net
     }
@@ -560,7 +580,8 @@ foreach pass {1 2} {
 report_groups balanced
 
 # Keep the spine and the taps as built
-foreach net [concat $nodes [dict values $branches] [dict values $gate_taps] [dict values $sram_taps]] {
+foreach net [concat $nodes [dict values $branches] [dict values $gate_branches] [dict values $gate_taps] \
+    [dict values $sram_taps]] {
   set_dont_touch [get_nets [$net getName]]
 }
 
@@ -671,7 +692,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last [lindex $flops end]
   set leaves {}
   foreach inst [lrange $flops 0 end-1] {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {[dict exists $reach_leaves $leaf]} {
+      set leaf [dict get $reach_leaves $leaf]
+    }
+    dict lappend leaves $leaf $inst
   }
   lassign [[lindex $flops 0] getLocation] x y
   set order {}

@@ -46,6 +46,8 @@ def views(build, checkout):
     for corner in CORNERS:
         table.append((f"isc_unit_{corner}.lib", f"{build}/views/isc_unit_{corner}.lib", "/*"))
     for corner in CORNERS:
+        table.append((f"isc_unit_{corner}.clock", f"{build}/views/isc_unit_{corner}.clock", "#"))
+    for corner in CORNERS:
         table.append((f"isc_unit_{corner}.spef", f"{build}/views/isc_unit_{corner}.spef", "//"))
     for mode in MODES:
         table.append((f"isc_unit.{mode}.sdc", f"{build}/views/isc_unit.{mode}.sdc", "#"))

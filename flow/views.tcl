@@ -226,6 +226,17 @@ if {$view in {SS TT FF}} {
   report_worst_slack -max
   report_worst_slack -min
 
+  # Note the registers' mean clock arrival beside the model
+  # The unit's port budgets count from that arrival. A top that times the unit from its model finds none of the
+  # unit's registers, so it reads the figure from here (ps after the clock pin, midway between early and late).
+  lassign [::clock_arrival::measure core_clk] name pins means
+  if {[dict size $means] != 1} {
+    error "views: no mean arrival of core_clk at the registers"
+  }
+  set note [open $views/isc_unit_$view.clock w]
+  puts $note [format "core_clk %.2f" [expr {[lindex [dict values $means] 0] * 1e12}]]
+  close $note
+
   # Measure the clock-to-output of every output at its SDC load
   # write_timing_model adds the output driver's delay into the load to an arrival that already holds it, and keeps
   # one arc where both clocks launch an output, so its tables are moved onto these arrivals below.

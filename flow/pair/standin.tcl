@@ -46,3 +46,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement -spef_file $standin/isc_unit_$corner.spef
 report_clock_latency -clock core_clk
 write_timing_model -library_name isc_unit_$corner $standin/isc_unit_$corner.lib
+
+# Note the registers' mean clock arrival beside the model
+source /opt/signoff/sdc.tcl
+lassign [::clock_arrival::measure core_clk] name pins means
+set note [open $standin/isc_unit_$corner.clock w]
+puts $note [format "core_clk %.2f" [expr {[lindex [dict values $means] 0] * 1e12}]]
+close $note
