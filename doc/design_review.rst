@@ -176,8 +176,31 @@ reading of the plan.
        faults are untestable by scan, and the bench covers the enable.
      - Bench run ``axi``
 
+   * - R21
+     - Registers far from every other register of their gate get a leaf buffer of their own after
+       the tree. Fed beside the leaf that had them, on route-4's placement, ``beat_data[124]``,
+       ``[125]`` and ``[127]`` arrived 25.6 ps after the rest of their driver's registers, the
+       latest in the unit at 482.6 ps at SS, and the restitched chain hopped from
+       ``write_index[3]`` to ``beat_data[124]/SI`` with -46.7 ps of hold at FF before repair.
+     - moderate
+     - Each such buffer is fed one level further up, beside the leaf's driver, and the restitch
+       counts its flops with the leaf they came from. On the same placement the groups then
+       arrive 2 to 39 ps ahead of the rest at SS (placement estimates). They are not padded, so
+       hold repair takes the paths into them.
+     - Sign-off hold at FF in ``func`` and ``shift``, and ``check_clocks.tcl``, on run route-5
+   * - R22
+     - The gate taps rebuilt in the datapath hang on spine node 2, so node 3 and the accumulator
+       register tap, which sets the balancing target, arrive 15 ps later at SS (281.4 against
+       266.7 ps at node 3), and every branch is padded by as much.
+     - minor
+     - A gate branch buffer beside each spine node, on the node's input net, feeds its gate
+       taps. On route-4's placement the mean register arrival at CTS fell from 410.6 to
+       373.4 ps at SS.
+     - ``check_clocks.tcl`` insertion delay on run route-5
+
 Rows R16 to R20 come from a reading of the clock-gate divider and the designed clock tree, made
-before their first layout run.
+before their first layout run. Rows R21 and R22 come from a reading of the reworked tree stage
+against the requirements, made on a trial of it on route-4's placement while route-5 ran.
 
 Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
 330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).

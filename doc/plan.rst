@@ -338,7 +338,7 @@ the load of the bands on the way.
      - The tree builder's leaf tree over one band or half band (north, weight shelf channels,
        upper and lower datapath, accumulator shelf channels, west and east)
    * - Gate taps (one for each group of gates at most 40 um across)
-     - The spine node of the band, a branch buffer ahead of the registers
+     - The gate branch buffer beside the band's spine node, a branch buffer ahead of the registers
      - The clock pins of the group's clock gates, the aclk gate among them
    * - SRAM taps (one a shelf half, and W)
      - The spine node
@@ -349,9 +349,11 @@ leaves of at most 24 registers within 50 um. It also moves each clock gate to th
 registers, and clones some, up to 250 um from where placement put them, so the gate taps are
 built after it, from the gates' new places. Its H-tree hands a few far registers to a leaf up to
 165 um away: each register over 20 um from its leaf moves to a nearer leaf of the same tree, and a
-group still over 30 um away gets a leaf buffer of its own in its middle, fed beside the leaf that
-had it, so that it keeps its depth. A gate clone that drives more than three registers with no
-leaf buffer is upsized from ICGx1. The script then times the tree and delays each early
+group still over 30 um away gets a leaf buffer of its own in its middle, fed beside the driver of
+the leaf that had it. A gate clone that drives more than three registers with no leaf buffer is
+upsized from ICGx1. The gate taps of each spine node hang on a gate branch buffer beside the node,
+on the node's input net, so that the node drives only the next node and its band. The script then
+times the tree and delays each early
 register tap and clock gate with buffers in front of its input, until its registers arrive with
 the latest register tap. Each SRAM tap is delayed to lead that arrival by up to 100 ps.
 

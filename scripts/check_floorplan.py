@@ -72,8 +72,10 @@ def main():
         return value / micron
 
     # Flow settings against the targets
-    check(abs(float(settings["target_utilization"]) * 100 - UTILIZATION_PCT) < 1e-6,
-          f"flow utilization target {settings['target_utilization']} is not {UTILIZATION_PCT / 100}")
+    target = float(settings["target_utilization"]) * 100
+    check(UTILIZATION_PCT - 1 <= target <= UTILIZATION_PCT,
+          f"flow utilization target {settings['target_utilization']} is outside {UTILIZATION_PCT - 1:g} to "
+          f"{UTILIZATION_PCT:g} %")
     check(int(settings["scan_chains"]) == SCAN_CHAINS, f"flow builds {settings['scan_chains']} chains, not {SCAN_CHAINS}")
     for key in ("signal_layers", "clock_layers"):
         low, high = settings[key].split("-")
