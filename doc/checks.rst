@@ -1,16 +1,13 @@
-Own checks
-==========
+Project checks
+==============
 
-``isc_unit`` is signed off by the ``signoff`` command and by seven short scripts of its own. The
-scripts measure the targets that the command leaves to the project: unknown control outputs
-after reset, scan shift through every chain, the SLVT share, the utilization of the core, clock
-insertion delay with the skew at the port registers and the clock-pin slew, the Liberty views
-against the routed macro, and the pin order of the hand-off against its LEF. Each prints its progress and ends with one line, ``CHECK <name> PASS`` or
-``CHECK <name> FAIL: <reason>``, with exit status 0 or 1. A missing input, a line that cannot be
-read, a crash or a time-out gives FAIL.
+Besides the ``signoff`` command, seven short scripts of the project measure the targets of
+``isc_unit`` that the command leaves out. Each prints its progress and ends with one line,
+``CHECK <name> PASS`` or ``CHECK <name> FAIL: <reason>``, with exit status 0 or 1. A missing
+input, a line that cannot be read, a crash or a time-out gives FAIL.
 
 You run them with the make targets of ``flow/checks.mk``. The targets take no build
-dependencies, so each one judges the files that are there and fails when its input is missing.
+dependencies, so each one judges the files that are there.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +25,7 @@ dependencies, so each one judges the files that are there and fails when its inp
      - Every chain shifts its pattern from ``scan_in`` to ``scan_out``
      - ``CHECK_NETLIST`` (default ``build/isc_unit/6_final.v``), ``CHECK_CHAINS``
        (``build/isc_unit/8_cts_chains.rpt``, the chains as the tree stage restitched them), the
-       kit's Verilog cell models
+       PDK's Verilog cell models
    * - ``check-vt``
      - ``scripts/check_vt.py``
      - SLVT share of the standard cells
@@ -39,7 +36,8 @@ dependencies, so each one judges the files that are there and fails when its inp
      - ``CHECK_DATABASE``
    * - ``check-clocks``
      - ``scripts/check_clocks.tcl``
-     - Insertion delay of core_clk and aclk, skew among the port registers
+     - Insertion delay of core_clk and aclk, skew among the port registers, slew on the clock
+       tree
      - ``CHECK_DATABASE``, the SPEF of each corner under ``CHECK_VIEWS``
        (``build/isc_unit/views/isc_unit_<corner>.spef``), both SDC files
    * - ``check-liberty``
@@ -71,7 +69,7 @@ Limits
      - 32 %
      - ``check_vt.py``
    * - Utilization of the core
-     - 52 %
+     - 51 % to 52 %
      - ``check_utilization.py``
    * - core_clk insertion delay, latest register
      - 350 ps
@@ -92,11 +90,11 @@ Limits
 Reset simulation
 ----------------
 
-Icarus (``iverilog -g2012``) simulates the RTL in four states with the local models of the kit
-cells and the SRAM. The bench drives ``core_clk`` at 937 ps and toggles ``aclk_phase`` in every
-cycle, resets included. Each reset is held for exactly its minimum length: 4 core_clk edges for
-``core_rst_n`` and 4 aclk edges for ``aresetn``. Every input other than the clock and the resets
-is unknown wherever the interface document allows it:
+Icarus (``iverilog -g2012``) simulates the RTL in four states with the local models of the PDK
+cells and the SRAM. The testbench drives ``core_clk`` at 937 ps and toggles ``aclk_phase`` in
+every cycle, resets included. Each reset is held for its minimum length (4 core_clk edges for
+``core_rst_n``, 4 aclk edges for ``aresetn``). Every input other than the clock and the resets is
+unknown wherever Interface of isc_unit allows it:
 
 - data buses whenever their valid is low;
 - every AXI4-Lite input in the core_clk cycle between two aclk edges;
@@ -136,7 +134,7 @@ The RTL's assertions are compiled out (``-gno-assertions``), because they fire o
 state before the first reset. Icarus reports 44 selects in ``always_comb`` blocks
 (``isc_product_engine.sv``, ``isc_round_engine.sv``, ``isc_scatter_accumulate.sv``,
 ``isc_weight_loader.sv``, ``isc_weight_scaler.sv``) whose sensitivity it widens to the whole
-vector. That changes no result. It refused no construct.
+vector. That changes no result, and Icarus rejected no construct.
 
 Note that Verilog takes the ``else`` branch of an ``if`` on an unknown condition. During the two
 edges before a reset synchronizer's output is known, a register assigned a constant outside
@@ -148,15 +146,15 @@ Scan shift simulation
 ---------------------
 
 Icarus simulates the netlist with ``scan_mode`` and ``scan_en`` high at 100 MHz, every functional
-input held at a known value and the SRAMs as black boxes. The cell models are the kit's
-behavioural Verilog (``$FLOW_HOME/platforms/asap7/verilog/stdcell``), copied under
+input held at a known value and the SRAMs as black boxes. The cell models are the PDK's
+behavioral Verilog (``$FLOW_HOME/platforms/asap7/verilog/stdcell``), copied under
 ``build/checks/scan_shift`` for each threshold voltage, with their timing checks removed and
 10 ps on each flop output. That delay keeps a flop behind a deeper clock branch from taking its
 neighbor's new value in the same edge of the zero-delay clock tree. An ``.odb`` given instead of
 a netlist is first written out with ``write_verilog``.
 
-The bench flushes zeros through all eight chains. Each ``scan_out`` then settles at 0 or 1, which
-gives the chain's inversion, because SDFH has only QN. It then shifts a marker, the chain's
+The testbench flushes zeros through all eight chains. Each ``scan_out`` then settles at 0 or 1,
+which gives the chain's inversion, because SDFH has only QN. It then shifts a marker, the chain's
 number and ``0011`` repeated from a phase of the chain's own. The first output that leaves the
 settled value gives the chain's length, which must equal the count in the stitching report, and
 every later bit must be the input bit delayed by that length and inverted as the chain inverts.
@@ -167,7 +165,7 @@ SLVT share
 
 The script counts the standard cells of a database (under ``openroad -python``) or a netlist by
 the suffix of their master: ``_L`` LVT, ``_R`` RVT, ``_SL`` SLVT. Taps, fill, decaps and macros
-are left out. A master of no known flavor fails the check.
+are left out. A master with none of these suffixes fails the check.
 
 Utilization
 -----------
@@ -177,7 +175,7 @@ area of the core box. Standard cells, tap cells and the nine SRAMs count, the SR
 whole footprint and without their keep-outs. Taps count because the floorplan sizes the core for
 the cells, the SRAMs and the taps together. Filler cells are left out, because they only occupy
 the row space that placement left free, and a filled layout would otherwise read close to 100 %.
-They are found by their LEF class, CORE SPACER, which in this kit also holds the ``DECAP`` cells.
+They are found by their LEF class, CORE SPACER, which in this PDK also holds the ``DECAP`` cells.
 The flow inserts no decaps. This is the count of ``report_design_area`` in the flow's logs. An
 instance that is not placed fails the check.
 
@@ -185,9 +183,9 @@ The script also prints the width, height, area and aspect ratio (height over wid
 and the die, and the outline that would give exactly 52 % at the core's present aspect ratio. That
 outline keeps the present margins. The die width is rounded to the nearest multiple of 1.728 um,
 the abutment pitch of ``flow/floorplan.tcl``, and the core height up to whole rows, so the outline
-given lands just under 52 %. The check fails above 52 % and below 51 %, since a core filled less
-than that is larger than the cells need and its outline should shrink. ``--limit PCT`` and
-``--floor PCT`` replace the two bars, for a test.
+given lands just under 52 %. The check also fails below the lower bar, because such a core is
+larger than the cells need and its outline should shrink. ``--limit PCT`` and ``--floor PCT``
+replace the two bars, for a test.
 
 OpenDB aborts the whole process on a file that is not a database, so the script reads the
 database in a child process and fails with the signal that stopped it.
@@ -202,7 +200,7 @@ set, and propagates every clock. In shift mode it frees ``scan_mode``, because t
 no rising edge through a clock gate whose test enable is held at 1, and the aclk registers would
 have no clock.
 
-- The tree must be built: no net may clock more than 64 registers directly.
+- The tree must be built. A net that clocks more than 64 registers directly fails the check.
 - The aclk domain is every register reached from ``u_clock_divider/u_aclk_gate`` through buffers
   and gates. Its limit applies in shift mode too, where core_clk reaches it through the same
   gate. Every other register, SRAM clock pins included, belongs to core_clk.
@@ -229,13 +227,16 @@ The second (``openroad``) reads the routed database with the corner's standard c
 Both create core_clk at 937 ps on its pin (and aclk on the divider in the routed macro),
 propagate the clocks, so that the view's clock tree path counts, hold ``scan_mode`` and
 ``scan_en`` at 0, drive every data input with ``BUFx2_ASAP7_75t_R``, load outputs as the
-functional SDC does, and give every port zero delay against core_clk. There is no uncertainty
-and no derate. Each input's setup (period less the worst setup slack) and hold (less the worst
-hold slack), and each output's clock-to-output maximum and minimum, must agree within 10 ps. A
-figure that only one side has is also a miss.
+functional SDC does, and give every port zero delay against core_clk. There is no uncertainty.
+In the routed macro, each input's setup and hold are read under the derates of the unit's
+functional SDC (5 % early and late, 10 % on the SRAM), because a top that times the unit from its
+view derates only its own cells and wires up to the unit's pins. Clock-to-output is read without
+derates, because a top derates those arcs as cell delays. Each input's setup (period less the
+worst setup slack) and hold (less the worst hold slack), and each output's clock-to-output maximum
+and minimum, must agree within 10 ps. A figure that only one side has is also a miss.
 
-Seen to fail
-------------
+Checks on bad inputs
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -269,12 +270,14 @@ Seen to fail
      - ``garbage.odb cannot be read, the reader stopped on signal 6``, FAIL
    * - Insertion delay and skew
      - ``7_repair.odb``, placed, with ideal clocks and no SPEF
-     - ``core_clk`` clocks 9,056 registers directly: the tree is not built, FAIL
+     - ``core_clk`` clocks 9,056 registers directly (no tree), FAIL
    * - Pin order
      - A copy of the pin table with ``bcast_in_data[1]`` and ``[2]`` swapped and
        ``rsum_in_data[3]`` moved to M4
-     - ``CHECK pin_order FAIL: 5 mismatches``; a LEF with ``aclk_phase`` moved 2.4 um east gave 4
-       mismatches on the north edge, and the hand-off target then removed its folder
+     - ``CHECK pin_order FAIL: 5 mismatches``
+   * - Pin order
+     - A LEF with ``aclk_phase`` moved 2.4 um east
+     - 4 mismatches on the north edge, FAIL, after which the hand-off target removed its folder
    * - Clock-pin slew
      - ``8_cts.odb`` of run cts-3, with placement parasitics
      - ``24 clock pins over 60 ps of slew at TT, worst 120.3 ps at beat_data[124]$_DFF_P_/CLK``,
@@ -283,7 +286,7 @@ Seen to fail
      - No views under ``build/isc_unit/views``
      - ``no Liberty view build/isc_unit/views/isc_unit_SS.lib``, FAIL
 
-The utilization check was also run on the route-1 database after the kit's fillers of all three
+The utilization check was also run on the route-1 database after the PDK's fillers of all three
 threshold voltages (714,495 instances) had been placed in it. The figure stayed at 53.26 %.
 
 The Liberty check was also run on a view that ``write_timing_model`` wrote at SS from the
@@ -316,12 +319,12 @@ sign-off figures.
      - PASS
    * - SLVT share
      - ``7_repair.odb``
-     - 431 of 83,476 cells (0.52 %); LVT 16.99 %, RVT 82.50 %
+     - 431 of 83,476 cells (0.52 %), with LVT 16.99 % and RVT 82.50 %
      - PASS
    * - Utilization
      - ``7_repair.odb``
-     - 24,286.5 um² in a 109.512 x 438.210 um core (50.61 %): cells 11,461.3, taps 185.0,
-       SRAMs 12,640.3 um²
+     - 24,286.5 um² (cells 11,461.3, taps 185.0, SRAMs 12,640.3 um²) in a 109.512 x 438.210 um
+       core, 50.61 %
      - PASS
    * - Utilization
      - ``7_repair.odb``, rebuilt on a 110.160 x 433.350 um core
@@ -358,8 +361,9 @@ These figures come from ``6_final.odb`` of run route-3 and its views, extracted 
        114.048 x 442.260 um.
      - FAIL
    * - Insertion delay and skew
-     - core_clk 491.9 ps at SS at ``u_sram_w.u_macro/clk``, 421.4 ps at TT, 387.2 ps at FF;
-       port-register skew 91.9, 95.6 and 101.0 ps; aclk up to 323.3 ps with 14.2 ps of skew
+     - core_clk 491.9 ps at SS (at ``u_sram_w.u_macro/clk``), 421.4 ps at TT and 387.2 ps at FF.
+       Port-register skew 91.9, 95.6 and 101.0 ps. The aclk delay is up to 323.3 ps, with
+       14.2 ps of skew
      - FAIL
    * - Liberty views
      - 1,887 of 4,278 figures over 10 ps, up to 80 ps on the AXI4-Lite clock-to-output at SS

@@ -164,6 +164,12 @@ rises, and include the divider's gate and the aclk tree. The multicycle
 paths supply the second edge, which a Liberty arc cannot express. ``axi_bresp[0]`` and
 ``axi_rresp[0]`` are constant, have no arcs, and are held at 0 by case analysis.
 
+The setup and hold arcs of each input carry the macro's own on-chip variation: they are measured
+under the macro's derates (5 % early and late on cells and wires, 10 % on the SRAM's typical-only
+model), so that a chip that derates only its own cells and wires up to the macro's pins finds the
+same slack as a flat run. The clock-to-output arcs carry no derate, since the chip's derates act on
+them as cell delays.
+
 Chain budgets
 -------------
 

@@ -3,8 +3,8 @@ Interface of isc_unit
 
 ``isc_unit`` forms M(y) = Σ eq(rx, row)·(A + ρB + ρ²C)(row, y) over its 1,024 columns from a
 stream of nonzeros, then runs ten rounds of a degree-2 sumcheck on Σ M(y)·Z(y) and adds its
-share of each round polynomial into the round-sum chain. This page gives everything that is seen
-at the ports and registers. A testbench written from it alone must be able to check the macro.
+share of each round polynomial into the round-sum chain. What is seen at its ports and registers
+is specified here fully enough for a testbench to check the macro from this document alone.
 
 All times are in core_clk cycles unless stated otherwise. "Edge" means a rising edge of core_clk.
 
@@ -237,7 +237,8 @@ chip drives ``aclk_phase`` from a core_clk register. It is 1 in exactly the core
 starts with the chip's aclk rising edge, and 0 in the next cycle, and it keeps toggling through
 every reset. The macro's aclk rises on the same core_clk edges as the chip's aclk. So if
 ``aclk_phase`` is sampled high at edge n, the macro's aclk rises at edge n + 1 and falls half a
-core_clk period later. It is a kit clock gate on core_clk, so its high phase is that of core_clk.
+core_clk period later. It is a standard-cell clock gate on core_clk, so its high phase is that of
+core_clk.
 The divider has no reset and follows ``aclk_phase`` from the second edge. A phase that is high
 at two edges in a row counts only at the first, so aclk never rises at two core_clk edges in a
 row.
@@ -360,7 +361,7 @@ Round-sum beats
    * - [127:126]
      - Proof number of the START that began this proof
    * - [125:124]
-     - Index: 0 for g(0), 1 for g(1), 2 for g(2); 3 is reserved
+     - Index i of the value g(i), 0 to 2 (3 is reserved)
    * - [123:0]
      - Value (QM31)
 
@@ -464,7 +465,7 @@ STATUS.PHASE shows where the unit is.
    * - 3
      - SCALE
      - Multiplies every stored weight by ρ, or by ρ² when tag B is skipped
-     - After exactly 3,104 cycles: 3,072 product cycles and 32 to empty the lanes
+     - After exactly 3,104 cycles (3,072 product cycles and 32 to empty the lanes)
    * - 4
      - SUM
      - Computes g(0), g(1), g(2) of round j, then combines them with the east beats and sends them
@@ -476,7 +477,7 @@ STATUS.PHASE shows where the unit is.
    * - 6
      - FOLD
      - Folds M and Z with r_j
-     - The fold is done: to SUM of round j + 1, or to DONE after round 10
+     - The fold is done (to SUM of round j + 1, or to DONE after round 10)
    * - 7
      - DONE
      - Holds the final M and Z in FINAL_M and FINAL_Z
@@ -504,12 +505,10 @@ are outside these rates.
 Registers
 ---------
 
-Byte addresses on AXI4-Lite, 32-bit data. A write and a read that are accepted on the same aclk
-edge complete independently, and the read returns the value from before the write. Writes honor
-``axi_wstrb`` per byte. A write to a read-only register is ignored with an OKAY response. An
-address that is not listed, or not a multiple of four, reads as zero with SLVERR, and a write
-there is ignored with SLVERR.
-Bits not listed read as zero.
+The registers are 32 bits wide at byte addresses on AXI4-Lite. Writes honor ``axi_wstrb`` per
+byte. A write to a read-only register is ignored with an OKAY response. An address that is not
+listed, or not a multiple of four, reads as zero with SLVERR, and a write there is ignored with
+SLVERR. Bits not listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -659,8 +658,9 @@ Ordering where requests meet
 
    * - Requests
      - Outcome
-   * - AXI4-Lite write and read of one register, accepted on the same aclk edge
-     - The read returns the old value
+   * - AXI4-Lite write and read, accepted on the same aclk edge
+     - Both complete independently. A read of the written register returns the value from before
+       the write
    * - ERROR set by an event and cleared by a write on the same edge
      - The flag stays set
    * - A broadcast WEIGHT beat and the unit's own use of the weight memory

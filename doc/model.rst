@@ -3,7 +3,7 @@ Reference model
 
 The reference model in ``model/`` computes, bit for bit, every value that ``isc_unit`` shows at
 its chain ports and in its FINAL registers. It is plain Python 3.11 with the standard library
-only. It models values, not cycles, so it gives no timing, phase lengths or credit behaviour.
+only. It models values, not cycles, so it gives no timing, phase lengths or credit behavior.
 Every result of the macro is compared against it, and the testbench reads it through the case
 files in ``tests/cases/``.
 

@@ -265,7 +265,10 @@ unit's own budgets count from that arrival and the model's clock tree paths span
 from the SRAMs, which lead by up to 100 ps, to the latest register. Route-4's pair took the
 midpoint of those paths instead, 42 ps ahead of the mean at SS with route-4's views (345.5 ps against 388.0 ps), so the models showed the
 outputs worst and the flat netlists the inputs. The latency is fixed when the SDC is read, so a
-session that times paths must read or estimate the parasitics first. Where the clock wire has
+session that times paths must read or estimate the parasitics first. Each model's input setup and
+hold arcs include the unit's own derates (see the integration notes), which a derate in the pair's
+SDC does not reach inside a model; with underated arcs, route-4's models put ``rsum_in_data[70]``
+at +64.6 ps of setup at SS and the flat netlists at +9.9 ps. Where the clock wire has
 none, the SDC prints a note and leaves the wire out, which the structural crossing check, reading
 it without parasitics, does not mind.
 

@@ -8,11 +8,11 @@ that leaves west and every final value is compared with the case files that the 
 Reference model, Case format). ``isc_pair_tb`` does the same for ``isc_pair``, with two units in a
 row and ``east_end`` high on ``u_unit1``.
 
-The bench is written from the specification alone. Where the macro and the specification
-disagree, the bench follows the specification and the run fails.
+The testbench is written from the specification alone. Where the macro and the specification
+disagree, the testbench follows the specification and the run fails.
 
-How the bench drives the macro
-------------------------------
+How the testbench drives the macro
+----------------------------------
 
 Each neighbor behaves as a unit would at its side of a link (Interface of isc_unit, Chain links
 and credits). A sender counts credits, holds the count at zero and sends nothing while its link is
@@ -30,8 +30,8 @@ every reset. The AXI4-Lite master changes its outputs for the aclk edges only. I
 cycle between two aclk edges it drives random values on every AXI4-Lite input, which the macro
 must ignore.
 
-The table lists the modules. Each file holds one module, and ``tb/tb_pkg.sv`` holds the error
-count and the cycle count that the modules share.
+Each file holds one module, and ``tb/tb_pkg.sv`` holds the error count and the cycle count that
+the modules share.
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +41,10 @@ count and the cycle count that the modules share.
      - Role
    * - ``tb/isc_unit_tb.sv``
      - ``isc_unit_tb``
-     - Top of the unit bench: clock, resets, scoreboards and the runs
+     - Top of the unit testbench: clock, resets, scoreboards and the runs
    * - ``tb/isc_pair_tb.sv``
      - ``isc_pair_tb``
-     - Top of the pair bench
+     - Top of the pair testbench
    * - ``tb/chain_sender.sv``
      - ``chain_sender``
      - Sender side of a link: the west broadcast source and the east round-sum source
@@ -94,12 +94,12 @@ Checks in every run
      - STATUS shows LOAD and the new proof number, the counters and final values read 0, and
        ERROR is unchanged
    * - Each round
-     - STATUS shows CHALLENGE and the round before the bench sends the round's challenge
+     - STATUS shows CHALLENGE and the round before the testbench sends the round's challenge
 
 Runs
 ----
 
-Each run is one plusargs entry, for example ``+test=basic``. The cycle counts and times were
+Each run is selected by a plusarg, for example ``+test=basic``. The cycle counts and times were
 measured on the RTL with Verilator 5.046.
 
 .. list-table::
@@ -195,9 +195,8 @@ measured on the RTL with Verilator 5.046.
      - 25,577
      - 0.19
 
-The twelve runs take about 3.4 s together. The pair bench has six runs, which take about 2.9 s
-together. The last four were written to reach unit logic that the first two leave idle, where the
-pair's mutants survived (the sequencer's accept, the broadcast receiver's oldest select, the
+The pair testbench has six runs. The last four reach unit logic that the first two leave idle and in which mutants
+of the pair had survived (the sequencer's accept, the broadcast receiver's oldest select, the
 sender's credit count, the divider tick, a receiver clock gate's enable).
 
 .. list-table::
@@ -220,11 +219,11 @@ sender's credit count, the divider tick, a receiver clock gate's enable).
      - 96,925
      - 1.25
    * - ``pair_middle``
-     - The pair inside a row (``east_end`` low) with a bench neighbor to the east, whose receiver
-       stalls for 30 to 90 cycles every 80 to 240 cycles, so the broadcast chain backs up through
-       both units. Every broadcast beat leaves east unchanged and in order, the west round-sum
-       beats equal the model's plus the east neighbor's random shares, and the east credits and
-       the STATUS link bit are right after the proof
+     - The pair inside a row (``east_end`` low) with a testbench neighbor to the east, whose
+       receiver stalls for 30 to 90 cycles every 80 to 240 cycles, so the broadcast chain backs up
+       through both units. Every broadcast beat leaves east unchanged and in order, the west
+       round-sum beats equal the model's plus the east neighbor's random shares, and the east
+       credits and the STATUS link bit are right after the proof
      - 31,147
      - 0.38
    * - ``pair_window``
@@ -244,13 +243,14 @@ sender's credit count, the divider tick, a receiver clock gate's enable).
      - 31,011
      - 0.37
 
-The four runs rest on two readings of the specification that it does not state outright. A
-nonzero that follows the last flag is taken while the stream is open, waits at the head, and the
-next START drops it without an error. A clear of ERROR takes effect on an aclk edge, because the
-register sits in the aclk domain and an event wins over a clear on the same edge.
+The last four pair runs follow two rules of Interface of isc_unit. A nonzero that follows the
+last flag is taken while the stream is open, waits at the head, and the next START drops it
+without an error (Nonzero stream). A clear of ERROR takes effect on an aclk edge, on which the
+clear mask from the register block is applied, and an event wins over a clear on the same edge
+(ordering table).
 
-Running the bench
------------------
+Running the testbench
+---------------------
 
 Build from the repository root, with the RTL package first. The local models of the SRAM and
 clock-gate cells are in ``tb/models/``::
@@ -260,11 +260,11 @@ clock-gate cells are in ``tb/models/``::
      tb/tb_pkg.sv tb/chain_sender.sv tb/chain_receiver.sv tb/nz_driver.sv tb/axi_master.sv \
      tb/isc_unit_tb.sv -o isc_unit_tb
 
-Then run each test from the repository root, since the bench reads ``tests/cases/``::
+Then run each test from the repository root, since the testbench reads ``tests/cases/``::
 
    build/tb/isc_unit_tb/isc_unit_tb +test=basic +period_ns=0.937
 
-The pair bench builds the same way with ``--top-module isc_pair_tb`` and ``tb/isc_pair_tb.sv``.
+The pair testbench builds the same way with ``--top-module isc_pair_tb`` and ``tb/isc_pair_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ The pair bench builds the same way with ``--top-module isc_pair_tb`` and ``tb/is
 
 Each run prints its progress, one line per step, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 An error prints a line that starts with the cycle and ``ERROR``. A run stops after 40 errors, and
-a watchdog ends it after 150,000 cycles (120,000 for ``workload``, 200,000 in the pair bench).
+a watchdog ends it after 150,000 cycles (120,000 for ``workload``, 200,000 in the pair testbench).
 
 Figures
 -------
@@ -316,19 +316,19 @@ because the input buffer takes the first beats of a tag before the stall at the 
 the window would then include the drain and SCALE (Interface of isc_unit, Throughput). Each rate
 is still taken over 4,144 nonzeros, from the first to the last of them.
 
-Known misses
-------------
+Limitations
+-----------
 
 - The ``errors`` run first failed because Verilator 5.046 returns zero from ``pop_front()`` on an
   element of an array of queues, so the injected round-sum beats of the running proof arrived as
-  beats of proof 0 and were rightly discarded without a flag. The bench now reads the head and
-  deletes it. The RTL was not changed.
-- From an all-ones start, the RTL's flow-control assertions in ``isc_chain_tx`` fire at time 0,
-  before the first reset has acted. Runs start from zeros or from a random state, where they do
-  not fire.
-- A set and a clear of one ERROR flag on one edge is judged from outside only. The bench sets
-  ERROR.NZ_PHASE on every cycle in DONE and requires every read after a clear to show it. A clear
-  that wins for a single cycle is caught only if a read samples that cycle.
+  beats of proof 0 and were rightly discarded without a flag. The testbench now reads the head
+  and deletes it. The RTL was not changed.
+- Every assertion block of the RTL waits for four clock edges in reset before it checks, so
+  that a start from all ones, before the first reset, does not fire it. The testbench runs start
+  from zeros or from a random state.
+- A set and a clear of one ERROR flag on one edge is judged from outside only. The testbench
+  sets ERROR.NZ_PHASE on every cycle in DONE and requires every read after a clear to show it. A
+  clear that wins for a single cycle is caught only if a read samples that cycle.
 - The round-sum crossing is timed only for beats 1 and 2 of a round that the east neighbor holds
   back until beat 0 has left west, because the ports don't show when the share is ready.
 - The broadcast crossing is timed only for beats whose east credit reached the unit at least one
@@ -336,17 +336,16 @@ Known misses
 - The length of SCALE is checked only through SCALE_CYCLES.
 - Mutant 3 of the default draw survives: ``group_propagate[15]`` of component c in the round
   engine's accumulating adder (``isc_m31_add``) stuck at 0. It changes a sum only when a carry
-  must ripple through the whole group of bits 0 to 15, which no case's round sums reach. A case
-  with round-sum operands of long carry chains in that component is the test it needs; it is not
-  written yet.
+  must ripple through the whole group of bits 0 to 15, which no case's round sums reach. It needs
+  a case whose round-sum operands have long carry chains in that component, and there is no such
+  case yet.
 - A write and a read on one aclk edge are judged only when the slave accepts them on one edge.
-  The bench offers them at five relative offsets and fails if none lands on one edge.
+  The testbench offers them at five relative offsets and fails if none lands on one edge.
 - A write to ERROR while the core_clk domain is in reset is answered OKAY, and nothing else about
   it can be seen.
-- The specification does not say what START does to beats already in the nonzero input buffer,
-  nor what happens to a stream beat after the last flag while the pipeline drains. The bench
-  restarts a proof only while the stream is idle or with a reset, and sends nothing after the
-  last flag.
+- START with beats still in the nonzero input buffer (Interface of isc_unit, Nonzero stream) is
+  exercised only for a nonzero that waits at the head after the last flag. The unit testbench
+  restarts a proof only while the stream is idle or with a reset.
 - Unaligned AXI4-Lite addresses are not sent.
 - STATUS is polled, so the order of short phases is not checked. The phase is checked in LOAD,
   before each challenge and in DONE.

@@ -31,7 +31,8 @@ $(ISC_BUILD)/cts.stamp: $(ISC_BUILD)/7_repair.odb flow/cts.tcl $(ISC_TCL)
 $(ISC_BUILD)/cts_repair.stamp: $(ISC_BUILD)/8_cts.odb flow/cts_repair.tcl $(ISC_TCL) constraints/isc_unit.shift.sdc
 $(ISC_BUILD)/groute.stamp: $(ISC_BUILD)/9_cts_repair.odb flow/global_route.tcl $(ISC_TCL)
 $(ISC_BUILD)/route.stamp: $(ISC_BUILD)/10_groute.odb flow/route.tcl $(ISC_TCL)
-$(ISC_BUILD)/eco.stamp: $(ISC_BUILD)/11_route.odb $(ISC_BUILD)/11_route.spef flow/eco.tcl $(ISC_TCL)
+$(ISC_BUILD)/eco.stamp: $(ISC_BUILD)/11_route.odb $(ISC_BUILD)/11_route.spef flow/eco.tcl $(ISC_TCL) \
+  constraints/isc_unit.shift.sdc
 $(ISC_BUILD)/final.stamp: $(ISC_BUILD)/12_eco.odb flow/finish.tcl $(ISC_TCL)
 $(ISC_BUILD)/gds.stamp: $(ISC_BUILD)/6_final.def flow/gds.py
 $(ISC_BUILD)/views.stamp: $(ISC_BUILD)/6_final.odb flow/views.tcl $(ISC_TCL) constraints/isc_unit.shift.sdc
@@ -53,10 +54,14 @@ $(ISC_BUILD)/11_route.odb: $(ISC_BUILD)/route.stamp
 
 $(ISC_BUILD)/11_route.spef: $(ISC_BUILD)/11_route.odb
 
-# Take the surplus hold buffers off the paths that miss setup, mend hold and setup, and route again
-# Each session times one corner: the slow one to find, apply and route, the fast one to choose and check.
+# Take the surplus hold buffers off the paths that miss setup, clock late the registers that capture
+# them where hold allows, mend hold and setup, and route again
+# Each session times one corner: the slow one to find, apply and route, the fast one to read hold
+# (in each mode), choose and check.
 $(ISC_BUILD)/12_eco.odb: $(ISC_BUILD)/eco.stamp
 	@$(call isc_run,12_eco_find,ECO=find $(ISC_OPENROAD) flow/eco.tcl)
+	@$(call isc_run,12_eco_skew_func,ECO=skew_func $(ISC_OPENROAD) flow/eco.tcl)
+	@$(call isc_run,12_eco_skew_shift,ECO=skew_shift $(ISC_OPENROAD) flow/eco.tcl)
 	@$(call isc_run,12_eco_choose,ECO=choose $(ISC_OPENROAD) flow/eco.tcl)
 	@$(call isc_run,12_eco_apply,ECO=apply $(ISC_OPENROAD) flow/eco.tcl)
 	@$(call isc_run,12_eco,ECO=route $(ISC_OPENROAD) flow/eco.tcl)

@@ -7,6 +7,10 @@ set candidates $build/12_eco_candidates.tcl
 set removals $build/12_eco_removals.tcl
 set hold_fixes $build/12_eco_hold.tcl
 set changed_nets $build/12_eco_nets.tcl
+set skew_registers $build/12_eco_skew.tcl
+set skew_hold $build/12_eco_skew_hold.tcl
+set skew_cell BUFx4f_ASAP7_75t_SL
+set skew_reach 15.0
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_target 5.0
 set setup_margin 5.0
@@ -109,6 +113,45 @@ proc add_port_buffer {bterm master name x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Register of a data pin, or none where the pin is not a register's D pin
+proc register_of {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin] || [file tail $pin_name] ne "D"} {
+    return ""
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[$inst findITerm CLK] eq "NULL"} {
+    return ""
+  }
+  return $inst
+}
+
+# Worst slack of a register's inputs or outputs, the clock pin left out
+proc register_slack {inst direction min_max} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "CLK" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {($direction eq "output") != [$iterm isOutputSignal]} continue
+    set slack [get_property [get_pins [$inst getName]/$name] slack_$min_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Driver of a clock pin's net, by instance and pin
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [$net getName] [[$iterm getInst] getName]]
+    }
+  }
+  return [list [$net getName] ""]
+}
+
 if {$step eq "find"} {
   # List the hold buffers on every path that misses setup at the slow corner
   # Hold repair at the fast corner, timed with placement estimates, strung up to 12 buffers on some
@@ -137,6 +180,41 @@ if {$step eq "find"} {
   }
   close $out
   puts "ECO $count endpoints miss setup at SS"
+
+  # List the registers that capture a failing path, for a later clock
+  # Each line gives the register, its D slack and the worst slack of the paths that it launches at SS,
+  # its clock net and driver, and its place.
+  set out [open $skew_registers w]
+  set count 0
+  foreach entry $failing {
+    lassign $entry endpoint slack
+    set inst [register_of $endpoint]
+    if {$inst eq ""} continue
+    lassign [$inst getLocation] x y
+    puts $out [list [$inst getName] $slack [register_slack $inst output max] {*}[clock_driver $inst] $x $y]
+    incr count
+  }
+  close $out
+  puts "ECO $count failing endpoints are register D pins"
+} elseif {$step in {"skew_func" "skew_shift"}} {
+  # Read the hold slack at the fast corner of every input of each register listed for a later clock
+  # Scan paths are timed only in shift mode, so each mode has its session.
+  set mode [string range $step 5 end]
+  open_stage $build/11_route.odb $mode 1 FF
+  set_propagated_clock [all_clocks]
+  read_spef $build/11_route.spef
+  set block [ord::get_db_block]
+  set source [open $skew_registers]
+  set lines [split [string trim [read $source]] \n]
+  close $source
+  set out [open $skew_hold.$mode w]
+  foreach line $lines {
+    set name [lindex $line 0]
+    if {$name eq ""} continue
+    puts $out [list $name [register_slack [$block findInst $name] input min]]
+  }
+  close $out
+  puts "ECO hold read in $mode mode for [llength $lines] registers"
 } elseif {$step eq "choose"} {
   # Keep enough hold buffers on each failing path to hold 25 ps of hold slack at the fast corner
   open_routed $build/11_route.odb $build/11_route.spef FF
@@ -204,10 +282,138 @@ if {$step eq "find"} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  set touched {}
   global_route -start_incremental
 
+  # Delay the clock of registers that capture failing paths, within their hold and launch slack
+  # Each stage is a buffer beside a group of registers on one clock net, fed from that net or from
+  # the stage before; a register stays on the stage whose delay its need asks for and its slack allows.
+  # The hold slack read at the fast corner is scaled to the slow one by the hold cell's delays.
+  set ratio [expr {$fast_delay / [hold_cell_delay max]}]
+  set hold {}
+  foreach mode {func shift} {
+    set source [open $skew_hold.$mode]
+    foreach line [split [string trim [read $source]] \n] {
+      lassign $line name slack
+      if {$name eq ""} continue
+      if {![dict exists $hold $name] || $slack < [dict get $hold $name]} {
+        dict set hold $name $slack
+      }
+    }
+    close $source
+  }
+  set source [open $skew_registers]
+  set groups {}
+  set skipped 0
+  foreach line [split [string trim [read $source]] \n] {
+    lassign $line name slack launch net driver x y
+    if {$name eq "" || [dict exists $hold $name] == 0} continue
+    set need [expr {$setup_margin - $slack}]
+    set allow [expr {min($launch - $setup_margin, ([dict get $hold $name] - $hold_target) / $ratio)}]
+    if {$allow < 5.0} {
+      incr skipped
+      continue
+    }
+    # Join the first group on the same net within reach
+    set placed 0
+    dict for {key members} $groups {
+      lassign $key group_net gx gy
+      if {$group_net eq $net && abs($x - $gx) + abs($y - $gy) <= $skew_reach * 1000} {
+        dict lappend groups $key [list $name $need $allow]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      dict set groups [list $net $x $y] [list [list $name $need $allow]]
+    }
+  }
+  close $source
+  set skew_master [[ord::get_db] findMaster $skew_cell]
+  set stages 0
+  set index 0
+  dict for {key members} $groups {
+    set net_name [lindex $key 0]
+    set arrival {}
+    foreach member $members {
+      set name [lindex $member 0]
+      dict set arrival $name [get_property [get_pins $name/CLK] arrival_max_rise]
+    }
+    set feed [$block findNet $net_name]
+    set waiting $members
+    for {set stage 1} {$stage <= 3 && [llength $waiting]} {incr stage} {
+      # Put a buffer at the middle of the waiting registers and move their clock pins to it
+      set xs {}
+      set ys {}
+      foreach member $waiting {
+        lassign [[$block findInst [lindex $member 0]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      set buffer eco_skew$index
+      incr index
+      set output [odb::dbNet_create $block ${buffer}_net]
+      $output setSigType CLOCK
+      set inst [odb::dbInst_create $block $skew_master $buffer]
+      [$inst findITerm A] connect $feed
+      [$inst findITerm Y] connect $output
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      foreach member $waiting {
+        set clock [[$block findInst [lindex $member 0]] findITerm CLK]
+        $clock disconnect
+        $clock connect $output
+      }
+      lappend touched [$feed getName] [$output getName]
+
+      # Keep each register where its need is met or its slack ends
+      set next {}
+      set kept 0
+      set shifts {}
+      foreach member $waiting {
+        lassign $member name need allow
+        set shift [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - [dict get $arrival $name]}]
+        lappend shifts $shift
+        if {$shift > $allow || [register_slack [$block findInst $name] output max] < $setup_margin} {
+          set clock [[$block findInst $name] findITerm CLK]
+          $clock disconnect
+          $clock connect $feed
+        } else {
+          incr kept
+          if {$shift < $need} {
+            lappend next $member
+          }
+        }
+      }
+      puts [format "ECO %s on %s: %d of %d registers kept, clock %.1f to %.1f ps later" $buffer $net_name $kept \
+        [llength $waiting] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+      if {!$kept} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set touched [lrange $touched 0 end-1]
+        break
+      }
+      incr stages
+      set feed $output
+      set waiting $next
+    }
+  }
+  set delayed 0
+  foreach net [$block getNets] {
+    if {[string match eco_skew*_net [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          incr delayed
+        }
+      }
+    }
+  }
+  puts "ECO $delayed registers on $stages clock delay stages in [dict size $groups] groups, $skipped without room for a later clock"
+  report_slack max SS skewed
+
   # Remove the chosen hold buffers
-  set touched {}
   set kept 0
   foreach name $names {
     set inst [$block findInst $name]
@@ -263,10 +469,12 @@ if {$step eq "find"} {
 
   # Repair setup at the slow corner, with every hold buffer left as it is
   # Pin swaps and gate clones move loads between nets of cells that keep their master, which the
-  # rerouting below would miss, so both are left out.
+  # rerouting below would miss, so both are left out. Rebuffering builds its trees from the global
+  # routes, and on route-5 it stopped with RSZ-0074 on a net whose guides did not reach all its pins:
+  # the repair here sizes and swaps threshold voltages only.
   set_dont_touch [get_cells {hold* eco_hold*}]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering
   unset_dont_touch [get_cells {hold* eco_hold*}]
 
   # Legalize only the new and resized cells

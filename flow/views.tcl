@@ -145,13 +145,31 @@ proc anchor_arc {group load rise fall} {
   return [shift_values $group cell_fall [expr {$fall - [table_value $group cell_fall $load]}]]
 }
 
+# Setup and hold slack of every data input's worst path, in ps, or none where a check is missing
+proc input_slacks {} {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    set figures {}
+    foreach min_max {max min} {
+      set ends [find_timing_paths -from $port -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends] || ![[lindex $ends 0] is_check]} {
+        lappend figures ""
+      } else {
+        lappend figures [sta::time_sta_ui [[lindex $ends 0] slack]]
+      }
+    }
+    dict set slacks [get_full_name $port] $figures
+  }
+  return $slacks
+}
+
 # Set the arcs of one port to the measured figures
 # Setup and hold lose the input driver's delay. An output gets one clock-to-output arc from the late arrivals and
 # one from the early ones, since the kit's capacitance ranges make early paths some 5% faster and the tool writes
 # only the late arc. OpenSTA keeps a second arc between the same pins only if their conditions differ, so the early
 # arc carries an SDF condition.
 proc set_port_arcs {pin header groups} {
-  global driver output_arrivals
+  global driver output_arrivals derate_shifts
   set pin_load 0.0
   regexp {capacitance : ([0-9.]+);} $header -> pin_load
   set setup "*timing_type : setup_*"
@@ -159,13 +177,18 @@ proc set_port_arcs {pin header groups} {
   if {[llength [lsearch -all -glob $groups $setup]] || [llength [lsearch -all -glob $groups $hold]]} {
     set rise [driver_delay $driver cell_rise $pin_load]
     set fall [driver_delay $driver cell_fall $pin_load]
+    set setup_derate 0.0
+    set hold_derate 0.0
+    if {[dict exists $derate_shifts $pin]} {
+      lassign [dict get $derate_shifts $pin] setup_derate hold_derate
+    }
     set groups [lmap group $groups {
       if {[string match $setup $group]} {
-        set group [shift_values $group rise_constraint [expr {-$rise}]]
-        shift_values $group fall_constraint [expr {-$fall}]
+        set group [shift_values $group rise_constraint [expr {$setup_derate - $rise}]]
+        shift_values $group fall_constraint [expr {$setup_derate - $fall}]
       } elseif {[string match $hold $group]} {
-        set group [shift_values $group rise_constraint $rise]
-        shift_values $group fall_constraint $fall
+        set group [shift_values $group rise_constraint [expr {$hold_derate + $rise}]]
+        shift_values $group fall_constraint [expr {$hold_derate + $fall}]
       } else {
         set group
       }
@@ -184,17 +207,54 @@ proc set_port_arcs {pin header groups} {
   return [join [concat [list $header] $groups] \n]
 }
 
-if {$view in {SS TT FF}} {
+set corner $view
+regexp {^derates_(.+)$} $view -> corner
+if {$corner in {SS TT FF}} {
   # Read the corner's Liberty alone
   foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${view}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${view}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${view}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${view}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   read_liberty $sram_lib
+}
 
+if {$corner ne $view} {
+  # Measure what the unit's derates add to each input's setup and hold
+  # The views' own constraints launch the AXI4-Lite inputs from aclk and bound the resets without clock latency, so
+  # the derates would act on other paths there. A top sees every input against the clock pin's edge, as here.
+  read_spef $views/isc_unit_$corner.spef
+  create_clock -name core_clk -period 937 [get_ports core_clk]
+  create_generated_clock -name aclk -source [get_ports core_clk] -edges {1 2 5} \
+    [get_pins u_clock_divider.u_aclk_gate/GCLK]
+  set_propagated_clock [all_clocks]
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs -no_clocks]
+  set_input_delay 0 -clock core_clk [all_inputs -no_clocks]
+  set underated [input_slacks]
+  set source [open constraints/isc_unit.func.sdc]
+  set derates [regexp -all -inline -line {^set_timing_derate .*$} [read $source]]
+  close $source
+  if {![llength $derates]} {
+    error "views: no set_timing_derate in constraints/isc_unit.func.sdc"
+  }
+  foreach command $derates {
+    eval [string map {required_lib_cells get_lib_cells} $command]
+  }
+  set derated [input_slacks]
+  set out [open $build/views_derates_$corner.txt w]
+  dict for {port figures} $underated {
+    set shifts {}
+    foreach before $figures after [dict get $derated $port] {
+      lappend shifts [expr {$before eq "" || $after eq "" ? 0.0 : $before - $after}]
+    }
+    puts $out [list $port {*}$shifts]
+  }
+  close $out
+  puts "VIEWS wrote the derates' share of [dict size $underated] inputs at $corner"
+} elseif {$view in {SS TT FF}} {
   # Constrain without input drivers
   # write_timing_model counts the driving cell of the clock port into every arc, so the copy leaves it out. The data
   # inputs get their driver back further down.
@@ -255,6 +315,26 @@ if {$view in {SS TT FF}} {
   # where a top adds the delay of its own driver, so that delay is taken out of the arcs below.
   set_driving_cell -lib_cell $input_driver [all_inputs -no_clocks]
   set driver [driver_tables $input_driver [lmap lib [get_libs *] {get_property $lib filename}]]
+
+  # Put the unit's own derates into the input constraints
+  # write_timing_model leaves derates out, and a top that times the unit from its model derates only its own
+  # cells and wires, up to the unit's pins. Each input's setup and hold arcs therefore grow by what the unit's
+  # derates add to its worst path, measured in a session of its own. Clock-to-output arcs stay underated, since a
+  # top's derates act on them as cell delays.
+  set ::env(VIEW) derates_$view
+  exec openroad -no_init -no_splash -exit flow/views.tcl >@ stdout 2>@ stderr
+  set ::env(VIEW) $view
+  set source [open $build/views_derates_$view.txt]
+  set derate_shifts {}
+  set worst_shift {0.0 0.0}
+  foreach line [split [string trim [read $source]] \n] {
+    lassign $line port setup_shift hold_shift
+    dict set derate_shifts $port [list $setup_shift $hold_shift]
+    set worst_shift [list [expr {max($setup_shift, [lindex $worst_shift 0])}] \
+      [expr {max($hold_shift, [lindex $worst_shift 1])}]]
+  }
+  close $source
+  puts [format "VIEWS derates add up to %.2f ps of setup and %.2f ps of hold to the input arcs" {*}$worst_shift]
 
   # Write the timing model with core_clk alone on the clock pin
   set core_model $build/views_core_$view.lib

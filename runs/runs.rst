@@ -107,3 +107,13 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 0 router markers; ``signoff`` drc and lvs pass
      - 24,917 (cells, taps and SRAMs, 52.00 %)
      - ``2026-12-26-route4.rst``
+   * - route-5
+     - ``make signoff`` from a clean clone; tree with gate branches and reach buffers; detailed
+       route; the ECO stopped in setup repair (RSZ-0074)
+     - −67.7 (SS, after detailed route)
+     - −7,100 (SS, after detailed route)
+     - −26.5 (FF, after detailed route)
+     - 0
+     - 0 router markers
+     - 
+     - ``2026-12-26-route5.rst``

@@ -240,7 +240,7 @@ if {$kind eq "model"} {
 
 # Constrain both sessions alike
 # Every data pin is timed against the clock pin's edge with the functional drivers and loads, and without
-# uncertainty or derates, so the figures are those of the timing arcs alone. Clocks are propagated in the
+# uncertainty; derates are set below for the inputs of the routed macro only. Clocks are propagated in the
 # view too, so that its clock tree path counts as latency.
 create_clock -name $clock_port -period $clock_period [get_ports $clock_port]
 if {$kind eq "flat"} {
@@ -272,6 +272,21 @@ proc worst_end {direction port min_max} {
 }
 
 # Setup and hold of every input, clock-to-output of every output
+# In the routed macro, setup and hold are read under the unit's own derates from its functional constraints,
+# since a top derates only its own cells and wires up to the unit's pins; clock-to-output is read without them,
+# since a top derates those arcs as cell delays.
+if {$kind eq "flat"} {
+  set source [open constraints/isc_unit.func.sdc]
+  set derates [regexp -all -inline -line {^set_timing_derate .*$} [read $source]]
+  close $source
+  if {![llength $derates]} {
+    miss "no set_timing_derate in constraints/isc_unit.func.sdc"
+    exit 1
+  }
+  foreach command $derates {
+    eval [string map {required_lib_cells get_lib_cells} $command]
+  }
+}
 foreach port [get_ports $data_inputs] {
   set name [get_full_name $port]
   set end [worst_end -from $port max]
@@ -282,6 +297,9 @@ foreach port [get_ports $data_inputs] {
   if {$end ne "" && [$end is_check]} {
     puts [format "LIBERTY FIGURE %s hold %.2f" $name [expr {-[slack $end]}]]
   }
+}
+if {$kind eq "flat"} {
+  unset_timing_derate
 }
 foreach port [all_outputs] {
   set name [get_full_name $port]

@@ -244,7 +244,7 @@ foreach corner $corners {
       lassign $model_ranked model_label model_slack
       lassign $flat_ranked flat_label flat_slack
       set top {}
-      foreach {label slack} [lrange $flat_ranked 0 9] {
+      foreach {label slack} [lrange $flat_ranked 0 4] {
         lappend top $label
       }
       set agree [expr {$model_label in $top}]

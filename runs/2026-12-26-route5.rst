@@ -1,0 +1,109 @@
+Tree trials, route-5 and route-6
+================================
+
+Tree trials on route-4's placement
+----------------------------------
+
+Before route-5, the tree stage was reworked on route-4's repaired placement and judged after the
+tree, with placement estimates and no repair. Each trial kept the spine, taps and leaf trees of
+cts-3 and changed only what follows the stock builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Clock pins over 60 ps at TT
+     - Spread of all registers at SS (ps)
+     - Port registers off their mean (ps)
+     - Mean register arrival at SS (ps)
+   * - route-4's tree
+     - as routed in route-4
+     - 24 (120.3 ps at ``beat_data[124]``)
+     - 59.3
+     - 18.4
+     - 407.2
+   * - try1
+     - gate taps rebuilt from the gates' places after the tree, registers over 20 µm from their
+       leaf moved to a nearer leaf of the same tree, ICGx1 driving more than three registers upsized
+     - 
+     - 41.7
+     - 17.7
+     - 410.3
+   * - try2
+     - try1 and reach buffers for groups over 40 µm from their leaf, fed from the leaf net
+     - 0 (57.4 ps worst)
+     - 66.9
+     - 17.7
+     - 
+   * - try3
+     - reach buffers from 30 µm
+     - (run stopped: its script was edited while it ran)
+     - 
+     - 35.2
+     - 
+   * - try4
+     - reach buffers fed from the leaf driver's input, one level up
+     - 0 (40.3 ps worst, an SRAM clock pin)
+     - 49.0
+     - 15.8
+     - 410.6
+   * - try5
+     - try4 and gate branch buffers beside each spine node feeding the gate taps
+     - 0 (40.3 ps)
+     - 52.2
+     - 24.1
+     - 373.4
+
+Try5 went into the flow (design review rows R21 and R22). A blank cell was not read in that trial.
+
+Route-5: ``make signoff`` from a clean clone
+-------------------------------------------
+
+Route-5 ran ``make signoff`` in a clean clone with an empty ``build/``. It was cloned at the commit
+with the reset guard and the first tree rework, and fast-forwarded during the scan stage to the
+commit with the gate branches; that change touched only the tree stage and later files. The logs
+were on the build machine and were lost with it; the figures below were read from them during the
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Floorplan
+     - core 110.160 x 436.860 µm, die 112.320 x 439.020 µm (49,311 µm²)
+   * - Tree
+     - 101 registers moved to a nearer leaf, 13 reach buffers, 1 gate upsized; target 353.1 ps at SS
+       and 269.3 ps at FF; registers from 344.5 to 424.0 ps at SS (mean 378.0, spread 79.5 ps); port
+       registers up to 32.0 ps off their mean
+   * - Tree repair
+     - 3,349 hold buffers
+   * - Global route
+     - 0 overflow; setup +10.1 ps at SS, hold +3.95 ps at FF
+   * - Detailed route
+     - 0 markers, 34 minutes, peak 32.9 GB; setup −67.7 ps at SS (312 endpoints, total −7.1 ns), hold
+       −26.5 ps at FF (206 endpoints)
+   * - ECO
+     - the choose step planned 430 hold buffers; the apply step stopped in ``repair_timing -setup``
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin pe_result[18]/QN
+
+The stop came after RSZ-0075 (``makeBufferedNet`` failed) on the same net: rebuffering builds its
+tree from the net's global route, and on the routed database that route did not reach every pin.
+``make signoff`` then failed 12 of its 13 steps, since every later step needs the ECO's database.
+
+The worst setup path after detailed route ran from ``pe_result[28]`` (clock at 427.9 ps, late
+derate) to ``engine_final_m[29]`` (clock at 327.9 ps, early derate, on a leaf under the north-east
+tap), about 60 ps of skew before derates, through stages of up to 113 ps each. The failing
+endpoints were ``engine_final_m`` (102), ``engine_final_z`` (97), ``final_z`` and ``final_m``
+(15 each), the share registers, ``operand_a``, ``addend`` and ``re_wit_addr``. The ``final_z``
+and ``final_m`` registers sit behind ``u_sequencer.u_final_gate`` with 4.2 ps of hold at FF, so
+their clock cannot be delayed; the ``engine_final`` registers had 35 to 41 ps of hold at FF.
+
+Fix for route-6: the ECO repairs setup by sizing and threshold-voltage swaps only
+(``-skip_buffering``), and before that moves the clock pins of registers that capture failing paths
+onto delay stages, as far as the hold of their inputs at FF (func and shift) and the setup of the
+paths that they launch allow.
