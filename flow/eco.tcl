@@ -11,6 +11,7 @@ set skew_registers $build/12_eco_skew.tcl
 set skew_hold $build/12_eco_skew_hold.tcl
 set skew_cell BUFx4f_ASAP7_75t_SL
 set skew_reach 15.0
+set skew_stages 5
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_target 5.0
 set setup_margin 5.0
@@ -126,16 +127,34 @@ proc register_of {pin_name} {
   return $inst
 }
 
-# Worst slack of a register's inputs or outputs, the clock pin left out
-proc register_slack {inst direction min_max} {
+# Worst slack of the paths into or out of a register, the register's own loops left out
+# A loop from a register's output back to its input (the hold mux of an enable flop) moves with its clock, so
+# only paths from and to other cells limit a later clock.
+proc register_slack {inst direction min_max {skip {}}} {
   set worst 1e6
   foreach iterm [$inst getITerms] {
     set name [[$iterm getMTerm] getName]
-    if {$name eq "CLK" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    if {($direction eq "output") != [$iterm isOutputSignal]} continue
-    set slack [get_property [get_pins [$inst getName]/$name] slack_$min_max]
-    if {[string is double -strict $slack] && abs($slack) < 1e6} {
-      set worst [expr {min($worst, $slack)}]
+    if {$name in [concat CLK $skip] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {$direction eq "input" && [$iterm isInputSignal]} {
+      set ends [find_timing_paths -to [get_pins [$inst getName]/$name] -path_delay $min_max -group_path_count 20 \
+        -endpoint_path_count 20 -unique_paths_to_endpoint]
+    } elseif {$direction eq "output" && [$iterm isOutputSignal]} {
+      set ends [find_timing_paths -from [get_pins [$inst getName]/CLK] -path_delay $min_max -group_path_count 20 \
+        -endpoint_path_count 1]
+    } else {
+      continue
+    }
+    foreach end $ends {
+      if {$direction eq "input"} {
+        set other [lindex [[$end path] pins] 0]
+      } else {
+        set other [[$end vertex] pin]
+      }
+      set self [expr {![catch {[sta::sta_to_db_pin $other] getInst} owner] && $owner eq $inst}]
+      if {!$self || $end eq [lindex $ends end]} {
+        set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+        break
+      }
     }
   }
   return $worst
@@ -150,6 +169,27 @@ proc clock_driver {inst} {
     }
   }
   return [list [$net getName] ""]
+}
+
+# Register that drives a scan input, through any buffers, or none
+proc scan_source {inst} {
+  set iterm [$inst findITerm SI]
+  for {set depth 0} {$depth < 8 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
 }
 
 if {$step eq "find"} {
@@ -211,7 +251,9 @@ if {$step eq "find"} {
   foreach line $lines {
     set name [lindex $line 0]
     if {$name eq ""} continue
-    puts $out [list $name [register_slack [$block findInst $name] input min]]
+    set inst [$block findInst $name]
+    set scan [expr {[$inst findITerm SI] eq "NULL" ? 1e6 : [register_slack $inst input min {D SE}]}]
+    puts $out [list $name [register_slack $inst input min SI] $scan]
   }
   close $out
   puts "ECO hold read in $mode mode for [llength $lines] registers"
@@ -294,11 +336,14 @@ if {$step eq "find"} {
   foreach mode {func shift} {
     set source [open $skew_hold.$mode]
     foreach line [split [string trim [read $source]] \n] {
-      lassign $line name slack
+      lassign $line name slack scan
       if {$name eq ""} continue
-      if {![dict exists $hold $name] || $slack < [dict get $hold $name]} {
-        dict set hold $name $slack
+      if {[dict exists $hold $name]} {
+        lassign [dict get $hold $name] before before_scan
+        set slack [expr {min($slack, $before)}]
+        set scan [expr {min($scan, $before_scan)}]
       }
+      dict set hold $name [list $slack $scan]
     }
     close $source
   }
@@ -309,7 +354,7 @@ if {$step eq "find"} {
     lassign $line name slack launch net driver x y
     if {$name eq "" || [dict exists $hold $name] == 0} continue
     set need [expr {$setup_margin - $slack}]
-    set allow [expr {min($launch - $setup_margin, ([dict get $hold $name] - $hold_target) / $ratio)}]
+    set allow [expr {min($launch - $setup_margin, ([lindex [dict get $hold $name] 0] - $hold_target) / $ratio)}]
     if {$allow < 5.0} {
       incr skipped
       continue
@@ -332,16 +377,16 @@ if {$step eq "find"} {
   set skew_master [[ord::get_db] findMaster $skew_cell]
   set stages 0
   set index 0
+  set arrival {}
   dict for {key members} $groups {
     set net_name [lindex $key 0]
-    set arrival {}
     foreach member $members {
       set name [lindex $member 0]
       dict set arrival $name [get_property [get_pins $name/CLK] arrival_max_rise]
     }
     set feed [$block findNet $net_name]
     set waiting $members
-    for {set stage 1} {$stage <= 3 && [llength $waiting]} {incr stage} {
+    for {set stage 1} {$stage <= $skew_stages && [llength $waiting]} {incr stage} {
       # Put a buffer at the middle of the waiting registers and move their clock pins to it
       set xs {}
       set ys {}
@@ -411,6 +456,33 @@ if {$step eq "find"} {
     }
   }
   puts "ECO $delayed registers on $stages clock delay stages in [dict size $groups] groups, $skipped without room for a later clock"
+
+  # Delay the scan input of each later register by what its scan source did not move with it
+  # Scan hops carry no function and keep most of the period in both modes, so their hold is mended with buffers.
+  set shift {}
+  dict for {name before} $arrival {
+    dict set shift $name [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $before}]
+  }
+  set master [[ord::get_db] findMaster $hold_cell]
+  set scan_buffers 0
+  dict for {name moved} $shift {
+    set inst [$block findInst $name]
+    set source [scan_source $inst]
+    set source_moved 0.0
+    if {$source ne "" && [dict exists $shift [$source getName]]} {
+      set source_moved [dict get $shift [$source getName]]
+    }
+    set need [expr {($moved - $source_moved) * $ratio - ([lindex [dict get $hold $name] 1] - $hold_target)}]
+    if {$need <= 0} continue
+    set iterm [$inst findITerm SI]
+    set box [$iterm getBBox]
+    for {set i 0} {$i < int(ceil($need / $fast_delay))} {incr i} {
+      add_buffer $iterm $master eco_hold_scan$scan_buffers [$box xCenter] [$box yCenter]
+      lappend touched eco_hold_scan${scan_buffers}_net
+      incr scan_buffers
+    }
+  }
+  puts "ECO $scan_buffers hold buffers on the scan inputs of later registers"
   report_slack max SS skewed
 
   # Remove the chosen hold buffers
@@ -476,6 +548,7 @@ if {$step eq "find"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering
   unset_dont_touch [get_cells {hold* eco_hold*}]
+  report_slack max SS repaired
 
   # Legalize only the new and resized cells
   set changed {}
