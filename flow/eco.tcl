@@ -17,10 +17,15 @@ set hold_target 5.0
 set setup_margin 5.0
 
 # Time a routed database at one corner with its extracted parasitics
-proc open_routed {database spef corner} {
-  open_stage $database func 1 $corner
+# The parasitics go in ahead of the constraints, as in sign-off, because the port budgets count from the
+# register nearest the mean clock arrival at the time the constraints are read.
+proc open_routed {database spef corner {mode func}} {
+  rename ::read_sdc ::read_sdc_after_spef
+  proc ::read_sdc {args} [format {read_spef %s; ::read_sdc_after_spef {*}$args} [list $spef]]
+  open_stage $database $mode 1 $corner
+  rename ::read_sdc ""
+  rename ::read_sdc_after_spef ::read_sdc
   set_propagated_clock [all_clocks]
-  read_spef $spef
 }
 
 # Report the worst slack, the total negative slack and the failing endpoints
@@ -240,9 +245,7 @@ if {$step eq "find"} {
   # Read the hold slack at the fast corner of every input of each register listed for a later clock
   # Scan paths are timed only in shift mode, so each mode has its session.
   set mode [string range $step 5 end]
-  open_stage $build/11_route.odb $mode 1 FF
-  set_propagated_clock [all_clocks]
-  read_spef $build/11_route.spef
+  open_routed $build/11_route.odb $build/11_route.spef FF $mode
   set block [ord::get_db_block]
   set source [open $skew_registers]
   set lines [split [string trim [read $source]] \n]
