@@ -12,6 +12,7 @@ set skew_hold $build/12_eco_skew_hold.tcl
 set skew_cell BUFx4f_ASAP7_75t_SL
 set skew_reach 15.0
 set skew_stages 5
+set skew_hold_target 10.0
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_target 5.0
 set setup_margin 5.0
@@ -176,6 +177,27 @@ proc clock_driver {inst} {
   return [list [$net getName] ""]
 }
 
+# Whether a register captures from an input port or launches to an output port
+proc port_register {inst} {
+  set name [$inst getName]
+  if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to [get_pins $name/D] -group_path_count 1]]} {
+    return 1
+  }
+  return [expr {[llength [find_timing_paths -from [get_pins $name/CLK] -to [all_outputs] -group_path_count 1]] > 0}]
+}
+
+# Median delay of the leaf clock buffers, input to output, late
+proc clock_buffer_delay {} {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    lappend delays [buffer_delay [$inst getName] max]
+    if {[llength $delays] >= 200} break
+  }
+  set delays [lsort -real $delays]
+  return [lindex $delays [expr {[llength $delays] / 2}]]
+}
+
 # Register that drives a scan input, through any buffers, or none
 proc scan_source {inst} {
   set iterm [$inst findITerm SI]
@@ -203,6 +225,7 @@ if {$step eq "find"} {
   # paths, which then miss setup once routed.
   open_routed $build/11_route.odb $build/11_route.spef SS
   report_slack max SS before
+  report_slack min SS before
   set failing {}
   foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     set buffers {}
@@ -229,23 +252,36 @@ if {$step eq "find"} {
   # List the registers that capture a failing path, for a later clock
   # Each line gives the register, its D slack and the worst slack of the paths that it launches at SS,
   # its clock net and driver, and its place.
+  # Port registers keep their clock, because the unit's port budgets hold them to a window around the mean.
   set out [open $skew_registers w]
   set count 0
+  set ports 0
   foreach entry $failing {
-    lassign $entry endpoint slack
+    lassign $entry endpoint slack buffers
     set inst [register_of $endpoint]
     if {$inst eq ""} continue
+    if {[port_register $inst]} {
+      incr ports
+      continue
+    }
     lassign [$inst getLocation] x y
     puts $out [list [$inst getName] $slack [register_slack $inst output max] {*}[clock_driver $inst] $x $y]
     incr count
   }
   close $out
-  puts "ECO $count failing endpoints are register D pins"
+  puts "ECO $count failing endpoints are D pins of registers inside the unit, $ports of port registers"
 } elseif {$step in {"skew_func" "skew_shift"}} {
   # Read the hold slack at the fast corner of every input of each register listed for a later clock
   # Scan paths are timed only in shift mode, so each mode has its session.
   set mode [string range $step 5 end]
   open_routed $build/11_route.odb $build/11_route.spef FF $mode
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_mode]
+  } else {
+    set out [open $skew_hold.ratio w]
+    puts $out [clock_buffer_delay]
+    close $out
+  }
   set block [ord::get_db_block]
   set source [open $skew_registers]
   set lines [split [string trim [read $source]] \n]
@@ -333,8 +369,25 @@ if {$step eq "find"} {
   # Delay the clock of registers that capture failing paths, within their hold and launch slack
   # Each stage is a buffer beside a group of registers on one clock net, fed from that net or from
   # the stage before; a register stays on the stage whose delay its need asks for and its slack allows.
-  # The hold slack read at the fast corner is scaled to the slow one by the hold cell's delays.
-  set ratio [expr {$fast_delay / [hold_cell_delay max]}]
+  # The hold slack read at the fast corner is scaled to the slow one by the late delays of the leaf clock
+  # buffers at both corners, and 10 ps of it stays, for the wires of the new nets that are not yet routed.
+  set source [open $skew_hold.ratio]
+  set ratio [expr {[string trim [read $source]] / [clock_buffer_delay]}]
+  close $source
+  puts [format "ECO clock buffers at FF take %.2f of their delay at SS" $ratio]
+
+  # Leave out the registers whose failing paths lose a hold buffer, since that spends their hold too
+  set source [open $candidates]
+  set spent {}
+  foreach line [split [string trim [read $source]] \n] {
+    lassign $line endpoint slack buffers
+    foreach entry $buffers {
+      if {[lindex $entry 0] in $names} {
+        dict set spent [file dirname $endpoint] 1
+      }
+    }
+  }
+  close $source
   set hold {}
   foreach mode {func shift} {
     set source [open $skew_hold.$mode]
@@ -355,9 +408,9 @@ if {$step eq "find"} {
   set skipped 0
   foreach line [split [string trim [read $source]] \n] {
     lassign $line name slack launch net driver x y
-    if {$name eq "" || [dict exists $hold $name] == 0} continue
+    if {$name eq "" || [dict exists $hold $name] == 0 || [dict exists $spent [string map {\\ ""} $name]]} continue
     set need [expr {$setup_margin - $slack}]
-    set allow [expr {min($launch - $setup_margin, ([lindex [dict get $hold $name] 0] - $hold_target) / $ratio)}]
+    set allow [expr {min($launch - $setup_margin, ([lindex [dict get $hold $name] 0] - $skew_hold_target) / $ratio)}]
     if {$allow < 5.0} {
       incr skipped
       continue
@@ -475,7 +528,7 @@ if {$step eq "find"} {
     if {$source ne "" && [dict exists $shift [$source getName]]} {
       set source_moved [dict get $shift [$source getName]]
     }
-    set need [expr {($moved - $source_moved) * $ratio - ([lindex [dict get $hold $name] 1] - $hold_target)}]
+    set need [expr {($moved - $source_moved) * $ratio - ([lindex [dict get $hold $name] 1] - $skew_hold_target)}]
     if {$need <= 0} continue
     set iterm [$inst findITerm SI]
     set box [$iterm getBBox]
