@@ -197,10 +197,27 @@ reading of the plan.
        taps. On route-4's placement the mean register arrival at CTS fell from 410.6 to
        373.4 ps at SS.
      - ``check_clocks.tcl`` insertion delay on run route-5
+   * - R23
+     - The routed ECO's later clock (``flow/eco.tcl``) spent each register's hold at FF twice where
+       a hold buffer on its failing path was also removed, scaled hold from FF to SS by the hold
+       cell's early-over-late delay ratio (0.48) where the stage buffers' late ratio is 0.55 to
+       0.61, timed shift mode with ``scan_mode`` held at 1 (the aclk registers then have no
+       clock), could delay port registers out of the port window, did not read hold at SS, and
+       checked hold after the delay only in a report.
+     - serious
+     - Registers whose failing path loses a hold buffer and port registers keep their clock. The
+       ratio comes from the leaf clock buffers' late delays at FF and SS, 10 ps of hold stays,
+       and the shift session frees ``scan_mode``. The find step reports hold at SS. Not made:
+       a hold list after the delay and a failing hold check in the ECO itself, which are left to
+       sign-off.
+     - ``signoff`` slack (hold at SS, TT and FF, both modes) and ``check_clocks.tcl`` port skew
+       on run route-6
 
 Rows R16 to R20 come from a reading of the clock-gate divider and the designed clock tree, made
 before their first layout run. Rows R21 and R22 come from a reading of the reworked tree stage
-against the requirements, made on a trial of it on route-4's placement while route-5 ran.
+against the requirements, made on a trial of it on route-4's placement while route-5 ran. Row
+R23 comes from a reading of the ECO's later-clock step, without a database, before route-6's
+ECO ran.
 
 Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
 330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).
