@@ -607,16 +607,25 @@ if {$step eq "find"} {
   report_slack max SS repaired
 
   # Legalize only the new and resized cells
+  # A new cell keeps a site free on each side: abutted to an existing register, a buffer left the
+  # register's scan input without an access point for the router (DRT-1231 on route-6).
   set changed {}
+  set added {}
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name]} {
+      lappend changed $inst
+      lappend added $name
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  if {[llength $added]} {
+    set_placement_padding -instances [get_cells $added] -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
@@ -666,10 +675,50 @@ if {$step eq "find"} {
   # block again, so this step needs about the memory of the first detailed route (over 26 GB).
   # Nets made special to hold their wires lost them when the router wrote back.
   puts "ECO [llength $touched] nets to route"
-  detailed_route \
-    -output_drc $build/reports/12_eco_drc.rpt \
-    -droute_end_iter 20 \
-    -verbose 1
+  set routed [catch {
+    detailed_route \
+      -output_drc $build/reports/12_eco_drc.rpt \
+      -droute_end_iter 20 \
+      -verbose 1
+  } message]
+
+  # Route again once without the wires of the cells whose pins lost their access points
+  # The router stops with DRT-1231 on such a pin, and names it only in the log.
+  if {$routed} {
+    set pins {}
+    set log $build/logs/12_eco.log
+    if {[file exists $log]} {
+      set source [open $log]
+      foreach line [split [read $source] \n] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+          lappend pins $pin
+        }
+      }
+      close $source
+    }
+    if {![llength $pins]} {
+      error "ECO route stopped: $message"
+    }
+    set cleared {}
+    foreach pin [lsort -unique $pins] {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "ECO route stopped on $pin, which names no cell"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend cleared [$net getName]
+        }
+      }
+    }
+    puts "ECO [llength $pins] pins without access, wires of [llength $cleared] nets dropped, routing again"
+    detailed_route \
+      -output_drc $build/reports/12_eco_drc.rpt \
+      -droute_end_iter 20 \
+      -verbose 1
+  }
   check_antennas -report_file $build/reports/12_eco_antennas.rpt
   set report [open $build/reports/12_eco_drc.rpt]
   set markers [llength [lsearch -all [split [read $report] \n] "*violation type:*"]]

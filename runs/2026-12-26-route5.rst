@@ -107,3 +107,57 @@ Fix for route-6: the ECO repairs setup by sizing and threshold-voltage swaps onl
 (``-skip_buffering``), and before that moves the clock pins of registers that capture failing paths
 onto delay stages, as far as the hold of their inputs at FF (func and shift) and the setup of the
 paths that they launch allow.
+
+Route-6: the ECO's later clock
+------------------------------
+
+Route-6 is ``make signoff`` in a clean clone of the commit with the reworked tree, started on an
+empty ``build/``. Its stages up to detailed route gave the same figures as route-5, line for line
+(101 registers moved, 13 reach buffers, 3,349 hold buffers, +10.11 ps and +3.95 ps after global
+route, −67.71 ps after detailed route with 0 markers in 41 min 41 s, peak 33.5 GB). The run was
+stopped and resumed from the ECO three times, each time after a fast-forward of the clone that
+changed only ``flow/eco.tcl``, its make rule and later files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO version
+     - Later clock
+     - Setup at SS after the step
+     - Cause of the next change
+   * - first
+     - 302 registers on 61 stages; a register's own hold loop counted, and scan inputs limited
+       the delay to one stage (17.7 ps of hold at FF at ``engine_final_m[29]/SI``)
+     - −61.0 ps after the delay, repair by sizing left it failing
+     - the limit came from the scan hop, which carries no function
+   * - second
+     - own loops left out, scan inputs buffered for the shift their source did not share, up to
+       five stages
+     - −25.0 ps after the delay, +1.9 ps after repair (estimate)
+     - the ECO read the SDC before the SPEF, so the port budgets counted from a register 90 ps
+       ahead of the routed mean at SS (hold at SS read −45.4 ps, +15.4 ps with the order fixed)
+   * - third
+     - design review R23: port registers and registers whose path loses a hold buffer keep their
+       clock, FF-to-SS ratio 0.60 from the leaf clock buffers, 10 ps of hold kept, shift mode
+       timed with ``scan_mode`` free
+     - −25.0 ps after the delay, +1.9 ps after repair (estimate)
+     - 
+
+.. code-block:: text
+
+   ECO before setup at SS: worst -67.7 ps, total -7138.5 ps, 312 endpoints failing
+   ECO before hold at SS: worst 15.4 ps, total 0.0 ps, 0 endpoints failing
+   ECO 308 failing endpoints are D pins of registers inside the unit, 2 of port registers
+   ECO before hold at FF: worst -26.5 ps, total -3107.2 ps, 433 endpoints failing
+   ECO clock buffers at FF take 0.60 of their delay at SS
+   ECO 308 registers on 97 clock delay stages in 38 groups, 0 without room for a later clock
+   ECO 186 hold buffers on the scan inputs of later registers
+   ECO skewed setup at SS: worst -25.0 ps, total -310.4 ps, 96 endpoints failing
+   ECO 758 hold buffers added, 2 endpoints short of the hold target
+   [INFO RSZ-0051] Resized 67 instances: 3 up, 0 up match, 0 down, 64 VT
+   ECO repaired setup at SS: worst 1.9 ps, total 0.0 ps, 0 endpoints failing
+   ECO 1107 new or resized cells legalized
+   ECO 1876 nets to route again
+
+With the SPEF read first, hold at FF showed 433 failing endpoints against 206, most of them
+chain and stream inputs, whose budgets now count from a register at the routed mean.
