@@ -607,8 +607,8 @@ if {$step eq "find"} {
   report_slack max SS repaired
 
   # Legalize only the new and resized cells
-  # A new cell keeps a site free on each side: abutted to an existing register, a buffer left the
-  # register's scan input without an access point for the router (DRT-1231 on route-6).
+  # A new cell keeps two sites free on each side: abutted to an existing register, or one site from it, a
+  # buffer left the register's scan input without an access point for the router (DRT-1231 on route-6).
   set changed {}
   set added {}
   set locked {}
@@ -625,7 +625,7 @@ if {$step eq "find"} {
     }
   }
   if {[llength $added]} {
-    set_placement_padding -instances [get_cells $added] -left 1 -right 1
+    set_placement_padding -instances [get_cells $added] -left 2 -right 2
   }
   detailed_placement
   foreach inst $locked {
@@ -682,9 +682,11 @@ if {$step eq "find"} {
       -verbose 1
   } message]
 
-  # Route again once without the wires of the cells whose pins lost their access points
-  # The router stops with DRT-1231 on such a pin, and names it only in the log.
+  # Route again once without the wires of the cells at a pin that lost its access point
+  # The router stops with DRT-1231 on such a pin, and names it only in the log. The new cells in its row
+  # within 2 um lose their wires too.
   if {$routed} {
+    set block [ord::get_db_block]
     set pins {}
     set log $build/logs/12_eco.log
     if {[file exists $log]} {
@@ -699,21 +701,36 @@ if {$step eq "find"} {
     if {![llength $pins]} {
       error "ECO route stopped: $message"
     }
+    set nearby {}
     set cleared {}
     foreach pin [lsort -unique $pins] {
       set inst [$block findInst [file dirname $pin]]
       if {$inst eq "NULL"} {
         error "ECO route stopped on $pin, which names no cell"
       }
-      foreach iterm [$inst getITerms] {
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        if {![string match eco_* [$other getName]]} continue
+        set near [$other getBBox]
+        if {[$near yMin] == [$box yMin] && [$near xMax] >= [$box xMin] - 2000 && [$near xMin] <= [$box xMax] + 2000} {
+          lappend nearby $other
+        }
+      }
+      lappend cleared $inst
+    }
+    set nets {}
+    foreach other [concat $nearby $cleared] {
+      foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend cleared [$net getName]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+          lappend nets [$net getName]
         }
       }
     }
-    puts "ECO [llength $pins] pins without access, wires of [llength $cleared] nets dropped, routing again"
+    puts "ECO [llength $pins] pins without access, [llength [lsort -unique $nets]] nets of [llength $cleared] cells and [llength $nearby] new cells to route again"
     detailed_route \
       -output_drc $build/reports/12_eco_drc.rpt \
       -droute_end_iter 20 \

@@ -116,7 +116,8 @@ empty ``build/``. Its stages up to detailed route gave the same figures as route
 (101 registers moved, 13 reach buffers, 3,349 hold buffers, +10.11 ps and +3.95 ps after global
 route, −67.71 ps after detailed route with 0 markers in 41 min 41 s, peak 33.5 GB). The run was
 stopped and resumed from the ECO three times, each time after a fast-forward of the clone that
-changed only ``flow/eco.tcl``, its make rule and later files:
+changed only ``flow/eco.tcl``, its make rule and later files. After the third stop, the steps
+after the ECO ran and failed on the missing database, and were run again on the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +142,13 @@ changed only ``flow/eco.tcl``, its make rule and later files:
        clock, FF-to-SS ratio 0.60 from the leaf clock buffers, 10 ps of hold kept, shift mode
        timed with ``scan_mode`` free
      - −25.0 ps after the delay, +1.9 ps after repair (estimate)
+     - the ECO's detailed route stopped in its second pass with ``[ERROR DRT-1231] Pin
+       sc_wgt_wdata\[9\]$_DFF_P_/SI does not have access point``, a register beside which a new
+       buffer had been legalized
+   * - fourth
+     - as the third; new cells keep a free site on each side, and the route retries once
+       without the wires of cells whose pins lost their access points
+     - see below
      - 
 
 .. code-block:: text
