@@ -419,6 +419,17 @@ Timing repair after the tree runs one corner and mode a session: slew and setup 
 FF in ``func`` and then in ``shift``. With both corners loaded, the timer gives the generated
 aclk the slow latency at the fast corner too.
 
+The routed ECO clocks later the registers that capture the paths still failing at SS. Each
+register moves onto a chain of up to five BUFx4f (SLVT) stages of about 15 to 20 ps each at SS,
+after its leaf net, as far as its setup need asks and as far as the hold at FF of the paths
+from other cells into it (less 10 ps) and the setup of the paths that it launches allow. Its
+own hold loop through the enable mux moves with it and does not count. The scan input of a
+later register gets hold buffers for the delay that its scan source does not share, because
+a scan hop carries no function and keeps most of the period. Port registers keep their clock,
+so that the port window holds. On route-6 the step took 308 registers, most of them the round
+engine's final M and Z (199) and the registers behind the sequencer's final gate (30), which the
+tree had clocked about 60 ps ahead of the product engine's result registers that feed them.
+
 Resets
 ------
 

@@ -682,55 +682,23 @@ if {$step eq "find"} {
       -verbose 1
   } message]
 
-  # Route again once without the wires of the cells at a pin that lost its access point
-  # The router stops with DRT-1231 on such a pin, and names it only in the log. The new cells in its row
-  # within 2 um lose their wires too.
+  # Route every net again from its guides after DRT-1231
+  # The router can stop on a pin without an access point, on a net that the ECO did not touch. On route-6
+  # it stopped at one scan input, and with the new cells kept two sites apart, at another. With every
+  # signal wire dropped and the guides kept, the router starts as on a fresh route.
   if {$routed} {
-    set block [ord::get_db_block]
-    set pins {}
-    set log $build/logs/12_eco.log
-    if {[file exists $log]} {
-      set source [open $log]
-      foreach line [split [read $source] \n] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-          lappend pins $pin
-        }
-      }
-      close $source
-    }
-    if {![llength $pins]} {
+    if {![string match *DRT-1231* $message]} {
       error "ECO route stopped: $message"
     }
-    set nearby {}
-    set cleared {}
-    foreach pin [lsort -unique $pins] {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        error "ECO route stopped on $pin, which names no cell"
-      }
-      set box [$inst getBBox]
-      foreach other [$block getInsts] {
-        if {![string match eco_* [$other getName]]} continue
-        set near [$other getBBox]
-        if {[$near yMin] == [$box yMin] && [$near xMax] >= [$box xMin] - 2000 && [$near xMin] <= [$box xMax] + 2000} {
-          lappend nearby $other
-        }
-      }
-      lappend cleared $inst
-    }
-    set nets {}
-    foreach other [concat $nearby $cleared] {
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
-          lappend nets [$net getName]
-        }
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
       }
     }
-    puts "ECO [llength $pins] pins without access, [llength [lsort -unique $nets]] nets of [llength $cleared] cells and [llength $nearby] new cells to route again"
+    puts "ECO route stopped with DRT-1231, wires of $count nets dropped, routing from the guides"
     detailed_route \
       -output_drc $build/reports/12_eco_drc.rpt \
       -droute_end_iter 20 \
