@@ -111,45 +111,46 @@ paths that they launch allow.
 Route-6: the ECO's later clock
 ------------------------------
 
-Route-6 is ``make signoff`` in a clean clone of the commit with the reworked tree, started on an
-empty ``build/``. Its stages up to detailed route gave the same figures as route-5, line for line
-(101 registers moved, 13 reach buffers, 3,349 hold buffers, +10.11 ps and +3.95 ps after global
-route, −67.71 ps after detailed route with 0 markers in 41 min 41 s, peak 33.5 GB). The run was
-stopped and resumed from the ECO three times, each time after a fast-forward of the clone that
-changed only ``flow/eco.tcl``, its make rule and later files. After the third stop, the steps
-after the ECO ran and failed on the missing database, and were run again on the fourth.
+Route-6 is ``make signoff`` in a clean clone, started on an empty ``build/`` at the commit with
+the ECO's first later-clock step. Its stages up to detailed route gave the same figures as
+route-5, line for line (101 registers moved, 13 reach buffers, 3,349 hold buffers, +10.11 ps and
++3.95 ps after global route, −67.71 ps after detailed route with 0 markers in 41 min 41 s, peak
+33.5 GB). The ECO was then stopped, and ``make signoff`` resumed from it after a fast-forward of
+the clone, each time with only ``flow/eco.tcl``, its make rule and later files changed:
 
 .. list-table::
    :header-rows: 1
 
    * - ECO version
-     - Later clock
-     - Setup at SS after the step
-     - Cause of the next change
-   * - first
-     - 302 registers on 61 stages; a register's own hold loop counted, and scan inputs limited
-       the delay to one stage (17.7 ps of hold at FF at ``engine_final_m[29]/SI``)
-     - −61.0 ps after the delay, repair by sizing left it failing
-     - the limit came from the scan hop, which carries no function
-   * - second
-     - own loops left out, scan inputs buffered for the shift their source did not share, up to
-       five stages
-     - −25.0 ps after the delay, +1.9 ps after repair (estimate)
-     - the ECO read the SDC before the SPEF, so the port budgets counted from a register 90 ps
-       ahead of the routed mean at SS (hold at SS read −45.4 ps, +15.4 ps with the order fixed)
-   * - third
+     - Change
+     - Result
+   * - 1
+     - later clock, with a register's own hold loop and its scan input counted in its hold
+     - 302 registers on 61 stages, most of them held to one stage by the scan hop (17.7 ps of
+       hold at FF at ``engine_final_m[29]/SI``); −61.0 ps after the delay, and repair by sizing
+       left it failing (stopped during its detailed route)
+   * - 2
+     - own loops left out, scan inputs buffered for the shift that their source does not share,
+       up to five stages
+     - −25.0 ps after the delay, +1.9 ps after repair (estimate); stopped when the next item was
+       found
+   * - 3
+     - SPEF read ahead of the SDC, as sign-off does
+     - the port budgets had counted from a register 90 ps ahead of the routed mean at SS: hold at
+       SS read −45.4 ps before and +15.4 ps after; stopped for the next item
+   * - 4
      - design review R23: port registers and registers whose path loses a hold buffer keep their
        clock, FF-to-SS ratio 0.60 from the leaf clock buffers, 10 ps of hold kept, shift mode
        timed with ``scan_mode`` free
-     - −25.0 ps after the delay, +1.9 ps after repair (estimate)
-     - the ECO's detailed route stopped in its second pass with ``[ERROR DRT-1231] Pin
-       sc_wgt_wdata\[9\]$_DFF_P_/SI does not have access point``, a register beside which a new
-       buffer had been legalized
-   * - fourth
-     - as the third; new cells keep a free site on each side, and the route retries once
-       without the wires of cells whose pins lost their access points
-     - see below
-     - 
+     - +1.9 ps after repair (estimate); the detailed route stopped in its third pass with
+       ``[ERROR DRT-1231] Pin sc_wgt_wdata\[9\]$_DFF_P_/SI does not have access point``, a
+       register one site from a new hold buffer
+   * - 5
+     - new cells legalized two sites from their neighbors; on DRT-1231 the route runs once more
+       without the wires of the named cell and of the new cells beside it
+     - the buffer moved away from ``sc_wgt_wdata[9]``; the route stopped in its third pass at
+       ``u_round_engine.addend\[31\]$_DFF_P_/SI``, which has no new cell beside it, and ran
+       again without that cell's five nets
 
 .. code-block:: text
 
