@@ -320,31 +320,30 @@ These items of the pending list in ``signoff/pending`` change what the chip sees
    :header-rows: 1
 
    * - Item
-     - Route-4
+     - Route-6
      - What it means for the chip
    * - Sign-off of the unit (``isc_pair:levels``)
-     - FAIL on ``clocks`` and ``electrical`` only, so no passing run has judged the GDS
+     - FAIL on ``slack``, ``clocks``, ``electrical`` and ``ir``, and the ECO's route ended with 70
+       router markers, so no passing run has judged the GDS
      - The views are from the best routed database, not a signed-off one
-   * - Clock-pin slew (``isc_unit:clocks``)
-     - 24 of 11,726 register clock pins over 60 ps at TT, 107.4 ps worst
+   * - Hold inside the macro (``isc_unit:slack``)
+     - −8.6 ps at FF on two paths into ``final_z[58]`` and ``final_m[78]``
      - None at the pins
+   * - Port registers outside the window (``isc_unit:clocks``)
+     - 2 of 594 at SS, 13 at FF; ``u_nz_input.arrival_data[58]`` 70.8 ps ahead of the mean
+     - The stream input ``nz_data[58]`` and its neighbors are captured about 70 ps early, so
+       they have that much less setup margin and more hold margin than the budget states
    * - Slew inside the macro (``isc_unit:electrical``)
-     - 33 pins over 0.32 ns at SS, the clock gates' SE pins on the scan_en tree and one delay
-       buffer of the tree
+     - 2 pins of one signal net at 0.34 ns at SS against 0.32 ns
      - None at the pins
+   * - Static drop in the unit (``isc_unit:ir``)
+     - 1.034 % on VSS against 1.0 %
+     - Count 1.04 % of the macro's own share when you budget the chip's drop
    * - Clock insertion (``clock_insertion``)
-     - 474.3 ps at SS against 350 ps, aclk 441.6 ps against 420 ps
-     - Your tree must reach the macro's port registers about 400 ps after the pin at SS (see the
-       latency table), later than the specification's figure
-   * - Utilization (``utilization``)
-     - 52.00 %, 0.1 um² over 52 %
-     - The next outline may grow within the frozen 114.048 x 442.260 um, which changes the row
-       pitch
-   * - Pair timing from the models (``isc_pair:slack``, ``flat_timing``)
-     - Setup −0.87 ps at SS at ``link_west_out``; the links close flat and from the models, but
-       flat and model timing rank the pair's port paths differently
-     - Leave about 1 ps of the west-end budget unused
-   * - Simulation from a random start (``isc_pair:gatesim``)
-     - The fold-tag assertion in ``isc_round_engine`` fires before the first reset from random
-       and all-ones starts
-     - A chip simulation with the unit's RTL from a random start sees the same
+     - 481.2 ps at SS against 350 ps; aclk 393.5 ps passes 420 ps
+     - Your tree must reach the macro's port registers about 390 ps after the pin at SS (see the
+       latency note beside each model), later than the specification's figure
+   * - Flat and model ranking of the pair's port hold (``flat_timing``)
+     - Every pair path closes from the models and flat; the worst port hold is an output in the
+       models and an input flat
+     - None, since both views close with margin

@@ -58,7 +58,7 @@ cts-3 and changed only what follows the stock builder.
 Try5 went into the flow (design review rows R21 and R22). A blank cell was not read in that trial.
 
 Route-5: ``make signoff`` from a clean clone
--------------------------------------------
+--------------------------------------------
 
 Route-5 ran ``make signoff`` in a clean clone with an empty ``build/``. It was cloned at the commit
 with the reset guard and the first tree rework, and fast-forwarded during the scan stage to the
@@ -170,3 +170,81 @@ the clone, each time with only ``flow/eco.tcl``, its make rule and later files c
 
 With the SPEF read first, hold at FF showed 433 failing endpoints against 206, most of them
 chain and stream inputs, whose budgets now count from a register at the routed mean.
+
+The fifth version's rerun converged at 70 router markers (46 shorts on M2 beside new hold
+buffers, 12 end-of-line keep-outs, 9 spacing, 2 cut spacing, 1 end-of-line spacing), so the
+route step failed and ``make signoff`` stopped there. The route session read the SDC before the
+SPEF and gave −4.5 ps of setup at SS (25 endpoints, total −53.2 ps).
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_round_engine.addend\[31\]$_DFF_P_/SI does not have access point
+   ECO 1 pins without access, 5 nets of 1 cells and 0 new cells to route again
+   ECO 70 DRC markers
+   ECO after setup at SS: worst -4.5 ps, total -53.2 ps, 25 endpoints failing
+
+The commit after it drops every signal wire after DRT-1231 and routes again from the guides. It
+has not run.
+
+Sign-off of route-6, started by hand
+------------------------------------
+
+``make isc_unit-final isc_unit-gds isc_unit-views``, then ``signoff run signoff/isc_unit.toml``
+without ``--record``, ran by hand on the ECO's database with its 70 router markers, and the
+project's checks and the pair after it.
+
+.. code-block:: text
+
+   SIGNOFF FAIL isc_unit (not signed off): 23 passed; failed: ir, slack, clocks, electrical, record
+   fail hold/func/FF: -0.008637 ns (at least 0), engine_final_z[58]$_SDFFE_PP0P_/QN to final_z[58]$_SDFF_PP0_/D; 2 of 24680 endpoints miss
+   fail hold/func/TT: -0.000119 ns (at least 0), engine_final_z[58]$_SDFFE_PP0P_/QN to final_z[58]$_SDFF_PP0_/D; 1 of 24680 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.070787 ns (at most 0.04685), u_nz_input.arrival_data[58]$_DFF_P_/CLK at 0.3167, mean 0.3875; 2 of 594 port registers over
+   fail slew/func/SS: 2 pins over; worst _128032_/B 0.3409 ns (at most 0.32), _128031_/Y 0.3375 ns (at most 0.32)
+   fail drop/VSS: 1.0336 % (at most 1), 7.24 mV at clock_spine_2 (56.97, 176.58)
+   fail listed: 12 figures are not in runs/signoff.csv (--record writes them)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - route-6
+   * - Setup at SS, TT, FF
+     - +5.2, +121, +155 ps
+     - +0.2, +109, +132 ps
+   * - Hold at FF
+     - +3.2 ps (func), +2.4 ps (shift)
+     - −8.6 ps on 2 endpoints (both modes)
+   * - Clock-pin slew at TT over 60 ps
+     - 24 pins, 107.4 ps worst
+     - none, 40.6 ps worst (an SRAM clock pin)
+   * - Pins over 0.32 ns at SS
+     - 33
+     - 2, on one signal net
+   * - Port registers outside the 46.9 ps window at SS
+     - none
+     - 2 of 594 (13 at FF), ``u_nz_input.arrival_data[58]`` 70.8 ps early
+   * - core_clk insertion at SS (``check_clocks.tcl``)
+     - 474.3 ps
+     - 481.2 ps, at a register that the ECO clocked later
+   * - Port-register skew at SS (``check_clocks.tcl``)
+     - 34.6 ps
+     - 90.7 ps
+   * - Static drop on VSS
+     - 0.77 %
+     - 1.034 %
+   * - Power on the workload
+     - 93.6 mW
+     - 93.3 mW
+
+The worst setup path at SS ends at the enable of ``u_nz_input.u_head_gate`` from ``head_col[5]``
+(+0.2 ps); the worst among registers runs from ``beat_data[126]`` to ``engine_final_z[20]``
+(+2.3 ps). The worst hold path at FF runs from ``engine_final_z[58]``, on its leaf under the
+north-east tap, through a hold buffer and a NOR gate to ``final_z[58]``, which the ECO moved two
+stages (24 ps at FF) down ``eco_skew74`` and ``eco_skew75`` behind the sequencer's final gate:
+−8.6 ps. The ECO allows a delay only where it read at least 10 ps more hold at FF than its
+estimate of the delay there. Why the estimate missed here was not traced in this run.
+
+Not done in this run: a second ECO round for the two hold endpoints, the tracing of the early
+port registers behind the nonzero input's clock gates, of the slew net and of the VSS drop, and a
+``make signoff`` that runs end to end.

@@ -117,3 +117,13 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 0 router markers
      - 
      - ``2026-12-26-route5.rst``
+   * - route-6
+     - ``make signoff`` from a clean clone, resumed at the ECO five times; the ECO's later clock;
+       its detailed route ended with router markers after DRT-1231
+     - −67.7 after detailed route; −4.5 after the ECO (route session)
+     - −7,138 after detailed route; −53.2 after the ECO
+     - +15.4 at SS after detailed route; −26.5 at FF before the ECO
+     - 0
+     - 0 after detailed route; 70 after the ECO's route (46 shorts on M2 at new hold buffers)
+     - 
+     - ``2026-12-26-route5.rst``

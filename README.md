@@ -8,54 +8,56 @@ round polynomial into a chain that runs along a row of abutted instances. It hol
 multiply lanes and nine 256 x 128 SRAMs. `isc_pair` is two abutted instances that prove the chain
 ports close.
 
-![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run cts-3)](runs/isc_unit_tree.png)
+![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run route-6)](runs/isc_unit_tree.png)
 
-**Status: not signed off.** Run route-4 built the unit to GDS from this tree and the clock-gate
-divider, and `signoff` passes 25 of its groups (drc, lvs, equivalence, gate-level simulation, IR
-drop, sdc and the rest). Its slack group failed only on a pending row left from route-3 and passes
-on a rerun without it: setup +5.2 ps at SS, hold +2.4 ps. Two groups stay open, both in the clock
-tree: 24 clock pins see more than 60 ps of slew at TT (`clocks`), and 33 pins at SS see more than
-0.32 ns, the clock gates' test-enable pins and one delay buffer (`electrical`). The project's own
-checks miss the insertion delay (474 ps against 350 ps at SS) and utilization (52.00 %, 0.1 um²
-over 52 %). The pair, rebuilt on route-4's views, passes 25 groups of `signoff` (its links close
-flat and from the models, its IR drop is 1.56 % against 2.0 %). Open at the pair: output setup of
-−0.87 ps at the west end, gate-level simulation (an RTL assertion fires before the first reset),
-and the unit's own verdict. Every open item is listed in `signoff/pending` with its figure and cause.
+**Status: not signed off.** Run route-6 rebuilt the unit from a clean clone with `make signoff`
+and closed setup with the routed ECO's later clock (−67.7 ps after detailed route, +0.2 ps at SS
+in `signoff`). The ECO's detailed route stopped twice on pins without an access point
+(DRT-1231), and its rerun left 70 router markers, although `signoff`'s DRC deck passes the
+layout. The later steps were run by hand on that database. `signoff` on the unit then passes 23
+groups (drc, lvs, equivalence, gate-level simulation, routing, sdc and the rest) and fails four:
+hold of −8.6 ps at FF on two endpoints that the ECO's later clock made (`slack`), two port
+registers outside the port window (`clocks`), one net at 0.34 ns of slew (`electrical`) and
+1.03 % of static drop on VSS (`ir`). The pair, built on route-6's views, passes its timing from
+the models at SS and FF, its IR drop and its gate-level simulation. The project's own checks miss
+the insertion delay (481 ps against 350 ps at SS) and the port-register skew (90.7 ps against
+80 ps). Every open item is listed in `signoff/pending` with its figure and cause, and release 1.0
+waits for a run that passes.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
-reason: the divider became a kit clock gate (the clocks report of route-3), a phase high at two
-edges counts once (review R16), and the round-sum share check waits for a reset (the pair's
-gate-level simulation). The frozen outline, at most 50,439 um² (a die of 114.048 x 442.260 um),
-is a goal of the specification's limits; route-4's die is 112.320 x 437.130 um (49,098 um²).
+reason: the divider became a clock gate of the standard-cell library (the clocks report of
+route-3), a phase high at two edges counts once (review R16), and every assertion block waits for
+a reset (the pair's gate-level simulation). The frozen outline, at most 50,439 um² (a die of
+114.048 x 442.260 um), is a goal of the specification's limits; route-6's die is 112.320 x
+439.020 um (49,311 um²).
 
 ## Targets
 
-Figures are at SS in `func` unless a corner is named. They come from run route-4, whose stages ran
-through make from the scripts of commit b5d6c17, with the sign-off runs started by hand on that
-build (see Signing off). Runs are recorded under
-`runs/`.
+Figures are at SS in `func` unless a corner is named. They come from run route-6, whose stages
+through the ECO ran by `make signoff` in a clean clone at commit ebffd75 (the ECO resumed five
+times, each after a change to `flow/eco.tcl` alone), and whose later steps and sign-off runs
+were started by hand on that build. Runs are recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 0.937 ns, slack ≥ 0 | +5.2 ps at SS, +121 ps at TT, +155 ps at FF | route-4, `signoff` |
-| Hold | ≥ 0 | +22.6 ps at SS, +14.2 ps at TT, +3.2 ps at FF; shift mode +2.4 ps at FF | route-4, `signoff` |
-| Router markers | 0 | 0 after seven passes, 0 after the ECO's four | route-4 |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no deck) | route-4, `signoff` |
-| Cells | about 50,000 (ceiling 150,000 at synthesis) | 80,375 synthesized, 88,805 placed with repair, tree, port and hold buffers | route-4, `signoff` |
-| Utilization | 52 % of the core | 52.00 %, 0.1 um² over | route-4, `check_utilization.py` |
-| Outline | at most 50,439 um², strip about 4:1 | die 112.320 x 437.130 um (49,098 um²), core 3.95:1 | route-4, `signoff` goals |
-| SLVT share | ≤ 32 % of cells | 2.10 % | route-4, `check_vt.py` |
-| Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 474.3 ps at SS (390.9 TT, 346.9 FF), aclk 441.6 ps | route-4, `check_clocks.tcl` |
-| Port register skew | ≤ 80 ps | core_clk 34.6 ps at SS, 46.6 ps at TT, 58.3 ps at FF; aclk 14.6 ps | route-4, `check_clocks.tcl` |
-| Clock-pin slew | ≤ 60 ps at TT | 107.4 ps, 24 of 11,726 pins over | route-4, `signoff` |
-| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | unit 0.77 % on VSS, 0.64 % on VDD; pair 1.56 % on VDD, 1.24 % on VSS, each unit at 93.6 mW | route-4, `signoff` |
-| Power | | 93.6 mW on the workload, SRAMs estimated | route-4, `signoff` |
-| Liberty against layout | within 10 ps | every figure within 10 ps at SS, TT and FF | route-4, `check_liberty.tcl` |
-| Scan chains | 8, every chain shifts | 8 of 1,465 to 1,466 flops, no wrong bit | route-4, `scan_shift_sim.sh` |
+| core_clk period, setup | 0.937 ns, slack ≥ 0 | +0.2 ps at SS, +109 ps at TT, +132 ps at FF | route-6, `signoff` |
+| Hold | ≥ 0 | −8.6 ps at FF and −0.1 ps at TT on 2 endpoints (func and shift), positive at SS | route-6, `signoff` |
+| Router markers | 0 | 0 after detailed route; 70 after the ECO's route (`signoff` drc passes) | route-6 |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the PDK has no deck) | route-6, `signoff` |
+| Cells | about 50,000 (ceiling 150,000 at synthesis) | 79,494 synthesized | route-6, `signoff` |
+| Utilization | 51 to 52 % of the core | pass | route-6, `check_utilization.py` |
+| Outline | at most 50,439 um², strip about 4:1 | die 112.320 x 439.020 um (49,311 um²), core 3.97:1 | route-6, `signoff` goals |
+| SLVT share | ≤ 32 % of cells | pass | route-6, `check_vt.py` |
+| Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 481.2 ps at SS (375.4 TT, 337.6 FF), aclk 393.5 ps | route-6, `check_clocks.tcl` |
+| Port register skew | ≤ 80 ps | core_clk 90.7 ps at SS, 90.3 ps at TT, 92.3 ps at FF; aclk 12.6 ps | route-6, `check_clocks.tcl` |
+| Clock-pin slew | ≤ 60 ps at TT | 40.6 ps, no pin over | route-6, `check_clocks.tcl` |
+| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | unit 1.034 % on VSS; pair passes | route-6, `signoff` |
+| Power | | 93.3 mW on the workload, SRAMs estimated | route-6, `signoff` |
+| Liberty against layout | within 10 ps | 0.0 ps worst difference at SS | route-6, `check_liberty.tcl` |
 | Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100 % | bench run `workload` |
 | Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % | bench run `workload` |
-| Pair timing from the unit's models | slack ≥ 0 | setup −0.87 ps at SS (`link_west_out`, 1 of 342 endpoints), hold +14.2 ps at FF | route-4, `signoff` on `isc_pair` |
-| Pair link timing, flat | slack ≥ 0 | setup +465 ps at SS, hold +42.2 ps at FF | route-4, `flat_timing.tcl` |
+| Pair timing from the unit's models | slack ≥ 0 | pass at SS and FF | route-6, `signoff` on `isc_pair` |
+| Pair link timing, flat | slack ≥ 0 | setup +431 ps at SS, hold +45.4 ps at FF | route-6, `flat_timing.tcl` |
 | Coverage | 90 % of lines and branches | 100 % | `signoff` |
 
 ## Using it
@@ -98,11 +100,9 @@ logs are in `build/signoff/steps/`. `--record` writes each run's figures to `run
 against which later runs are held within 2 %, so commit that file only after a run whose figures
 you keep.
 
-The figures of route-4 in `runs/signoff.csv` come from the two sign-off runs of route-4, started by
-hand with the commands above on the cached build, after the build's stages had run from the
-committed scripts. `make signoff` has not yet been run end to end from a clean checkout, and the
-release waits for that run. After the first run, the unit's `slack` group was run again alone with
-the pending row of route-3 removed, and passed.
+The figures in `runs/signoff.csv` are still route-4's. Route-6's sign-off runs were started by
+hand without `--record`, because its ECO route did not end clean, so `make signoff` has not yet
+run end to end from a clean checkout, and the release waits for that run.
 
 ## Documents
 
@@ -110,5 +110,5 @@ the pending row of route-3 removed, and passed.
 - `doc/interface.rst`: the specification of every port and register
 - `doc/integration.rst`: what the chip must do around the macro
 - `doc/design_review.rst`: the review findings and what covers them
-- `doc/model.rst`, `doc/testbench.rst`, `doc/checks.rst`: the model, the bench and the own checks
+- `doc/model.rst`, `doc/testbench.rst`, `doc/checks.rst`: the model, the testbench and the project's checks
 - `runs/`: the table of runs and a record of each run that decided something
