@@ -342,7 +342,8 @@ sign-off figures.
 Results on the routed design
 ----------------------------
 
-These figures come from ``6_final.odb`` of run route-3 and its views, extracted at each corner.
+These figures come from ``6_final.odb`` of run route-6 and its views, extracted at each corner.
+That database holds the 70 router markers of the ECO's route.
 
 .. list-table::
    :header-rows: 1
@@ -351,20 +352,20 @@ These figures come from ``6_final.odb`` of run route-3 and its views, extracted 
      - Figure
      - Verdict
    * - Scan shift
-     - 8 chains of 1,465 and 1,466 flops, 96 bits each, no wrong bit
+     - 8 chains of 1,465 and 1,466 flops, 96 or 97 bits each, no wrong bit
      - PASS
    * - SLVT share
-     - 1.97 % of cells
+     - 2.14 % of cells
      - PASS
    * - Utilization
-     - 25,602.0 um² in a 47,737.8 um² core (53.63 %). At 52 % the die would be
-       114.048 x 442.260 um.
-     - FAIL
+     - 24,864.3 um² in a 48,124.5 um² core (51.67 %)
+     - PASS
    * - Insertion delay and skew
-     - core_clk 491.9 ps at SS (at ``u_sram_w.u_macro/clk``), 421.4 ps at TT and 387.2 ps at FF.
-       Port-register skew 91.9, 95.6 and 101.0 ps. The aclk delay is up to 323.3 ps, with
-       14.2 ps of skew
+     - core_clk 481.2 ps at SS (at ``engine_final_m[71]``, behind the ECO's delay stages),
+       375.4 ps at TT and 337.6 ps at FF. Port-register skew 90.7, 90.3 and 92.3 ps. The aclk
+       delay is up to 393.5 ps, with 12.6 ps of skew. No clock pin over 60 ps of slew at TT
+       (40.6 ps worst)
      - FAIL
    * - Liberty views
-     - 1,887 of 4,278 figures over 10 ps, up to 80 ps on the AXI4-Lite clock-to-output at SS
-     - FAIL
+     - 1,428 figures a corner, every one within 0.1 ps at SS, TT and FF
+     - PASS

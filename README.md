@@ -53,11 +53,12 @@ were started by hand on that build. Runs are recorded under `runs/`.
 | Clock-pin slew | ≤ 60 ps at TT | 40.6 ps, no pin over | route-6, `check_clocks.tcl` |
 | Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | unit 1.034 % on VSS; pair passes | route-6, `signoff` |
 | Power | | 93.3 mW on the workload, SRAMs estimated | route-6, `signoff` |
-| Liberty against layout | within 10 ps | 0.0 ps worst difference at SS | route-6, `check_liberty.tcl` |
+| Liberty against layout | within 10 ps | every figure within 0.1 ps at SS, TT and FF, input arcs with the unit's own derates | route-6, `check_liberty.tcl` |
+| Scan chains | 8, every chain shifts | 8 of 1,465 to 1,466 flops, no wrong bit | route-6, `scan_shift_sim.sh` |
 | Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100 % | bench run `workload` |
 | Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % | bench run `workload` |
-| Pair timing from the unit's models | slack ≥ 0 | pass at SS and FF | route-6, `signoff` on `isc_pair` |
-| Pair link timing, flat | slack ≥ 0 | setup +431 ps at SS, hold +45.4 ps at FF | route-6, `flat_timing.tcl` |
+| Pair timing from the unit's models | slack ≥ 0 | setup +34.4 ps at SS (`rsum_in_data[45]` into `u_unit1`), hold +8.3 ps at FF (`u_unit1` to `u1_axi_rdata[15]`) | route-6, `signoff` on `isc_pair` |
+| Pair link timing, flat | slack ≥ 0 | setup +431 ps at SS (`u_unit0/rsum_in_data[102]`), hold +45.4 ps at FF (`u_unit0/rsum_in_data[64]`); pair ports +12.1 ps setup at SS (`rsum_in_data[45]`) | route-6, `flat_timing.tcl` |
 | Coverage | 90 % of lines and branches | 100 % | `signoff` |
 
 ## Using it
