@@ -248,3 +248,41 @@ estimate of the delay there. Why the estimate missed here was not traced in this
 Not done in this run: a second ECO round for the two hold endpoints, the tracing of the early
 port registers behind the nonzero input's clock gates, of the slew net and of the VSS drop, and a
 ``make signoff`` that runs end to end.
+
+Pair on route-6's views
+-----------------------
+
+``make isc_pair isc_pair-flat UNIT_SOURCE=unit`` and ``signoff run signoff/isc_pair.toml``, by
+hand in the same build. The unit's models now carry its own derates in their input arcs.
+
+.. code-block:: text
+
+   FLAT SS link setup model worst u_unit0/rsum_in_data[102]   428.95 ps, flat worst u_unit0/rsum_in_data[102]   431.05 ps, agree
+   FLAT SS port setup model worst rsum_in_data[45]          34.40 ps, flat worst rsum_in_data[45]          12.10 ps, agree
+   FLAT SS port hold  model worst rsum_out_data[65]         77.95 ps, flat worst rsum_in_data[124]         80.24 ps, differ
+   FLAT FF link hold  model worst u_unit0/rsum_in_data[64]    46.52 ps, flat worst u_unit0/rsum_in_data[64]    45.37 ps, agree
+   FLAT FF port hold  model worst rsum_out_data[65]         24.48 ps, flat worst bcast_in_valid            15.66 ps, differ
+   CHECK flat_timing FAIL: port hold at SS: the model's worst rsum_out_data[65] is not among the flat run's five worst
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4's views
+     - route-6's views
+   * - Setup from the models at SS
+     - +64.6 ps (rerun with the 580 ps budgets)
+     - +34.4 ps, ``rsum_in_data[45]`` into ``u_unit1``
+   * - Hold from the models at FF
+     - +22.8 ps
+     - +8.3 ps, ``u_unit1`` to ``u1_axi_rdata[15]``
+   * - Port setup at SS, models and flat
+     - +64.6 and +9.9 ps at ``rsum_in_data[70]``
+     - +34.4 and +12.1 ps at ``rsum_in_data[45]``
+   * - gatesim
+     - an assertion fired before reset
+     - pass
+
+At the time of writing, the pair's sign-off had passed 24 groups (slack, electrical, clocks,
+ir, gatesim, lvs, routing and the rest) and was still in drc, mutants and levels. levels
+cannot pass while the unit fails.
