@@ -283,6 +283,6 @@ hand in the same build. The unit's models now carry its own derates in their inp
      - an assertion fired before reset
      - pass
 
-At the time of writing, the pair's sign-off had passed 24 groups (slack, electrical, clocks,
-ir, gatesim, lvs, routing and the rest) and was still in drc, mutants and levels. levels
-cannot pass while the unit fails.
+When this record was written, the pair's sign-off had passed 25 groups (slack, electrical,
+clocks, ir, gatesim, lvs, mutants, routing and the rest) and was still in drc after 30 minutes;
+its verdict was not read. levels cannot pass while the unit fails.
