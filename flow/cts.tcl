@@ -150,11 +150,14 @@ foreach y $node_y {
 
 # Branch off the spine at each node below the pin
 # A spine buffer drives only the next one, its branch buffer, and the gate and SRAM taps, so the edge
-# reaches the far end of the spine without the load of the bands on the way.
+# reaches the far end of the spine without the load of the bands on the way. The branch buffer stands four
+# rows above the spine buffer, and the gate branch buffer eight, so that the three BUFx24 draw on different
+# ground rails: side by side on one rail at node 2 they dropped VSS by 1.03 % (run route-6, IR check).
+set rows_apart [expr {4 * 0.27}]
 set branches {}
 foreach node {1 2 3} {
   set net [clock_buffer clock_branch_$node $trunk_buffer [lindex $nodes $node] [expr {$spine_x + 1.0}] \
-    [lindex $node_y $node]]
+    [expr {[lindex $node_y $node] + $rows_apart}]]
   dict set branches $node $net
 }
 
@@ -412,7 +415,7 @@ foreach node [lsort -unique [lmap band [dict keys $gate_groups] {node_of $band}]
   set spine [$block findInst clock_spine_$node]
   lassign [$spine getLocation] x y
   set net [clock_buffer clock_gate_branch_$node $trunk_buffer [[$spine findITerm A] getNet] \
-    [expr {$x / double($micron) - 1.0}] [expr {$y / double($micron)}]]
+    [expr {$x / double($micron) - 1.0}] [expr {$y / double($micron) + 2 * $rows_apart}]]
   dict set gate_branches $node $net
 }
 set gate_taps {}
