@@ -425,10 +425,25 @@ after its leaf net, as far as its setup need asks and as far as the hold at FF o
 from other cells into it (less 10 ps) and the setup of the paths that it launches allow. Its
 own hold loop through the enable mux moves with it and does not count. The scan input of a
 later register gets hold buffers for the delay that its scan source does not share, because
-a scan hop carries no function and keeps most of the period. Port registers keep their clock,
-so that the port window holds. On route-6 the step took 308 registers, most of them the round
-engine's final M and Z (199) and the registers behind the sequencer's final gate (30), which the
-tree had clocked about 60 ps ahead of the product engine's result registers that feed them.
+a scan hop carries no function and keeps most of the period. Port registers keep their clock
+for setup, so that the port window holds. On route-6 the step took 308 registers, most of them
+the round engine's final M and Z (199) and the registers behind the sequencer's final gate (30),
+which the tree had clocked about 60 ps ahead of the product engine's result registers that feed
+them. Route-6's hold bound read the path's endpoint as its start, took every path into a
+register for its own loop and so never bounded the shift; two registers then missed hold at FF.
+The bound now reads each path's startpoint.
+
+The same stages bring early port registers back into the window. A port register more than
+30 ps ahead of the mean register latency at SS or at FF (the sign-off's latency, midway between
+early and late) moves later until it is within 30 ps at both, bounded as above and by 30 ps on
+the late side. On route-6's routed database these were the 64 input registers of the nonzero
+stream, about 30 ps early at SS and 42 to 46 ps at FF, and two registers on reach buffers of
+their own, ``u_nz_input.arrival_data[58]`` and ``u_clock_divider.phase_port``, 67 to 69 ps early
+at both corners.
+
+Last, the ECO gives each net whose slew exceeds 90 % of the 320 ps limit at SS a stronger driver
+of the same family. Route-6 had one such net after routing, a 65 um wire from an AO21x1 at
+0.338 ns.
 
 Resets
 ------

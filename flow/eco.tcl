@@ -13,6 +13,9 @@ set skew_cell BUFx4f_ASAP7_75t_SL
 set skew_reach 15.0
 set skew_stages 5
 set skew_hold_target 10.0
+set port_files $build/12_eco_ports.tcl
+set port_target 30.0
+set slew_target 0.9
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_target 5.0
 set setup_margin 5.0
@@ -152,7 +155,10 @@ proc register_slack {inst direction min_max {skip {}}} {
     }
     foreach end $ends {
       if {$direction eq "input"} {
-        set other [lindex [[$end path] pins] 0]
+        # A path lists its pins from the endpoint back to the clock source. Route-6 took the first, the
+        # register's own D pin, read every path as a loop and kept the largest slack, so hold never bounded the
+        # later clock there (final_z[58]: 351.9 ps read, 19.6 ps true at FF).
+        set other [get_property $end startpoint]
       } else {
         set other [[$end vertex] pin]
       }
@@ -184,6 +190,119 @@ proc port_register {inst} {
     return 1
   }
   return [expr {[llength [find_timing_paths -from [get_pins $name/CLK] -to [all_outputs] -group_path_count 1]] > 0}]
+}
+
+# Clock latency of every port register of core_clk against the mean of all its registers, at the session's corner
+# Latency and mean are the sign-off's: midway between early and late, from the same procedure that the port
+# budgets count from. Returns {name deviation} pairs in ps.
+proc port_latencies {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [sta::time_sta_ui [lindex [dict values $means] 0]]
+  set ports {}
+  set inputs [lsearch -all -inline -not [lmap port [all_inputs] {get_full_name $port}] core_clk]
+  foreach end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {![catch {[sta::sta_to_db_pin [[$end vertex] pin]] getInst} inst]} {
+      dict set ports [$inst getName] 1
+    }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1000] {
+    if {![catch {[sta::sta_to_db_pin [get_property $end startpoint]] getInst} inst]} {
+      dict set ports [$inst getName] 1
+    }
+  }
+  set found {}
+  dict for {pin corners} $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[dict exists $ports [$inst getName]]} {
+      lappend found [$inst getName] [expr {[sta::time_sta_ui [lindex [dict values $corners] 0]] - $mean}]
+    }
+  }
+  puts [format "ECO %d port registers of core_clk, mean clock latency %.1f ps" [expr {[llength $found] / 2}] $mean]
+  return $found
+}
+
+# Drivers of the nets whose slew exceeds a fraction of the limit at the session's corner
+# The tighter limit is set for the query alone, and the kit's 320 ps after it (OpenSTA has no command to unset
+# it). The limit set on the design binds the SRAMs' pins too, which the kit's views hold to no such limit (their
+# write data pins take 0.35 ns on route-6 and pass sign-off), so pins of macros are left out. A net driven by a
+# port has no driver here.
+proc slew_drivers {fraction} {
+  set limit [expr {$fraction * 320.0}]
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition 320.0 [current_design]
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Cells of a master's family and threshold voltage with the same pins and more drive, weakest first
+# ASAP7 names drive after an x: x1, x2, xp5 (0.5), x1p5 (1.5), with an f for the fast variants.
+proc stronger_cells {master} {
+  if {![regexp {^(.+?)x(\d*p?\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> family drive fast suffix]} {
+    return {}
+  }
+  set strength [expr {[string map {p .} [regsub {^p} $drive 0p]]}]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^[string map {. \\.} $family]x(\\d*p?\\d+)f?_${suffix}\$" [$other getName] -> other_drive]} continue
+      set other_strength [expr {[string map {p .} [regsub {^p} $other_drive 0p]]}]
+      if {$other_strength <= $strength} continue
+      set barred 0
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern [$other getName]]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+      lappend found [list [$other getName] $other_strength]
+    }
+  }
+  return [lmap entry [lsort -real -index 1 $found] {lindex $entry 0}]
+}
+
+# Registers to read hold for: those listed for a later clock, and the port registers early at either corner
+proc skew_candidates {} {
+  global skew_registers port_files port_target
+  set names {}
+  set source [open $skew_registers]
+  foreach line [split [string trim [read $source]] \n] {
+    if {[llength $line]} {
+      lappend names [lindex $line 0]
+    }
+  }
+  close $source
+  foreach corner {SS FF} {
+    if {![file exists $port_files.$corner]} continue
+    set source [open $port_files.$corner]
+    foreach line [split [string trim [read $source]] \n] {
+      if {[llength $line] && [lindex $line 1] < -$port_target} {
+        lappend names [lindex $line 0]
+      }
+    }
+    close $source
+  }
+  return [lsort -unique $names]
 }
 
 # Median delay of the leaf clock buffers, input to output, late
@@ -270,6 +389,17 @@ if {$step eq "find"} {
   }
   close $out
   puts "ECO $count failing endpoints are D pins of registers inside the unit, $ports of port registers"
+
+  # List each port register's clock latency against the mean, with what a later clock needs at SS
+  # The sign-off holds every port register to a window around the mean at each corner. One early beyond
+  # port_target gets a later clock like the registers above, bounded by hold and by the window's other side.
+  set out [open $port_files.SS w]
+  foreach {name deviation} [port_latencies] {
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [$inst getLocation] x y
+    puts $out [list $name $deviation [register_slack $inst output max] {*}[clock_driver $inst] $x $y]
+  }
+  close $out
 } elseif {$step in {"skew_func" "skew_shift"}} {
   # Read the hold slack at the fast corner of every input of each register listed for a later clock
   # Scan paths are timed only in shift mode, so each mode has its session.
@@ -281,15 +411,16 @@ if {$step eq "find"} {
     set out [open $skew_hold.ratio w]
     puts $out [clock_buffer_delay]
     close $out
+    set out [open $port_files.FF w]
+    foreach {name deviation} [port_latencies] {
+      puts $out [list $name $deviation]
+    }
+    close $out
   }
   set block [ord::get_db_block]
-  set source [open $skew_registers]
-  set lines [split [string trim [read $source]] \n]
-  close $source
+  set lines [skew_candidates]
   set out [open $skew_hold.$mode w]
-  foreach line $lines {
-    set name [lindex $line 0]
-    if {$name eq ""} continue
+  foreach name $lines {
     set inst [$block findInst $name]
     set scan [expr {[$inst findITerm SI] eq "NULL" ? 1e6 : [register_slack $inst input min {D SE}]}]
     puts $out [list $name [register_slack $inst input min SI] $scan]
@@ -403,16 +534,50 @@ if {$step eq "find"} {
     }
     close $source
   }
+  set entries {}
   set source [open $skew_registers]
-  set groups {}
-  set skipped 0
   foreach line [split [string trim [read $source]] \n] {
     lassign $line name slack launch net driver x y
     if {$name eq "" || [dict exists $hold $name] == 0 || [dict exists $spent [string map {\\ ""} $name]]} continue
-    set need [expr {$setup_margin - $slack}]
-    set allow [expr {min($launch - $setup_margin, ([lindex [dict get $hold $name] 0] - $skew_hold_target) / $ratio)}]
-    if {$allow < 5.0} {
+    lappend entries [list $name [expr {$setup_margin - $slack}] $launch 1e9 $net $x $y]
+  }
+  close $source
+
+  # Port registers early at either corner need the clock that brings them within port_target of the mean at
+  # both, and may take no more than keeps them that far on the late side. The fast corner's figures are
+  # scaled to the slow one by the same ratio as hold.
+  set early {}
+  set source [open $port_files.FF]
+  foreach line [split [string trim [read $source]] \n] {
+    dict set early [lindex $line 0] [lindex $line 1]
+  }
+  close $source
+  set source [open $port_files.SS]
+  set ports 0
+  foreach line [split [string trim [read $source]] \n] {
+    lassign $line name deviation launch net driver x y
+    if {$name eq "" || ![dict exists $early $name] || ![dict exists $hold $name]} continue
+    set fast [dict get $early $name]
+    set need [expr {max(-$port_target - $deviation, (-$port_target - $fast) / $ratio)}]
+    if {$need <= 0} continue
+    set window [expr {min($port_target - $deviation, ($port_target - $fast) / $ratio)}]
+    lappend entries [list $name $need $launch $window $net $x $y]
+    incr ports
+    puts [format "ECO port register %s: %.1f ps early at SS, %.1f ps at FF, %.1f ps later wanted" $name \
+      [expr {-$deviation}] [expr {-$fast}] $need]
+  }
+  close $source
+  puts "ECO $ports port registers early beyond $port_target ps"
+
+  set groups {}
+  set skipped 0
+  foreach entry $entries {
+    lassign $entry name need launch window net x y
+    set allow [expr {min($launch - $setup_margin, $window, \
+      ([lindex [dict get $hold $name] 0] - $skew_hold_target) / $ratio)}]
+    if {$allow < 5.0 || $allow < $need && $window < 1e9} {
       incr skipped
+      puts [format "ECO %s: no room for a later clock, %.1f ps allowed, %.1f ps wanted" $name $allow $need]
       continue
     }
     # Join the first group on the same net within reach
@@ -429,7 +594,6 @@ if {$step eq "find"} {
       dict set groups [list $net $x $y] [list [list $name $need $allow]]
     }
   }
-  close $source
   set skew_master [[ord::get_db] findMaster $skew_cell]
   set stages 0
   set index 0
@@ -605,6 +769,33 @@ if {$step eq "find"} {
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering
   unset_dont_touch [get_cells {hold* eco_hold*}]
   report_slack max SS repaired
+
+  # Give each net over the slew target a stronger driver of the same family
+  # Once routed, a few long nets miss the slew limit that the placement estimates met (route-6: _128031_, an
+  # AO21x1 on 65 um, 0.338 ns at SS against 0.32). A driver takes the weakest stronger cell of its family, with
+  # the same pins, that brings every pin of its net under slew_target of the limit; a driver with none left, or
+  # a port, is reported.
+  set upsized 0
+  set unmended {}
+  foreach driver [slew_drivers $slew_target] {
+    set master [$driver getMaster]
+    set mended 0
+    foreach stronger [stronger_cells $master] {
+      if {![replace_cell [$driver getName] $stronger]} continue
+      if {$driver ni [slew_drivers $slew_target]} {
+        set mended 1
+        break
+      }
+    }
+    if {$mended} {
+      incr upsized
+      puts "ECO [$driver getName]: [$master getName] to [[$driver getMaster] getName] for slew"
+    } else {
+      replace_cell [$driver getName] [$master getName]
+      lappend unmended "[$driver getName] ([$master getName])"
+    }
+  }
+  puts "ECO $upsized drivers upsized for slew, [llength $unmended] without a stronger cell: $unmended"
 
   # Legalize only the new and resized cells
   # A new cell keeps two sites free on each side: abutted to an existing register, or one site from it, a
