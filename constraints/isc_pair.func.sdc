@@ -19,12 +19,21 @@ proc required_pins {patterns} {
   return $found
 }
 
+# Derates of every cell and wire, the units' insides too
+set early_derate 0.95
+set late_derate 1.05
+
 # Find when core_clk reaches a unit's registers inside its model, as the early and late latency
 # The unit's views note its registers' mean arrival after its clock pin beside each model, and the unit's own
 # port budgets count from that arrival. The figure is fixed when the SDC is read, so a session that times paths
 # must read the parasitics first. Without them the clock wire's delay is missing (about 22 ps at SS), which a
 # structural session such as the crossing check does not mind, so it only gets a note.
+# The note is underated, and the unit's tree takes the derates like every other cell and wire, so the early
+# latency takes the early derate and the late one the late derate. Without them the models put the budgets'
+# reference about 14 ps late for hold at FF, where flat timing put it (run route-6: bcast_in_valid hold
+# +37.8 ps from the models, +15.7 ps flat).
 proc unit_latency {unit} {
+  global early_derate late_derate
   if {![[sta::find_clock core_clk] is_propagated]} {
     return {0.0 0.0}
   }
@@ -47,8 +56,8 @@ proc unit_latency {unit} {
   if {![regexp -line {^core_clk ([-0-9.]+)$} $text -> insertion]} {
     error "SDC: no core_clk line in $note"
   }
-  set early [expr {[get_property $pin arrival_min_rise] + $insertion}]
-  set late [expr {[get_property $pin arrival_max_rise] + $insertion}]
+  set early [expr {[get_property $pin arrival_min_rise] + $early_derate * $insertion}]
+  set late [expr {[get_property $pin arrival_max_rise] + $late_derate * $insertion}]
   return [list $early $late]
 }
 
@@ -56,8 +65,8 @@ proc unit_latency {unit} {
 create_clock -name core_clk -period 937 [required_ports core_clk]
 
 # Derates
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set_timing_derate -early $early_derate
+set_timing_derate -late $late_derate
 
 # Hold the test controls at their functional values.
 set_case_analysis 0 [required_ports scan_mode]

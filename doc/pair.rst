@@ -260,15 +260,24 @@ Liberty models the pair has no register of its own, so the SDC defines a virtual
      - arrival at ``u_unit1/core_clk`` plus the unit's mean register arrival
 
 The unit's views note its registers' mean arrival after the clock pin beside each model
-(``isc_unit_SS.clock`` and so on, midway between early and late, without derates), because the
-unit's own budgets count from that arrival and the model's clock tree paths span every clock pin
+(``isc_unit_SS.clock`` and so on, midway between early and late, without derates). The SDC
+takes 0.95 of it into the early latency and 1.05 into the late one, since the pair's derates act on
+the unit's tree like on any other cell and wire. The unit's own budgets count from that arrival and the model's clock tree paths span every clock pin
 from the SRAMs, which lead by up to 100 ps, to the latest register. Route-4's pair took the
 midpoint of those paths instead, 42 ps ahead of the mean at SS with route-4's views (345.5 ps against 388.0 ps), so the models showed the
 outputs worst and the flat netlists the inputs. The latency is fixed when the SDC is read, so a
 session that times paths must read or estimate the parasitics first. Each model's input setup and
 hold arcs include the unit's own derates (see the integration notes), which a derate in the pair's
 SDC does not reach inside a model; with underated arcs, route-4's models put ``rsum_in_data[70]``
-at +64.6 ps of setup at SS and the flat netlists at +9.9 ps. Where the clock wire has
+at +64.6 ps of setup at SS and the flat netlists at +9.9 ps. With the note underated, route-6's
+views put ``bcast_in_valid`` at +37.8 ps of hold at FF from the models and +15.7 ps flat; with
+the derated latency the models read +24.0 ps (the same views, timed again by the flat timing
+script). The output ports then read worse from the models than flat: ``rsum_out_data[65]`` at
++10.7 ps of hold at FF against +45.5 ps, and +225.6 ps of setup against +264.6 ps. Flat timing
+counts these budgets from one register of the pair, which shares part of its clock path with the
+launching registers and so gets part of the derates back as reconvergence pessimism; a
+neighbouring unit on its own branch would not. That cause was not traced further, and the models
+are the pessimistic side. Where the clock wire has
 none, the SDC prints a note and leaves the wire out, which the structural crossing check, reading
 it without parasitics, does not mind.
 
