@@ -352,7 +352,10 @@ built after it, from the gates' new places. Its H-tree hands a few far registers
 group still over 30 um away gets a leaf buffer of its own in its middle, fed beside the driver of
 the leaf that had it. A gate clone that drives more than three registers with no leaf buffer is
 upsized from ICGx1. The gate taps of each spine node hang on a gate branch buffer beside the node,
-on the node's input net, so that the node drives only the next node and its band. The script then
+on the node's input net, so that the node drives only the next node and its band. The branch
+buffer stands four rows above its spine node and the gate branch buffer eight, so that the three
+BUFx24 of a node draw on different ground rails: side by side on one rail at node 2, route-6's
+static drop on VSS reached 1.03 % under them. The script then
 times the tree and delays each early
 register tap and clock gate with buffers in front of its input, until its registers arrive with
 the latest register tap. Each SRAM tap is delayed to lead that arrival by up to 100 ps.
