@@ -305,6 +305,14 @@ proc skew_candidates {} {
   return [lsort -unique $names]
 }
 
+# Markers in a router's DRC report
+proc drc_markers {file} {
+  set report [open $file]
+  set markers [llength [lsearch -all [split [read $report] \n] "*violation type:*"]]
+  close $report
+  return $markers
+}
+
 # Median delay of the leaf clock buffers, input to output, late
 proc clock_buffer_delay {} {
   set delays {}
@@ -895,11 +903,20 @@ if {$step eq "find"} {
       -droute_end_iter 20 \
       -verbose 1
   }
-  check_antennas -report_file $build/reports/12_eco_antennas.rpt
-  set report [open $build/reports/12_eco_drc.rpt]
-  set markers [llength [lsearch -all [split [read $report] \n] "*violation type:*"]]
-  close $report
+  # Route once more where markers remain
+  # Route-6's rerun after DRT-1231 stopped at its last iteration with 70 markers, mostly M2 shorts at new hold
+  # buffers. A second call on the same wires gets another 20 iterations; it was not tried on route-6.
+  set markers [drc_markers $build/reports/12_eco_drc.rpt]
   puts "ECO $markers DRC markers"
+  if {$markers} {
+    detailed_route \
+      -output_drc $build/reports/12_eco_drc.rpt \
+      -droute_end_iter 20 \
+      -verbose 1
+    set markers [drc_markers $build/reports/12_eco_drc.rpt]
+    puts "ECO $markers DRC markers after a second route"
+  }
+  check_antennas -report_file $build/reports/12_eco_antennas.rpt
   if {![design_is_routed -verbose]} {
     error "the design has unrouted nets"
   }
