@@ -212,12 +212,31 @@ reading of the plan.
        sign-off.
      - ``signoff`` slack (hold at SS, TT and FF, both modes) and ``check_clocks.tcl`` port skew
        on run route-6
+   * - R24
+     - The ECO's port-register and slew steps, and its second route. The second route had no
+       catch, so a stop there lost the first result. Port registers skipped the spent-hold test
+       of R23. A register found both as a failing capture and as a port register got two
+       entries. The reset synchronizers' first stages counted as port registers, with no hold
+       bound. Slew upsizing could resize hold buffers, delay stages and clock buffers, and read
+       its list once. A port register short of its target by a few ps was skipped rather than
+       moved part of the way. The step that has nothing to change stopped before the port and
+       slew steps, and nothing read the port window after the ECO.
+     - serious
+     - The first route is written out before the second, which is caught. Port entries take the
+       spent test and merge with a failing-capture entry. The reset inputs are left out of the
+       port search. Clock nets and hold, delay and clock cells keep their masters, and the slew
+       list is read again for up to three rounds. A port register moves while it ends within
+       40 ps. The early exit counts early port registers and slew drivers. The check step
+       reports the port registers' spread at FF. Not made: a failing port-window check in the
+       ECO, which is left to sign-off.
+     - ``signoff`` clocks, electrical and slack on run route-7
 
 Rows R16 to R20 come from a reading of the clock-gate divider and the designed clock tree, made
 before their first layout run. Rows R21 and R22 come from a reading of the reworked tree stage
 against the requirements, made on a trial of it on route-4's placement while route-5 ran. Row
 R23 comes from a reading of the ECO's later-clock step, without a database, before route-6's
-ECO ran.
+ECO ran, and R24 from a reading of its port-register and slew steps against the requirements and
+the sign-off's port rules, after a trial of them on route-6's database and before route-7's ECO.
 
 Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
 330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).

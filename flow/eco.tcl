@@ -199,7 +199,10 @@ proc port_latencies {} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set mean [sta::time_sta_ui [lindex [dict values $means] 0]]
   set ports {}
-  set inputs [lsearch -all -inline -not [lmap port [all_inputs] {get_full_name $port}] core_clk]
+  # The resets reach only their synchronizers' first stages, through exceptions, and the sign-off counts
+  # those stages as no port registers.
+  set inputs [lmap port [all_inputs] {get_full_name $port}]
+  set inputs [lsearch -all -inline -not -regexp $inputs {^(core_clk|core_rst_n|aresetn)$}]
   foreach end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint] {
     if {![catch {[sta::sta_to_db_pin [[$end vertex] pin]] getInst} inst]} {
@@ -244,9 +247,13 @@ proc slew_drivers {fraction} {
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    # Clock nets and the hold and delay cells keep their masters, since their delays were just set
+    if {[$net getSigType] eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0} {
-        lappend drivers [$iterm getInst]
+      set inst [$iterm getInst]
+      if {[regexp {^(hold|eco_|clkbuf|clock_)} [$inst getName]]} continue
+      if {[$iterm isOutputSignal] && [lsearch -exact $drivers $inst] < 0} {
+        lappend drivers $inst
       }
     }
   }
@@ -489,7 +496,18 @@ if {$step eq "find"} {
   close $source
   lassign [lindex $hold_lines 0] hold_cell fast_delay
   set hold_lines [lrange $hold_lines 1 end]
-  if {![llength $names] && ![llength $hold_lines] && [sta::worst_slack_cmd max] >= 0} {
+  set early_ports 0
+  foreach corner {SS FF} {
+    set source [open $port_files.$corner]
+    foreach line [split [string trim [read $source]] \n] {
+      if {[llength $line] && [lindex $line 1] < -$port_target} {
+        incr early_ports
+      }
+    }
+    close $source
+  }
+  if {![llength $names] && ![llength $hold_lines] && [sta::worst_slack_cmd max] >= 0 && !$early_ports \
+    && ![llength [slew_drivers $slew_target]]} {
     puts "ECO nothing to change"
     set out [open $changed_nets w]
     close $out
@@ -565,10 +583,17 @@ if {$step eq "find"} {
   foreach line [split [string trim [read $source]] \n] {
     lassign $line name deviation launch net driver x y
     if {$name eq "" || ![dict exists $early $name] || ![dict exists $hold $name]} continue
+    if {[dict exists $spent [string map {\\ ""} $name]]} continue
     set fast [dict get $early $name]
     set need [expr {max(-$port_target - $deviation, (-$port_target - $fast) / $ratio)}]
     if {$need <= 0} continue
     set window [expr {min($port_target - $deviation, ($port_target - $fast) / $ratio)}]
+    set index [lsearch -exact -index 0 $entries $name]
+    if {$index >= 0} {
+      # A register that also captures a failing path takes the larger need and the port's window
+      set need [expr {max($need, [lindex $entries $index 1])}]
+      set entries [lreplace $entries $index $index]
+    }
     lappend entries [list $name $need $launch $window $net $x $y]
     incr ports
     puts [format "ECO port register %s: %.1f ps early at SS, %.1f ps at FF, %.1f ps later wanted" $name \
@@ -583,7 +608,8 @@ if {$step eq "find"} {
     lassign $entry name need launch window net x y
     set allow [expr {min($launch - $setup_margin, $window, \
       ([lindex [dict get $hold $name] 0] - $skew_hold_target) / $ratio)}]
-    if {$allow < 5.0 || $allow < $need && $window < 1e9} {
+    # A port register that cannot reach port_target may still move while it ends within 10 ps more
+    if {$allow < 5.0 || $allow < $need - 10.0 && $window < 1e9} {
       incr skipped
       puts [format "ECO %s: no room for a later clock, %.1f ps allowed, %.1f ps wanted" $name $allow $need]
       continue
@@ -781,27 +807,40 @@ if {$step eq "find"} {
   # Give each net over the slew target a stronger driver of the same family
   # Once routed, a few long nets miss the slew limit that the placement estimates met (route-6: _128031_, an
   # AO21x1 on 65 um, 0.338 ns at SS against 0.32). A driver takes the weakest stronger cell of its family, with
-  # the same pins, that brings every pin of its net under slew_target of the limit; a driver with none left, or
-  # a port, is reported.
+  # the same pins, that brings every pin of its net under slew_target of the limit. A driver with none left is
+  # reported, and a net driven by a port is left to the port's buffer.
   set upsized 0
   set unmended {}
-  foreach driver [slew_drivers $slew_target] {
-    set master [$driver getMaster]
-    set mended 0
-    foreach stronger [stronger_cells $master] {
-      if {![replace_cell [$driver getName] $stronger]} continue
-      if {$driver ni [slew_drivers $slew_target]} {
-        set mended 1
-        break
+  set given_up {}
+  set drivers [slew_drivers $slew_target]
+  for {set round 0} {$round < 3 && [llength $drivers]} {incr round} {
+    foreach driver $drivers {
+      set master [$driver getMaster]
+      set mended 0
+      foreach stronger [stronger_cells $master] {
+        if {![replace_cell [$driver getName] $stronger]} continue
+        if {$driver ni [slew_drivers $slew_target]} {
+          set mended 1
+          break
+        }
+      }
+      if {$mended} {
+        incr upsized
+        puts "ECO [$driver getName]: [$master getName] to [[$driver getMaster] getName] for slew"
+      } else {
+        replace_cell [$driver getName] [$master getName]
+        lappend unmended "[$driver getName] ([$master getName])"
+        lappend given_up $driver
       }
     }
-    if {$mended} {
-      incr upsized
-      puts "ECO [$driver getName]: [$master getName] to [[$driver getMaster] getName] for slew"
-    } else {
-      replace_cell [$driver getName] [$master getName]
-      lappend unmended "[$driver getName] ([$master getName])"
+    # Read the list again, since a stronger driver loads its own driver more
+    set next {}
+    foreach driver [slew_drivers $slew_target] {
+      if {$driver ni $given_up} {
+        lappend next $driver
+      }
     }
+    set drivers $next
   }
   puts "ECO $upsized drivers upsized for slew, [llength $unmended] without a stronger cell: $unmended"
 
@@ -909,11 +948,16 @@ if {$step eq "find"} {
   set markers [drc_markers $build/reports/12_eco_drc.rpt]
   puts "ECO $markers DRC markers"
   if {$markers} {
-    detailed_route \
-      -output_drc $build/reports/12_eco_drc.rpt \
-      -droute_end_iter 20 \
-      -verbose 1
-    set markers [drc_markers $build/reports/12_eco_drc.rpt]
+    write_db $build/12_eco_first.odb
+    if {[catch {
+      detailed_route \
+        -output_drc $build/reports/12_eco_drc_second.rpt \
+        -droute_end_iter 20 \
+        -verbose 1
+    } message]} {
+      error "ECO second route stopped: $message; the first route's result is in 12_eco_first.odb"
+    }
+    set markers [drc_markers $build/reports/12_eco_drc_second.rpt]
     puts "ECO $markers DRC markers after a second route"
   }
   check_antennas -report_file $build/reports/12_eco_antennas.rpt
@@ -935,5 +979,8 @@ if {$step eq "find"} {
   # Time the result at the fast corner
   open_routed $build/12_eco.odb $build/12_eco.spef FF
   report_slack min FF after
+  set deviations [dict values [port_latencies]]
+  puts [format "ECO port registers at FF from %.1f to %.1f ps of the mean latency" \
+    [tcl::mathfunc::min {*}$deviations] [tcl::mathfunc::max {*}$deviations]]
   report_checks -path_delay min -group_path_count 20 -format end > $build/12_eco_hold.rpt
 }
