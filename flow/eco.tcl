@@ -756,10 +756,15 @@ if {$step eq "find"} {
   puts "ECO [expr {[llength $names] - $kept}] hold buffers removed, $kept kept on ports"
 
   # Delay each endpoint under the hold target by buffers at its pin, as far as its setup slack allows
+  # Where the pin's setup slack is too short, the buffers go further back on the hold path, at the
+  # first input pin whose own setup slack takes them all, or else the one that takes the most. On
+  # route-7, current_tag[0] missed hold by 4.2 ps at FF with 14.3 ps of setup at its D pin, while its
+  # hold path came from an early register on a branch of its own.
   set slow_delay [hold_cell_delay max]
   set master [[ord::get_db] findMaster $hold_cell]
   set added 0
   set short 0
+  set moved_back 0
   set index 0
   foreach line $hold_lines {
     lassign $line endpoint need
@@ -772,6 +777,30 @@ if {$step eq "find"} {
     }
     set wanted [expr {int(ceil($need / $fast_delay))}]
     set allowed [expr {int(floor(($setup - $setup_margin) / $slow_delay))}]
+    set target $pin
+    if {[llength $pin] && $allowed < $wanted} {
+      set path_pins {}
+      foreach end [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+        set path_pins [[$end path] pins]
+      }
+      foreach other [lrange $path_pins 1 end] {
+        set iterm [sta::sta_to_db_pin $other]
+        if {$iterm eq "NULL" || [[$iterm getInst] findITerm CLK] ne "NULL"} break
+        if {![$iterm isInputSignal]} continue
+        set through [get_property $other slack_max]
+        if {![string is double -strict $through]} continue
+        set here [expr {int(floor(($through - $setup_margin) / $slow_delay))}]
+        if {$here > $allowed} {
+          set allowed $here
+          set target $other
+        }
+        if {$allowed >= $wanted} break
+      }
+      if {$target ne $pin} {
+        incr moved_back
+        puts [format "ECO %s: buffers at %s, %d allowed there" $endpoint [get_full_name $target] $allowed]
+      }
+    }
     set count [expr {min($wanted, max($allowed, 0))}]
     if {$count < $wanted} {
       incr short
@@ -779,7 +808,7 @@ if {$step eq "find"} {
     }
     for {set i 0} {$i < $count} {incr i} {
       if {[llength $pin]} {
-        set iterm [sta::sta_to_db_pin $pin]
+        set iterm [sta::sta_to_db_pin $target]
         set box [$iterm getBBox]
         add_buffer $iterm $master eco_hold$index [$box xCenter] [$box yCenter]
       } else {
@@ -791,6 +820,7 @@ if {$step eq "find"} {
       incr added
     }
   }
+  puts "ECO $moved_back endpoints buffered further back on their hold paths"
   puts "ECO $added hold buffers added, $short endpoints short of the hold target"
 
   # Repair setup at the slow corner, with every hold buffer left as it is
