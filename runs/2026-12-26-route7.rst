@@ -129,3 +129,74 @@ them, so the SRAM pins were then left out. ``u_clock_divider.phase_port`` took f
 (56.6 ps at SS) of the 61.8 ps it wanted, its hold at FF allowing no fifth. The trial's detailed
 route was stopped by its memory guard after the first pass (1,839 markers, no DRT-1231), when
 route-7's own detailed route started beside it.
+
+Route-7: ``make signoff`` from a clean clone
+--------------------------------------------
+
+Route-7 ran ``make signoff`` in a clean clone with an empty ``build/``, started at commit 4ae5d64.
+During synthesis it was stopped and resumed once at 83340c1, the commit that moves the branch
+buffers; only synthesis had run, and it ran again. The clone was then fast-forwarded four times
+while its placement, tree and detailed route ran (to 3b933e3), each time with changes to
+``flow/eco.tcl``, the pair's SDC and documents only, none of them read by a stage that had not yet
+finished. The ECO thus ran the code of 3b933e3 from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Route-6
+     - Route-7
+   * - Tree
+     - 101 registers moved, 13 reach buffers, 1 gate upsized; registers 344.5 to 424.0 ps at SS
+       (mean 378.0)
+     - the same counts; registers 344.1 to 424.7 ps at SS (mean 378.9)
+   * - Tree repair
+     - 3,290 hold buffers
+     - 3,082 hold buffers
+   * - Global route
+     - setup +10.11 ps at SS, hold +3.95 ps at FF
+     - setup +10.16 ps at SS, hold +5.56 ps at FF
+   * - Detailed route
+     - 0 markers, 41 min 41 s, peak 33.5 GB; setup −67.7 ps at SS (312 endpoints, −7,138 ps)
+     - 0 markers, 41 min 48 s, peak 33.2 GB; setup −46.3 ps at SS (179 endpoints, −2,647 ps)
+   * - Hold before the ECO
+     - +15.4 ps at SS; −26.5 ps at FF
+     - +21.0 ps at SS; −25.0 ps at FF (200 endpoints)
+   * - ECO, later clock
+     - 308 registers on 97 stages (hold unbounded)
+     - 185 registers on 64 stages in 34 groups, 20 of them early port registers; setup −17.8 ps
+       after the stages, +5.1 ps after sizing
+   * - ECO, hold
+     - 758 hold buffers and 186 on scan inputs
+     - 438 hold buffers and 99 on scan inputs; 1 endpoint short of the hold target
+       (``current_tag[0]``, setup 14.3 ps at SS)
+   * - ECO, slew
+     - 
+     - 3 drivers upsized (AO21x1 to AO21x2 twice, BUFx2 to BUFx3); one register,
+       ``u_round_engine.wgt_rdata[310]`` (SDFHx1), has no stronger scan flop
+   * - ECO route
+     - DRT-1231 twice; 70 markers after the rerun
+     - 0 markers after 23 min (1,247 after the first pass), peak 33.3 GB; setup +4.0 ps at SS
+   * - Hold after the ECO
+     - −8.6 ps at FF, 2 endpoints
+     - −4.2 ps at FF, 1 endpoint (``current_tag[0]``)
+
+The one hold miss left by the first ECO:
+
+.. code-block:: text
+
+   head_tag[0]$_DFF_P_/CLK      177.94   (clock at FF)
+   hold15523/Y  BUFx2 SL          11.06
+   _115445_/Y   AO21x1 R          12.47
+   hold15524/Y  BUFx2 R           12.09
+   _115446_/Y   AOI21x1 R          4.75
+   hold15525/Y  BUFx2 R           11.75
+   current_tag[0]$_SDFFE_PP0P_/D 261.11   required 265.30 (clock at 254.49), slack -4.18
+
+``head_tag[0]`` is clocked 77 ps ahead of ``current_tag[0]`` at FF. The hold step wanted one
+buffer at the D pin, whose setup slack at SS was 14.3 ps (the worst setup path comes in through
+``_115445_`` from a long fanout tree), and placed none. The buffer belongs on the hold path's own
+branch, ahead of ``_115445_``, where the setup slack is larger. The apply step now walks back along
+the hold path to the first input pin whose setup slack takes the buffers. On the same inputs it put
+the buffer at ``_115445_/A2`` (26 buffers' worth of setup slack there) and left no endpoint short.
+The ECO then ran again in the clone from its first step, and everything after it.
