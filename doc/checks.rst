@@ -342,8 +342,8 @@ sign-off figures.
 Results on the routed design
 ----------------------------
 
-These figures come from ``6_final.odb`` of run route-6 and its views, extracted at each corner.
-That database holds the 70 router markers of the ECO's route.
+These figures come from ``6_final.odb`` of run route-7 and its views, extracted at each corner,
+by the steps of its ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -355,17 +355,17 @@ That database holds the 70 router markers of the ECO's route.
      - 8 chains of 1,465 and 1,466 flops, 96 or 97 bits each, no wrong bit
      - PASS
    * - SLVT share
-     - 2.14 % of cells
+     - 2.17 % of cells
      - PASS
    * - Utilization
-     - 24,864.3 um² in a 48,124.5 um² core (51.67 %)
+     - 51.57 % of a 110.160 x 436.860 um core
      - PASS
    * - Insertion delay and skew
-     - core_clk 481.2 ps at SS (at ``engine_final_m[71]``, behind the ECO's delay stages),
-       375.4 ps at TT and 337.6 ps at FF. Port-register skew 90.7, 90.3 and 92.3 ps. The aclk
-       delay is up to 393.5 ps, with 12.6 ps of skew. No clock pin over 60 ps of slew at TT
-       (40.6 ps worst)
+     - core_clk 458.6 ps at SS (at ``engine_final_m[77]``, behind the ECO's delay stages),
+       356.6 ps at TT and 318.8 ps at FF. Port-register skew 36.2, 42.4 and 49.9 ps. The aclk
+       delay is up to 392.1 ps, with 12.7 ps of skew. No clock pin over 60 ps of slew at TT
+       (39.7 ps worst)
      - FAIL
    * - Liberty views
-     - 1,428 figures a corner, every one within 0.1 ps at SS, TT and FF
+     - 1,428 figures a corner; the worst difference of each kind reads +0.0 ps at SS, TT and FF
      - PASS

@@ -200,3 +200,60 @@ branch, ahead of ``_115445_``, where the setup slack is larger. The apply step n
 the hold path to the first input pin whose setup slack takes the buffers. On the same inputs it put
 the buffer at ``_115445_/A2`` (26 buffers' worth of setup slack there) and left no endpoint short.
 The ECO then ran again in the clone from its first step, and everything after it.
+
+The second ECO (clone fast-forwarded to a3e3546, ``make signoff`` resumed at the ECO's first step):
+
+.. code-block:: text
+
+   ECO current_tag[0]$_SDFFE_PP0P_/D: buffers at _115445_/A2, 26 allowed there
+   ECO 439 hold buffers added, 0 endpoints short of the hold target
+   ECO repaired setup at SS: worst 5.1 ps, total 0.0 ps, 0 endpoints failing
+   ECO 1202 nets to route
+   ECO 0 DRC markers                      (18 min 15 s, peak 33.1 GB)
+   ECO after setup at SS: worst 4.0 ps, total 0.0 ps, 0 endpoints failing
+   ECO after hold at FF: worst 3.2 ps, total 0.0 ps, 0 endpoints failing
+   ECO port registers at FF from -32.1 to 17.8 ps of the mean latency
+
+Sign-off of the unit
+--------------------
+
+``signoff run signoff/isc_unit.toml --record`` inside ``make signoff``, on the second ECO's
+layout, with the clone at cb3cb18 (the pending list without the unit's rows):
+
+.. code-block:: text
+
+   SIGNOFF PASS isc_unit: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-6 (by hand)
+     - Route-7
+   * - Setup at SS
+     - +0.2 ps
+     - +4.0 ps, ``u_round_engine.folding`` to ``u_product_engine.operand_a[28]``
+   * - Setup at TT, FF
+     - +109, +132 ps
+     - +100.8, +126.5 ps
+   * - Hold at FF (func and shift)
+     - −8.6 ps, 2 endpoints
+     - +3.2 ps, ``nz_count[22]`` to the scan input of ``engine_final_z[89]``
+   * - Hold at SS, TT
+     - positive, −0.1 ps at TT
+     - +10.7 ps (``aclk_phase`` to ``u_clock_divider.phase_port``), +10.8 ps
+   * - Port registers off the mean (window 46.85 ps)
+     - 70.8 ps at SS, 2 over; 13 over at FF
+     - 21.4 ps at SS, 26.5 ps at TT, 32.1 ps at FF, none over
+   * - Slew, worst pin at SS
+     - 0.341 ns, 2 pins over
+     - 0.294 ns (``place11601/A``), none over
+   * - Static drop
+     - VSS 1.034 % at ``clock_spine_2``
+     - VDD 0.854 % at ``clock_gates_north_west_0``, VSS 0.675 % at ``clock_sram_north_west``
+   * - Power on the workload
+     - 93.3 mW
+     - 93.1 mW (clock 9.7 mW)
+   * - Cells
+     - 79,494 synthesized
+     - 79,494 synthesized, 88,337 placed

@@ -127,3 +127,14 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 0 after detailed route; 70 after the ECO's route (46 shorts on M2 at new hold buffers)
      - 
      - ``2026-12-26-route5.rst``
+   * - route-7
+     - ``make signoff`` from a clean clone; branch buffers off the spine's rail, the ECO's hold
+       bound, early port registers and slew; the ECO ran twice (the second with hold buffers
+       further back on a hold path); ``signoff`` on the unit: SIGNOFF PASS
+     - −46.3 after detailed route; +4.0 after the ECO (``signoff``)
+     - −2,647 after detailed route; 0 after the ECO
+     - −25.0 before the ECO; +3.2 after it (``signoff``, func and shift)
+     - 0
+     - 0 after detailed route and after the ECO's route; ``signoff`` drc passes
+     - 51.57 % of the core (``signoff``)
+     - ``2026-12-26-route7.rst``
