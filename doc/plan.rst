@@ -438,15 +438,24 @@ The bound now reads each path's startpoint.
 
 The same stages bring early port registers back into the window. A port register more than
 30 ps ahead of the mean register latency at SS or at FF (the sign-off's latency, midway between
-early and late) moves later until it is within 30 ps at both, bounded as above and by 30 ps on
-the late side. On route-6's routed database these were the 64 input registers of the nonzero
-stream, about 30 ps early at SS and 42 to 46 ps at FF, and two registers on reach buffers of
-their own, ``u_nz_input.arrival_data[58]`` and ``u_clock_divider.phase_port``, 67 to 69 ps early
-at both corners.
+early and late) moves later until it is within 30 ps at both, or within 40 ps where hold allows
+no more, bounded as above and by 30 ps on the late side. The reset synchronizers' first stages
+are no port registers here, as in the sign-off. On route-6's routed database 80 port registers
+were early, most of them the input registers of the nonzero stream, 28 to 34 ps early at SS and
+42 to 46 ps at FF, and two registers on reach buffers, ``u_nz_input.arrival_data[58]`` and
+``u_clock_divider.phase_port``, 67 to 69 ps early at both corners. On route-7's, 20 were early
+beyond 30 ps, and after the ECO every port register lay within 32.1 ps of the mean at FF.
+
+Hold buffers go at the endpoint's pin as far as its setup slack at SS allows. Where that is too
+little, they go further back on the hold path, at the first input pin whose own setup slack takes
+them, which is usually the branch from the early register that the hold path starts at. Route-7's
+first ECO left ``current_tag[0]`` 4.2 ps short at FF with 14.3 ps of setup at its pin; the second
+put its buffer one gate back and left no hold miss.
 
 Last, the ECO gives each net whose slew exceeds 90 % of the 320 ps limit at SS a stronger driver
-of the same family. Route-6 had one such net after routing, a 65 um wire from an AO21x1 at
-0.338 ns.
+of the same family, clock nets and hold and delay cells aside. Route-6 had one net over the limit
+after routing, a 65 um wire from an AO21x1 at 0.338 ns; route-7's ECO upsized three drivers, and
+its worst pin is at 0.294 ns.
 
 Resets
 ------
