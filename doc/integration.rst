@@ -7,8 +7,8 @@ pins on their shared edge, so a row needs no routing between its instances. This
 the chip must do around the macro. The ports and registers are specified in the interface
 document, and the floorplan and clocking in the plan.
 
-The macro is not signed off. Figures on this page come from run route-4, the routed unit and the
-pair built on its views, unless another run is named.
+The macro is signed off by run route-7 (SIGNOFF PASS). Figures on this page come from that run,
+the routed unit and the pair built on its views, unless another run is named.
 
 Placing a row
 -------------
@@ -24,18 +24,19 @@ origin, every instance of the row lies on the site grid and on the M1, M3, M5 an
    :header-rows: 1
 
    * - Item
-     - Route-3
+     - Route-7
    * - Outline
-     - 112.320 x 435.510 um, width 65 steps of 1.728 um
+     - 112.320 x 439.020 um, width 65 steps of 1.728 um
    * - West and east pins
-     - 262 on each edge, M4 and M6 alternating, between y = 87.420 and 262.032 um
+     - 262 on each edge, M4 and M6 alternating, between y = 87.468 and 265.616 um
    * - North pins
      - 195 on M5, ``core_clk`` at x = 56.172 um
    * - South pins
      - none
 
-The outline at RTL freeze is 114.048 x 442.260 um (66 steps), and the final run will be built to
-it. The pin order table ``flow/pin_order.csv`` lists every pin with its edge, layer and order
+The outline may grow to 114.048 x 442.260 um (66 steps), the frozen outline of the
+specification's limits. Route-7 is 112.320 x 439.020 um (65 steps), and its pins follow the same
+order table. The pin order table ``flow/pin_order.csv`` lists every pin with its edge, layer and order
 along the edge, and the hand-off holds it next to the LEF that it was checked against.
 
 Tie ``east_end`` high on the last instance of each row and low on every other. It must not
@@ -70,29 +71,30 @@ the budgets assume.
 .. list-table::
    :header-rows: 1
 
-   * - Arrival after the ``core_clk`` pin (midway between early and late)
+   * - Arrival after the ``core_clk`` pin (route-7, ``check_clocks.tcl``)
      - SS
      - TT
      - FF
    * - core_clk at the port registers
-     - 385 to 420 ps
-     - 304 to 351 ps
-     - 257 to 316 ps
+     - 350.6 to 386.8 ps
+     - 277.1 to 319.5 ps
+     - 236.2 to 286.1 ps
    * - aclk at the AXI4-Lite port registers (through the divider's gate)
-     - 397 to 411 ps
-     - 308 to 322 ps
-     - 260 to 275 ps
+     - 350.2 to 363.0 ps
+     - 273.1 to 286.0 ps
+     - 232.2 to 245.9 ps
 
 The specification limits the insertion delay to 350 ps for core_clk and 420 ps for aclk. The
-macro's tree misses both at SS (474 ps and 442 ps to the latest register) and is listed below.
+macro's tree misses the first at SS (458.6 ps to the latest register, behind the ECO's delay
+stages) and meets the second (392.1 ps), and the miss is listed below.
 The model's clock-tree paths span every clock pin inside, from the SRAMs, which are clocked up to
 100 ps ahead of their registers, to the latest register. Balance your clock tree against the
 port registers' mean arrival, not against the model's extremes.
 
 Neighbors must see matched clock latency. Skew between the ``core_clk`` pins of two abutted
 instances adds directly to one side of the link and takes from the other. In the pair, both pins
-are driven from one buffer midway between them, and the flat timing of the link leaves 42.2 ps of
-hold at FF and 465 ps of setup at SS. Skew between neighbors beyond that hold slack can break
+are driven from one buffer midway between them, and the flat timing of the link leaves 43.5 ps of
+hold at FF and 468.9 ps of setup at SS. Skew between neighbors beyond that hold slack can break
 the link.
 
 Resets
@@ -202,8 +204,8 @@ such reserve, because the minimum outside delay is 0 on both sides.
 
 The hand-off lists these budgets per port in ``isc_unit.budgets.csv``. At the west end of a row,
 the fabric router owns the 607 ps outside the macro. In the pair, timed from the models, the
-west-end output ``link_west_out`` misses setup by 0.87 ps at SS, and hold holds by 14.2 ps at FF,
-so a router at the west end must leave about 1 ps of its 607 ps unused.
+west-end output ``link_west_out`` keeps 30.6 ps of setup at SS, and the west-end inputs keep
+20.9 ps of hold at FF (``bcast_in_data[28]``).
 
 Input pins load the chip with 0.70 fF at the median. Every switching input now has a buffer at
 its pin, and the SS model gives at most 6.0 fF (``rsum_in_valid``) and 5.3 fF on the nonzero
@@ -234,14 +236,15 @@ straps, and leaves 2.0 % to the chip's grid.
    :header-rows: 1
 
    * - Figure
-     - Route-4
+     - Route-7
    * - Static drop inside the macro
-     - 0.77 % on VSS (5.4 mV) and 0.64 % on VDD, against 1.0 %
+     - 0.854 % on VDD (5.98 mV) and 0.675 % on VSS, against 1.0 %
    * - Static drop in the pair's grid, each unit at its workload power
-     - 2.80 % on VDD with the first grid (route-3); 1.56 % on VDD and 1.24 % on VSS with the
-       grid above, each unit at 93.6 mW, against 2.0 %
+     - 1.58 % on VDD and 1.22 % on VSS with the grid above, against 2.0 %, each unit at
+       93.6 mW (the pair's configuration, above route-7's 93.1 mW); 2.80 % on VDD with the
+       first grid (route-3)
    * - Power on the workload at SS
-     - 93.6 mW, of which 54.1 mW in the SRAMs (estimate from their typical model) and 9.7 mW in
+     - 93.1 mW, of which 54.2 mW in the SRAMs (estimate from their typical model) and 9.7 mW in
        the clock network
    * - Power density
      - 1.9 W/mm² of die, about 3.0 W for 32 instances
@@ -320,30 +323,16 @@ These items of the pending list in ``signoff/pending`` change what the chip sees
    :header-rows: 1
 
    * - Item
-     - Route-6
+     - Route-7
      - What it means for the chip
-   * - Sign-off of the unit (``isc_pair:levels``)
-     - FAIL on ``slack``, ``clocks``, ``electrical`` and ``ir``, and the ECO's route ended with 70
-       router markers, so no passing run has judged the GDS
-     - The views are from the best routed database, not a signed-off one
-   * - Hold inside the macro (``isc_unit:slack``)
-     - −8.6 ps at FF on two paths into ``final_z[58]`` and ``final_m[78]``
-     - None at the pins
-   * - Port registers outside the window (``isc_unit:clocks``)
-     - 2 of 594 at SS, 13 at FF; ``u_nz_input.arrival_data[58]`` 70.8 ps ahead of the mean
-     - The stream input ``nz_data[58]`` and its neighbors are captured about 70 ps early, so
-       they have that much less setup margin and more hold margin than the budget states
-   * - Slew inside the macro (``isc_unit:electrical``)
-     - 2 pins of one signal net at 0.34 ns at SS against 0.32 ns
-     - None at the pins
-   * - Static drop in the unit (``isc_unit:ir``)
-     - 1.034 % on VSS against 1.0 %
-     - Count 1.04 % of the macro's own share when you budget the chip's drop
    * - Clock insertion (``clock_insertion``)
-     - 481.2 ps at SS against 350 ps; aclk 393.5 ps passes 420 ps
-     - Your tree must reach the macro's port registers about 390 ps after the pin at SS (see the
-       latency note beside each model), later than the specification's figure
+     - 458.6 ps at SS against 350 ps, at ``engine_final_m[77]`` behind the ECO's delay stages;
+       the mean register latency is 372.0 ps; aclk 392.1 ps passes 420 ps
+     - The macro's registers see the clock 358.2 ps after its pin at SS without derates (the
+       latency note beside each model), and your tree must allow for that, later than the
+       specification's figure
    * - Flat and model ranking of the pair's port hold (``flat_timing``)
-     - Every pair path closes from the models and flat; the worst port hold is an output in the
-       models and an input flat
+     - Every pair path closes from the models and flat. The worst port hold is the output
+       ``rsum_out_data[65]`` in the models (+9.8 ps at FF, +42.4 ps flat) and the input
+       ``bcast_in_data[28]`` flat (+16.7 ps at FF, +20.9 ps from the models)
      - None, since both views close with margin

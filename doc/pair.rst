@@ -321,28 +321,34 @@ missing.
 Results
 -------
 
-The routed unit's views were not yet built, so every figure below comes from the stand-in views.
-Their rough clock tree puts 380 to 1,100 ps of insertion delay inside the unit, with a spread far
-beyond the unit's limits, so the timing figures show that the flow and the checks run and are no
-estimate of the routed pair. The drop assumes 80 mW for each unit (1.6 W/mm2), since a stand-in
-has no power of its own.
+These figures come from run route-7: the pair built by ``make signoff`` on the routed unit's views,
+its sign-off and the flat timing of both units' final netlists with their SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Stand-in views
-   * - Make flow, synthesis to GDS
-     - 14 minutes on 4 threads, detailed route 0 violations
-   * - Port buffers, hold buffers
-     - 908, 390 (hold repair stops at its buffer cap)
-   * - Clock latency to ``u_unit0`` and ``u_unit1`` at SS, extracted
-     - 98 and 119 ps (21 ps apart)
-   * - Chain setup slack between the units, models and flat (SS, FF)
-     - +445 and +430 ps, +664 and +661 ps, at ``u_unit0/rsum_in_valid`` in both
-   * - Chain hold slack between the units, models and flat (SS)
-     - -106 and -185 ps
-   * - Sign-off layout checks
-     - placement, grid, routing, macros, parasitics, electrical and clocks pass
-   * - Sign-off slack and sdc
-     - fail (see Constraints)
+     - Route-7
+   * - ``signoff`` on ``isc_pair``
+     - SIGNOFF PASS, 27 groups (drc, lvs, ir, gate-level simulation and mutants among them)
+   * - Setup from the models
+     - +25.0 ps at SS, ``rsum_in_data[120]`` into ``u_unit1``; +30.6 ps at the output
+       ``link_west_out``
+   * - Hold from the models
+     - +8.2 ps at FF, ``u_unit1`` to ``u1_axi_rdata[9]``; +20.9 ps at the input
+       ``bcast_in_data[28]``
+   * - Links between the units, models and flat
+     - setup +466.5 and +468.9 ps at SS (``u_unit0/rsum_in_data[102]``); hold +44.7 and
+       +43.5 ps at FF (``u_unit0/rsum_in_data[70]``)
+   * - Pair ports, flat
+     - setup +20.6 ps at SS (``rsum_in_data[120]``); hold +16.7 ps at FF
+       (``bcast_in_data[28]``)
+   * - Static drop in the pair's grid
+     - 1.58 % on VDD (11 mV, inside ``u_unit0``) and 1.22 % on VSS, against 2.0 %
+   * - Power on the workload
+     - 187.3 mW, each unit at the 93.6 mW that the configuration states
+
+The flat timing script still fails on one comparison. The models' worst port hold path is the
+output ``rsum_out_data[65]`` (+9.8 ps at FF, +42.4 ps flat), and the flat run's are inputs
+(``bcast_in_data[28]``, +16.7 ps at FF, +20.9 ps from the models). The item stays in the pending
+list.

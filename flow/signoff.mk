@@ -43,7 +43,7 @@ signoff:
 	  [ -n "$$status$$last" ] || last="did not run"; \
 	  verdict=PASS; \
 	  [ "$$status" = 0 ] || verdict=FAIL; \
-	  case $$step in signoff-*) [ "$$last" = "SIGNOFF PASS" ] || verdict=FAIL ;; esac; \
+	  case $$step in signoff-*) case "$$last" in "SIGNOFF PASS "*) ;; *) verdict=FAIL ;; esac ;; esac; \
 	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
 	  printf '%-18s %-8s %s\n' $$step $$verdict "$$last"; \
 	done; \

@@ -8,58 +8,77 @@ round polynomial into a chain that runs along a row of abutted instances. It hol
 multiply lanes and nine 256 x 128 SRAMs. `isc_pair` is two abutted instances that prove the chain
 ports close.
 
-![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run route-6)](runs/isc_unit_tree.png)
+![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run route-7)](runs/isc_unit_tree_route7.png)
 
-**Status: not signed off.** Run route-6 rebuilt the unit from a clean clone with `make signoff`
-and closed setup with the routed ECO's later clock (−67.7 ps after detailed route, +0.2 ps at SS
-in `signoff`). The ECO's detailed route stopped twice on pins without an access point
-(DRT-1231), and its rerun left 70 router markers, although `signoff`'s DRC deck passes the
-layout. The later steps were run by hand on that database. `signoff` on the unit then passes 23
-groups (drc, lvs, equivalence, gate-level simulation, routing, sdc and the rest) and fails four:
-hold of −8.6 ps at FF on two endpoints that the ECO's later clock made (`slack`), two port
-registers outside the port window (`clocks`), one net at 0.34 ns of slew (`electrical`) and
-1.03 % of static drop on VSS (`ir`). The pair, built on route-6's views, passes its timing from
-the models at SS and FF, its IR drop and its gate-level simulation. The project's own checks miss
-the insertion delay (481 ps against 350 ps at SS) and the port-register skew (90.7 ps against
-80 ps). Every open item is listed in `signoff/pending` with its figure and cause, and release 1.0
-waits for a run that passes.
+**Status: both levels signed off, release 1.0.** Run route-7 rebuilt the unit from a clean
+clone with `make signoff`, and `signoff` on it gives SIGNOFF PASS: setup +4.0 ps at SS, hold
++3.2 ps at FF, every port register inside the port window, no slew or capacitance over its limit,
+0.85 % of static drop, and drc, lvs, equivalence and gate-level simulation clean. `isc_pair`,
+built on route-7's views, gives SIGNOFF PASS too: setup +25.0 ps at SS and hold +8.2 ps at FF from
+the unit's models, and 1.58 % of drop in its grid. The flat timing of both units closes the links
+and the pair's ports at SS and FF. Two of the project's own checks stay open, each in
+`signoff/pending` with its figure and cause: the insertion delay (458.6 ps at SS against 350 ps,
+after three recorded attempts), and the flat timing script's comparison, in which the models and
+the flat netlists rank the pair's port hold paths differently although every slack is positive.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
 route-3), a phase high at two edges counts once (review R16), and every assertion block waits for
 a reset (the pair's gate-level simulation). The frozen outline, at most 50,439 um² (a die of
-114.048 x 442.260 um), is a goal of the specification's limits; route-6's die is 112.320 x
+114.048 x 442.260 um), is a goal of the specification's limits; route-7's die is 112.320 x
 439.020 um (49,311 um²).
 
 ## Targets
 
-Figures are at SS in `func` unless a corner is named. They come from run route-6, whose stages
-through the ECO ran by `make signoff` in a clean clone at commit ebffd75 (the ECO resumed five
-times, each after a change to `flow/eco.tcl` alone), and whose later steps and sign-off runs
-were started by hand on that build. Runs are recorded under `runs/`.
+Figures are at SS in `func` unless a corner is named. They come from run route-7, `make signoff`
+in a clean clone: started at commit 4ae5d64, resumed once during synthesis at 83340c1, and
+fast-forwarded while it ran to cb3cb18, with changes to the ECO script, the pair's SDC, the
+pending list and documents, each read only by steps that had not yet started. Its ECO ran twice,
+the second time after a change to the ECO script alone. Runs are recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 0.937 ns, slack ≥ 0 | +0.2 ps at SS, +109 ps at TT, +132 ps at FF | route-6, `signoff` |
-| Hold | ≥ 0 | −8.6 ps at FF and −0.1 ps at TT on 2 endpoints (func and shift), positive at SS | route-6, `signoff` |
-| Router markers | 0 | 0 after detailed route; 70 after the ECO's route (`signoff` drc passes) | route-6 |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the PDK has no deck) | route-6, `signoff` |
-| Cells | about 50,000 (ceiling 150,000 at synthesis) | 79,494 synthesized | route-6, `signoff` |
-| Utilization | 51 to 52 % of the core | pass | route-6, `check_utilization.py` |
-| Outline | at most 50,439 um², strip about 4:1 | die 112.320 x 439.020 um (49,311 um²), core 3.97:1 | route-6, `signoff` goals |
-| SLVT share | ≤ 32 % of cells | pass | route-6, `check_vt.py` |
-| Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 481.2 ps at SS (375.4 TT, 337.6 FF), aclk 393.5 ps | route-6, `check_clocks.tcl` |
-| Port register skew | ≤ 80 ps | core_clk 90.7 ps at SS, 90.3 ps at TT, 92.3 ps at FF; aclk 12.6 ps | route-6, `check_clocks.tcl` |
-| Clock-pin slew | ≤ 60 ps at TT | 40.6 ps, no pin over | route-6, `check_clocks.tcl` |
-| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | unit 1.034 % on VSS; pair passes | route-6, `signoff` |
-| Power | | 93.3 mW on the workload, SRAMs estimated | route-6, `signoff` |
-| Liberty against layout | within 10 ps | every figure within 0.1 ps at SS, TT and FF, input arcs with the unit's own derates | route-6, `check_liberty.tcl` |
-| Scan chains | 8, every chain shifts | 8 of 1,465 to 1,466 flops, no wrong bit | route-6, `scan_shift_sim.sh` |
-| Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100 % | bench run `workload` |
-| Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % | bench run `workload` |
-| Pair timing from the unit's models | slack ≥ 0 | setup +34.4 ps at SS (`rsum_in_data[45]` into `u_unit1`), hold +8.3 ps at FF (`u_unit1` to `u1_axi_rdata[15]`) | route-6, `signoff` on `isc_pair` |
-| Pair link timing, flat | slack ≥ 0 | setup +431 ps at SS (`u_unit0/rsum_in_data[102]`), hold +45.4 ps at FF (`u_unit0/rsum_in_data[64]`); pair ports +12.1 ps setup at SS (`rsum_in_data[45]`) | route-6, `flat_timing.tcl` |
-| Coverage | 90 % of lines and branches | 100 % | `signoff` |
+| core_clk period, setup | 0.937 ns, slack ≥ 0 | +4.0 ps at SS (`u_round_engine.folding` to `u_product_engine.operand_a[28]`), +100.8 ps at TT, +126.5 ps at FF | route-7, `signoff` |
+| Hold | ≥ 0 | +3.2 ps at FF (`nz_count[22]` to the scan input of `engine_final_z[89]`), +10.7 ps at SS, +10.8 ps at TT, in func and shift | route-7, `signoff` |
+| Router markers | 0 | 0 after detailed route and after the ECO's route | route-7 |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the PDK has no deck) | route-7, `signoff` |
+| Cells | about 50,000 (ceiling 150,000 at synthesis) | 79,494 synthesized, 88,337 placed | route-7, `signoff` |
+| Utilization | 51 to 52 % of the core | 51.57 % | route-7, `check_utilization.py` |
+| Outline | at most 50,439 um², strip about 4:1 | die 112.320 x 439.020 um (49,311 um²), core 3.97:1 | route-7, `signoff` goals |
+| SLVT share | ≤ 32 % of cells | 2.17 % | route-7, `check_vt.py` |
+| Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 458.6 ps at SS (356.6 at TT, 318.8 at FF), aclk 392.1 ps | route-7, `check_clocks.tcl` |
+| Port register skew | ≤ 80 ps | core_clk 36.2 ps at SS, 42.4 ps at TT, 49.9 ps at FF; aclk 12.7 ps | route-7, `check_clocks.tcl` |
+| Clock-pin slew | ≤ 60 ps at TT | 39.7 ps, no pin over | route-7, `check_clocks.tcl` |
+| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | unit 0.854 % on VDD, 0.675 % on VSS; pair 1.58 % on VDD, 1.22 % on VSS | route-7, `signoff` |
+| Power | | 93.1 mW on the workload (clock 9.7 mW), SRAMs estimated | route-7, `signoff` |
+| Liberty against layout | within 10 ps | 1,428 figures a corner, every worst difference +0.0 ps at SS, TT and FF, input arcs with the unit's own derates | route-7, `check_liberty.tcl` |
+| Scan chains | 8, every chain shifts | 8 of 1,465 to 1,466 flops, no wrong bit | route-7, `scan_shift_sim.sh` |
+| Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100 % | route-7, `signoff` bench |
+| Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % | route-7, `signoff` bench |
+| Pair timing from the unit's models | slack ≥ 0 | setup +25.0 ps at SS (`rsum_in_data[120]` into `u_unit1`), hold +8.2 ps at FF (`u_unit1` to `u1_axi_rdata[9]`) | route-7, `signoff` on `isc_pair` |
+| Pair link timing, flat | slack ≥ 0 | links: setup +468.9 ps at SS (`u_unit0/rsum_in_data[102]`), hold +43.5 ps at FF (`u_unit0/rsum_in_data[70]`); pair ports: setup +20.6 ps at SS (`rsum_in_data[120]`), hold +16.7 ps at FF (`bcast_in_data[28]`) | route-7, `flat_timing.tcl` |
+| Coverage | 90 % of lines and branches | 100 % | route-7, `signoff` |
+
+## Release 1.0
+
+Release 1.0 is the build of commit cb3cb18 by run route-7. Commits after it on main change only
+documents, run records, `runs/signoff.csv` (the figures that route-7's `--record` wrote), the
+project's own rows of `signoff/pending`, and the summary table of `make signoff`, none of which a
+build step reads. The hand-off (`make handoff HANDOFF_RUN=route-7`) was built from that build, and
+its pin order matches its LEF abstract on all 719 pins.
+
+| Level | `make signoff` (route-7) | `signoff run --release` |
+|---|---|---|
+| `isc_unit` | SIGNOFF PASS, 27 groups | SIGNOFF PASS, 28 groups (record included) |
+| `isc_pair` | SIGNOFF PASS, 27 groups | PAIR_RELEASE |
+
+Closed in route-7: setup and hold at every corner and mode of both levels, the port window, slew
+and capacitance, the unit's static drop (VSS fell from 1.034 % to 0.675 % once the spine's branch
+buffers stopped sharing one ground rail), router markers after the ECO, DRC, LVS, the Liberty
+models (within 0.1 ps of the layout at SS, TT and FF), scan, utilization, SLVT share and
+port-register skew. Open, with their figures in `signoff/pending`: the core_clk insertion delay
+(458.6 ps at SS against 350 ps), the flat timing script's ranking of the pair's port hold paths,
+and the cell count (79,494 synthesized against the specification's estimate of about 50,000).
 
 ## Using it
 
@@ -101,9 +120,11 @@ logs are in `build/signoff/steps/`. `--record` writes each run's figures to `run
 against which later runs are held within 2 %, so commit that file only after a run whose figures
 you keep.
 
-The figures in `runs/signoff.csv` are still route-4's. Route-6's sign-off runs were started by
-hand without `--record`, because its ECO route did not end clean, so `make signoff` has not yet
-run end to end from a clean checkout, and the release waits for that run.
+The figures in `runs/signoff.csv` are route-7's, written by its `make signoff`. Route-7's table
+marked both sign-off steps FAIL although each log ends in SIGNOFF PASS, since the table compared
+the whole line with the words SIGNOFF PASS; it now reads the start of the line. Its other two
+failed steps are `check-clocks` (insertion delay) and `isc_pair-flat` (ranking of port hold), both
+open items of the pending list.
 
 ## Documents
 
