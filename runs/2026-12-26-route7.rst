@@ -257,3 +257,38 @@ layout, with the clone at cb3cb18 (the pending list without the unit's rows):
    * - Cells
      - 79,494 synthesized
      - 79,494 synthesized, 88,337 placed
+
+Own checks, pair and release
+----------------------------
+
+The rest of ``make signoff`` ran on the same build. Its table:
+
+.. code-block:: text
+
+   isc_unit-final     PASS     CHECK 9 macros legal
+   signoff-isc_unit   FAIL     SIGNOFF PASS isc_unit: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   check-reset-x      PASS     CHECK reset_x PASS
+   check-scan         PASS     CHECK scan_shift PASS
+   check-vt           PASS     CHECK vt PASS
+   check-utilization  PASS     CHECK utilization PASS
+   check-clocks       FAIL     CHECK clocks FAIL: 4 misses, first SS func: core_clk insertion delay 458.6 ps at engine_final_m[77]$_SDFFE_PP0P_/CLK, above 350 ps
+   check-liberty      PASS     CHECK liberty PASS
+   isc_pair           PASS     CHECK supplies connected
+   isc_pair-flat      FAIL     CHECK flat_timing FAIL: port hold at SS: the model's worst rsum_out_data[65] is not among the flat run's five worst
+   signoff-isc_pair   FAIL     SIGNOFF PASS isc_pair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, goals, faults, record
+
+The two sign-off steps are marked FAIL by the table itself, which compared the whole last line
+with the words SIGNOFF PASS; both runs passed, and the table now reads the start of the line. The
+insertion delay (458.6 ps at SS, 356.6 ps at TT) and the flat timing's ranking of port hold stay
+open in the pending list. The flat run closes every path: links +468.9 ps of setup at SS and
++43.5 ps of hold at FF, pair ports +20.6 ps and +16.7 ps. The pair's sign-off from the models
+gives setup +25.0 ps at SS (``rsum_in_data[120]`` into ``u_unit1``), hold +8.2 ps at FF
+(``u_unit1`` to ``u1_axi_rdata[9]``) and 1.58 % of drop on VDD.
+
+``make handoff HANDOFF_RUN=route-7`` then built the hand-off from the clone (GDS, LEF, three
+Liberty models and SPEF, netlist, SDC of each mode, pin order, budgets and chip SDC), and its pin
+check passed on all 719 pins. ``signoff run --release`` on the unit gave SIGNOFF PASS with 28
+groups, the record among them. The pair's release run is given in the README.
+
+Not done: the insertion delay was not attacked again in this run, and the output side of the
+pair's model-against-flat difference was not traced.

@@ -130,7 +130,7 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
    * - route-7
      - ``make signoff`` from a clean clone; branch buffers off the spine's rail, the ECO's hold
        bound, early port registers and slew; the ECO ran twice (the second with hold buffers
-       further back on a hold path); ``signoff`` on the unit: SIGNOFF PASS
+       further back on a hold path); ``signoff``: SIGNOFF PASS on the unit and on the pair
      - −46.3 after detailed route; +4.0 after the ECO (``signoff``)
      - −2,647 after detailed route; 0 after the ECO
      - −25.0 before the ECO; +3.2 after it (``signoff``, func and shift)
