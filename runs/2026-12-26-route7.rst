@@ -288,7 +288,7 @@ gives setup +25.0 ps at SS (``rsum_in_data[120]`` into ``u_unit1``), hold +8.2 p
 ``make handoff HANDOFF_RUN=route-7`` then built the hand-off from the clone (GDS, LEF, three
 Liberty models and SPEF, netlist, SDC of each mode, pin order, budgets and chip SDC), and its pin
 check passed on all 719 pins. ``signoff run --release`` on the unit gave SIGNOFF PASS with 28
-groups, the record among them. The pair's release run is given in the README.
+groups, the record among them. The pair's release run gave SIGNOFF PASS with 28 groups.
 
 Not done: the insertion delay was not attacked again in this run, and the output side of the
 pair's model-against-flat difference was not traced.

@@ -63,14 +63,14 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 
 Release 1.0 is the build of commit cb3cb18 by run route-7. Commits after it on main change only
 documents, run records, `runs/signoff.csv` (the figures that route-7's `--record` wrote), the
-project's own rows of `signoff/pending`, and the summary table of `make signoff`, none of which a
-build step reads. The hand-off (`make handoff HANDOFF_RUN=route-7`) was built from that build, and
+project's own rows of `signoff/pending`, and the summary table of `make signoff`. No build step
+reads them, and the sign-off reads the figures file only to hold later runs to route-7's figures. The hand-off (`make handoff HANDOFF_RUN=route-7`) was built from that build, and
 its pin order matches its LEF abstract on all 719 pins.
 
 | Level | `make signoff` (route-7) | `signoff run --release` |
 |---|---|---|
 | `isc_unit` | SIGNOFF PASS, 27 groups | SIGNOFF PASS, 28 groups (record included) |
-| `isc_pair` | SIGNOFF PASS, 27 groups | PAIR_RELEASE |
+| `isc_pair` | SIGNOFF PASS, 27 groups | SIGNOFF PASS, 28 groups (record included) |
 
 Closed in route-7: setup and hold at every corner and mode of both levels, the port window, slew
 and capacitance, the unit's static drop (VSS fell from 1.034 % to 0.675 % once the spine's branch
