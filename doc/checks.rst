@@ -36,10 +36,11 @@ dependencies, so each one judges the files that are there.
      - ``CHECK_DATABASE``
    * - ``check-clocks``
      - ``scripts/check_clocks.tcl``
-     - Insertion delay of core_clk and aclk, skew among the port registers, slew on the clock
-       tree
+     - Insertion delay of core_clk and aclk, spread of every register and of the port registers,
+       lead of the SRAMs, registers that the ECO clocks later, slew on the clock tree
      - ``CHECK_DATABASE``, the SPEF of each corner under ``CHECK_VIEWS``
-       (``build/isc_unit/views/isc_unit_<corner>.spef``), both SDC files
+       (``build/isc_unit/views/isc_unit_<corner>.spef``), both SDC files. It writes the port
+       registers of each corner to ``build/checks/clocks`` (``CHECK_CLOCKS_OUT``).
    * - ``check-liberty``
      - ``scripts/check_liberty.tcl``
      - Setup, hold and clock-to-output of every port, view against routed
@@ -78,6 +79,9 @@ Limits
      - 420 ps
      - ``check_clocks.tcl``
    * - Skew among the port registers of one clock
+     - 80 ps
+     - ``check_clocks.tcl``
+   * - Skew among all registers of one clock (SRAMs aside)
      - 80 ps
      - ``check_clocks.tcl``
    * - Slew at a register, gate or SRAM clock pin, at TT
@@ -190,8 +194,8 @@ replace the two bars, for a test.
 OpenDB aborts the whole process on a file that is not a database, so the script reads the
 database in a child process and fails with the signal that stopped it.
 
-Clock insertion delay and port skew
------------------------------------
+Clock insertion delay and skew
+------------------------------
 
 ``check_clocks.tcl`` runs one OpenROAD session for each corner (SS, TT, FF) and mode (func,
 shift), since a session with several corners mixes the generated aclk's latency between them.
@@ -207,16 +211,62 @@ have no clock.
 - The slew is read at every pin of every clock net: the clock pins of registers, clock gates and
   SRAMs, and the pins of the buffers and gates between them. The clock pins are held to 60 ps at
   TT. The other pins are reported at each corner, with the worst of each kind.
-- Insertion delay is the late arrival of the rising edge at each register, from the
-  ``core_clk`` pin. The latest register of each domain is held to its limit.
-- Port registers are those that ``get_fanout`` and ``get_fanin`` find directly behind the
-  chain, link, nonzero-stream, AXI4-Lite, ``aclk_phase`` and ``east_end`` pins, under the mode's
-  case analysis. Resets and scan pins are left out, since they carry no transfer with a neighbor.
-  Their skew is the spread of their nominal latency (midway between early and late) within one
-  domain.
+- Insertion delay is the late arrival of the rising edge at each clock pin, registers and SRAMs,
+  from the ``core_clk`` pin. The latest pin of each domain is held to its limit.
+- Every other figure uses the nominal latency, midway between early and late, as the sign-off's
+  port budgets do. The register mean is the mean over every register of the domain, SRAMs aside,
+  which is the sign-off's mean clock arrival.
+- The spread of all registers (SRAMs aside) is held to the specification's skew target of 80 ps.
+  The target is stated in the specification, so the check fails where it is not met.
+- Port registers are found as the sign-off finds them. Every register with a timed path from an
+  input other than ``core_clk``, ``core_rst_n`` and ``aresetn``, or to an output, under the
+  functional SDC counts. The resets reach only the first stage of their synchronizers, through
+  exceptions. The functional SDC times ``scan_in`` and ``scan_out``, so the first and last
+  register of every chain counts. The shift session of a corner takes the list that the func
+  session wrote, because in shift mode ``scan_en`` times a path to every register. Their spread
+  is held to 80 ps.
+
+The deliberate offsets are reported beside these figures, so that the port-register spread is
+not read as the whole tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Found by
+     - Reported
+   * - SRAM clock pins
+     - Instances of ``fakeram_256x128``. Every SRAM must have a timed clock pin.
+     - Latency range, and lead on the register mean
+   * - Registers clocked later by the ECO
+     - Clock pin on the output net of a delay stage ``eco_skew<n>`` of ``flow/eco.tcl``. Every
+       stage must clock a register or the next stage.
+     - Count, latency range, and delay after the register mean
+   * - Registers without the ECO's
+     - All registers less the group above
+     - Low, high, mean and spread, the balance of the tree itself
+
+The script ends with three tables, one line per corner, mode and clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Columns
+   * - Insertion and port skew
+     - Clock pins, insertion delay, port registers, port-register skew
+   * - Spread
+     - All registers (count, low, high, mean, spread), registers without the ECO's (the same)
+   * - Offsets
+     - Port registers (low, high, skew), SRAMs (count, lead), ECO's registers (count, delay
+       after the mean)
 
 A missing SPEF fails the corner. The session then estimates parasitics from placement, so that
-you still see the figures.
+you still see the figures. A session that stops, a clock without a result line, and a figure
+that is missing or is not a number also fail the check.
+
+For a test, ``CHECK_CLOCKS_TREE_SKEW_PS`` replaces the 80 ps target of the all-register spread,
+and ``CHECK_CLOCKS_CORNERS`` and ``CHECK_CLOCKS_MODES`` shorten the run (``"TT"``, ``"func"``).
 
 Liberty views
 -------------
@@ -285,6 +335,20 @@ Checks on bad inputs
    * - Liberty views
      - No views under ``build/isc_unit/views``
      - ``no Liberty view build/isc_unit/views/isc_unit_SS.lib``, FAIL
+   * - Skew of all registers
+     - Route-7's ``6_final.odb`` at TT in func, with ``CHECK_CLOCKS_TREE_SKEW_PS=10``
+     - ``aclk skew over all 147 registers 13.3 ps, above the target of 10 ps``, FAIL
+   * - SRAM clock pins, ECO stages
+     - A copy of route-7's ``6_final.odb`` with ``u_sram_e0.u_macro/clk`` cut off and the one
+       register of ``eco_skew3`` moved to the stage's input net
+     - ``8 SRAM clock pins timed for 9 SRAMs`` and ``ECO delay stage eco_skew3 clocks no register
+       and no stage``, FAIL
+   * - Port register list
+     - Route-7's ``6_final.odb`` at TT in shift mode alone
+     - ``no list of port registers`` from the func session, FAIL
+   * - Result lines
+     - A stand-in ``openroad`` on the path that prints ``spread n/a`` and a line with one figure
+     - ``figure spread reads 'n/a'`` and ``no figure`` for every other key, FAIL
 
 The utilization check was also run on the route-1 database after the PDK's fillers of all three
 threshold voltages (714,495 instances) had been placed in it. The figure stayed at 53.26 %.
@@ -362,10 +426,56 @@ by the steps of its ``make signoff``.
      - PASS
    * - Insertion delay and skew
      - core_clk 458.6 ps at SS (at ``engine_final_m[77]``, behind the ECO's delay stages),
-       356.6 ps at TT and 318.8 ps at FF. Port-register skew 36.2, 42.4 and 49.9 ps. The aclk
-       delay is up to 392.1 ps, with 12.7 ps of skew. No clock pin over 60 ps of slew at TT
-       (39.7 ps worst)
+       356.6 ps at TT and 318.8 ps at FF. Port-register skew 36.2, 42.4 and 49.9 ps over 594
+       port registers. Skew over all registers 129.9, 117.6 and 126.6 ps, see below. The aclk
+       delay is up to 392.1 ps, with 12.7 ps of port-register skew and 13.1 ps over all 147
+       registers. No clock pin over 60 ps of slew at TT (39.7 ps worst)
      - FAIL
    * - Liberty views
      - 1,428 figures a corner; the worst difference of each kind reads +0.0 ps at SS, TT and FF
      - PASS
+
+The spread figures of route-7 come from a later run of the present ``check_clocks.tcl`` on the
+same layout and views. Route-7's own run counted 592 port registers of core_clk, since it left out
+the scan pins, against the sign-off's 594. The two it missed are the ends of scan chain 7,
+``u_sram_e3.write_enable`` (behind ``scan_in[7]``) and
+``u_rsum_port.u_east_rx.g_entry[1].entry[113]`` (driving ``scan_out[7]``). The other chains
+begin and end at registers that a functional pin already reaches. The port-register skew did not
+change.
+
+.. list-table:: core_clk latency of route-7, nominal, in ps
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - TT
+     - FF
+   * - All 11,579 registers, low to high (mean)
+     - 298.3 to 428.2 (372.0)
+     - 215.2 to 332.8 (303.6)
+     - 170.9 to 297.5 (268.3)
+   * - Spread of all registers, target 80
+     - 129.9
+     - 117.6
+     - 126.6
+   * - 11,394 registers without the ECO's, spread
+     - 104.0
+     - 116.9
+     - 126.6
+   * - 594 port registers, low to high
+     - 350.6 to 386.8
+     - 277.1 to 319.5
+     - 236.2 to 286.1
+   * - 9 SRAM clock pins, lead on the register mean
+     - 94.4 to 124.4
+     - 67.6 to 109.2
+     - 53.4 to 102.8
+   * - 185 registers behind 64 ECO stages, after the register mean
+     - -19.5 to 56.2
+     - -22.7 to 29.2
+     - -29.4 to 26.3
+
+The earliest register at every corner is ``head_last`` and the latest is ``engine_final_m[77]``
+(SS, TT) or ``beat_data[125]`` (FF). The ECO's registers widen the spread by 25.9 ps at SS and
+by less than 1 ps at TT and FF. Without them the tree itself still spreads 104.0 to 126.6 ps. aclk spreads 13.1 to 14.1 ps over
+its 147 registers and has no SRAM and no ECO register.

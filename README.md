@@ -48,6 +48,7 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | SLVT share | ≤ 32 % of cells | 2.17 % | route-7, `check_vt.py` |
 | Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 458.6 ps at SS (356.6 at TT, 318.8 at FF), aclk 392.1 ps | route-7, `check_clocks.tcl` |
 | Port register skew | ≤ 80 ps | core_clk 36.2 ps at SS, 42.4 ps at TT, 49.9 ps at FF; aclk 12.7 ps | route-7, `check_clocks.tcl` |
+| Clock skew, all registers | ≤ 80 ps | core_clk 129.9 ps at SS, 117.6 ps at TT, 126.6 ps at FF (104.0 ps at SS without the ECO's 185 later registers); aclk 14.1 ps | route-7, `check_clocks.tcl` |
 | Clock-pin slew | ≤ 60 ps at TT | 39.7 ps, no pin over | route-7, `check_clocks.tcl` |
 | Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | unit 0.854 % on VDD, 0.675 % on VSS; pair 1.58 % on VDD, 1.22 % on VSS | route-7, `signoff` |
 | Power | | 93.1 mW on the workload (clock 9.7 mW), SRAMs estimated | route-7, `signoff` |
