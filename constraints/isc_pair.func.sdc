@@ -23,20 +23,39 @@ proc required_pins {patterns} {
 set early_derate 0.95
 set late_derate 1.05
 
-# Find when core_clk reaches a unit's registers inside its model, as the early and late latency
-# The unit's views note its registers' mean arrival after its clock pin beside each model, and the unit's own
-# port budgets count from that arrival. The figure is fixed when the SDC is read, so a session that times paths
-# must read the parasitics first. Without them the clock wire's delay is missing (about 22 ps at SS), which a
-# structural session such as the crossing check does not mind, so it only gets a note.
-# The note is underated, and the unit's tree takes the derates like every other cell and wire, so the early
-# latency takes the early derate and the late one the late derate. Without them the models put the budgets'
-# reference about 14 ps late for hold at FF, where flat timing put it (run route-6: bcast_in_valid hold
-# +37.8 ps from the models, +15.7 ps flat).
-proc unit_latency {unit} {
+# Find when core_clk reaches a unit's registers, as the early and late latency
+# With the unit's netlist this is the mean early and late arrival at its registers. With its model it is the
+# arrival at the unit's clock pin plus the mean early and late register arrivals noted beside the model. The notes
+# are underated, and the unit's tree takes the derates like every other cell and wire, so the early note takes the
+# early derate and the late one the late derate. The kit's early and late tables put the two notes about 10 ps
+# apart at FF, so a derated midpoint would put the late reference too early and the early one too late.
+# The figures are fixed when the SDC is read, so a session that times paths must read the parasitics first.
+# Without them the model's clock wire is missing (about 22 ps at SS), which a structural session such as the
+# crossing check does not mind, so it only gets a note.
+proc unit_latency {unit registers} {
   global early_derate late_derate
   if {![[sta::find_clock core_clk] is_propagated]} {
     return {0.0 0.0}
   }
+
+  # Average the unit's own registers
+  if {[get_property [get_cells $unit] is_hierarchical]} {
+    set early 0.0
+    set late 0.0
+    set count 0
+    foreach pin [dict keys $registers] {
+      if {![string match $unit/* [get_full_name $pin]]} continue
+      set early [expr {$early + [get_property $pin arrival_min_rise]}]
+      set late [expr {$late + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    if {!$count} {
+      error "SDC: no register of $unit on core_clk"
+    }
+    return [list [expr {$early / $count}] [expr {$late / $count}]]
+  }
+
+  # Read the note beside the model
   set pin [required_pins $unit/core_clk]
   set driver [get_pins -quiet -of_objects [$pin net] -filter "direction == output"]
   sta::redirect_string_begin
@@ -53,11 +72,12 @@ proc unit_latency {unit} {
   set source [open $note]
   set text [read $source]
   close $source
-  if {![regexp -line {^core_clk ([-0-9.]+)$} $text -> insertion]} {
-    error "SDC: no core_clk line in $note"
+  if {![regexp -line {^core_clk early ([-0-9.]+)$} $text -> early_insertion] \
+    || ![regexp -line {^core_clk late ([-0-9.]+)$} $text -> late_insertion]} {
+    error "SDC: no early and late core_clk lines in $note"
   }
-  set early [expr {[get_property $pin arrival_min_rise] + $early_derate * $insertion}]
-  set late [expr {[get_property $pin arrival_max_rise] + $late_derate * $insertion}]
+  set early [expr {[get_property $pin arrival_min_rise] + $early_derate * $early_insertion}]
+  set late [expr {[get_property $pin arrival_max_rise] + $late_derate * $late_insertion}]
   return [list $early $late]
 }
 
@@ -83,24 +103,30 @@ set_load 10 [required_ports {u?_nz_ready u?_axi_*ready u?_axi_bvalid u?_axi_bres
 
 # Clocks at the units' registers
 # The port budgets count from the registers of the unit behind each port, which its neighbour in the row and the
-# chip see at the same time. With the units' netlists at_mean_arrival finds those registers. With their models it
-# finds none, so a virtual copy of core_clk for each unit carries that unit's latency instead, and each budget
+# chip see at the same time. A virtual copy of core_clk for each unit carries that unit's latency, and each budget
 # keeps the unit's own figure. West ports count from the west unit and east ports from the east unit.
-set west [at_mean_arrival core_clk]
-set east $west
-set register [lindex $west 3]
-if {$register eq "" || [[[$register instance] cell] name] eq "isc_unit"} {
-  lassign [unit_latency u_unit0] west_early west_late
-  lassign [unit_latency u_unit1] east_early east_late
-  create_clock -name core_clk_west -period 937
-  create_clock -name core_clk_east -period 937
-  set_clock_latency -min $west_early [get_clocks core_clk_west]
-  set_clock_latency -max $west_late [get_clocks core_clk_west]
-  set_clock_latency -min $east_early [get_clocks core_clk_east]
-  set_clock_latency -max $east_late [get_clocks core_clk_east]
-  set west [list -clock core_clk_west]
-  set east [list -clock core_clk_east]
+# The units' netlists get the same virtual clocks, not at_mean_arrival, because OpenSTA reads a reference pin on
+# the side of the check at both ends of a port (early for hold, late for setup) and a clock's latency on the
+# opposite side at a capture. With the reference pin the flat netlists read every output 30 to 46 ps better than
+# the models (run route-7: rsum_out_data[65] hold at FF +42.4 ps flat, +9.8 ps from the models).
+if {[get_property [get_cells u_unit0] is_hierarchical]} {
+  # Define each unit's divided clock, as the unit's constraints do, so that its registers stay out of the mean
+  foreach unit {u_unit0 u_unit1} {
+    create_generated_clock -name aclk_$unit -source [get_ports core_clk] -edges {1 2 5} \
+      [required_pins $unit/u_clock_divider.u_aclk_gate/GCLK]
+  }
 }
+lassign [::clock_arrival::measure core_clk] name registers means
+lassign [unit_latency u_unit0 $registers] west_early west_late
+lassign [unit_latency u_unit1 $registers] east_early east_late
+create_clock -name core_clk_west -period 937
+create_clock -name core_clk_east -period 937
+set_clock_latency -min $west_early [get_clocks core_clk_west]
+set_clock_latency -max $west_late [get_clocks core_clk_west]
+set_clock_latency -min $east_early [get_clocks core_clk_east]
+set_clock_latency -max $east_late [get_clocks core_clk_east]
+set west [list -clock core_clk_west]
+set east [list -clock core_clk_east]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

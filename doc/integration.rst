@@ -91,6 +91,12 @@ The model's clock-tree paths span every clock pin inside, from the SRAMs, which 
 100 ps ahead of their registers, to the latest register. Balance your clock tree against the
 port registers' mean arrival, not against the model's extremes.
 
+The note beside each model (``isc_unit_SS.clock`` and so on) gives the registers' mean arrival
+after the pin, without derates, on its first line, and their mean early and late arrivals on the
+next two. If you stand for the macro's registers with a virtual clock, take its early latency from
+the early line and its late latency from the late line, each under your own derate. The kit's
+early and late tables put them 9.6 ps apart at FF and 14.7 ps at SS (route-7).
+
 Neighbors must see matched clock latency. Skew between the ``core_clk`` pins of two abutted
 instances adds directly to one side of the link and takes from the other. In the pair, both pins
 are driven from one buffer midway between them, and the flat timing of the link leaves 43.5 ps of
@@ -335,4 +341,7 @@ These items of the pending list in ``signoff/pending`` change what the chip sees
      - Every pair path closes from the models and flat. The worst port hold is the output
        ``rsum_out_data[65]`` in the models (+9.8 ps at FF, +42.4 ps flat) and the input
        ``bcast_in_data[28]`` flat (+16.7 ps at FF, +20.9 ps from the models)
-     - None, since both views close with margin
+     - If you stand for the macro's registers with a virtual clock, take the early and late
+       lines of the latency note, not a derated midpoint. A ``-reference_pin`` reads an
+       output's hold better than such a clock, by the registers' spread between early and late
+       arrival (38.2 ps at FF)

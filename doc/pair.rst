@@ -241,10 +241,9 @@ a multicycle path of two for setup and one for hold, stated by direction (``-end
 unit answers only OKAY or SLVERR and its model has no arc on that pin.
 
 Port budgets are those of the unit, apart from the chain and link ports (below), and count from the mean clock arrival at the registers of the
-unit behind the port, which the neighbouring unit in the row and the chip see at the same time. In
-the flat timing the registers are visible and ``at_mean_arrival`` finds them. With the units as
-Liberty models the pair has no register of its own, so the SDC defines a virtual copy of
-``core_clk`` for each unit, whose latency is that unit's once the clock is propagated:
+unit behind the port, which the neighbouring unit in the row and the chip see at the same time. The
+SDC defines a virtual copy of ``core_clk`` for each unit, whose early and late latency is that
+unit's once the clock is propagated:
 
 .. list-table::
    :header-rows: 1
@@ -254,32 +253,42 @@ Liberty models the pair has no register of its own, so the SDC defines a virtual
      - Latency
    * - ``core_clk_west``
      - west chain and link ports, ``aclk_phase``, ``u0_*``
-     - arrival at ``u_unit0/core_clk`` plus the unit's mean register arrival
+     - that of ``u_unit0``'s registers
    * - ``core_clk_east``
      - east chain and link ports, ``east_end``, ``u1_*``
-     - arrival at ``u_unit1/core_clk`` plus the unit's mean register arrival
+     - that of ``u_unit1``'s registers
 
-The unit's views note its registers' mean arrival after the clock pin beside each model
-(``isc_unit_SS.clock`` and so on, midway between early and late, without derates). The SDC
-takes 0.95 of it into the early latency and 1.05 into the late one, since the pair's derates act on
-the unit's tree like on any other cell and wire. The unit's own budgets count from that arrival and the model's clock tree paths span every clock pin
-from the SRAMs, which lead by up to 100 ps, to the latest register. Route-4's pair took the
-midpoint of those paths instead, 42 ps ahead of the mean at SS with route-4's views (345.5 ps against 388.0 ps), so the models showed the
-outputs worst and the flat netlists the inputs. The latency is fixed when the SDC is read, so a
-session that times paths must read or estimate the parasitics first. Each model's input setup and
-hold arcs include the unit's own derates (see the integration notes), which a derate in the pair's
-SDC does not reach inside a model; with underated arcs, route-4's models put ``rsum_in_data[70]``
-at +64.6 ps of setup at SS and the flat netlists at +9.9 ps. With the note underated, route-6's
-views put ``bcast_in_valid`` at +37.8 ps of hold at FF from the models and +15.7 ps flat; with
-the derated latency the models read +24.0 ps (the same views, timed again by the flat timing
-script). The output ports then read worse from the models than flat: ``rsum_out_data[65]`` at
-+10.7 ps of hold at FF against +45.5 ps, and +225.6 ps of setup against +264.6 ps. Flat timing
-counts these budgets from one register of the pair, which shares part of its clock path with the
-launching registers and so gets part of the derates back as reconvergence pessimism; a
-neighbouring unit on its own branch would not. That cause was not traced further, and the models
-are the pessimistic side. Where the clock wire has
-none, the SDC prints a note and leaves the wire out, which the structural crossing check, reading
-it without parasitics, does not mind.
+With the units' netlists, as in the flat timing, the latency is the mean early and late arrival at
+the unit's own registers (aclk's left out). With the units as Liberty models it is the arrival at
+the unit's clock pin plus the registers' mean early and late arrival after that pin, which the
+unit's views note beside each model (``isc_unit_SS.clock`` and so on, without derates, with the
+midpoint on the first line). The SDC takes 0.95 of the early note and 1.05 of the late one, since
+the pair's derates act on the unit's tree like on any other cell and wire. The latency is fixed
+when the SDC is read, so a session that times paths must read or estimate the parasitics first.
+Where the model's clock wire has none, the SDC prints a note and leaves the wire out, which the
+structural crossing check, reading it without parasitics, does not mind.
+
+Both views use the virtual clocks because a reference pin and a clock latency are read on
+different sides. OpenSTA reads the arrival at a ``-reference_pin`` on the side of the check at
+both ends of a port, early for hold and late for setup. A clock's latency is read on that side at
+a launch, and on the other side at a capture, so an output's hold counts from the late latency and
+its setup from the early one. Route-7's flat timing counted from one register through
+``at_mean_arrival`` and the models from the virtual clocks. The inputs agreed, and every output
+read 33 to 46 ps better flat: ``rsum_out_data[65]`` had +42.4 ps of hold at FF flat against
++9.8 ps from the models. The reference register's spread between early and late arrival was
+38.2 ps of that, and the derated midpoint in the note took 5.0 ps back, since it put the late
+latency that early (and the early one 4.5 ps late) at FF. The early and late notes replace that
+midpoint. The clock wire into each unit, which the flat netlists lack, shifts both ends of a path
+alike. With both changes, route-7's netlists and its FF and SS views, written again with the
+notes, give ``rsum_out_data[65]`` +4.8 ps of hold at FF from the models and +3.4 ps flat, and
+``bcast_in_data[28]`` +16.3 and +16.6 ps.
+
+Each model's input setup and hold arcs include the unit's own derates (see the integration notes),
+which a derate in the pair's SDC does not reach inside a model. With underated arcs, route-4's
+models put ``rsum_in_data[70]`` at +64.6 ps of setup at SS and the flat netlists at +9.9 ps. The
+model's clock tree paths span every clock pin from the SRAMs, which lead by up to 100 ps, to the
+latest register, so the latency is taken from the note and not from those paths (route-4 took
+their midpoint, 42 ps ahead of the mean at SS).
 
 The chain and link ports leave the neighbour 580 ps, not the unit's 607 ps, in both directions. A
 port passes the pair's own port buffer and the wire across the margin as well as the unit's (19 ps
@@ -348,7 +357,9 @@ its sign-off and the flat timing of both units' final netlists with their SPEF.
    * - Power on the workload
      - 187.3 mW, each unit at the 93.6 mW that the configuration states
 
-The flat timing script still fails on one comparison. The models' worst port hold path is the
-output ``rsum_out_data[65]`` (+9.8 ps at FF, +42.4 ps flat), and the flat run's are inputs
-(``bcast_in_data[28]``, +16.7 ps at FF, +20.9 ps from the models). The item stays in the pending
-list.
+Route-7's flat timing script failed on one comparison. The models' worst port hold path was the
+output ``rsum_out_data[65]`` (+9.8 ps at FF, +42.4 ps flat), and the flat run's were inputs
+(``bcast_in_data[28]``, +16.7 ps at FF, +20.9 ps from the models). The cause was the reference
+of the output budgets (see Constraints). Route-7's views written again with the early and late
+notes, and timed with the changed constraints, pass the script. The item stays in the pending
+list until a full run passes.

@@ -288,13 +288,24 @@ if {$corner ne $view} {
 
   # Note the registers' mean clock arrival beside the model
   # The unit's port budgets count from that arrival. A top that times the unit from its model finds none of the
-  # unit's registers, so it reads the figure from here (ps after the clock pin, midway between early and late).
+  # unit's registers, so it reads the figures from here (ps after the clock pin): the midpoint, and the mean early
+  # and late arrivals. The kit's early and late tables lie some 10 ps apart at the registers, so a top that derates
+  # the midpoint alone puts the late reference too early and the early one too late.
   lassign [::clock_arrival::measure core_clk] name pins means
   if {[dict size $means] != 1} {
     error "views: no mean arrival of core_clk at the registers"
   }
+  set early 0.0
+  set late 0.0
+  foreach pin [dict keys $pins] {
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  }
+  set count [dict size $pins]
   set note [open $views/isc_unit_$view.clock w]
   puts $note [format "core_clk %.2f" [expr {[lindex [dict values $means] 0] * 1e12}]]
+  puts $note [format "core_clk early %.2f" [expr {$early / $count}]]
+  puts $note [format "core_clk late %.2f" [expr {$late / $count}]]
   close $note
 
   # Measure the clock-to-output of every output at its SDC load

@@ -166,12 +166,9 @@ proc time_view {view corner} {
   set ::clock_tree_built 1
   read_sdc constraints/isc_pair.func.sdc
 
-  # Give the flat units their divided clocks and the SRAM's typical-only derate, as the unit's constraints do
+  # Give the flat units the SRAM's typical-only derate, as the unit's constraints do
+  # The pair's constraints define the units' divided clocks.
   if {$view eq "flat"} {
-    foreach unit {u_unit0 u_unit1} {
-      create_generated_clock -name aclk_$unit -source [get_ports core_clk] -edges {1 2 5} \
-        [get_pins $unit/u_clock_divider.u_aclk_gate/GCLK]
-    }
     set_propagated_clock [all_clocks]
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]

@@ -50,6 +50,15 @@ write_timing_model -library_name isc_unit_$corner $standin/isc_unit_$corner.lib
 # Note the registers' mean clock arrival beside the model
 source /opt/signoff/sdc.tcl
 lassign [::clock_arrival::measure core_clk] name pins means
+set early 0.0
+set late 0.0
+foreach pin [dict keys $pins] {
+  set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  set late [expr {$late + [get_property $pin arrival_max_rise]}]
+}
+set count [dict size $pins]
 set note [open $standin/isc_unit_$corner.clock w]
 puts $note [format "core_clk %.2f" [expr {[lindex [dict values $means] 0] * 1e12}]]
+puts $note [format "core_clk early %.2f" [expr {$early / $count}]]
+puts $note [format "core_clk late %.2f" [expr {$late / $count}]]
 close $note

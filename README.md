@@ -20,6 +20,8 @@ and the pair's ports at SS and FF. Two of the project's own checks stay open, ea
 `signoff/pending` with its figure and cause: the insertion delay (458.6 ps at SS against 350 ps,
 after three recorded attempts), and the flat timing script's comparison, in which the models and
 the flat netlists rank the pair's port hold paths differently although every slack is positive.
+Its cause, the reference of the output budgets, is traced and changed, and route-7's views written
+again with the change pass the script. A full run has not yet confirmed it.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
