@@ -230,6 +230,25 @@ reading of the plan.
        reports the port registers' spread at FF. Not made: a failing port-window check in the
        ECO, which is left to sign-off.
      - ``signoff`` clocks, electrical and slack on run route-7
+   * - R25
+     - The tree of run cts-4 (spine on M7 estimates, BUFx16f spine, no branch at node 3, ICGx5
+       gates, root buffers beside their taps and gates taken out, spine nets held to M6 and M7 in
+       global routing). Its first
+       form balanced only to the latest register tap, so the gated trees of the port registers
+       stayed 20 to 30 ps behind it, and the port registers reached 46.9 ps off their mean at
+       CTS. Global routing read every net with a ``CLK`` pin as a leaf, gate clock pins
+       included, so the gate branches were routed as signals. Leaf nets are estimated on M7 but
+       route mostly on M2 and M3 (36.5 ohm/um against 12.5), which under-reads leaf delay by 5
+       to 15 ps. The ECO's insertion bound reads the late arrival, which leaves about 26 ps on
+       the midway latency rather than 10. A gate branch without gate taps gained under 6 ps.
+     - serious
+     - The target sits 15 ps inside the latest tap or gate. Gate clock pins no longer make a
+       leaf. The gate taps stay. The ECO's bound keeps the late arrival, as the insertion check
+       reads it, and says so. The layer hold on the spine was dropped after its trial (49 extra
+       global-routing passes). Not made: balancing on global-route parasitics, so the leaf
+       estimate stays low and the routed run shows by how much.
+     - ``check_clocks.tcl`` insertion and skew, ``report_spine`` at CTS, global route and
+       detailed route, and ``signoff`` port skew on run route-8
 
 Rows R16 to R20 come from a reading of the clock-gate divider and the designed clock tree, made
 before their first layout run. Rows R21 and R22 come from a reading of the reworked tree stage
@@ -237,6 +256,8 @@ against the requirements, made on a trial of it on route-4's placement while rou
 R23 comes from a reading of the ECO's later-clock step, without a database, before route-6's
 ECO ran, and R24 from a reading of its port-register and slew steps against the requirements and
 the sign-off's port rules, after a trial of them on route-6's database and before route-7's ECO.
+Row R25 comes from a reading of the tree of run cts-4 against the requirements, on the logs of its
+trials on route-7's placement, before route-8.
 
 Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
 330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).

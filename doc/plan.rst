@@ -320,12 +320,12 @@ and its test enable is ``scan_en``.
 Clock tree
 ~~~~~~~~~~
 
-The tree is written in ``flow/cts.tcl`` and follows the floorplan's bands. A spine of BUFx24
+The tree is written in ``flow/cts.tcl`` and follows the floorplan's bands. A spine of BUFx16f
 buffers runs from the pin down the middle of the strip, over E1 and E2, to the foot of the
 datapath. Its nodes stand at the pin, at the foot of the north band, in the middle of the
-datapath and at its foot. Each node below the pin drives only the next node, one branch buffer
-beside it, and the gate and SRAM taps of its band, so that the edge reaches the far end without
-the load of the bands on the way.
+datapath and at its foot. Nodes 1 and 2 each drive the next node, one branch buffer beside them
+and their SRAM taps, so that the edge reaches the far end without the load of the bands' wires.
+Node 3 ends the spine and drives its taps itself.
 
 .. list-table::
    :header-rows: 1
@@ -334,41 +334,40 @@ the load of the bands on the way.
      - Fed from
      - Drives
    * - Register taps (ten)
-     - The branch buffer at the band's node
+     - The branch buffer at the band's node, or node 3 for the accumulator shelf
      - The tree builder's leaf tree over one band or half band (north, weight shelf channels,
        upper and lower datapath, accumulator shelf channels, west and east)
    * - Gate taps (one for each group of gates at most 40 um across)
-     - The gate branch buffer beside the band's spine node, a branch buffer ahead of the registers
+     - The gate branch buffer beside the band's spine node, on the node's input net
      - The clock pins of the group's clock gates, the aclk gate among them
    * - SRAM taps (one a shelf half, and W)
      - The spine node
      - The SRAM clock pins, and nothing else
 
-The tree builder builds the leaf trees under the register taps and under every clock gate, with
-leaves of at most 24 registers within 50 um. It also moves each clock gate to the middle of its
-registers, and clones some, up to 250 um from where placement put them, so the gate taps are
-built after it, from the gates' new places. Its H-tree hands a few far registers to a leaf up to
-165 um away: each register over 20 um from its leaf moves to a nearer leaf of the same tree, and a
-group still over 30 um away gets a leaf buffer of its own in its middle, fed beside the driver of
-the leaf that had it. A gate clone that drives more than three registers with no leaf buffer is
-upsized from ICGx1. The gate taps of each spine node hang on a gate branch buffer beside the node,
-on the node's input net, so that the node drives only the next node and its band. The branch
-buffer stands four rows above its spine node and the gate branch buffer eight, so that the three
-BUFx24 of a node draw on different ground rails: side by side on one rail at node 2, route-6's
-static drop on VSS reached 1.03 % under them. The script then
-times the tree and delays each early
-register tap and clock gate with buffers in front of its input, until its registers arrive with
-the latest register tap. Each SRAM tap is delayed to lead that arrival by up to 100 ps.
+Every clock gate is an ICGx5, and the tree builder builds the leaf trees under the register taps
+and under every gate, with leaves of at most 24 registers within 50 um. It starts each tree with
+a root buffer at the middle of its sinks, where the tap or gate already stands, and the script
+takes that buffer out, so the tap or gate drives its loads itself. The builder also moves each
+gate to the middle of its registers, and clones some, up to 250 um from where placement put
+them, so the gate taps are built after it, from the gates' new places. Its H-tree hands a few far
+registers to a leaf up to 165 um away: each register over 20 um from its leaf moves to a nearer
+leaf of the same tree, and a group still over 30 um away gets a leaf buffer of its own in its
+middle, fed beside the driver of the leaf that had it. The buffers of a node stand four and eight
+rows apart, so that they draw on different ground rails: three BUFx24 side by side on one rail at
+node 2 dropped VSS by 1.03 % in route-6.
+
+The script then times the tree and delays each early register tap and clock gate with buffers in
+front of its input, until its registers arrive 15 ps inside the latest tap or gate. The gated
+trees end 20 to 30 ps behind the register taps, and port registers sit under both, so this keeps
+the port registers in their window without delaying every register to the latest branch. Each
+SRAM tap is delayed to lead the target by up to 100 ps.
 
 An SRAM that is clocked with its registers needs its 50 ps of hold (typical view, derated 10 %)
 on every address and data pin from hold buffers, and that is where most of the 15,582 hold
 buffers of run route-3 went. On route-3's layout the read paths from the SRAMs had 450 to 560 ps
 of setup slack at SS and 150 to 220 ps of hold slack at FF, and the write paths 390 to 610 ps of
 setup slack. A lead of up to 100 ps at SS (about 70 ps at FF) leaves every read path over 300 ps
-of setup slack, and lets the write data hold without buffers. Read hold then falls to about 40 ps
-where a register tap is padded late (an estimate, on the SRAM's typical view). The
-accumulator shelf sits at the far end of the spine, so its SRAMs lead by as much as their node
-allows.
+of setup slack, and lets the write data hold without buffers.
 
 The tree is balanced at SS and FF together. The spine's delay is mostly wire, which hardly
 changes between corners, while the padding is made of buffers, whose delay falls to about two
@@ -378,8 +377,84 @@ corners. The delay buffers are SLVT like the clock buffers, because LVT ones fal
 After the tree, each scan chain is stitched again, leaf by leaf, so that most scan hops stay on
 one leaf. A chain keeps its flops, its length and its last flop.
 
-The budget at SS with placement parasitics (run cts-3, late arrivals with the 5 % derate) is as
-follows.
+Spine wire and repeaters
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spine is a repeated line. ``scripts/spine_rc.py`` reduces each SLVT buffer of the SS
+Liberty to its input capacitance, a drive resistance (the slope of delay against load at 30 ps
+of input slew) and an intrinsic delay. A span of length l then costs
+t_int + R_d (c l + C_in) + r l C_in + r c l²/2, which is least per micron at
+l_opt = sqrt(2 (t_int + R_d C_in) / (r c)).
+
+Only the vertical layers M5 and M7 can carry the spine. The platform's resistance agrees with
+the extraction rules within 2 %, but its capacitance is an average: the rules give 0.076 fF/um
+for a lone wire and 0.227 (M5) to 0.238 fF/um (M7) between neighbors at minimum spacing. The
+double rule of global routing is taken off before detailed routing, and an even multiple of the
+minimum width is illegal on M5 and M7 (deck rules M5.W.3 and M7.W.3), so the spine is routed at
+default width.
+
+.. list-table:: Pin to node 3 (350 um) at SS, default width
+   :header-rows: 1
+
+   * - Layer (ohm/um, fF/um)
+     - Buffer
+     - l_opt (um)
+     - ps/um
+     - Nodes as built (ps)
+     - Spans up to 90 um (ps)
+     - Dense neighbors, 90 um (ps)
+   * - M5 (19.3, 0.172)
+     - BUFx24
+     - 128
+     - 0.51
+     - 202
+     - 194
+     - 217
+   * - M7 (12.5, 0.147)
+     - BUFx24
+     - 171
+     - 0.38
+     - 151
+     - 155
+     - 187
+   * - M7 (12.5, 0.147)
+     - BUFx16f
+     - 155
+     - 0.36
+     - 139
+     - 139
+     - 173
+   * - M7 (12.5, 0.147)
+     - BUFx12f
+     - 143
+     - 0.35
+     - 134
+     - 132
+     - 168
+
+M7 takes about 60 ps off the M5 spine. The nodes stay where they are, since the weight shelf has
+room for no buffer and a repeater at each of its edges gains under 7 ps. The spine buffers are
+BUFx16f, because a BUFx24 saves 2 to 3 ps of drive on a span of 15 to 20 fF and costs 9 ps more
+of its own delay, while the taps and SRAM taps on a node want more drive than a BUFx12f. Nodes
+44 um apart (run cts-3, trial c3) are a third of l_opt: seven BUFx24 spend 189 ps against 110 ps
+for three, and the shorter spans save only 44 ps of wire resistance, so node 3 came 38 ps later.
+
+The tree is therefore estimated on M7 (``set_wire_rc -clock -layer M7``). Global routing gives
+the clock nets above the leaves double width and spacing on the clock layers, M4 to M7, and the
+rule comes off before detailed routing. Holding the spine, branch and tap nets to M6 and M7 was
+tried (run cts-4, trial g). The global router takes its clock layer range for the whole tree
+whatever the nets' type, and it needed 49 extra passes, dropped the rule on node 3's net, and
+read setup at -195 ps against -32 ps on the clock layers. The spine is therefore left to the
+router, and ``report_spine`` prints the arrival at each spine node and tap at CTS, after global
+routing and after detailed routing, so that you can see how far the routed wire moves them from
+the estimate. The leaf nets route mostly on M2 and M3, at about 36 ohm/um, so the M7 estimate
+reads their delay 5 to 15 ps low.
+
+Budget
+^^^^^^
+
+The budget at SS (run cts-4, trial g, on route-7's placement, placement parasitics, late
+arrivals with the 5 % derate) is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -387,36 +462,83 @@ follows.
    * - Stage
      - Arrival at its output (ps)
    * - Port and spine node 0 at the pin
-     - 39
+     - 35
    * - Spine node 1, foot of the north band (85 um)
-     - 92
+     - 78
    * - Spine node 2, middle of the datapath (176 um)
-     - 226
+     - 147
    * - Spine node 3, foot of the datapath (87 um)
-     - 277
-   * - Branch buffer
-     - 27 to 38 after its node
-   * - Register tap, after padding
-     - 305 to 367 at its input, 19 to 24 more at its output
-   * - Leaf tree under a tap
-     - 60 to 90 after the tap
-   * - Clock gate and its tree
-     - 100 to 150 after the gate's clock pin
-   * - Registers, after balancing (midway between early and late)
-     - 386 to 445, mean 407; groups of a tap or a gate at 379 to 417
-   * - Port registers
-     - 391 to 428, mean 410
+     - 190
+   * - Branch buffer (nodes 1 and 2)
+     - 30 to 35 after its node
+   * - Register tap, with its tree's root buffer taken out
+     - 30 to 35 after its feed
+   * - Leaf tree under a tap, two or three levels
+     - 65 to 90 after the tap
+   * - Gate tap, clock gate and its tree
+     - 38, 35 to 70, and 60 to 90
+   * - Registers after balancing
+     - 283 to 341, mean 315 (188 to 234 at FF)
    * - SRAM clock pins
-     - 308 to 330
+     - 210 to 245
 
-At FF the groups arrive at 266 to 296 ps.
+The plan's aim was every register by about 310 ps, so that the ECO keeps 40 ps of later clock
+under 350 ps. Trial g reaches 283 to 300 ps on the register taps, but the gated trees of the
+broadcast port (``u_bcast_port.u_local_gate``, three levels after the gate for registers across
+the whole width) and the nonzero stream's head end at 335 to 341 ps. Those trees set the
+insertion, and the register taps wait for them to within 15 ps. The ECO may clock no register
+later than 340 ps at SS (late arrival, the insertion check's measure).
 
-The structure holds the port registers within 19 ps of their mean, inside the 40 ps that the
-80 ps skew target and the sign-off window of 46.9 ps (5 % of the period) allow. The latest
-register arrives about 95 ps later than the insertion target of 350 ps. The spine alone takes
-about 280 ps to the foot of a 440 um strip at the estimate of M5 wire (19 ohm/um), and the taps
-and leaf trees take 110 to 170 ps below it. The target is listed as open in the sign-off pending
-list with the figures of the routed run.
+Trials of the tree on route-7's placement
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run cts-4 tried each change on route-7's placed database, through CTS alone unless stated
+(midway latencies at SS, placement parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Latest register tap before padding (ps)
+     - Result
+   * - Route-7
+     - M5 estimate, BUFx24 spine, a branch at every node, ICGx1 gates
+     - 354.7
+     - Insertion 458.6 ps after routing and the ECO
+   * - a
+     - M7 estimate, BUFx16f spine, ICGx5 gates
+     - 289.0
+     - Registers 294 to 352 ps late; 2,125 hold buffers after repair (route-7: 3,082)
+   * - b
+     - a, with node 3 driving its taps
+     - 282.0
+     - Accumulator taps 20 ps earlier
+   * - c
+     - No branch buffers, taps on the nodes
+     - 292.4
+     - Slower: the builder moves each tap to its registers, so the nodes carry the bands' wires
+   * - d
+     - c, taps put back beside the nodes after the builder
+     - 295.8
+     - Slower, port registers spread 58.8 ps
+   * - e
+     - b, with the root buffers beside taps and gates taken out
+     - 265.9
+     - Register taps 16 ps earlier; gated trees 20 to 30 ps behind, port registers 46.9 ps off
+       their mean
+   * - f
+     - e, without gate taps
+     - 265.9
+     - Gated trees under 6 ps earlier, dropped
+   * - g
+     - e, balanced to 15 ps inside the latest tap or gate
+     - 265.9
+     - Registers 283 to 341 ps late, port registers 33.6 ps off their mean; 2,111 hold buffers
+   * - h
+     - g, with BUFx16f leaves and the padding weighted to SS
+     - 269.5
+     - Latest gate 4 ps later, dropped
 
 Timing repair after the tree runs one corner and mode a session: slew and setup at SS, hold at
 FF in ``func`` and then in ``shift``. With both corners loaded, the timer gives the generated

@@ -14,13 +14,16 @@ source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period $clock_period [get_ports core_clk]
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $dont_use_cells $slvt_cells]
 
 # Free the SLVT clock buffers
 # The delay buffers are SLVT too, so that a padded branch scales between SS and FF as the spine does. LVT
-# ones left the padded north taps 40 ps early at FF against the south taps (run cts-3, trial t6).
+# ones left the padded north taps 40 ps early at FF against the south taps (run cts-3, trial t6). The spine
+# repeaters are BUFx16f, since on an M7 span of 85 to 176 um a BUFx24 saves under 3 ps of drive and costs
+# 9 ps more of its own delay. The last node drives its band's taps and is a BUFx24.
+set spine_buffer BUFx16f_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer BUFx16f_ASAP7_75t_SL
 set leaf_buffer BUFx12f_ASAP7_75t_SL
@@ -144,18 +147,21 @@ set nodes {}
 set source $core_net
 foreach y $node_y {
   set x [expr {[llength $nodes] ? $spine_x : $pin_x}]
-  set source [clock_buffer clock_spine_[llength $nodes] $trunk_buffer $source $x $y]
+  set master [expr {[llength $nodes] == 3 ? $trunk_buffer : $spine_buffer}]
+  set source [clock_buffer clock_spine_[llength $nodes] $master $source $x $y]
   lappend nodes $source
 }
 
-# Branch off the spine at each node below the pin
-# A spine buffer drives only the next one, its branch buffer, and the gate and SRAM taps, so the edge
-# reaches the far end of the spine without the load of the bands on the way. The branch buffer stands four
-# rows above the spine buffer, and the gate branch buffer eight, so that the three BUFx24 draw on different
-# ground rails: side by side on one rail at node 2 they dropped VSS by 1.03 % (run route-6, IR check).
+# Branch off the spine at nodes 1 and 2
+# A spine buffer drives only the next one, its branch buffer, the SRAM taps and the gate branch of the next
+# node, so the edge reaches the far end of the spine without the load of the bands on the way. Node 3 ends
+# the spine and drives its taps itself, which took 20 ps off the accumulator's registers (run cts-4, trial
+# b). The branch buffer stands four rows above the spine buffer, and the gate branch
+# buffer eight, so that the buffers of a node draw on different ground rails: three BUFx24 side by side on
+# one rail at node 2 dropped VSS by 1.03 % (run route-6, IR check).
 set rows_apart [expr {4 * 0.27}]
-set branches {}
-foreach node {1 2 3} {
+set branches [dict create 3 [lindex $nodes 3]]
+foreach node {1 2} {
   set net [clock_buffer clock_branch_$node $trunk_buffer [lindex $nodes $node] [expr {$spine_x + 1.0}] \
     [expr {[lindex $node_y $node] + $rows_apart}]]
   dict set branches $node $net
@@ -175,9 +181,8 @@ dict for {band iterms} $register_sinks {
     [node_of $band]]
 }
 
-# Hang the clock gates on gate taps, one a band, straight from the spine
-# A gate's registers lie a gate and a tree behind its clock pin, so the gate sees the clock a branch buffer
-# ahead of the register taps.
+# Hang the clock gates on one gate tap a band while their trees are built
+# The builder moves and clones the gates, so these taps are built again after it.
 set gate_taps {}
 dict for {band iterms} $gate_sinks {
   lassign [centre $iterms] x y
@@ -207,6 +212,15 @@ dict for {shelf iterms} $sram_sinks {
     $iterm connect $net
   }
   dict set sram_taps $shelf $net
+}
+
+# Upsize every clock gate before its tree is built
+# An ICGx1 driving the root buffer of its tree put 100 to 150 ps between the gate's clock pin and its
+# registers (run route-7), which made the gated branches the latest of the tree.
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx[0-9]+_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> flavor]} {
+    $inst swapMaster [$db findMaster ICGx5_$flavor]
+  }
 }
 
 # Build the leaf trees under the register taps and the clock gates
@@ -344,24 +358,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Strengthen each clock gate that drives registers with no leaf buffer
-# A gate clone of the builder drove 11 registers from ICGx1 at 92 ps of slew at TT (run route-4).
-set upsized 0
+# Take out each tree's root buffer where it stands beside the tap or gate that drives it
+# The builder starts every tree with a root buffer at the middle of its sinks, where the tap or the gate
+# already stands, so the pair cost a stage of about 21 ps (run route-7). The tap or gate then drives the
+# root buffer's loads itself, which took 16 ps off the register taps (run cts-4, trial e).
+set roots 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^ICGx1_(ASAP7_75t_.*)$} $master -> flavor]} continue
-  set registers 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      incr registers
-    }
+  if {![string match clkbuf_0_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set driver [$input getFirstOutput]
+  if {$driver eq "NULL" || [distance_um $inst [$driver getInst]] > 10.0} continue
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
   }
-  if {$registers <= 3} continue
-  set size [expr {$registers > 10 ? "x5" : "x3"}]
-  $inst swapMaster [$db findMaster ICG${size}_$flavor]
-  incr upsized
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr roots
 }
-puts "CTS $upsized clock gates upsized"
+puts "CTS $roots root buffers taken out beside their taps and gates"
 
 # Hang the clock gates again where the builder left them
 # The builder moves each clock gate to the middle of its registers, and clones some, up to 250 um from where
@@ -523,19 +540,28 @@ proc report_groups {title} {
 report_worst_slack -max
 set arrivals [report_groups built]
 
-# Measure the delay of one buffer on the earliest register tap, at both corners
+# Set the target 15 ps inside the latest tap or gate
+# The gated trees end 20 to 30 ps behind the register taps (run cts-4, trial e). Port registers sit under
+# both, so the register taps are delayed to within 15 ps of the latest gate, which keeps the port registers
+# inside their window without delaying every register to the latest branch.
+set late_allowance 15.0
 set target_slow 0.0
 set target_fast 0.0
 set earliest ""
 dict for {group time} $arrivals {
-  if {![string match clock_tap_* $group]} continue
+  if {$group eq "" || [string match clock_sram_* $group]} continue
   lassign $time slow fast
   set target_slow [expr {max($target_slow, $slow)}]
   set target_fast [expr {max($target_fast, $fast)}]
-  if {$earliest eq "" || $slow < [lindex [dict get $arrivals $earliest] 0]} {
+  if {[string match clock_tap_* $group] && \
+      ($earliest eq "" || $slow < [lindex [dict get $arrivals $earliest] 0])} {
     set earliest $group
   }
 }
+set target_fast [expr {$target_fast * (1.0 - $late_allowance / $target_slow)}]
+set target_slow [expr {$target_slow - $late_allowance}]
+
+# Measure the delay of one buffer on the earliest register tap, at both corners
 set sram_lead 100.0
 delay_pin [[$block findInst $earliest] findITerm A] 1
 estimate_parasitics -placement
@@ -623,6 +649,7 @@ proc report_arrivals {} {
   }
 }
 report_arrivals
+report_spine cts
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

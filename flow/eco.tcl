@@ -13,6 +13,7 @@ set skew_cell BUFx4f_ASAP7_75t_SL
 set skew_reach 15.0
 set skew_stages 5
 set skew_hold_target 10.0
+set insertion_cap 340.0
 set port_files $build/12_eco_ports.tcl
 set port_target 30.0
 set slew_target 0.9
@@ -668,14 +669,19 @@ if {$step eq "find"} {
       lappend touched [$feed getName] [$output getName]
 
       # Keep each register where its need is met or its slack ends
+      # No register is clocked later than 10 ps inside the insertion target of 350 ps at SS. The bound reads
+      # the late arrival, as the insertion check does, which leaves about 26 ps on the sign-off's midway
+      # latency.
       set next {}
       set kept 0
       set shifts {}
       foreach member $waiting {
         lassign $member name need allow
-        set shift [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - [dict get $arrival $name]}]
+        set late [get_property [get_pins $name/CLK] arrival_max_rise]
+        set shift [expr {$late - [dict get $arrival $name]}]
         lappend shifts $shift
-        if {$shift > $allow || [register_slack [$block findInst $name] output max] < $setup_margin} {
+        if {$shift > $allow || $late > $insertion_cap || \
+            [register_slack [$block findInst $name] output max] < $setup_margin} {
           set clock [[$block findInst $name] findITerm CLK]
           $clock disconnect
           $clock connect $feed

@@ -17,14 +17,19 @@ set_global_routing_layer_adjustment M3 0.35
 file mkdir $build/reports
 
 # Give the clock nets above the leaves double width and spacing
-# Leaf nets keep the default rule, because their pin access on M1 and M2 is tight.
+# Leaf nets keep the default rule, because their pin access on M1 and M2 is tight. A clock gate's clock pin
+# makes no leaf. The spine's nets are left to the clock layers, M4 to M7: held to M6 and M7, the router
+# needed 49 extra passes and dropped the rule on node 3's net, and setup read -195 ps against -32 ps after
+# it (run cts-4, trial g).
 create_ndr -name clock_double -width {*2} -spacing {*2}
 set rule [$block findNonDefaultRule clock_double]
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
   set leaf 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "CLK" || [[$iterm getInst] isBlock])} {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "CLK" && \
+        ![string match ICG* [[$inst getMaster] getName]] || [$inst isBlock])} {
       set leaf 1
       break
     }
@@ -41,6 +46,7 @@ pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/10_congestion.rpt
 estimate_parasitics -global_routing
+report_spine global_route
 report_tns
 report_worst_slack -max
 report_worst_slack -min

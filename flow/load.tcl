@@ -23,12 +23,12 @@ proc read_libraries {{corners {SS FF}}} {
 # Open a checkpoint with its views, constraints and parasitic estimates
 # SLVT cells stay barred until timing repair asks for them.
 proc open_stage {database {mode func} {slvt 0} {corners {SS FF}}} {
-  global platform dont_use_cells slvt_cells signal_layers clock_layers routing_adjustment
+  global platform dont_use_cells slvt_cells signal_layers clock_layers routing_adjustment clock_estimate_layer
   read_db $database
   read_libraries $corners
   read_sdc constraints/isc_unit.$mode.sdc
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $clock_estimate_layer
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $routing_adjustment
   set_dont_use $dont_use_cells
@@ -118,4 +118,19 @@ proc check_macros {} {
     lappend boxes $name $x0 $y0 $x1 $y1
   }
   puts "CHECK [expr {[llength $boxes] / 5}] macros legal"
+}
+
+# Report the late arrival at the output of each spine node and tap
+# The tree is balanced on placement estimates, so each later stage shows how far its wire has moved them.
+proc report_spine {stage} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clock_(spine|branch|gate_branch|tap|sram)_} $name]} {
+      lappend names $name
+    }
+  }
+  foreach name [lsort -dictionary $names] {
+    puts [format "SPINE %s %-36s %6.1f ps" $stage $name [get_property [get_pins $name/Y] arrival_max_rise]]
+  }
 }

@@ -53,6 +53,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/11_route.spef
 read_spef $build/11_route.spef
+report_spine detailed_route
 report_tns
 report_wns
 report_worst_slack -max

@@ -50,6 +50,11 @@ set tap_distance 25
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock wire estimate
+# The routed tree came out 25 to 45 ps faster than its estimate on M5's wire (run route-7), and its
+# trunks route on M4 to M7 under the double rule, so the tree is estimated on M7's wire.
+set clock_estimate_layer M7
 set routing_adjustment 0.25
 
 # Placement

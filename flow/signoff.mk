@@ -24,13 +24,14 @@ signoff:
 	@$(call signoff_step,isc_unit-final,$(MAKE) isc_unit-final)
 	@$(call signoff_step,isc_unit-gds,$(MAKE) isc_unit-gds,isc_unit-final)
 	@$(call signoff_step,isc_unit-views,$(MAKE) isc_unit-views,isc_unit-final)
-	@$(call signoff_step,signoff-isc_unit,signoff run signoff/isc_unit.toml -j $(JOBS) --out build/signoff/isc_unit --record)
 
-	@$(foreach check,$(CHECK_TARGETS),$(call signoff_step,$(check),$(MAKE) $(check));)
-
-	@$(call signoff_step,isc_pair,$(MAKE) isc_pair UNIT_SOURCE=unit,isc_unit-views)
-	@$(call signoff_step,isc_pair-flat,$(MAKE) isc_pair-flat UNIT_SOURCE=unit,isc_pair)
-	@$(call signoff_step,signoff-isc_pair,signoff run signoff/isc_pair.toml -j $(JOBS) --out build/signoff/isc_pair --record)
+# Run the unit's sign-off, the own checks and the pair side by side, since none reads another's results
+	@{ $(call signoff_step,signoff-isc_unit,signoff run signoff/isc_unit.toml -j $(JOBS) --out build/signoff/isc_unit --record); } & \
+	{ $(foreach check,$(CHECK_TARGETS),$(call signoff_step,$(check),$(MAKE) $(check));) } & \
+	{ $(call signoff_step,isc_pair,$(MAKE) isc_pair UNIT_SOURCE=unit,isc_unit-views); \
+	  $(call signoff_step,isc_pair-flat,$(MAKE) isc_pair-flat UNIT_SOURCE=unit,isc_pair); \
+	  $(call signoff_step,signoff-isc_pair,signoff run signoff/isc_pair.toml -j $(JOBS) --out build/signoff/isc_pair --record); } & \
+	wait
 
 # Tabulate the steps
 # A sign-off run passes only on SIGNOFF PASS, since OPEN also exits 0. A step with no status never ran.

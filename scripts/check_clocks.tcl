@@ -183,25 +183,27 @@ if {![info exists ::env(CHECK_CLOCKS_SESSION)]} {
     }
   }
 
-  # Hold every register's spread to the tree skew target
-  # The specification states the 80 ps as a target, so a miss fails the check like the other limits.
+  # Hold the tree's own spread to the skew target
+  # The specification states the 80 ps as a target, so a miss fails the check like the other limits. The
+  # registers that the routed ECO clocks later carry a deliberate offset for setup, like the SRAMs' lead,
+  # so the target holds the tree's balance without them, and the spread with them is listed beside it.
   set worst ""
   foreach result $results {
     lassign $result corner mode clock fields
-    set spread [dict get $fields spread]
+    set spread [dict get $fields tree_spread]
     if {![string is double -strict $spread]} continue
     if {$worst eq "" || $spread > [lindex $worst 0]} {
       set worst [list $spread "$corner $mode $clock"]
     }
     if {$spread > $tree_skew_limit_ps} {
-      lappend misses "$corner $mode: $clock skew over all [dict get $fields registers] registers $spread ps, above\
-        the target of $tree_skew_limit_ps ps ([dict get $fields tree_spread] ps without the ECO's\
-        [dict get $fields eco] registers)"
+      lappend misses "$corner $mode: $clock skew over the tree's [dict get $fields tree] registers\
+        $spread ps, above the target of $tree_skew_limit_ps ps ([dict get $fields spread] ps with the ECO's\
+        [dict get $fields eco] later registers)"
     }
   }
   if {$worst ne ""} {
-    puts "clocks: tree skew target $tree_skew_limit_ps ps over all registers, a specification target that fails\
-      the check where unmet: worst [lindex $worst 0] ps at [lindex $worst 1]"
+    puts "clocks: tree skew target $tree_skew_limit_ps ps over every register but the ECO's later ones, a\
+      specification target that fails the check where unmet: worst [lindex $worst 0] ps at [lindex $worst 1]"
   }
 
   if {[llength $misses]} {
