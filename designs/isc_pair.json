@@ -76,7 +76,8 @@
       "+test=pair_middle",
       "+test=pair_window",
       "+test=pair_clear",
-      "+test=pair_abort"
+      "+test=pair_abort",
+      "+test=pair_final"
     ],
     "timescale": "1ns/1ps"
   },

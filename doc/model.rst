@@ -84,7 +84,7 @@ code 1. It takes about two seconds.
 
 With ``--inject-fault`` the model adds 1 to entry 0 of M after the round 4 fold. The check then
 fails round 5 of the sumcheck, the multilinear value of M'(0), and the west beats and final
-values of all eight cases (18 failures), and ends with ``MODEL FAIL``. A case file with one
+values of all nine cases (20 failures), and ends with ``MODEL FAIL``. A case file with one
 altered west beat fails its replay and its sumcheck identities in the same way. Use
 ``--cases DIR`` to check another case folder.
 
@@ -101,8 +101,19 @@ the generator and run the self-check afterwards.
 
 Random values are drawn uniformly from [0, p), except that one value in sixteen is taken from the
 corners 0, 1, 2, 2^30 − 1, 2^30, 2^30 + 1, p − 2 and p − 1. No value is ever p. In the basic,
-east_end, workload and pair cases the weights are a true eq(rx, row) table for a random rx, with
-bit k of the row paired with rx_k. The other cases use random weights.
+east_end, workload, carry and pair cases the weights are a true eq(rx, row) table for a random rx,
+with bit k of the row paired with rx_k. The other cases use random weights.
+
+The challenges of the carry case are not drawn but solved. Before each fold the generator runs the
+model up to that round and takes the first pair whose low entry T(2k) has no zero component, in M
+for odd rounds and in Z for even rounds (Z is base field until the first fold). It picks a product
+for each component, so that T(2k) plus the product either reaches exactly p, which wraps on the
+propagate signals alone, or reaches 2^31 + 2^n − 1, so that the end-around carry runs through bits
+0 to n − 1. The lengths n rotate through 30, 17, 24, 20, 16, 8, 29 and 12 over the rounds and
+components. A length that the low entry can't reach, because the entry is at most 2^n, falls back
+to a sum of p.
+r_j is then that product divided by T(2k + 1) − T(2k), and the generator checks the product
+before it writes the case.
 
 Case format
 -----------
@@ -224,6 +235,13 @@ Cases
      - 2
      - Throughput. Tag A columns change bank or repeat the previous column (one in eight repeats),
        tag B columns are uniformly random
+   * - ``carry``
+     - 1
+     - 0
+     - 90 / 88 / 122
+     - 2
+     - Long carries. In every round one fold sum per component wraps past p with a carry through
+       8 to 30 bits, or sums to exactly p
    * - ``pair_basic``
      - 0
      - 0, 1
@@ -231,5 +249,5 @@ Cases
      - 2 each
      - Two-instance row
 
-The case folder is about 580 kB. The workload case is the largest at about 200 kB, of which its
+The case folder is about 630 kB. The workload case is the largest at about 200 kB, of which its
 9,812 stream beats take 167 kB.

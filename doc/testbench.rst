@@ -137,11 +137,13 @@ measured on the RTL with Verilator 5.046.
      - 23,929
      - 0.17
    * - ``conflict``
-     - conflict
+     - conflict, carry
      - Runs of one column, repeats at distance 1 to 8, one-bank runs and dense column 0, with
-       the stream never idle
-     - 31,159
-     - 0.24
+       the stream never idle. Then the carry case, whose challenges make one fold sum of every
+       round wrap past p with a carry through 8 to 30 bits, or sum to exactly p, in each of its
+       four components
+     - 60,829
+     - 0.57
    * - ``tags``
      - skip_b, start_c
      - skip_b stopped by the START of start_c right after challenge 3, start_c whole, then skip_b
@@ -195,9 +197,10 @@ measured on the RTL with Verilator 5.046.
      - 25,577
      - 0.19
 
-The pair testbench has six runs. The last four reach unit logic that the first two leave idle and in which mutants
-of the pair had survived (the sequencer's accept, the broadcast receiver's oldest select, the
-sender's credit count, the divider tick, a receiver clock gate's enable).
+The pair testbench has seven runs. ``pair_middle`` to ``pair_abort`` reach unit logic that the
+first two leave idle and in which mutants of the pair had survived (the sequencer's accept, the
+broadcast receiver's oldest select, the sender's credit count, the divider tick, a receiver clock
+gate's enable). ``pair_final`` times the final values against STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +245,31 @@ sender's credit count, the divider tick, a receiver clock gate's enable).
        WITNESS_COUNT may appear in ERROR, from beats left in the input buffer
      - 31,011
      - 0.37
+   * - ``pair_final``
+     - Six proofs, each with r_10 sent on the same aclk phase and both units read during the last
+       fold. Each proof reads STATUS of one unit and FINAL_M0 of the other at four edges 12 cycles
+       apart, and the next proof swaps the two. Over the six proofs the reads are offered every 4
+       cycles from 4 to 48 cycles after r_10 reaches the west port, so each unit has both
+       registers at 12 common edges. FINAL_M0 must read 0 at every such edge where STATUS is not
+       yet DONE, and the model's value where it is
+     - 178,943
+     - 2.46
 
-The last four pair runs follow two rules of Interface of isc_unit. A nonzero that follows the
-last flag is taken while the stream is open, waits at the head, and the next START drops it
-without an error (Nonzero stream). A clear of ERROR takes effect on an aclk edge, on which the
-clear mask from the register block is applied, and an event wins over a clear on the same edge
-(ordering table).
+``pair_middle`` to ``pair_abort`` follow two rules of Interface of isc_unit. A nonzero that
+follows the last flag is taken while the stream is open, waits at the head, and the next START
+drops it without an error (Nonzero stream). A clear of ERROR takes effect on an aclk edge, on
+which the clear mask from the register block is applied, and an event wins over a clear on the
+same edge (ordering table).
+
+``pair_final`` follows the Proof sequence and Registers sections of Interface of isc_unit. START
+clears FINAL_M and FINAL_Z, and the unit holds the final M and Z in them in DONE, so FINAL_M0 reads
+0 until STATUS shows DONE. The slave takes one read at a time and a read lasts five aclk cycles,
+so one proof can't read both registers at one edge. The run therefore repeats the proof and pairs
+reads taken at the same edge after r_10 in different proofs. This relies on the last fold taking
+the same number of cycles in every proof, which holds because its length depends on no data and
+both chains are idle while it runs. If the reads did not line up, the run would fail on its count
+of common edges or on a DONE read with another value. Reading every second aclk edge sees any
+FINAL value that appears two aclk cycles or more before DONE.
 
 Running the testbench
 ---------------------
@@ -284,7 +306,8 @@ The pair testbench builds the same way with ``--top-module isc_pair_tb`` and ``t
 
 Each run prints its progress, one line per step, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 An error prints a line that starts with the cycle and ``ERROR``. A run stops after 40 errors, and
-a watchdog ends it after 150,000 cycles (120,000 for ``workload``, 200,000 in the pair testbench).
+a watchdog ends it after 150,000 cycles (120,000 for ``workload``, 200,000 in the pair testbench
+and 240,000 for ``pair_final``).
 
 Figures
 -------
@@ -334,11 +357,23 @@ Limitations
 - The broadcast crossing is timed only for beats whose east credit reached the unit at least one
   edge before the beat. Beats that wait for credit are not timed.
 - The length of SCALE is checked only through SCALE_CYCLES.
-- Mutant 3 of the default draw survives: ``group_propagate[15]`` of component c in the round
-  engine's accumulating adder (``isc_m31_add``) stuck at 0. It changes a sum only when a carry
-  must ripple through the whole group of bits 0 to 15, which no case's round sums reach. It needs
-  a case whose round-sum operands have long carry chains in that component, and there is no such
-  case yet.
+- Long carries are forced only in fold sums, one per round and component, by the carry case in
+  ``conflict``. The sums that form g(0) to g(2) reach them by chance only. The carry case kills
+  mutant 3 of the unit's default draw (``group_propagate[15]`` of component c in the round
+  engine's accumulating adder stuck at 0), which no earlier case reached.
+- Only ``pair_final`` reads the FINAL registers during the last fold, so the unit testbench would
+  not see a FINAL value that appears before DONE. No run reads FINAL in the cycle right after
+  START, so a FINAL register that kept its old value for that one cycle would pass.
+- Two mutants of the pair's default draw survive and change nothing at the ports. Mutant 99
+  (``~base_witness`` stuck at 1 in the round engine's weight-memory request) adds weight-memory
+  reads in round 1, whose data the round engine ignores because round 1 takes Z from the witness
+  memory. Every later use of the weight memory reads it again first. Mutant 108 is listed as the
+  reset value of the weight loader's ``clearing`` inverted, but in the mutated netlist it inverts
+  the flip-flop's whole next value. The clear then writes every second cycle, reaches the last
+  address after about 512 cycles instead of 256, and starts again until LOAD ends. LOAD can't end
+  before 1,024 WEIGHT beats are taken, at most one per cycle, and the extra clears write zeros
+  over zeros. Run with each of these mutants, every output of ``isc_pair`` matched the unmutated
+  design at every cycle of all seven pair runs.
 - A write and a read on one aclk edge are judged only when the slave accepts them on one edge.
   The testbench offers them at five relative offsets and fails if none lands on one edge.
 - A write to ERROR while the core_clk domain is in reset is answered OKAY, and nothing else about

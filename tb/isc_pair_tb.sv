@@ -16,6 +16,9 @@ module isc_pair_tb;
   localparam int WITNESS_BEATS = 512;
   localparam int FIFO_DEPTH = 4;
   localparam int CORE_RESET_EDGES = 4;
+  localparam int SWEEP_GRIDS = 3;
+  localparam int SWEEP_READS = 4;
+  localparam int SWEEP_FIRST = 4;
 
   // Registers
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -306,6 +309,14 @@ module isc_pair_tb;
   bit           stalling = 1'b0;
   int           stalls = 0;
 
+  // Samples of STATUS and FINAL_M0 after r_10, keyed by unit and edge
+  int           sweep_pass = -1;
+  bit           watching = 1'b0;
+  logic [127:0] watched_beat = '0;
+  longint       challenge_edge = 0;
+  logic [31:0]  swept_status [int];
+  logic [31:0]  swept_final [int];
+
   // Streams of the next proof, and the ERROR flags that it may leave
   logic [63:0]  plan0 [$];
   logic [63:0]  plan1 [$];
@@ -313,6 +324,14 @@ module isc_pair_tb;
 
   always @(posedge core_clk) begin
     tb_pkg::cycle <= tb_pkg::cycle + 1;
+  end
+
+  // Note the edge at which the pair samples the watched broadcast beat
+  always @(posedge core_clk) begin
+    if (watching && bcast_in_valid && bcast_in_data == watched_beat) begin
+      challenge_edge <= cycle;
+      watching <= 1'b0;
+    end
   end
 
   always @(negedge core_clk) begin
@@ -679,6 +698,75 @@ module isc_pair_tb;
     end
   endtask
 
+  // Read STATUS or FINAL_M0 of one unit at fixed edges after r_10
+  // Grid g reads at SWEEP_FIRST + 4g + 12i edges, so the three grids together read every second
+  // aclk edge. Reads closer than 12 edges would overlap, since one read takes five aclk cycles.
+  task automatic sweep_reads(input int unit, input bit final_value, input int grid);
+    logic [11:0] address;
+    int          number;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          status;
+    int          key;
+
+    address = final_value ? REG_FINAL_M0 : REG_STATUS;
+    for (int i = 0; i < SWEEP_READS; i++) begin
+      if (unit == 0) begin
+        u_axi0.start_read(address, challenge_edge + SWEEP_FIRST + 4 * grid + 12 * i, number);
+        u_axi0.finish_read(number, value, resp, status);
+        key = 1000 * unit + int'(u_axi0.read_accept_edge - challenge_edge);
+      end else begin
+        u_axi1.start_read(address, challenge_edge + SWEEP_FIRST + 4 * grid + 12 * i, number);
+        u_axi1.finish_read(number, value, resp, status);
+        key = 1000 * unit + int'(u_axi1.read_accept_edge - challenge_edge);
+      end
+      if (status != ANSWERED || resp != OKAY) begin
+        fail($sformatf("u_unit%0d read of 0x%03h after r_10: status %0d, response %0d", unit, address, status,
+                       resp));
+      end else if (final_value) begin
+        swept_final[key] = value;
+      end else begin
+        swept_status[key] = value;
+      end
+    end
+  endtask
+
+  // Send r_10 on a fixed aclk phase, then read one register of each unit through the last fold
+  // Pass p uses grid p / 2. Even passes read STATUS of u_unit0 and FINAL_M0 of u_unit1, odd passes
+  // the other way round, so each unit has both registers at the same edges after r_10 in two proofs.
+  task automatic sweep_last_fold();
+    int     grid;
+    bit     final_first;
+    longint limit;
+
+    limit = cycle + 2000;
+    while (!(u_west_sender.idle() && u_west_sender.credits == FIFO_DEPTH) && cycle < limit) begin
+      @(negedge core_clk);
+    end
+    do begin
+      @(posedge core_clk);
+    end while (!aclk_phase);
+    watched_beat = case_challenge[ROUNDS - 1];
+    watching = 1'b1;
+    u_west_sender.push(case_challenge[ROUNDS - 1]);
+    limit = cycle + 20;
+    while (watching && cycle < limit) begin
+      @(negedge core_clk);
+    end
+    if (watching) begin
+      fail("r_10 did not reach the west port within 20 cycles");
+      watching = 1'b0;
+      return;
+    end
+
+    grid = sweep_pass / 2;
+    final_first = sweep_pass % 2 == 1;
+    fork
+      sweep_reads(0, final_first, grid);
+      sweep_reads(1, !final_first, grid);
+    join
+  endtask
+
   task automatic run_rounds();
     longint limit;
     for (int round = 1; round <= ROUNDS; round++) begin
@@ -698,7 +786,11 @@ module isc_pair_tb;
         wait_phase(0, PHASE_CHALLENGE, proof, round, 200);
         wait_phase(1, PHASE_CHALLENGE, proof, round, 200);
       join
-      u_west_sender.push(case_challenge[round - 1]);
+      if (round == ROUNDS && sweep_pass >= 0) begin
+        sweep_last_fold();
+      end else begin
+        u_west_sender.push(case_challenge[round - 1]);
+      end
       if (!east_end && round < ROUNDS) begin
         push_east_round(round + 1);
       end
@@ -957,6 +1049,75 @@ module isc_pair_tb;
     check_idle_credits("pair_abort");
   endtask
 
+  // Judge the samples of each unit at the edges where both registers were read
+  // FINAL_M0 must read 0 until STATUS shows DONE, and the model's value from then on.
+  function automatic void judge_sweep();
+    int          unit;
+    int          pairs [2];
+    int          before_done [2];
+    int          at_done [2];
+    logic [31:0] expected;
+    logic [31:0] value;
+    int          phase;
+
+    pairs = '{0, 0};
+    before_done = '{0, 0};
+    at_done = '{0, 0};
+    foreach (swept_status[key]) begin
+      if (!swept_final.exists(key)) begin
+        continue;
+      end
+      unit = key / 1000;
+      expected = unit == 0 ? case_final0[0] : case_final1[0];
+      value = swept_final[key];
+      phase = int'(swept_status[key][2:0]);
+      pairs[unit]++;
+      if (phase == PHASE_DONE) begin
+        at_done[unit]++;
+        if (value != expected) begin
+          fail($sformatf("u_unit%0d: FINAL_M0 reads 0x%08h at edge %0d after r_10 in DONE, model 0x%08h", unit,
+                         value, key % 1000, expected));
+        end
+      end else begin
+        before_done[unit]++;
+        if (value != 32'd0) begin
+          fail($sformatf("u_unit%0d: FINAL_M0 reads 0x%08h at edge %0d after r_10, where STATUS shows phase %0d",
+                         unit, value, key % 1000, phase));
+        end
+      end
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      note($sformatf("u_unit%0d: STATUS and FINAL_M0 read at %0d common edges after r_10, %0d before DONE", i,
+                     pairs[i], before_done[i]));
+      if ((i == 0 ? case_final0[0] : case_final1[0]) == 32'd0) begin
+        fail($sformatf("u_unit%0d: the case's FINAL_M0 is 0, so a cleared register would pass", i));
+      end
+      if (pairs[i] != SWEEP_GRIDS * SWEEP_READS) begin
+        fail($sformatf("u_unit%0d: only %0d of %0d edges read for both registers", i, pairs[i],
+                       SWEEP_GRIDS * SWEEP_READS));
+      end
+      if (before_done[i] == 0 || at_done[i] == 0) begin
+        fail($sformatf("u_unit%0d: the reads do not bracket the change to DONE", i));
+      end
+    end
+  endfunction
+
+  task automatic test_pair_final();
+    note("pair_final: STATUS and FINAL_M0 of both units read every second aclk edge through the last fold");
+    watchdog_limit = 240000;
+    load_case();
+    swept_status.delete();
+    swept_final.delete();
+    for (int pass = 0; pass < 2 * SWEEP_GRIDS; pass++) begin
+      sweep_pass = pass;
+      run_proof(pass % 4);
+    end
+    sweep_pass = -1;
+    judge_sweep();
+    check_idle_credits("pair_final");
+  endtask
+
   function automatic bit storm_missed(input int unit, input longint from, input longint to);
     if (unit == 0) begin
       foreach (u_nz0.storm_miss[i]) begin
@@ -1135,6 +1296,7 @@ module isc_pair_tb;
       "pair_window": test_pair_window();
       "pair_clear": test_pair_clear();
       "pair_abort": test_pair_abort();
+      "pair_final": test_pair_final();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -1122,6 +1122,10 @@ module isc_unit_tb;
     run_proof("conflict");
     note($sformatf("conflict: %0d nonzeros of tag A, %0d of tag B, %0d of tag C accepted", u_nz.tag_count[0],
                    u_nz.tag_count[1], u_nz.tag_count[2]));
+
+    // Add the case whose folds carry through 8 to 30 bits or sum to p
+    note("carry: each challenge puts one fold sum per component through a long carry or a sum of exactly p");
+    run_proof("carry");
   endtask
 
   task automatic test_tags();
