@@ -81,7 +81,8 @@ Limits
    * - Skew among the port registers of one clock
      - 80 ps
      - ``check_clocks.tcl``
-   * - Skew among all registers of one clock (SRAMs aside)
+   * - Skew among the registers on the tree's own clock (SRAMs and the ECO's later registers
+       aside)
      - 80 ps
      - ``check_clocks.tcl``
    * - Slew at a register, gate or SRAM clock pin, at TT
@@ -216,8 +217,10 @@ have no clock.
 - Every other figure uses the nominal latency, midway between early and late, as the sign-off's
   port budgets do. The register mean is the mean over every register of the domain, SRAMs aside,
   which is the sign-off's mean clock arrival.
-- The spread of all registers (SRAMs aside) is held to the specification's skew target of 80 ps.
-  The target is stated in the specification, so the check fails where it is not met.
+- The spread of the registers on the tree's own clock is held to the specification's skew target
+  of 80 ps. The SRAMs' lead and the registers that the routed ECO clocks later for setup are
+  deliberate offsets, so they are listed beside it, with the spread of all registers. The target
+  is stated in the specification, so the check fails where it is not met.
 - Port registers are found as the sign-off finds them. Every register with a timed path from an
   input other than ``core_clk``, ``core_rst_n`` and ``aresetn``, or to an output, under the
   functional SDC counts. The resets reach only the first stage of their synchronizers, through
@@ -265,7 +268,7 @@ A missing SPEF fails the corner. The session then estimates parasitics from plac
 you still see the figures. A session that stops, a clock without a result line, and a figure
 that is missing or is not a number also fail the check.
 
-For a test, ``CHECK_CLOCKS_TREE_SKEW_PS`` replaces the 80 ps target of the all-register spread,
+For a test, ``CHECK_CLOCKS_TREE_SKEW_PS`` replaces the 80 ps target of the tree's spread,
 and ``CHECK_CLOCKS_CORNERS`` and ``CHECK_CLOCKS_MODES`` shorten the run (``"TT"``, ``"func"``).
 
 Liberty views
@@ -335,9 +338,10 @@ Checks on bad inputs
    * - Liberty views
      - No views under ``build/isc_unit/views``
      - ``no Liberty view build/isc_unit/views/isc_unit_SS.lib``, FAIL
-   * - Skew of all registers
-     - Route-7's ``6_final.odb`` at TT in func, with ``CHECK_CLOCKS_TREE_SKEW_PS=10``
-     - ``aclk skew over all 147 registers 13.3 ps, above the target of 10 ps``, FAIL
+   * - Skew of the tree's registers
+     - Route-7's ``6_final.odb`` at SS in func
+     - ``core_clk skew over the tree's 11394 registers 104.0 ps, above the target of 80 ps (129.9 ps
+       with the ECO's 185 later registers)``, FAIL
    * - SRAM clock pins, ECO stages
      - A copy of route-7's ``6_final.odb`` with ``u_sram_e0.u_macro/clk`` cut off and the one
        register of ``eco_skew3`` moved to the stage's input net
@@ -454,11 +458,11 @@ change.
      - 298.3 to 428.2 (372.0)
      - 215.2 to 332.8 (303.6)
      - 170.9 to 297.5 (268.3)
-   * - Spread of all registers, target 80
+   * - Spread of all registers
      - 129.9
      - 117.6
      - 126.6
-   * - 11,394 registers without the ECO's, spread
+   * - 11,394 registers without the ECO's, spread, target 80
      - 104.0
      - 116.9
      - 126.6

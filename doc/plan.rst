@@ -444,11 +444,19 @@ the clock nets above the leaves double width and spacing on the clock layers, M4
 rule comes off before detailed routing. Holding the spine, branch and tap nets to M6 and M7 was
 tried (run cts-4, trial g). The global router takes its clock layer range for the whole tree
 whatever the nets' type, and it needed 49 extra passes, dropped the rule on node 3's net, and
-read setup at -195 ps against -32 ps on the clock layers. The spine is therefore left to the
+read setup at -195 ps against -32 ps on the clock layers. The spine was therefore left to the
 router, and ``report_spine`` prints the arrival at each spine node and tap at CTS, after global
-routing and after detailed routing, so that you can see how far the routed wire moves them from
-the estimate. The leaf nets route mostly on M2 and M3, at about 36 ohm/um, so the M7 estimate
-reads their delay 5 to 15 ps low.
+routing and after detailed routing. The leaf nets route mostly on M2 and M3, at about 36 ohm/um,
+so the M7 estimate reads their delay 5 to 15 ps low.
+
+On the clock layers the router put the spine on M4 and M5, the lowest it may use: the guides of
+node 1's net in route-8 hold 182 um of M5 and 64 um of M4, and its extracted wire has 4.9 kohm
+over 236 um (20.7 ohm/um). The global-route estimate of a clock net takes the clock wire of
+``set_wire_rc``, not the guides' layers, so it showed the spine within 2 ps of CTS (node 3 at
+190.1 ps against 189.6). After detailed routing node 2 came at 180.6 ps and node 3 at 232.6 ps,
+33 and 43 ps late, while the north taps came 8 to 15 ps early. The tree is balanced on one wire
+and routed on another until its spine is held to M7 on its own: a clock layer range holds the
+whole tree, so the spine's nets need guides of their own ahead of global routing.
 
 Budget
 ^^^^^^

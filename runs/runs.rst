@@ -138,3 +138,23 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 0 after detailed route and after the ECO's route; ``signoff`` drc passes
      - 51.57 % of the core (``signoff``)
      - ``2026-12-26-route7.rst``
+   * - cts-4
+     - the tree stage alone on route-7's placement, trials a to h; trial g through repair and
+       global route, once on the clock layers and once with the spine's nets held to M6 and M7
+     - −32.3 at global route (g, clock layers), −195 with the spine held; +10.1 after repair
+     - −818 at global route (g)
+     - +10.6 after global-route repair (g); 2,111 hold buffers after the tree's repair
+     - resolved after 2 extra passes on the clock layers, 49 with the spine held
+     - not run
+     - 
+     - the plan's clock tree section, ``2026-12-27-route8.rst``
+   * - route-8
+     - ``make signoff`` from a clean clone of f2abf1a with the tree of cts-4; the ECO's route
+       stopped with DRT-1231, and the route from the guides ended with 150 markers; no sign-off
+     - −72.2 after detailed route; +5.1 after the ECO's repair (before its route)
+     - −9,510 after detailed route
+     - −8.4 at SS after detailed route; 1,072 hold buffers in the ECO
+     - resolved after 2 extra passes
+     - 0 after detailed route; 150 after the ECO's route from the guides
+     - 
+     - ``2026-12-27-route8.rst``

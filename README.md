@@ -23,6 +23,14 @@ the flat netlists rank the pair's port hold paths differently although every sla
 Its cause, the reference of the output budgets, is traced and changed, and route-7's views written
 again with the change pass the script. A full run has not yet confirmed it.
 
+**Release 1.1 not made.** Run route-8 rebuilt the unit from a clean clone of commit f2abf1a with
+a clock tree balanced on M7's wire (run cts-4). Before its ECO the routed tree reached 266.9 to
+409.8 ps at SS (route-7: 322.6 to 433.3 ps), short of the 350 ps target, because the router put
+the spine on M4 and M5 while the tree had been balanced on M7. Its ECO clocked 398 registers later
+and added 1,072 hold buffers; the ECO's route stopped on a pin without an access point, and the
+route of every net from its guides ended with 150 router markers. A second route was running
+when this was written, so route-8 has no sign-off, and release 1.0 stands (`runs/2026-12-27-route8.rst`).
+
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
 route-3), a phase high at two edges counts once (review R16), and every assertion block waits for
@@ -50,7 +58,8 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | SLVT share | ≤ 32 % of cells | 2.17 % | route-7, `check_vt.py` |
 | Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 458.6 ps at SS (356.6 at TT, 318.8 at FF), aclk 392.1 ps | route-7, `check_clocks.tcl` |
 | Port register skew | ≤ 80 ps | core_clk 36.2 ps at SS, 42.4 ps at TT, 49.9 ps at FF; aclk 12.7 ps | route-7, `check_clocks.tcl` |
-| Clock skew, all registers | ≤ 80 ps | core_clk 129.9 ps at SS, 117.6 ps at TT, 126.6 ps at FF (104.0 ps at SS without the ECO's 185 later registers); aclk 14.1 ps | route-7, `check_clocks.tcl` |
+| Clock skew, the tree's registers | ≤ 80 ps | core_clk 104.0 ps at SS, 116.9 ps at TT, 126.6 ps at FF over the 11,394 registers on the tree's own clock; aclk 14.1 ps | route-7, `check_clocks.tcl` |
+| Clock offsets by design | listed | SRAM clock pins lead the register mean by 94.4 to 124.4 ps at SS (53.4 to 102.8 ps at FF); the ECO's 185 later registers sit −19.5 to +56.2 ps from it at SS, and with them core_clk spreads 129.9 ps at SS | route-7, `check_clocks.tcl` |
 | Clock-pin slew | ≤ 60 ps at TT | 39.7 ps, no pin over | route-7, `check_clocks.tcl` |
 | Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | unit 0.854 % on VDD, 0.675 % on VSS; pair 1.58 % on VDD, 1.22 % on VSS | route-7, `signoff` |
 | Power | | 93.1 mW on the workload (clock 9.7 mW), SRAMs estimated | route-7, `signoff` |
@@ -62,7 +71,12 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | Pair link timing, flat | slack ≥ 0 | links: setup +468.9 ps at SS (`u_unit0/rsum_in_data[102]`), hold +43.5 ps at FF (`u_unit0/rsum_in_data[70]`); pair ports: setup +20.6 ps at SS (`rsum_in_data[120]`), hold +16.7 ps at FF (`bcast_in_data[28]`) | route-7, `flat_timing.tcl` |
 | Coverage | 90 % of lines and branches | 100 % | route-7, `signoff` |
 
-## Release 1.0
+## Releases
+
+| Release | Commit | Run | `isc_unit` | `isc_pair` | Open |
+|---|---|---|---|---|---|
+| 1.0 | cb3cb18 | route-7 | SIGNOFF PASS | SIGNOFF PASS | insertion delay, flat timing ranking, cell count |
+| 1.1 (not made) | f2abf1a | route-8 | no sign-off: the ECO's route ended with router markers | not built | insertion delay (409.8 ps before the ECO), tree skew |
 
 Release 1.0 is the build of commit cb3cb18 by run route-7. Commits after it on main change only
 documents, run records, `runs/signoff.csv` (the figures that route-7's `--record` wrote), the
