@@ -137,8 +137,8 @@ The ECO's detailed route stopped with DRT-1231 (a pin without an access point) a
 script then dropped the wires of all 87,034 nets and routed them from their guides, which ended
 its 20 passes at 150 markers (76 shorts, 37 end-of-line keep-outs, 19 spacing, the rest cut
 rules), most of them on M2 and M3 in the upper datapath near x = 60 to 70 um, y = 220 to 260 um,
-where the hold buffers stand. A second route on the same wires was running when this record was
-written.
+where the hold buffers stand. A second route on the same wires ended its first pass at the same
+150 markers and was still running when this record was written.
 
 Pair, mutants and checks
 ------------------------

@@ -28,8 +28,9 @@ a clock tree balanced on M7's wire (run cts-4). Before its ECO the routed tree r
 409.8 ps at SS (route-7: 322.6 to 433.3 ps), short of the 350 ps target, because the router put
 the spine on M4 and M5 while the tree had been balanced on M7. Its ECO clocked 398 registers later
 and added 1,072 hold buffers; the ECO's route stopped on a pin without an access point, and the
-route of every net from its guides ended with 150 router markers. A second route was running
-when this was written, so route-8 has no sign-off, and release 1.0 stands (`runs/2026-12-27-route8.rst`).
+route of every net from its guides ended with 150 router markers. A second route, whose first
+pass ended at the same 150, was running when this was written, so route-8 has no sign-off, and
+release 1.0 stands (`runs/2026-12-27-route8.rst`).
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
