@@ -321,6 +321,139 @@ proc drc_markers {file} {
   return $markers
 }
 
+# Boxes and nets of the markers in a router's DRC report: a list of {x1 y1 x2 y2 nets} in um
+proc marker_boxes {file} {
+  set report [open $file]
+  set lines [split [read $report] \n]
+  close $report
+  set boxes {}
+  set nets {}
+  foreach line $lines {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets {}
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2 $nets]
+      set nets {}
+    } elseif {[string match "*violation type:*" $line]} {
+      set nets {}
+    }
+  }
+  return $boxes
+}
+
+# Move the logic cells at the router's markers, and give their nets new guides
+# On route-8 the ECO's route ended at 150 markers, unchanged over 20 iterations of a route of every net
+# from the guides: M2 and M3 spacing, end-of-line and shorts at hold buffers stacked in adjacent rows
+# under a register or beside a supply via, which no wire of the router can mend. The cells of the core
+# rows whose outline lies within reach um of a marker move two rows away from it, keep pad_sites sites
+# free on each side and are legalized with every other cell locked; registers, clock gates and clock
+# buffers stay. The wires of their nets and of the markers' own nets are dropped and routed again from
+# new global routes. Returns the number of cells moved.
+proc relocate_at_markers {file reach pad_sites} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [marker_boxes $file]
+  set bucket 5.0
+  set grid {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set i [expr {int(floor(($x1 - $reach) / $bucket))}]} {$i <= int(floor(($x2 + $reach) / $bucket))} {incr i} {
+      for {set j [expr {int(floor(($y1 - $reach) / $bucket))}]} {$j <= int(floor(($y2 + $reach) / $bucket))} {incr j} {
+        dict lappend grid $i,$j $box
+      }
+    }
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set moved {}
+  set nets {}
+  foreach box $boxes {
+    foreach name [lindex $box 4] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $name
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential]} continue
+    if {[$inst isDoNotTouch]} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} continue
+    set bb [$inst getBBox]
+    set ix1 [expr {[$bb xMin] / double($dbu)}]
+    set iy1 [expr {[$bb yMin] / double($dbu)}]
+    set ix2 [expr {[$bb xMax] / double($dbu)}]
+    set iy2 [expr {[$bb yMax] / double($dbu)}]
+    set key [expr {int(floor(($ix1 + $ix2) / 2 / $bucket))}],[expr {int(floor(($iy1 + $iy2) / 2 / $bucket))}]
+    if {![dict exists $grid $key]} continue
+    set hit {}
+    foreach box [dict get $grid $key] {
+      lassign $box x1 y1 x2 y2
+      if {$ix1 <= $x2 + $reach && $ix2 >= $x1 - $reach && $iy1 <= $y2 + $reach && $iy2 >= $y1 - $reach} {
+        set hit $box
+        break
+      }
+    }
+    if {![llength $hit]} continue
+    lassign $hit x1 y1 x2 y2
+    set up [expr {($iy1 + $iy2) >= ($y1 + $y2) ? 1 : -1}]
+    $inst setLocation [$bb xMin] [expr {[$bb yMin] + 2 * $up * $row_height}]
+    lappend moved $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  if {![llength $moved]} {
+    global_route -end_incremental
+    return 0
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set names {}
+  foreach inst $moved {
+    lappend names [$inst getName]
+  }
+  set_placement_padding -instances [get_cells $names] -left $pad_sites -right $pad_sites
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set nets [lsort -unique $nets]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  connect_supplies
+  puts "ECO [llength $moved] cells moved from [llength $boxes] markers, [llength $nets] nets to route again"
+  return [llength $moved]
+}
+
 # Median delay of the leaf clock buffers, input to output, late
 proc clock_buffer_delay {} {
   set delays {}
@@ -978,23 +1111,26 @@ if {$step eq "find"} {
       -droute_end_iter 20 \
       -verbose 1
   }
-  # Route once more where markers remain
+  # Move the cells at the markers that remain, and route again
   # Route-6's rerun after DRT-1231 stopped at its last iteration with 70 markers, mostly M2 shorts at new hold
-  # buffers. A second call on the same wires gets another 20 iterations; it was not tried on route-6.
-  set markers [drc_markers $build/reports/12_eco_drc.rpt]
+  # buffers, and route-8's second route on the same wires kept all of its 150 (see relocate_at_markers).
+  set report $build/reports/12_eco_drc.rpt
+  set markers [drc_markers $report]
   puts "ECO $markers DRC markers"
-  if {$markers} {
+  for {set round 1} {$markers && $round <= 3} {incr round} {
     write_db $build/12_eco_first.odb
+    if {![relocate_at_markers $report [expr {0.3 * $round}] [expr {2 + $round}]]} break
+    set report $build/reports/12_eco_drc_$round.rpt
     if {[catch {
       detailed_route \
-        -output_drc $build/reports/12_eco_drc_second.rpt \
+        -output_drc $report \
         -droute_end_iter 20 \
         -verbose 1
     } message]} {
-      error "ECO second route stopped: $message; the first route's result is in 12_eco_first.odb"
+      error "ECO route after moving cells stopped: $message; the route before it is in 12_eco_first.odb"
     }
-    set markers [drc_markers $build/reports/12_eco_drc_second.rpt]
-    puts "ECO $markers DRC markers after a second route"
+    set markers [drc_markers $report]
+    puts "ECO $markers DRC markers after moving cells, round $round"
   }
   check_antennas -report_file $build/reports/12_eco_antennas.rpt
   if {![design_is_routed -verbose]} {
