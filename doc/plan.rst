@@ -587,6 +587,18 @@ of the same family, clock nets and hold and delay cells aside. Route-6 had one n
 after routing, a 65 um wire from an AO21x1 at 0.338 ns; route-7's ECO upsized three drivers, and
 its worst pin is at 0.294 ns.
 
+The ECO's cells are legalized with every other cell locked and two free sites on each side, and
+only the nets that they touch are routed again. Should the router stop on a pin without an access
+point (DRT-1231), every signal wire is dropped and routed from its guides. Markers that remain
+after that route are placement faults, not wiring ones: route-8's 150 markers stayed through 40
+passes of two routes, all at hold buffers stacked in adjacent rows or beside the supply vias. So
+the ECO then moves the logic cells at each marker (registers, clock gates and clock cells stay)
+two rows away from it, pads them by one more site, legalizes them, gives their nets and the
+markers' own nets new global routes, and routes every net again from its guides, for up to three
+rounds with a wider reach each round. A route of only the changed nets after such a move stopped
+with DRT-1231 in its third pass on route-8's database. Sizing in the ECO aims at 10 ps of setup,
+since a route from the guides moved route-8's worst endpoint by 7.5 ps.
+
 Resets
 ------
 

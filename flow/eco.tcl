@@ -20,6 +20,7 @@ set slew_target 0.9
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_target 5.0
 set setup_margin 5.0
+set repair_margin 10.0
 
 # Time a routed database at one corner with its extracted parasitics
 # The parasitics go in ahead of the constraints, as in sign-off, because the port budgets count from the
@@ -452,6 +453,39 @@ proc relocate_at_markers {file reach pad_sites} {
   connect_supplies
   puts "ECO [llength $moved] cells moved from [llength $boxes] markers, [llength $nets] nets to route again"
   return [llength $moved]
+}
+
+# Detailed route of the ECO, from the wires there are or from the guides alone
+# The router can stop on a pin without an access point (DRT-1231), on a net that the ECO did not touch. On
+# route-6 it stopped at one scan input, and with the new cells kept two sites apart, at another; on route-8
+# at a scan input in its third pass. With every signal wire dropped and the guides kept, the router starts
+# as on a fresh route, which neither route-6 nor route-8 stopped in. With fresh set, every wire is dropped
+# before the first try.
+proc eco_detailed_route {report fresh} {
+  set block [ord::get_db_block]
+  if {!$fresh} {
+    if {![catch {
+      detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+    } message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error "ECO route stopped: $message"
+    }
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  if {$fresh} {
+    puts "ECO wires of $count nets dropped, routing from the guides"
+  } else {
+    puts "ECO route stopped with DRT-1231, wires of $count nets dropped, routing from the guides"
+  }
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
 }
 
 # Median delay of the leaf clock buffers, input to output, late
@@ -966,9 +1000,11 @@ if {$step eq "find"} {
   # Pin swaps and gate clones move loads between nets of cells that keep their master, which the
   # rerouting below would miss, so both are left out. Rebuffering builds its trees from the global
   # routes, and on route-5 it stopped with RSZ-0074 on a net whose guides did not reach all its pins:
-  # the repair here sizes and swaps threshold voltages only.
+  # the repair here sizes and swaps threshold voltages only. It aims 10 ps above zero: route-8's ECO
+  # repaired to +5.1 ps on global-route parasitics, and after the route of every net from its guides
+  # setup read -2.4 ps on one endpoint.
   set_dont_touch [get_cells {hold* eco_hold*}]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  repair_timing -setup -setup_margin $repair_margin -repair_tns 100 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering
   unset_dont_touch [get_cells {hold* eco_hold*}]
   report_slack max SS repaired
@@ -1082,53 +1118,21 @@ if {$step eq "find"} {
   # block again, so this step needs about the memory of the first detailed route (over 26 GB).
   # Nets made special to hold their wires lost them when the router wrote back.
   puts "ECO [llength $touched] nets to route"
-  set routed [catch {
-    detailed_route \
-      -output_drc $build/reports/12_eco_drc.rpt \
-      -droute_end_iter 20 \
-      -verbose 1
-  } message]
+  set report $build/reports/12_eco_drc.rpt
+  eco_detailed_route $report 0
 
-  # Route every net again from its guides after DRT-1231
-  # The router can stop on a pin without an access point, on a net that the ECO did not touch. On route-6
-  # it stopped at one scan input, and with the new cells kept two sites apart, at another. With every
-  # signal wire dropped and the guides kept, the router starts as on a fresh route.
-  if {$routed} {
-    if {![string match *DRT-1231* $message]} {
-      error "ECO route stopped: $message"
-    }
-    set block [ord::get_db_block]
-    set count 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-    puts "ECO route stopped with DRT-1231, wires of $count nets dropped, routing from the guides"
-    detailed_route \
-      -output_drc $build/reports/12_eco_drc.rpt \
-      -droute_end_iter 20 \
-      -verbose 1
-  }
-  # Move the cells at the markers that remain, and route again
+  # Move the cells at the markers that remain, and route every net again from its guides
   # Route-6's rerun after DRT-1231 stopped at its last iteration with 70 markers, mostly M2 shorts at new hold
   # buffers, and route-8's second route on the same wires kept all of its 150 (see relocate_at_markers).
-  set report $build/reports/12_eco_drc.rpt
+  # After the first move on route-8's database, a route of only the changed nets stopped with DRT-1231 again
+  # in its third pass (at the scan enable of rho_squared[9]), so each round routes every net from its guides.
   set markers [drc_markers $report]
   puts "ECO $markers DRC markers"
   for {set round 1} {$markers && $round <= 3} {incr round} {
     write_db $build/12_eco_first.odb
     if {![relocate_at_markers $report [expr {0.3 * $round}] [expr {2 + $round}]]} break
     set report $build/reports/12_eco_drc_$round.rpt
-    if {[catch {
-      detailed_route \
-        -output_drc $report \
-        -droute_end_iter 20 \
-        -verbose 1
-    } message]} {
-      error "ECO route after moving cells stopped: $message; the route before it is in 12_eco_first.odb"
-    }
+    eco_detailed_route $report 1
     set markers [drc_markers $report]
     puts "ECO $markers DRC markers after moving cells, round $round"
   }

@@ -137,8 +137,14 @@ The ECO's detailed route stopped with DRT-1231 (a pin without an access point) a
 script then dropped the wires of all 87,034 nets and routed them from their guides, which ended
 its 20 passes at 150 markers (76 shorts, 37 end-of-line keep-outs, 19 spacing, the rest cut
 rules), most of them on M2 and M3 in the upper datapath near x = 60 to 70 um, y = 220 to 260 um,
-where the hold buffers stand. A second route on the same wires ended its first pass at the same
-150 markers and was still running when this record was written.
+where the hold buffers stand. A second route on the same wires kept the same 150 markers through
+all of its 20 passes (25.5 minutes), so the ECO stage failed; setup read −2.4 ps at SS on one
+endpoint after it. The markers sat at the ECO's hold buffers, which the script had placed at the
+pin that each one feeds and legalized two sites apart in the row, but stacked in adjacent rows
+(``eco_hold84`` and ``eco_hold85`` under the register ``ld_pe_a[103]``), and beside the supply
+vias from M2 to M5 (90 of the 150 name a net of an ECO hold buffer). No wire of the router mends
+them, which is why neither reroute changed the count. The next ECO moves the cells at each marker
+(``relocate_at_markers`` in ``flow/eco.tcl``), see run route-9.
 
 Pair, mutants and checks
 ------------------------
