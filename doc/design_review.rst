@@ -249,6 +249,24 @@ reading of the plan.
        estimate stays low and the routed run shows by how much.
      - ``check_clocks.tcl`` insertion and skew, ``report_spine`` at CTS, global route and
        detailed route, and ``signoff`` port skew on run route-8
+   * - R26
+     - The trunk nets' guides lifted to M6 and M7 after global routing (trial t17). The lone
+       routes of t17 have no neighbors, so they read the spine 27 ps ahead of the M7 estimate at
+       node 3; in a full route the coupling stays, since M6 and M7 inside the lifted guides carry
+       about 3 um of other nets' wire per um of trunk, so node 3 should come at about 180 to
+       205 ps. Seven lifted guides lie fully under a supply strap pair and 20 end gcells have no
+       free track where their via lands. 37 of the 120 lifts are under 5 um. The gate taps'
+       nets are not lifted, so the gated trees move later against the register taps. The lift
+       alone leaves route-8's latest gated tree near 373 ps, since about 30 ps were lost below
+       its gate branch. The lifted wire has about 123 more V5 and V6 cuts, beside the supply
+       vias. The routed picture leaves out M7.
+     - serious
+     - Recorded before any full run with the lift. The estimate stays on M7, and the lift
+       waits for its strap-aware form (end stacks three gcells wide and off the straps, lifts of
+       10 um or more, the gate taps' nets with the rest), a spacing rule on M6 and M7 for the
+       lifted nets in detailed routing, and a second change for the gate and leaf levels.
+     - ``report_spine`` and extracted R and C of the trunk nets on the first full route with
+       the lift, and ``signoff`` drc on it
 
 Rows R16 to R20 come from a reading of the clock-gate divider and the designed clock tree, made
 before their first layout run. Rows R21 and R22 come from a reading of the reworked tree stage
@@ -258,6 +276,8 @@ ECO ran, and R24 from a reading of its port-register and slew steps against the 
 the sign-off's port rules, after a trial of them on route-6's database and before route-7's ECO.
 Row R25 comes from a reading of the tree of run cts-4 against the requirements, on the logs of its
 trials on route-7's placement, before route-8.
+Row R26 comes from a reading of the trunk-guide lift against the requirements, on the
+databases of trial t17 and of route-8, with no full route of the lift.
 
 Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
 330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).

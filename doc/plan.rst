@@ -458,19 +458,43 @@ over 236 um (20.7 ohm/um). The global-route estimate of a clock net takes the cl
 and routed on another until its spine is held to M7 on its own: a clock layer range holds the
 whole tree, so the spine's nets need guides of their own ahead of global routing.
 
-Trial t17 (``scripts/trial_lift_trunk.tcl`` on route-8's global-routed database) routed the 23
-nets driven by the spine, branch, gate branch, tap and SRAM tap buffers alone, with every other
-net's guides dropped, and extracted them. On the router's own guides node 3 came at 174.4 ps; with
-each guide longer than two gcells lifted from M5 to M7 and from M4 to M6, at 163.0 ps, and the
-spine nets' wire lay on M7 (82 to 177 um a net) and M6 (up to 56 um). In the full route of
-route-8, on the same guides as the first of these, node 3 came at 232.6 ps. The spine nets'
-extracted capacitance there was 1.1 to 2.3 times that of the lone route (node 1's net 34.0 fF
-against 18.9 fF, node 3's 23.4 against 12.7): the signal wiring that fills M4 and M5 beside the
-spine, the table's dense-neighbor case. So the spine loses less to the layer than to its
-neighbors, and the lift is worth most where M6 and M7 carry little signal wiring. Lifting the
-guides needs no clock layer range, so global routing is unchanged. A full route with the lifted
-guides has not been run; it is the next step, with the estimate brought to the extracted M6 and M7
-wire (the lone lifted spine came 27 ps ahead of the M7 estimate at node 3).
+Trial t17 (``scripts/trial_lift_trunk.tcl`` on route-8's global-routed database; the figures
+came from an earlier form of the script with the same procedure and other output names) routed
+the 23 nets driven by the spine, branch, gate branch, tap and SRAM tap buffers alone, with every
+other net's guides dropped, and extracted them. On the router's own guides node 3 came at
+174.4 ps. With each guide longer than two gcells lifted from M5 to M7 and from M4 to M6, it came
+at 163.0 ps, and the spine nets' wire lay on M7 (82 to 177 um a net) and M6 (up to 56 um). In
+route-8's full route, on the same guides as the first, node 3 came at 232.6 ps.
+
+.. list-table:: Spine nets' extracted wire
+   :header-rows: 1
+
+   * - Route
+     - ohm/um
+     - fF/um
+   * - Route-8, full route on M4 and M5
+     - 20.8 to 21.4
+     - 0.144 to 0.163
+   * - Alone, on M4 and M5
+     - about 21
+     - 0.078 to 0.089
+   * - Alone, lifted to M6 and M7
+     - 14.6 to 15.5
+     - 0.092 to 0.116
+   * - M7 estimate of the tree
+     - 12.5
+     - 0.147
+
+Against the estimate, route-8's spine was late on its resistance, since its capacitance with the
+neighbors' coupling matched the estimate's. The lone routes have no neighbors, so t17 does not
+predict a full route. Route-8's layout has about 3 um of other nets' M6 and M7 wire per um of
+lifted run inside the lifted guides (5.6 to 7.2 in the datapath), so the coupling stays, and with
+a third less resistance node 3 should come at about 180 to 205 ps, near the estimate. The tree
+therefore keeps its M7 estimate until a full route with the lift is extracted. The lift alone
+can't bring the latest register under 350 ps: route-8's latest, in the broadcast port's gated
+tree at 409.8 ps, lost 37 ps on its gate branch and about 30 ps below it on gate-tap and leaf
+wire that the lift does not touch. Design review row R26 lists what a full run with the lift
+needs first.
 
 Budget
 ^^^^^^
@@ -565,8 +589,8 @@ Run cts-4 tried each change on route-7's placed database, through CTS alone unle
      - Route-8's global routes: the trunk nets routed alone, on the router's guides and lifted to
        M6 and M7
      - n/a
-     - Node 3 at 174.4 ps and 163.0 ps, against 232.6 ps in route-8's full route: neighbors'
-       coupling on M4 and M5 more than the layer
+     - Node 3 at 174.4 ps and 163.0 ps, against 232.6 ps in route-8's full route; the lone
+       routes lack the neighbors' coupling
 
 Timing repair after the tree runs one corner and mode a session: slew and setup at SS, hold at
 FF in ``func`` and then in ``shift``. With both corners loaded, the timer gives the generated

@@ -1,18 +1,13 @@
-# Trial t17: route the clock tree's designed trunk nets alone, on the router's guides or lifted to M6 and M7
-#
-# Not part of the flow. Run from a checkout whose build/isc_unit/10_groute.odb is a global-routed unit:
-#   LIFT=0 openroad -no_splash -exit scripts/trial_lift_trunk.tcl   (the router's guides)
-#   LIFT=1 openroad -no_splash -exit scripts/trial_lift_trunk.tcl   (long guides lifted)
-# Every other signal net loses its guides, so only the 23 nets driven by the spine, branch, gate branch,
-# tap and SRAM tap buffers are routed; the result is extracted and report_spine prints the arrivals.
-# With LIFT=1, each guide on M5 (vertical) or M4 (horizontal) longer than two gcells moves to M7 or M6,
-# three gcells wide, with via guides up to it at both of its end gcells.
+# Trunk-net route trial
 
+# Lift the long guides of the trunk nets to M6 and M7
+# A guide on M5 or M4 longer than two gcells moves to M7 or M6, three gcells wide, with via guides up to
+# it at both of its end gcells.
 proc lift_trunk_guides {pattern} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set grid [$block getGCellGrid]
-  set g [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set g [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
   set names {M1 M2 M3 M4 M5 M6 M7}
   set lifted 0
   set nets 0
@@ -66,7 +61,9 @@ set ::clock_tree_built 1
 open_stage build/isc_unit/10_groute.odb func 1 SS
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-if {[info exists ::env(LIFT)] && $::env(LIFT)} {
+# Route the trunk nets alone, lifted with LIFT=1, from build/isc_unit/10_groute.odb
+set lift [expr {[info exists ::env(LIFT)] && $::env(LIFT)}]
+if {$lift} {
   lift_trunk_guides {^clock_(spine|branch|gate_branch|tap|sram)_}
 }
 set keep {}
@@ -84,12 +81,12 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 puts "TRIAL guides of $dropped nets dropped, [llength $keep] trunk nets kept"
-detailed_route -output_drc build/isc_unit/reports/t17_drc$::env(LIFT).rpt -droute_end_iter 10 -verbose 1
-write_db build/isc_unit/t17_trunk$::env(LIFT).odb
+detailed_route -output_drc build/isc_unit/reports/t17_drc$lift.rpt -droute_end_iter 10 -verbose 1
+write_db build/isc_unit/t17_trunk$lift.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/isc_unit/t17_trunk$::env(LIFT).spef
-read_spef build/isc_unit/t17_trunk$::env(LIFT).spef
+write_spef build/isc_unit/t17_trunk$lift.spef
+read_spef build/isc_unit/t17_trunk$lift.spef
 report_spine trunk_route
 foreach net $keep {
   catch {report_wire_length -net [$net getName] -detailed_route -verbose}
