@@ -364,16 +364,27 @@ Limitations
 - Only ``pair_final`` reads the FINAL registers during the last fold, so the unit testbench would
   not see a FINAL value that appears before DONE. No run reads FINAL in the cycle right after
   START, so a FINAL register that kept its old value for that one cycle would pass.
-- Two mutants of the pair's default draw survive and change nothing at the ports. Mutant 99
-  (``~base_witness`` stuck at 1 in the round engine's weight-memory request) adds weight-memory
-  reads in round 1, whose data the round engine ignores because round 1 takes Z from the witness
-  memory. Every later use of the weight memory reads it again first. Mutant 108 is listed as the
-  reset value of the weight loader's ``clearing`` inverted, but in the mutated netlist it inverts
-  the flip-flop's whole next value. The clear then writes every second cycle, reaches the last
-  address after about 512 cycles instead of 256, and starts again until LOAD ends. LOAD can't end
-  before 1,024 WEIGHT beats are taken, at most one per cycle, and the extra clears write zeros
-  over zeros. Run with each of these mutants, every output of ``isc_pair`` matched the unmutated
-  design at every cycle of all seven pair runs.
+- Two mutants of the pair's default draw survive, and no run of the testbench can catch them,
+  because neither changes any output of ``isc_pair`` for any input. The testbench sees the ports
+  only. It may not reach inside the design, the mutated design is a flattened netlist in which
+  neither signal keeps its name, and the RTL's assertions are left out when the mutants are
+  drawn. Run with each of the two, every output of ``isc_pair`` matched the unmutated design at
+  every cycle of all seven pair runs.
+
+  Mutant 99 (``~base_witness`` stuck at 1 in the round engine's weight-memory request) adds
+  weight-memory reads in round 1. Round 1 takes Z from the witness memory, so the round engine
+  ignores their data, and every later use of the weight memory reads it again first. Interface
+  of isc_unit specifies the ports and registers, not which memory is read in which round, so
+  these reads cost power only and the specification allows them.
+
+  Mutant 108 is listed as the reset value of the weight loader's ``clearing`` inverted, but in
+  the mutated netlist it inverts the flip-flop's whole next value. The accumulator clear then
+  writes every second cycle, reaches the last address after about 512 cycles, and starts again
+  until LOAD ends. This departs from the 256-cycle clear of Interface of isc_unit (Proof
+  sequence), but the ports show the clear only through the end of LOAD, and LOAD can't end
+  before 1,024 WEIGHT beats are taken, at most one per cycle. Any clear that ends within 1,024
+  cycles would pass for the same reason. The extra clears write zeros over zeros. The reset value
+  of ``clearing`` can't be seen either, because only START opens LOAD and START sets it.
 - A write and a read on one aclk edge are judged only when the slave accepts them on one edge.
   The testbench offers them at five relative offsets and fails if none lands on one edge.
 - A write to ERROR while the core_clk domain is in reset is answered OKAY, and nothing else about
