@@ -641,7 +641,9 @@ two rows away from it, pads them by one more site, legalizes them, gives their n
 markers' own nets new global routes, and routes every net again from its guides, for up to three
 rounds with a wider reach each round. A route of only the changed nets after such a move stopped
 with DRT-1231 in its third pass on route-8's database. Sizing in the ECO aims at 10 ps of setup,
-since a route from the guides moved route-8's worst endpoint by 7.5 ps.
+since a route from the guides moved route-8's worst endpoint by 7.5 ps. On route-10 the first
+move left all 160 markers in place, because the wires that meet there belong to unchanged nets
+whose guides cross the same gcells, so the moves alone do not clear them.
 
 Resets
 ------

@@ -158,3 +158,33 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 0 after detailed route; 150 after the ECO's route from the guides
      - 
      - ``2026-12-27-route8.rst``
+   * - route-9
+     - ``make signoff`` from a clean clone of dad5355, stopped during placement once the ECO
+       trial showed a route of the changed nets stopping with DRT-1231 after a move
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-27-route10.rst``
+   * - t17
+     - the 23 trunk nets of route-8's global routes routed alone, on the router's guides and
+       lifted to M6 and M7
+     - 
+     - 
+     - 
+     - 
+     - 0 on the trunk nets
+     - 
+     - the plan's clock tree section, design review R26
+   * - route-10
+     - ``make signoff`` from a clean clone of bb1ddcc with route-8's tree; the ECO moves the
+       cells at the router's markers and routes every net from its guides
+     - −72.2 after detailed route; +10.5 after the ECO's repair (before its route)
+     - −9,510 after detailed route
+     - −8.4 at SS after detailed route; 1,072 hold buffers in the ECO
+     - resolved after 2 extra passes
+     - 0 after detailed route; 160 after the ECO's route from the guides, before the first move
+     - 
+     - ``2026-12-27-route10.rst``

@@ -27,10 +27,12 @@ again with the change pass the script. A full run has not yet confirmed it.
 a clock tree balanced on M7's wire (run cts-4). Before its ECO the routed tree reached 266.9 to
 409.8 ps at SS (route-7: 322.6 to 433.3 ps), short of the 350 ps target, because the router put
 the spine on M4 and M5 while the tree had been balanced on M7. Its ECO clocked 398 registers later
-and added 1,072 hold buffers; the ECO's route stopped on a pin without an access point, and the
-route of every net from its guides ended with 150 router markers. A second route, whose first
-pass ended at the same 150, was running when this was written, so route-8 has no sign-off, and
-release 1.0 stands (`runs/2026-12-27-route8.rst`).
+and added 1,072 hold buffers, and its route kept 150 router markers at those buffers through two
+routes of 20 passes, so route-8 has no sign-off. Run route-10, a clean clone of commit bb1ddcc,
+repeated route-8 exactly up to the ECO, whose route now moves the cells at each marker and routes
+every net again from its guides. The first move left all 160 of its markers where they were
+(`runs/2026-12-27-route10.rst`), and route-10 was still in its ECO when this was written, so
+release 1.0 stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
@@ -78,6 +80,7 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 |---|---|---|---|---|---|
 | 1.0 | cb3cb18 | route-7 | SIGNOFF PASS | SIGNOFF PASS | insertion delay, flat timing ranking, cell count |
 | 1.1 (not made) | f2abf1a | route-8 | no sign-off: the ECO's route ended with router markers | not built | insertion delay (409.8 ps before the ECO), tree skew |
+| 1.1 (not made) | bb1ddcc | route-10 | no sign-off when written: the ECO's route kept 160 router markers after one round of moves | not built | insertion delay (409.8 ps before the ECO), tree skew |
 
 Release 1.0 is the build of commit cb3cb18 by run route-7. Commits after it on main change only
 documents, run records, `runs/signoff.csv` (the figures that route-7's `--record` wrote), the
