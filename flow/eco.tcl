@@ -347,14 +347,11 @@ proc marker_boxes {file} {
   return $boxes
 }
 
-# Move the logic cells at the router's markers, and give their nets new guides
-# On route-8 the ECO's route ended at 150 markers, unchanged over 20 iterations of a route of every net
-# from the guides: M2 and M3 spacing, end-of-line and shorts at hold buffers stacked in adjacent rows
-# under a register or beside a supply via, which no wire of the router can mend. The cells of the core
-# rows whose outline lies within reach um of a marker move two rows away from it, keep pad_sites sites
-# free on each side and are legalized with every other cell locked; registers, clock gates and clock
-# buffers stay. The wires of their nets and of the markers' own nets are dropped and routed again from
-# new global routes. Returns the number of cells moved.
+# Move the logic cells at the router's markers
+# Route-8's ECO route kept 150 markers through 20 passes at hold buffers stacked in adjacent rows under a
+# register or beside a supply via. The cells of the core rows whose outline lies within reach um of a
+# marker move two rows away from it, keep pad_sites sites free on each side and are legalized with every
+# other cell locked; registers, clock gates and clock buffers stay. Returns the number of cells moved.
 proc relocate_at_markers {file reach pad_sites} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -371,16 +368,6 @@ proc relocate_at_markers {file reach pad_sites} {
   }
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set moved {}
-  set nets {}
-  foreach box $boxes {
-    foreach name [lindex $box 4] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $name
-      }
-    }
-  }
-  global_route -start_incremental
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set master [$inst getMaster]
@@ -414,15 +401,8 @@ proc relocate_at_markers {file reach pad_sites} {
     set up [expr {($iy1 + $iy2) >= ($y1 + $y2) ? 1 : -1}]
     $inst setLocation [$bb xMin] [expr {[$bb yMin] + 2 * $up * $row_height}]
     lappend moved $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets [$net getName]
-      }
-    }
   }
   if {![llength $moved]} {
-    global_route -end_incremental
     return 0
   }
   set locked {}
@@ -442,51 +422,49 @@ proc relocate_at_markers {file reach pad_sites} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  set nets [lsort -unique $nets]
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
   connect_supplies
-  puts "ECO [llength $moved] cells moved from [llength $boxes] markers, [llength $nets] nets to route again"
+  puts "ECO [llength $moved] cells moved from [llength $boxes] markers"
   return [llength $moved]
 }
 
-# Detailed route of the ECO, from the wires there are or from the guides alone
-# The router can stop on a pin without an access point (DRT-1231), on a net that the ECO did not touch. On
-# route-6 it stopped at one scan input, and with the new cells kept two sites apart, at another; on route-8
-# at a scan input in its third pass. With every signal wire dropped and the guides kept, the router starts
-# as on a fresh route, which neither route-6 nor route-8 stopped in. With fresh set, every wire is dropped
-# before the first try.
-proc eco_detailed_route {report fresh} {
+# Route every net again, globally and then in detail
+# The global router routes only the nets without wires, and it counts none of the others' detailed wires,
+# so the ECO's incremental global routes crowded gcells that the other nets' guides already filled. Routed
+# from those guides, route-8 kept 150 markers and route-10 160, in the same places after the cells there
+# had moved. A global route of every net of the ECO's placement had no overflow (24 s). A route of the
+# changed nets alone on the old wires stopped with DRT-1231 in its third pass on route-8 and route-10.
+proc eco_full_route {report} {
   set block [ord::get_db_block]
-  if {!$fresh} {
-    if {![catch {
-      detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
-    } message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message]} {
-      error "ECO route stopped: $message"
-    }
-  }
-  set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr count
     }
   }
-  if {$fresh} {
-    puts "ECO wires of $count nets dropped, routing from the guides"
-  } else {
-    puts "ECO route stopped with DRT-1231, wires of $count nets dropped, routing from the guides"
+
+  # Reserve double tracks for the clock trunks, as in global routing
+  if {[$block findNonDefaultRule clock_double] eq "NULL"} {
+    create_ndr -name clock_double -width {*2} -spacing {*2}
+  }
+  set rule [$block findNonDefaultRule clock_double]
+  foreach net [sta::find_all_clk_nets] {
+    set leaves [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && ([[$iterm getInst] isBlock] \
+      || [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]])}}]
+    if {1 ni $leaves} {
+      $net setNonDefaultRule $rule
+    }
+  }
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  pin_access
+  global_route -congestion_iterations 50 -verbose
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
   }
   detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
 }
+
 
 # Median delay of the leaf clock buffers, input to output, late
 proc clock_buffer_delay {} {
@@ -1113,26 +1091,20 @@ if {$step eq "find"} {
     exit 0
   }
 
-  # Route the changed nets along their new guides
-  # On a routed database the router assigns tracks to every net's guides and passes over the whole
-  # block again, so this step needs about the memory of the first detailed route (over 26 GB).
-  # Nets made special to hold their wires lost them when the router wrote back.
-  puts "ECO [llength $touched] nets to route"
+  # Route every net again
+  # This step needs about the memory of the first detailed route (over 30 GB).
+  puts "ECO [llength $touched] nets changed, every net routed again"
   set report $build/reports/12_eco_drc.rpt
-  eco_detailed_route $report 0
+  eco_full_route $report
 
-  # Move the cells at the markers that remain, and route every net again from its guides
-  # Route-6's rerun after DRT-1231 stopped at its last iteration with 70 markers, mostly M2 shorts at new hold
-  # buffers, and route-8's second route on the same wires kept all of its 150 (see relocate_at_markers).
-  # After the first move on route-8's database, a route of only the changed nets stopped with DRT-1231 again
-  # in its third pass (at the scan enable of rho_squared[9]), so each round routes every net from its guides.
+  # Move the cells at any markers left, and route again
   set markers [drc_markers $report]
   puts "ECO $markers DRC markers"
-  for {set round 1} {$markers && $round <= 3} {incr round} {
+  for {set round 1} {$markers && $round <= 2} {incr round} {
     write_db $build/12_eco_first.odb
     if {![relocate_at_markers $report [expr {0.3 * $round}] [expr {2 + $round}]]} break
     set report $build/reports/12_eco_drc_$round.rpt
-    eco_detailed_route $report 1
+    eco_full_route $report
     set markers [drc_markers $report]
     puts "ECO $markers DRC markers after moving cells, round $round"
   }
