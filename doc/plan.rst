@@ -631,19 +631,19 @@ of the same family, clock nets and hold and delay cells aside. Route-6 had one n
 after routing, a 65 um wire from an AO21x1 at 0.338 ns; route-7's ECO upsized three drivers, and
 its worst pin is at 0.294 ns.
 
-The ECO's cells are legalized with every other cell locked and two free sites on each side, and
-only the nets that they touch are routed again. Should the router stop on a pin without an access
-point (DRT-1231), every signal wire is dropped and routed from its guides. Markers that remain
-after that route are placement faults, not wiring ones: route-8's 150 markers stayed through 40
-passes of two routes, all at hold buffers stacked in adjacent rows or beside the supply vias. So
-the ECO then moves the logic cells at each marker (registers, clock gates and clock cells stay)
-two rows away from it, pads them by one more site, legalizes them, gives their nets and the
-markers' own nets new global routes, and routes every net again from its guides, for up to three
-rounds with a wider reach each round. A route of only the changed nets after such a move stopped
-with DRT-1231 in its third pass on route-8's database. Sizing in the ECO aims at 10 ps of setup,
-since a route from the guides moved route-8's worst endpoint by 7.5 ps. On route-10 the first
-move left all 160 markers in place, because the wires that meet there belong to unchanged nets
-whose guides cross the same gcells, so the moves alone do not clear them.
+The ECO's cells are legalized with every other cell locked and two free sites on each side. Its
+route then drops every signal wire, routes every net globally on the ECO's placement, with the
+clock trunks' double rule as in global routing, and routes in detail from those guides. The global
+router routes only nets without wires and counts none of the other nets' detailed wires, so an
+incremental global route of the changed nets crowds gcells that the unchanged nets' guides
+already fill. Routed from such guides, route-8's ECO kept 150 markers and route-10's 160, at the
+hold buffers, and on route-10 they stayed in the same places after the cells at them had moved. A
+route of only the changed nets on the old wires stopped with DRT-1231 (a pin without an access
+point) in its third pass on both. A global route of every net of route-10's ECO placement took
+24 s and had no overflow. Should markers remain, the logic cells at each one (registers, clock
+gates and clock cells stay) move two rows away, one more site apart, and every net is routed
+again, for up to two rounds. Sizing in the ECO aims at 10 ps of setup, since a route from the
+guides moved route-8's worst endpoint by 7.5 ps.
 
 Resets
 ------

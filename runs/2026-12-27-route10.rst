@@ -79,18 +79,31 @@ two sites clear of its neighbors was the old one (``eco_hold129``, ``eco_hold524
 and left their marker behind. ``eco_hold525`` went four rows up, yet its net still shorts on M2 at
 (47.25, 253.64) um, beside the D pin of ``u_product_engine.multiplier[0].u_lane.a_q[27]`` that it
 drives, with ``net13119``, a 24-load net of ``fanout13119`` that the ECO did not touch. So the
-markers follow the guides more than the cells. The routes of every net from the guides, in
-route-8 and here, ran on the guides of route-8's global route for the unchanged nets and on
-incremental global routes for the changed ones, which had filled some gcells beyond what the
-detailed router can use there. The ECO's next form runs the global router over the whole ECO
-placement before its route from the guides.
+markers follow the guides, not the cells.
 
-The second round (813 cells from the same markers, within 0.6 um) was running when this record
-was written.
+The global router routes only nets without wires and counts none of the other nets' detailed
+wires. On route-10's ECO placement it routed just the 2,302 changed nets, and read M2 at 1.55 %
+of its capacity. Its incremental routes in the ECO therefore crowded gcells that the unchanged
+nets' guides already filled, and every route from those guides met the same 160 places. With
+every wire dropped, a global route of all 89,264 nets of the same placement took 24 s and ended
+with no overflow after two extra passes:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        674444   201817     29.92 %          0
+   M3       1056083   473428     44.83 %          0
+   Total    5355512  1401445     26.17 %          0
+
+Route-10 was stopped at 16:36 in the second round's route (813 cells moved). The ECO now routes
+every net globally and then in detail on its placement (commit 5f3514e), and route-10's build
+was resumed from its ECO at that commit as route-10b, which is not a release run. Route-10b was
+in its ECO when this record was written.
 
 Not run
 -------
 
-- The ECO's later rounds, the layout after them, sign-off at either level, the own checks, the
-  pair, ``signoff run --release`` and the hand-off. Release 1.1 is not made.
-- A full global route of the ECO's placement, which the record above points to.
+- The ECO's second and third rounds of moves, stopped in favor of the full route.
+- Route-10b's result, sign-off at either level, the own checks, the pair, ``signoff run
+  --release`` and the hand-off. Release 1.1 is not made.
+- A detailed route from the full global route of the ECO's placement on route-8's database.

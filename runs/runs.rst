@@ -185,6 +185,16 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - −9,510 after detailed route
      - −8.4 at SS after detailed route; 1,072 hold buffers in the ECO
      - resolved after 2 extra passes
-     - 0 after detailed route; 160 after the ECO's route from the guides, before the first move
+     - 0 after detailed route; 160 after the ECO's route from the guides, before and after the first move
+     - 
+     - ``2026-12-27-route10.rst``
+   * - route-10b
+     - route-10's build resumed from its ECO at commit 5f3514e, whose ECO routes every net
+       globally and in detail; running when recorded
+     - 
+     - 
+     - 
+     - 0 in the global route of every net of the ECO's placement (24 s)
+     - 
      - 
      - ``2026-12-27-route10.rst``

@@ -30,9 +30,11 @@ the spine on M4 and M5 while the tree had been balanced on M7. Its ECO clocked 3
 and added 1,072 hold buffers, and its route kept 150 router markers at those buffers through two
 routes of 20 passes, so route-8 has no sign-off. Run route-10, a clean clone of commit bb1ddcc,
 repeated route-8 exactly up to the ECO, whose route now moves the cells at each marker and routes
-every net again from its guides. The first move left all 160 of its markers where they were
-(`runs/2026-12-27-route10.rst`), and route-10 was still in its ECO when this was written, so
-release 1.0 stands.
+every net again from its guides. The first move left all 160 of its markers where they were,
+because the global router's incremental routes for the ECO's nets ignore the other nets' wires.
+The ECO now routes every net again, globally and in detail (commit 5f3514e), and route-10's build
+resumed from its ECO at that commit (route-10b, not a release run) was still running when this
+was written (`runs/2026-12-27-route10.rst`). Release 1.0 stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
@@ -80,7 +82,7 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 |---|---|---|---|---|---|
 | 1.0 | cb3cb18 | route-7 | SIGNOFF PASS | SIGNOFF PASS | insertion delay, flat timing ranking, cell count |
 | 1.1 (not made) | f2abf1a | route-8 | no sign-off: the ECO's route ended with router markers | not built | insertion delay (409.8 ps before the ECO), tree skew |
-| 1.1 (not made) | bb1ddcc | route-10 | no sign-off when written: the ECO's route kept 160 router markers after one round of moves | not built | insertion delay (409.8 ps before the ECO), tree skew |
+| 1.1 (not made) | bb1ddcc | route-10 | no sign-off: the ECO's route kept 160 router markers after one round of moves, stopped for route-10b | not built | insertion delay (409.8 ps before the ECO), tree skew |
 
 Release 1.0 is the build of commit cb3cb18 by run route-7. Commits after it on main change only
 documents, run records, `runs/signoff.csv` (the figures that route-7's `--record` wrote), the
