@@ -98,7 +98,9 @@ with no overflow after two extra passes:
 Route-10 was stopped at 16:36 in the second round's route (813 cells moved). The ECO now routes
 every net globally and then in detail on its placement (commit 5f3514e), and route-10's build
 was resumed from its ECO at that commit as route-10b, which is not a release run. Route-10b was
-in its ECO when this record was written.
+in its ECO when this record was written: the same ECO edits as route-10 (setup +10.5 ps after
+sizing), a global route of all 89,264 nets with no overflow, and a detailed route whose first
+pass ended at 26,370 violations (route-10's own detailed route: 17,589).
 
 Not run
 -------
