@@ -267,6 +267,25 @@ reading of the plan.
        lifted nets in detailed routing, and a second change for the gate and leaf levels.
      - ``report_spine`` and extracted R and C of the trunk nets on the first full route with
        the lift, and ``signoff`` drc on it
+   * - R27
+     - The second form of the lift (trial t19), on every clock net above the leaves of route-10's
+       global route: 209 runs of 87 nets lifted, 10.3 to 176.1 um long, and 8 left where a
+       branch or pin lies inside. The via stacks at both ends of a vertical run were one gcell
+       tall, and under an M6 strap pair 12 of the 143 runs lifted to M7 had no free M6 track
+       there. In one column under an M7 strap pair (x 35.9 to 36.5 um) 41 gcells have fewer
+       free tracks than their lifted wires need. The spacing rule was set on all 240 nets,
+       148 of which have no M6 or M7 guide. The trial neither counted its markers nor checked
+       for opens, so a broken tree would have been extracted as a result, and it ran at
+       4 threads against route-10's 8. The net's top-level pins were not read by the branch check.
+       The rule ``-spacing {M6:M7 *2}`` reads back at 64 nm on M6 and M7 alone.
+     - serious
+     - The end stacks are three gcells square and held inside the die, the rule goes on the
+       lifted nets alone, the trial counts its markers and checks for opens before it extracts,
+       it runs at 8 threads, and top-level pins count in the branch check. Not made: a shift of
+       a widened guide off a strap where it keeps fewer than 10 free tracks, so detours or a few
+       markers are expected in that column.
+     - ``TRIAL`` lines, ``report_spine`` and ``clock_path_compare.tcl`` on the full route of
+       t19
 
 Rows R16 to R20 come from a reading of the clock-gate divider and the designed clock tree, made
 before their first layout run. Rows R21 and R22 come from a reading of the reworked tree stage
@@ -277,7 +296,8 @@ the sign-off's port rules, after a trial of them on route-6's database and befor
 Row R25 comes from a reading of the tree of run cts-4 against the requirements, on the logs of its
 trials on route-7's placement, before route-8.
 Row R26 comes from a reading of the trunk-guide lift against the requirements, on the
-databases of trial t17 and of route-8, with no full route of the lift.
+databases of trial t17 and of route-8, with no full route of the lift. Row R27 comes from a
+reading of the lift's second form on route-10's global-routed database, before its full route.
 
 Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
 330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).

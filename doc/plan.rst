@@ -496,6 +496,73 @@ tree at 409.8 ps, lost 37 ps on its gate branch and about 30 ps below it on gate
 wire that the lift does not touch. Design review row R26 lists what a full run with the lift
 needs first.
 
+Where the routed tree loses its time
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/clock_path_compare.tcl`` read route-10's routed database before its ECO (extracted, SS,
+late arrivals; route-10 is route-8 repeated exactly up to the ECO). Its 11,726 register clock pins
+of core_clk and aclk arrive at 266.9 to 409.8 ps, mean 350.7 ps, and 8,329 of them after 350 ps.
+The same script on route-10's global-routed database, with placement estimates on the tree's M7
+wire, reads 264.1 to 334.2 ps, mean 290.5 ps. The whole tree, not one branch, comes about 60 ps
+later routed than estimated. (The flow's own report at CTS put gate branch 2's output at 156.6 ps,
+23 ps later than this estimate of the same stage on the global-routed database; the cause of that
+difference was not traced.) The latest register's clock path shows where, stage by stage:
+
+.. list-table:: Clock path of ``beat_data[125]`` (broadcast port, gated tree), route-10 before the ECO
+   :header-rows: 1
+
+   * - Stage
+     - Estimate (ps)
+     - Routed (ps)
+   * - Port to node 0's input
+     - 10.3
+     - 9.7
+   * - Node 0, BUFx16f
+     - 25.2
+     - 22.5
+   * - Wire to node 1 (85 um)
+     - 7.5
+     - 12.6
+   * - Node 1, BUFx16f
+     - 30.3
+     - 28.2
+   * - Node 1's net to node 2's gate branch (176 um, over the weight shelf)
+     - 20.7
+     - 71.0
+   * - Gate branch 2, BUFx24
+     - 39.4
+     - 49.8
+   * - Wire to the gate tap
+     - 7.6
+     - 19.6
+   * - Gate tap, BUFx16f, and its wire to the gate
+     - 27.7
+     - 31.9
+   * - ICGx5 of ``u_bcast_port.u_local_gate``, clock to gated clock
+     - 52.5
+     - 56.4
+   * - Wire, leaf root BUFx12f
+     - 32.8
+     - 33.0
+   * - Wire to the reach buffer of ``beat_data[124]`` to ``[127]``
+     - 13.3
+     - 49.1
+   * - Reach buffer, BUFx12f, and its wire
+     - 20.9
+     - 26.0
+   * - Clock pin
+     - 288.2
+     - 409.8
+
+The wires take 159.5 ps routed against 53.3 ps estimated, and the cells 240.6 ps against
+224.6 ps (the port 9.7 and 10.3 ps), the difference coming from the slower slews that the wires
+give them. Three long wires make up most of it: node 1's net over the weight shelf (+50.3 ps), the net from the gated tree's
+first level to the reach buffer (+35.8 ps), and the gate tap's net (+12.0 ps). The routed
+insertion is therefore set by long clock wires on M4 and M5 at every level of the tree, and the
+first form of the lift, on the spine, branch, tap and SRAM tap nets alone, reaches only the first
+of the three. Trial t19 lifts every clock net above the leaves (240 nets in route-10, the gate
+taps' nets and the builder's upper levels among them) in a full route.
+
 Budget
 ^^^^^^
 

@@ -97,15 +97,23 @@ with no overflow after two extra passes:
 
 Route-10 was stopped at 16:36 in the second round's route (813 cells moved). The ECO now routes
 every net globally and then in detail on its placement (commit 5f3514e), and route-10's build
-was resumed from its ECO at that commit as route-10b, which is not a release run. Route-10b was
-in its ECO when this record was written: the same ECO edits as route-10 (setup +10.5 ps after
-sizing), a global route of all 89,264 nets with no overflow, and a detailed route whose first
-pass ended at 26,370 violations (route-10's own detailed route: 17,589).
+was resumed from its ECO at that commit as route-10b, which is not a release run. Route-10b made
+the same ECO edits as route-10 (setup +10.5 ps after sizing) and a global route of all 89,264
+nets with no overflow. Its detailed route's first pass ended at 26,370 violations (route-10's own
+detailed route: 17,589), and the run ended with its session at 17:24, 60 % into the second pass
+with 14,655 violations left, so route-10b has no result. Route-10's own detailed route stood at
+8,779 at the same point of its second pass and ended that pass at 2,204.
+
+The ECO's route step was started once more on route-10b's ECO placement at 7 threads (17:47). Its
+first pass repeated route-10b's exactly, 26,370 violations, and it was stopped at 18:26 in its
+second pass, because release run route-11 (``2026-12-27-route11.rst``) reached its own detailed
+route, and two detailed routes don't fit in memory together. Route-11 repeats route-10 exactly up
+to the ECO, so its ECO route answers the same question.
 
 Not run
 -------
 
 - The ECO's second and third rounds of moves, stopped in favor of the full route.
-- Route-10b's result, sign-off at either level, the own checks, the pair, ``signoff run
-  --release`` and the hand-off. Release 1.1 is not made.
+- Route-10b's ECO route to its end, sign-off at either level, the own checks, the pair,
+  ``signoff run --release`` and the hand-off. Release 1.1 is not made by this run.
 - A detailed route from the full global route of the ECO's placement on route-8's database.

@@ -190,11 +190,11 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - ``2026-12-27-route10.rst``
    * - route-10b
      - route-10's build resumed from its ECO at commit 5f3514e, whose ECO routes every net
-       globally and in detail; running when recorded
+       globally and in detail; ended with its session in the ECO's detailed route, no result
      - 
      - 
      - 
      - 0 in the global route of every net of the ECO's placement (24 s)
-     - 
+     - 26,370 violations after the ECO route's first pass, 14,655 at 60 % of the second
      - 
      - ``2026-12-27-route10.rst``

@@ -1,0 +1,84 @@
+# Clock arrivals of every register and the clock path of the latest ones, at SS in func
+#
+# Run from the project's root:
+#   ODB=build/isc_unit/11_route.odb SPEF=build/isc_unit/11_route.spef openroad -no_init -no_splash -exit scripts/clock_path_compare.tcl
+#   ODB=build/isc_unit/10_groute.odb openroad ... (no SPEF: placement estimates on the tree's M7 wire)
+# Optional: OUT=file for every register's arrival, PATHS=number of latest registers traced (3), ALSO=a
+# register's instance name to trace as well. Each traced pin prints a DIAGPATH line with its late arrival.
+source flow/load.tcl
+set_thread_count 4
+set ::clock_tree_built 1
+set database $::env(ODB)
+if {[info exists ::env(SPEF)]} {
+  read_db $database
+  read_libraries SS
+  read_spef $::env(SPEF)
+  read_sdc constraints/isc_unit.func.sdc
+  set_propagated_clock [all_clocks]
+  set source "extracted"
+} else {
+  open_stage $database func 1 SS
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set source "placement estimate"
+}
+set block [ord::get_db_block]
+
+# Every register's clock pin; clock gates and SRAMs are left out
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [$inst isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    error "no clock arrival at [$inst getName]/CLK"
+  }
+  lappend arrivals [list [$inst getName] $arrival]
+}
+set arrivals [lsort -real -decreasing -index 1 $arrivals]
+set sum 0.0
+foreach entry $arrivals { set sum [expr {$sum + [lindex $entry 1]}] }
+puts [format "DIAG %s, %s: %d registers, %.1f to %.1f ps, mean %.1f ps" $database $source [llength $arrivals] \
+  [lindex $arrivals end 1] [lindex $arrivals 0 1] [expr {$sum / [llength $arrivals]}]]
+foreach limit {310 330 350 370 390} {
+  set count 0
+  foreach entry $arrivals { if {[lindex $entry 1] > $limit} { incr count } }
+  puts [format "DIAG over %d ps: %d registers" $limit $count]
+}
+if {[info exists ::env(OUT)]} {
+  set out [open $::env(OUT) w]
+  foreach entry $arrivals { puts $out $entry }
+  close $out
+}
+
+# Walk back from a register's clock pin through each driver to the clock port
+proc trace_clock {name} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $name] findITerm CLK]
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set net [$iterm getNet]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    puts [format "DIAGPATH %-56s %7.1f ps  net %s, %d pins" [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [$net getName] [llength [$net getITerms]]]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set out [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    puts [format "DIAGPATH %-56s %7.1f ps  cell %s" [get_full_name $out] [get_property $out arrival_max_rise] \
+      [[$inst getMaster] getName]]
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
+    if {$iterm eq "NULL"} break
+  }
+}
+set paths [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 3}]
+foreach entry [lrange $arrivals 0 [expr {$paths - 1}]] {
+  puts "DIAG path to [lindex $entry 0]"
+  trace_clock [lindex $entry 0]
+}
+if {[info exists ::env(ALSO)]} {
+  puts "DIAG path to $::env(ALSO)"
+  trace_clock $::env(ALSO)
+}
