@@ -446,12 +446,8 @@ proc eco_full_route {report} {
     create_ndr -name clock_double -width {*2} -spacing {*2}
   }
   set rule [$block findNonDefaultRule clock_double]
-  foreach net [sta::find_all_clk_nets] {
-    set leaves [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && ([[$iterm getInst] isBlock] \
-      || [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]])}}]
-    if {1 ni $leaves} {
-      $net setNonDefaultRule $rule
-    }
+  foreach net [clock_trunk_nets] {
+    $net setNonDefaultRule $rule
   }
   set_global_routing_layer_adjustment M2 0.45
   set_global_routing_layer_adjustment M3 0.35

@@ -23,23 +23,11 @@ file mkdir $build/reports
 # it (run cts-4, trial g).
 create_ndr -name clock_double -width {*2} -spacing {*2}
 set rule [$block findNonDefaultRule clock_double]
-set trunks 0
-foreach net [sta::find_all_clk_nets] {
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "CLK" && \
-        ![string match ICG* [[$inst getMaster] getName]] || [$inst isBlock])} {
-      set leaf 1
-      break
-    }
-  }
-  if {!$leaf} {
-    $net setNonDefaultRule $rule
-    incr trunks
-  }
+set trunks [clock_trunk_nets]
+foreach net $trunks {
+  $net setNonDefaultRule $rule
 }
-puts "ROUTE $trunks clock nets under the double rule"
+puts "ROUTE [llength $trunks] clock nets under the double rule"
 
 # Route globally and stop on overflow
 pin_access

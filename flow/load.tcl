@@ -120,6 +120,27 @@ proc check_macros {} {
   puts "CHECK [expr {[llength $boxes] / 5}] macros legal"
 }
 
+# Find the clock nets above the leaves
+# A net with a register's or an SRAM's clock pin is a leaf. A clock gate's clock pin makes none.
+proc clock_trunk_nets {} {
+  set nets {}
+  foreach net [sta::find_all_clk_nets] {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "CLK" && \
+          ![string match ICG* [[$inst getMaster] getName]] || [$inst isBlock])} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Report the late arrival at the output of each spine node and tap
 # The tree is balanced on placement estimates, so each later stage shows how far its wire has moved them.
 proc report_spine {stage} {

@@ -124,26 +124,6 @@ proc lift_trunk_guides {nets form} {
   return $raised
 }
 
-# Clock nets above the leaves, as global_route.tcl picks them for the double rule
-proc trunk_nets {} {
-  set nets {}
-  foreach net [sta::find_all_clk_nets] {
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "CLK" && \
-          ![string match ICG* [[$inst getMaster] getName]] || [$inst isBlock])} {
-        set leaf 1
-        break
-      }
-    }
-    if {!$leaf} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 source flow/load.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set ::clock_tree_built 1
@@ -155,7 +135,7 @@ set full [expr {[info exists ::env(FULL)] && $::env(FULL)}]
 set name [expr {$full ? "t19_full$lift" : "t17_trunk$lift"}]
 set keep {}
 if {$lift == 2} {
-  set keep [trunk_nets]
+  set keep [clock_trunk_nets]
 } else {
   foreach inst [$block getInsts] {
     if {[regexp {^clock_(spine|branch|gate_branch|tap|sram)_} [$inst getName]]} {
