@@ -1,23 +1,25 @@
-# Clock arrivals of every register and the clock path of the latest ones, at SS in func
+# Clock arrivals of every register and the clock path of the latest ones, in func
 #
 # Run from the project's root:
 #   ODB=build/isc_unit/11_route.odb SPEF=build/isc_unit/11_route.spef openroad -no_init -no_splash -exit scripts/clock_path_compare.tcl
 #   ODB=build/isc_unit/10_groute.odb openroad ... (no SPEF: placement estimates on the tree's M7 wire)
-# Optional: OUT=file for every register's arrival, PATHS=number of latest registers traced (3), ALSO=a
-# register's instance name to trace as well. Each traced pin prints a DIAGPATH line with its late arrival.
+# Optional: CORNER=SS or FF (SS), OUT=file for every register's arrival, PATHS=number of latest registers
+# traced (3), ALSO=a register's instance name to trace as well. Each traced pin prints a DIAGPATH line with
+# its late arrival. With SPEF set, the script also prints setup at SS, or hold at FF, as the ECO reads them.
 source flow/load.tcl
 set_thread_count 4
 set ::clock_tree_built 1
 set database $::env(ODB)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 if {[info exists ::env(SPEF)]} {
   read_db $database
-  read_libraries SS
+  read_libraries $corner
   read_spef $::env(SPEF)
   read_sdc constraints/isc_unit.func.sdc
   set_propagated_clock [all_clocks]
   set source "extracted"
 } else {
-  open_stage $database func 1 SS
+  open_stage $database func 1 $corner
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set source "placement estimate"
@@ -37,7 +39,7 @@ foreach inst [$block getInsts] {
 set arrivals [lsort -real -decreasing -index 1 $arrivals]
 set sum 0.0
 foreach entry $arrivals { set sum [expr {$sum + [lindex $entry 1]}] }
-puts [format "DIAG %s, %s: %d registers, %.1f to %.1f ps, mean %.1f ps" $database $source [llength $arrivals] \
+puts [format "DIAG %s, %s at %s: %d registers, %.1f to %.1f ps, mean %.1f ps" $database $source $corner [llength $arrivals] \
   [lindex $arrivals end 1] [lindex $arrivals 0 1] [expr {$sum / [llength $arrivals]}]]
 foreach limit {310 330 350 370 390} {
   set count 0
@@ -81,4 +83,17 @@ foreach entry [lrange $arrivals 0 [expr {$paths - 1}]] {
 if {[info exists ::env(ALSO)]} {
   puts "DIAG path to $::env(ALSO)"
   trace_clock $::env(ALSO)
+}
+
+# Count the setup misses at SS, or the endpoints under 5 ps of hold at FF
+if {[info exists ::env(SPEF)]} {
+  if {$corner eq "FF"} {
+    set ends [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100000 -endpoint_path_count 1]
+    puts [format "DIAG hold at FF: worst %.1f ps, %d endpoints under 5 ps" \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength $ends]]
+  } else {
+    set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    puts [format "DIAG setup at %s: worst %.1f ps, total %.1f ps, %d endpoints failing" $corner \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [llength $ends]]
+  }
 }
