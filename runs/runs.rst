@@ -198,3 +198,13 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 26,370 violations after the ECO route's first pass, 14,655 at 60 % of the second
      - 
      - ``2026-12-27-route10.rst``
+   * - route-11
+     - ``make signoff`` from a clean clone of a9805f4, meant as release 1.1; repeated route-10 to
+       the ECO, stopped in the ECO's detailed route
+     - −72.2 after detailed route; +10.5 after the ECO's sizing
+     - −9,510 after detailed route
+     - −43.1 at FF after detailed route, 564 endpoints under 5 ps
+     - 0 in the ECO's global route of every net
+     - 0 after detailed route; 870 violations after the ECO route's 8th pass
+     - 
+     - ``2026-12-27-route11.rst``
