@@ -453,11 +453,7 @@ proc eco_full_route {report} {
   set_global_routing_layer_adjustment M3 0.35
   pin_access
   global_route -congestion_iterations 50 -verbose
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-    }
-  }
+  prepare_trunk_routing
   detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
 }
 

@@ -69,4 +69,5 @@ report_checks -path_delay max -group_path_count 5 -format end > $reports
 report_checks -path_delay min -group_path_count 5 -format end >> $reports
 report_checks -path_delay max >> $reports
 
+prepare_trunk_routing
 write_db $build/10_groute.odb

@@ -141,6 +141,134 @@ proc clock_trunk_nets {} {
   return $nets
 }
 
+# Lift the long M4 and M5 guides of clock trunk nets to M6 and M7
+# Left to the router, the trunk lands on the lowest clock layers, at about 21 ohm/um against M7's 12.5, and
+# route-10's span from spine node 1 to node 2 took 71 ps against 21 ps estimated. A run of 10 um or more
+# moves up three gcells wide, and the via guides at its ends are three gcells square, so that a via can land
+# beside a supply strap. A run with a branch or a pin of its net in its inner gcells stays where it is.
+proc lift_clock_trunks {nets} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  set g [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+  set die [$block getDieArea]
+  set layers {M1 M2 M3 M4 M5 M6 M7}
+  set runs 0
+  set kept 0
+  set lifted {}
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # Take each pin at its centre, since one that reaches a few nm past its gcell is reached from there
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend pins [list $x $y $x $y]
+    }
+
+    set new {}
+    foreach guide $guides {
+      lassign $guide layer via x1 y1 x2 y2
+      set vertical [expr {$layer in {M3 M5}}]
+      set span [expr {$vertical ? $y2 - $y1 : $x2 - $x1}]
+      if {$layer ne $via || $layer ni {M4 M5} || $span < 10 * $dbu} {
+        lappend new $guide
+        continue
+      }
+
+      # Keep a run with a branch or pin inside
+      if {$vertical} {
+        lassign [list $x1 [expr {$y1 + $g}] $x2 [expr {$y2 - $g}]] ix1 iy1 ix2 iy2
+      } else {
+        lassign [list [expr {$x1 + $g}] $y1 [expr {$x2 - $g}] $y2] ix1 iy1 ix2 iy2
+      }
+      set inside 0
+      foreach other [concat [lsearch -all -inline -not -exact $guides $guide] $pins] {
+        lassign [lrange $other end-3 end] ox1 oy1 ox2 oy2
+        if {$ox1 < $ix2 && $ox2 > $ix1 && $oy1 < $iy2 && $oy2 > $iy1 || \
+            $ox1 == $ox2 && $ox1 >= $ix1 && $ox1 < $ix2 && $oy1 >= $iy1 && $oy1 < $iy2} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        incr kept
+        lappend new $guide
+        continue
+      }
+
+      # Move the run up, with via stacks at both ends
+      if {$vertical} {
+        set top M7
+        set wx1 [expr {max($x1 - $g, [$die xMin])}]
+        set wx2 [expr {min($x2 + $g, [$die xMax])}]
+        lappend new [list $top $top $wx1 $y1 $wx2 $y2]
+        set ends [list [list $wx1 [expr {max($y1 - $g, [$die yMin])}] $wx2 [expr {$y1 + 2 * $g}]] \
+          [list $wx1 [expr {$y2 - 2 * $g}] $wx2 [expr {min($y2 + $g, [$die yMax])}]]]
+      } else {
+        set top M6
+        set wy1 [expr {max($y1 - $g, [$die yMin])}]
+        set wy2 [expr {min($y2 + $g, [$die yMax])}]
+        lappend new [list $top $top $x1 $wy1 $x2 $wy2]
+        set ends [list [list [expr {max($x1 - $g, [$die xMin])}] $wy1 [expr {$x1 + 2 * $g}] $wy2] \
+          [list [expr {$x2 - 2 * $g}] $wy1 [expr {min($x2 + $g, [$die xMax])}] $wy2]]
+      }
+      foreach end $ends {
+        for {set i [lsearch $layers $layer]} {$i < [lsearch $layers $top]} {incr i} {
+          lappend new [concat [lrange $layers $i [expr {$i + 1}]] $end]
+        }
+      }
+      incr runs
+      if {$net ni $lifted} {
+        lappend lifted $net
+      }
+    }
+    $net clearGuides
+    foreach guide $new {
+      lassign $guide layer via x1 y1 x2 y2
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+  }
+  puts "ROUTE $runs runs of [llength $lifted] clock nets lifted to M6 and M7, $kept left for a branch or pin inside"
+  return $lifted
+}
+
+# Set the clock trunks' rules for detailed routing
+# The double rule of global routing comes off every net: at double width the trunk's wires break the
+# rectangle-only rule of M2 to M5 where they meet vias and pins (747 of 767 markers after ten passes of
+# route-2, all on clock nets), and the router does not clear them. Lifted nets keep double spacing on M6
+# and M7.
+proc prepare_trunk_routing {} {
+  global clock_trunk_lift
+  set block [ord::get_db_block]
+  set lifted {}
+  if {$clock_trunk_lift} {
+    set lifted [lift_clock_trunks [clock_trunk_nets]]
+  }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  if {[llength $lifted]} {
+    if {[$block findNonDefaultRule trunk_space] eq "NULL"} {
+      create_ndr -name trunk_space -spacing {M6:M7 *2}
+    }
+    set rule [$block findNonDefaultRule trunk_space]
+    foreach net $lifted {
+      $net setNonDefaultRule $rule
+    }
+  }
+}
+
 # Report the late arrival at the output of each spine node and tap
 # The tree is balanced on placement estimates, so each later stage shows how far its wire has moved them.
 proc report_spine {stage} {

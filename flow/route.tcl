@@ -5,17 +5,6 @@ set ::clock_tree_built 1
 open_stage $build/10_groute.odb func 1 SS
 set_propagated_clock [all_clocks]
 
-# Take the double rule off the clock nets
-# Global routing reserved double tracks for the clock trunks under it. Routed at double width, their
-# wires break the rectangle-only rule of M2 to M5 where they meet vias and pins (747 of 767 markers
-# after ten passes of route-2, all on 136 clock nets), and the router does not clear them.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
 # Route along the global guides
 # open_stage limits signals to M2 to M7 and clocks to M4 to M7, because M8 and M9 belong to the chip's grid.
 # Twenty passes bound the run, and markers left after them fail the stage once the database is written.

@@ -48,8 +48,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Routing layers
+# The long runs of the clock trunk nets are lifted to M6 and M7 after global routing (lift_clock_trunks).
 set signal_layers M2-M7
 set clock_layers M4-M7
+set clock_trunk_lift 1
 
 # Clock wire estimate
 # The routed tree came out 25 to 45 ps faster than its estimate on M5's wire (run route-7), and its
