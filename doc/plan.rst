@@ -490,11 +490,10 @@ neighbors' coupling matched the estimate's. The lone routes have no neighbors, s
 predict a full route. Route-8's layout has about 3 um of other nets' M6 and M7 wire per um of
 lifted run inside the lifted guides (5.6 to 7.2 in the datapath), so the coupling stays, and with
 a third less resistance node 3 should come at about 180 to 205 ps, near the estimate. The tree
-therefore keeps its M7 estimate until a full route with the lift is extracted. The lift alone
-can't bring the latest register under 350 ps: route-8's latest, in the broadcast port's gated
-tree at 409.8 ps, lost 37 ps on its gate branch and about 30 ps below it on gate-tap and leaf
-wire that the lift does not touch. Design review row R26 lists what a full run with the lift
-needs first.
+kept its M7 estimate until a full route with the lift was extracted (trial t19 below, node 3 at
+187.1 ps). Route-8's latest register, in the broadcast port's gated tree at 409.8 ps, lost 37 ps
+on its gate branch and about 30 ps below it on gate-tap and leaf wire that the first form of the
+lift does not touch. Design review rows R26 and R27 list what the lift needed before a full run.
 
 Where the routed tree loses its time
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -560,8 +559,29 @@ give them. Three long wires make up most of it: node 1's net over the weight she
 first level to the reach buffer (+35.8 ps), and the gate tap's net (+12.0 ps). The routed
 insertion is therefore set by long clock wires on M4 and M5 at every level of the tree, and the
 first form of the lift, on the spine, branch, tap and SRAM tap nets alone, reaches only the first
-of the three. Trial t19 lifts every clock net above the leaves (240 nets in route-10, the gate
-taps' nets and the builder's upper levels among them) in a full route.
+of the three.
+
+Clock trunks on M6 and M7
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Global routing now ends by lifting every clock net above the leaves (``lift_clock_trunks`` in
+``flow/load.tcl``, called by ``prepare_trunk_routing`` at the end of ``flow/global_route.tcl`` and
+after the ECO's global route). A run of 10 um or more on M4 or M5 moves to M6 or M7 in a guide
+three gcells wide, with a via stack three gcells square at each end, so that a via can land
+beside a supply strap. A run with a branch or a pin of its net in its inner gcells stays where it
+is. The lifted nets keep double spacing on M6 and M7 (``trunk_space``) in detailed routing, and
+the double rule of global routing comes off every net, as before. On route-10's global route the
+lift moves 209 runs of 87 of the 240 nets, 10.3 to 176.1 um long, and leaves 8.
+
+Trial t19 (``2026-12-27-t19.rst``) routed that database in full. It ended with no marker after
+seven passes, as route-10 did, and the spine came within 3 ps of its estimate (node 3 at
+187.1 ps against 189.6 ps, route-10 232.6 ps). Registers arrived at 263.5 to 349.3 ps at SS,
+mean 312.5 ps (route-10: 266.9 to 409.8 ps, mean 350.7 ps), and 175.5 to 244.0 ps at FF. Setup
+missed at 30 endpoints (−45.5 ps) against 392 (−72.2 ps), and 209 endpoints were under 5 ps of
+hold at FF against 564, so the ECO clocked 32 registers later and added 228 hold buffers, against
+398 and 1,176. The north and weight taps still come 12 to 16 ps ahead of their estimate, and
+node 1's net to gate branch 2, which spans the weight shelf, takes 42.1 ps against 20.7 ps
+estimated, so the broadcast port's gated tree stays the latest.
 
 Budget
 ^^^^^^
@@ -658,6 +678,12 @@ Run cts-4 tried each change on route-7's placed database, through CTS alone unle
      - n/a
      - Node 3 at 174.4 ps and 163.0 ps, against 232.6 ps in route-8's full route; the lone
        routes lack the neighbors' coupling
+   * - t19
+     - Route-10's global route, every clock net above the leaves lifted to M6 and M7 (second
+       form), all nets routed
+     - n/a
+     - 0 markers; node 3 at 187.1 ps (estimate 189.6); registers 263.5 to 349.3 ps; 30 setup
+       misses against 392
 
 Timing repair after the tree runs one corner and mode a session: slew and setup at SS, hold at
 FF in ``func`` and then in ``shift``. With both corners loaded, the timer gives the generated

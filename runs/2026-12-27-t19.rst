@@ -1,0 +1,102 @@
+Trial t19: clock trunks lifted to M6 and M7 in a full route
+==========================================================
+
+Route-10's routed tree came 60 ps later on average than its estimate, and three long clock
+wires on M4 and M5 made most of the difference (the plan's clock tree section). Trial t19 took
+route-10's global-routed database, lifted every clock net above the leaves with the second form
+of the lift, and routed every net in detail, with the flow's layers and 20 passes at 8 threads
+(``LIFT=2 FULL=1 THREADS=8 scripts/trial_lift_trunk.tcl``). Design review R27 read the form
+first, and its changes went in before the run.
+
+The lift moved 209 runs of 87 nets (10.3 to 176.1 um) to M6 and M7 and left 8 runs where a
+branch or a pin lies inside. The detailed route took 44 minutes and converged as route-10's did:
+
+.. code-block:: text
+
+   TRIAL 209 guides of 87 nets lifted to M6 and M7, 8 kept for a branch or pin inside
+   [INFO DRT-0199]   Number of violations = 18535.
+   [INFO DRT-0199]   Number of violations = 2280.
+   [INFO DRT-0199]   Number of violations = 1528.
+   [INFO DRT-0199]   Number of violations = 46.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   TRIAL 0 DRC markers after the route
+   TRIAL routed 1
+
+Results
+-------
+
+Late arrivals at SS, extracted, before any ECO (``report_spine`` and
+``scripts/clock_path_compare.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - CTS estimate (M7)
+     - Route-10, detailed route
+     - t19, detailed route
+   * - Spine node 2
+     - 146.8 ps
+     - 180.6 ps
+     - 145.9 ps
+   * - Spine node 3
+     - 189.6 ps
+     - 232.6 ps
+     - 187.1 ps
+   * - Gate branch 2
+     - 156.6 ps
+     - 193.8 ps
+     - 156.1 ps
+   * - Datapath and accumulator taps
+     - 241.2 to 249.8 ps
+     - 282.4 to 301.7 ps
+     - 237.4 to 247.5 ps
+   * - North and weight taps
+     - 234.2 to 261.2 ps
+     - 220.4 to 249.2 ps
+     - 218.3 to 246.9 ps
+   * - Register clock pins at SS
+     - 
+     - 266.9 to 409.8 ps, mean 350.7 ps
+     - 263.5 to 349.3 ps, mean 312.5 ps
+   * - Register clock pins at FF
+     - 
+     - 179.1 to 303.5 ps, mean 253.7 ps
+     - 175.5 to 244.0 ps, mean 218.0 ps
+   * - Registers later than 350 ps at SS
+     - 
+     - 8,329
+     - 0
+   * - Setup at SS
+     - 
+     - −72.2 ps, 392 endpoints, total −9,509.5 ps
+     - −45.5 ps, 30 endpoints, total −245.1 ps
+   * - Hold at FF
+     - 
+     - −43.1 ps, 564 endpoints under 5 ps
+     - −10.1 ps, 209 endpoints under 5 ps
+
+The spine now lands within 3 ps of its estimate from pin to node 3, and so do the datapath
+taps. The north and weight taps come 12 to 16 ps early, as they did in route-10, since their
+padding was set on the M7 estimate of wire that now routes faster than estimated. The latest
+register is still in the broadcast port's gated tree (``beat_data[117]`` at 349.3 ps): node 1's
+net to gate branch 2 now takes 42.1 ps (route-10: 71.0 ps, estimate 20.7 ps), and the wire to
+the reach buffer of ``beat_data[124]`` to ``[127]`` 31.7 ps (49.1 ps, estimate 13.3 ps).
+
+ECO on t19
+----------
+
+The ECO of the current flow ran on t19's database in a scratch build (its ``find``, skew,
+``choose`` and ``apply`` steps took four minutes). It clocked 32 registers later on 23 stages
+(route-11: 398 on 81), added 15 hold buffers on their scan inputs and 213 on the rest (104 and
+1,072), and sized setup to +10.6 ps at SS; 303 cells changed against 1,393.
+
+Not run
+-------
+
+- A flow run from synthesis with the lift: t19 started from route-10's global route, which had
+  been repaired without the lift.
+- Sign-off DRC of the lifted wires: the router's own rules found no marker.
+- The shift of a lifted guide off a supply strap (review R27).

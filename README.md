@@ -23,18 +23,19 @@ the flat netlists rank the pair's port hold paths differently although every sla
 Its cause, the reference of the output budgets, is traced and changed, and route-7's views written
 again with the change pass the script. A full run has not yet confirmed it.
 
-**Release 1.1 not made.** Run route-8 rebuilt the unit from a clean clone of commit f2abf1a with
-a clock tree balanced on M7's wire (run cts-4). Before its ECO the routed tree reached 266.9 to
-409.8 ps at SS (route-7: 322.6 to 433.3 ps), short of the 350 ps target, because the router put
-the spine on M4 and M5 while the tree had been balanced on M7. Its ECO clocked 398 registers later
-and added 1,072 hold buffers, and its route kept 150 router markers at those buffers through two
-routes of 20 passes, so route-8 has no sign-off. Run route-10, a clean clone of commit bb1ddcc,
-repeated route-8 exactly up to the ECO, whose route now moves the cells at each marker and routes
-every net again from its guides. The first move left all 160 of its markers where they were,
-because the global router's incremental routes for the ECO's nets ignore the other nets' wires.
-The ECO now routes every net again, globally and in detail (commit 5f3514e), and route-10's build
-resumed from its ECO at that commit (route-10b, not a release run) was still running when this
-was written (`runs/2026-12-27-route10.rst`). Release 1.0 stands.
+**Release 1.1 not made.** Runs route-8, route-10 and route-11 (`make signoff` from clean clones)
+built the same layout up to the ECO, and none of their ECOs routed clean. Their routed tree
+reached 266.9 to 409.8 ps at SS before the ECO, because the router put the clock trunks on M4 and
+M5 while the tree had been balanced on M7's wire: node 1's net to node 2 took 71 ps against 21 ps
+estimated. The skew that this left between the taps on either side of node 2 made 392 setup
+misses and 564 endpoints under 5 ps of hold at FF, so the ECO clocked 398 registers later and
+added 1,176 hold buffers. Route-11's ECO route of every net then converged too slowly (870
+violations after eight passes) and was stopped (`runs/2026-12-27-route11.rst`). Global routing
+now lifts every clock net above the leaves to M6 and M7 (commit 9fc340a). Trial t19, route-10's
+global route with the lift routed in full, had no marker, the spine within 3 ps of its estimate,
+registers at 263.5 to 349.3 ps at SS, 30 setup misses and 209 hold endpoints, and an ECO of 32
+later registers and 228 hold buffers (`runs/2026-12-27-t19.rst`). Run route-12, `make signoff`
+from a clean clone of 9fc340a, was running when this was written. Release 1.0 stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
@@ -83,12 +84,15 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | 1.0 | cb3cb18 | route-7 | SIGNOFF PASS | SIGNOFF PASS | insertion delay, flat timing ranking, cell count |
 | 1.1 (not made) | f2abf1a | route-8 | no sign-off: the ECO's route ended with router markers | not built | insertion delay (409.8 ps before the ECO), tree skew |
 | 1.1 (not made) | bb1ddcc | route-10 | no sign-off: the ECO's route kept 160 router markers after one round of moves, stopped for route-10b | not built | insertion delay (409.8 ps before the ECO), tree skew |
+| 1.1 (not made) | a9805f4 | route-11 | no sign-off: the ECO's full route had 870 violations after eight passes and was stopped | not built | insertion delay (409.8 ps before the ECO), tree skew |
+| 1.1 (running) | 9fc340a | route-12 | clock trunks lifted to M6 and M7; running when recorded | not built | |
 
-Release 1.0 is the build of commit cb3cb18 by run route-7. Commits after it on main change only
-documents, run records, `runs/signoff.csv` (the figures that route-7's `--record` wrote), the
-project's own rows of `signoff/pending`, and the summary table of `make signoff`. No build step
-reads them, and the sign-off reads the figures file only to hold later runs to route-7's figures. The hand-off (`make handoff HANDOFF_RUN=route-7`) was built from that build, and
-its pin order matches its LEF abstract on all 719 pins.
+Release 1.0 is the build of commit cb3cb18 by run route-7, and a checkout of that commit rebuilds
+it. Main has moved on since: the clock tree stage, global routing, the ECO, the view writer, the
+pair's constraints and stand-in, and the testbenches changed for release 1.1, each with its run in
+`runs/runs.rst`. `runs/signoff.csv` still holds the figures that route-7's `--record` wrote. The
+hand-off (`make handoff HANDOFF_RUN=route-7`) was built from route-7's build, and its pin order
+matches its LEF abstract on all 719 pins.
 
 | Level | `make signoff` (route-7) | `signoff run --release` |
 |---|---|---|
