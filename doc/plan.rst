@@ -579,9 +579,12 @@ seven passes, as route-10 did, and the spine came within 3 ps of its estimate (n
 mean 312.5 ps (route-10: 266.9 to 409.8 ps, mean 350.7 ps), and 175.5 to 244.0 ps at FF. Setup
 missed at 30 endpoints (−45.5 ps) against 392 (−72.2 ps), and 209 endpoints were under 5 ps of
 hold at FF against 564, so the ECO clocked 32 registers later and added 228 hold buffers, against
-398 and 1,176. The north and weight taps still come 12 to 16 ps ahead of their estimate, and
-node 1's net to gate branch 2, which spans the weight shelf, takes 42.1 ps against 20.7 ps
-estimated, so the broadcast port's gated tree stays the latest.
+398 and 1,176. The north and weight taps come 12 to 16 ps ahead of their estimate. Below the
+taps and gates the registers still come late: the mean under each tap or gate came 17 to 47 ps
+after the tree stage's figure for it, 33 to 38 ps on the datapath taps, because the leaf nets
+route on M2 to M5 against the estimate's M7 wire. The broadcast port's local gate (mean 338.7 ps
+against 294.0 ps at CTS) holds the latest register. Balancing on the leaves' routed wire, for
+example padding again on global-route or extracted parasitics, is the next change.
 
 Budget
 ^^^^^^

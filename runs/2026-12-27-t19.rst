@@ -78,12 +78,43 @@ Late arrivals at SS, extracted, before any ECO (``report_spine`` and
      - −43.1 ps, 564 endpoints under 5 ps
      - −10.1 ps, 209 endpoints under 5 ps
 
-The spine now lands within 3 ps of its estimate from pin to node 3, and so do the datapath
-taps. The north and weight taps come 12 to 16 ps early, as they did in route-10, since their
-padding was set on the M7 estimate of wire that now routes faster than estimated. The latest
-register is still in the broadcast port's gated tree (``beat_data[117]`` at 349.3 ps): node 1's
-net to gate branch 2 now takes 42.1 ps (route-10: 71.0 ps, estimate 20.7 ps), and the wire to
-the reach buffer of ``beat_data[124]`` to ``[127]`` 31.7 ps (49.1 ps, estimate 13.3 ps).
+The spine now lands within 3 ps of its estimate from pin to node 3, and so do the branches and
+the datapath taps (gate branch 2 at 156.1 ps against 156.6 ps). The north and weight taps come
+12 to 16 ps early, since their padding was set on the M7 estimate of wire that now routes faster
+than estimated. The rest of the lag sits below the taps and gates. With ``TAP_GROUPS=1`` the
+script gives the mean arrival of the registers under each tap and gate, which the tree stage's
+``CTS balanced`` lines give at CTS on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers under
+     - CTS (ps)
+     - Route-10 latest (ps)
+     - t19 mean (ps)
+     - t19 latest (ps)
+   * - North and weight taps (4)
+     - 285.7 to 288.9
+     - 311.0 to 321.1
+     - 303.4 to 309.8
+     - 309.4 to 318.1
+   * - Datapath and accumulator taps (6)
+     - 268.3 to 284.8
+     - 353.1 to 381.8
+     - 301.4 to 320.4
+     - 306.0 to 331.9
+   * - Clock gates (24)
+     - 271.4 to 299.3
+     - 316.2 to 409.8
+     - 299.7 to 338.7
+     - 305.8 to 349.3
+
+Each group's mean came 17 to 47 ps after its CTS figure: 17 to 23 ps on the north and weight taps,
+33 to 38 ps on the datapath and accumulator taps, and 17 to 47 ps under the gates. The leaf nets
+route on M2 to M5, at about 20 to 36 ohm/um, against the M7 wire (12.5 ohm/um) of the estimate,
+which design review R25 put at 5 to 15 ps. The latest register, ``beat_data[117]`` at 349.3 ps,
+sits under the broadcast port's local gate (mean 338.7 ps against 294.0 ps at CTS), and the
+square gate of the weight loader comes next (334.7 ps against 287.7 ps).
 
 ECO on t19
 ----------

@@ -6,6 +6,8 @@
 # Optional: CORNER=SS or FF (SS), OUT=file for every register's arrival, PATHS=number of latest registers
 # traced (3), ALSO=a register's instance name to trace as well. Each traced pin prints a DIAGPATH line with
 # its late arrival. With SPEF set, the script also prints setup at SS, or hold at FF, as the ECO reads them.
+# TAP_GROUPS=1 prints the mean and latest arrival of the registers under each tap and clock gate, as the tree
+# stage's "CTS balanced" lines give the mean at CTS.
 source flow/load.tcl
 set_thread_count 4
 set ::clock_tree_built 1
@@ -83,6 +85,39 @@ foreach entry [lrange $arrivals 0 [expr {$paths - 1}]] {
 if {[info exists ::env(ALSO)]} {
   puts "DIAG path to $::env(ALSO)"
   trace_clock $::env(ALSO)
+}
+
+# Group the registers by the tap or clock gate above them
+proc feeder_of {name} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master] || [regexp {^clock_(tap|sram)_} [$driver getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+if {[info exists ::env(TAP_GROUPS)] && $::env(TAP_GROUPS)} {
+  set groups {}
+  foreach entry $arrivals {
+    lassign $entry name arrival
+    dict lappend groups [feeder_of $name] $arrival
+  }
+  foreach feeder [lsort [dict keys $groups]] {
+    set values [dict get $groups $feeder]
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    puts [format "DIAGGROUP %-48s %5d registers, mean %6.1f ps, latest %6.1f ps" $feeder [llength $values] \
+      [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  }
 }
 
 # Count the setup misses at SS, or the endpoints under 5 ps of hold at FF
