@@ -57,14 +57,20 @@ $(ISC_BUILD)/11_route.spef: $(ISC_BUILD)/11_route.odb
 # Take the surplus hold buffers off the paths that miss setup, clock late the registers that capture
 # them where hold allows, mend hold and setup, and route again
 # Each session times one corner: the slow one to find, apply and route, the fast one to read hold
-# (in each mode), choose and check.
+# (in each mode), choose and check. A route that leaves markers moves the cells at them and exits with
+# status 3, and up to two more rounds route again.
+isc_round = { $(2) 2>&1; echo $$? > $(ISC_LOGS)/$(1).status; } | tee $(ISC_LOGS)/$(1).log; exit_status=$$(cat $(ISC_LOGS)/$(1).status); (exit $$exit_status)
 $(ISC_BUILD)/12_eco.odb: $(ISC_BUILD)/eco.stamp
 	@$(call isc_run,12_eco_find,ECO=find $(ISC_OPENROAD) flow/eco.tcl)
 	@$(call isc_run,12_eco_skew_func,ECO=skew_func $(ISC_OPENROAD) flow/eco.tcl)
 	@$(call isc_run,12_eco_skew_shift,ECO=skew_shift $(ISC_OPENROAD) flow/eco.tcl)
 	@$(call isc_run,12_eco_choose,ECO=choose $(ISC_OPENROAD) flow/eco.tcl)
 	@$(call isc_run,12_eco_apply,ECO=apply $(ISC_OPENROAD) flow/eco.tcl)
-	@$(call isc_run,12_eco,ECO=route $(ISC_OPENROAD) flow/eco.tcl)
+	@for round in 0 1 2; do \
+	  $(call isc_round,12_eco_groute_$$round,ECO=groute ECO_ROUND=$$round $(ISC_OPENROAD) flow/eco.tcl) || exit 1; \
+	  $(call isc_round,12_eco_route_$$round,ECO=route ECO_ROUND=$$round $(ISC_OPENROAD) flow/eco.tcl); \
+	  status=$$?; [ $$status = 3 ] || exit $$status; \
+	done; exit 1
 
 $(ISC_BUILD)/12_eco.spef: $(ISC_BUILD)/12_eco.odb
 

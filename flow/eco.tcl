@@ -3,6 +3,7 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 set step $::env(ECO)
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
 set candidates $build/12_eco_candidates.tcl
 set removals $build/12_eco_removals.tcl
 set hold_fixes $build/12_eco_hold.tcl
@@ -427,13 +428,12 @@ proc relocate_at_markers {file reach pad_sites} {
   return [llength $moved]
 }
 
-# Route every net again, globally and then in detail
+# Route every net again globally
 # The global router routes only the nets without wires, and it counts none of the others' detailed wires,
 # so the ECO's incremental global routes crowded gcells that the other nets' guides already filled. Routed
 # from those guides, route-8 kept 150 markers and route-10 160, in the same places after the cells there
-# had moved. A global route of every net of the ECO's placement had no overflow (24 s). A route of the
-# changed nets alone on the old wires stopped with DRT-1231 in its third pass on route-8 and route-10.
-proc eco_full_route {report} {
+# had moved. A global route of every net of the ECO's placement had no overflow (24 s).
+proc eco_global_route {} {
   set block [ord::get_db_block]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -454,7 +454,6 @@ proc eco_full_route {report} {
   pin_access
   global_route -congestion_iterations 50 -verbose
   prepare_trunk_routing
-  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
 }
 
 
@@ -1070,7 +1069,11 @@ if {$step eq "find"} {
   puts $out $touched
   close $out
   write_db $build/12_eco_placed.odb
-} elseif {$step eq "route"} {
+} elseif {$step eq "groute"} {
+  # Route every net again globally, in a session of its own
+  # The detailed router keeps the design that pin_access read for the global router, with the double
+  # rule still on the trunk nets, so a detailed route in the same session began at 26,643 violations
+  # where the flow's own began at 18,535 (trial t19's ECO) and converged slowly (route-11).
   open_stage $build/12_eco_placed.odb func 1 SS
   set_propagated_clock [all_clocks]
   set source [open $changed_nets]
@@ -1078,27 +1081,40 @@ if {$step eq "find"} {
   close $source
   if {![llength $touched]} {
     puts "ECO nothing to route"
+    exit 0
+  }
+  puts "ECO [llength $touched] nets changed, every net routed again (round $round)"
+  eco_global_route
+  write_db $build/12_eco_groute.odb
+} elseif {$step eq "route"} {
+  set source [open $changed_nets]
+  set touched [string trim [read $source]]
+  close $source
+  if {![llength $touched]} {
+    open_stage $build/12_eco_placed.odb func 1 SS
+    puts "ECO nothing to route"
     write_db $build/12_eco.odb
     file copy -force $build/11_route.spef $build/12_eco.spef
     exit 0
   }
 
-  # Route every net again
+  # Route in detail from the global route
   # This step needs about the memory of the first detailed route (over 30 GB).
-  puts "ECO [llength $touched] nets changed, every net routed again"
-  set report $build/reports/12_eco_drc.rpt
-  eco_full_route $report
-
-  # Move the cells at any markers left, and route again
+  open_stage $build/12_eco_groute.odb func 1 SS
+  set_propagated_clock [all_clocks]
+  set report [expr {$round ? "$build/reports/12_eco_drc_$round.rpt" : "$build/reports/12_eco_drc.rpt"}]
+  detailed_route -output_drc $report -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
   set markers [drc_markers $report]
-  puts "ECO $markers DRC markers"
-  for {set round 1} {$markers && $round <= 2} {incr round} {
+  puts "ECO $markers DRC markers after round $round"
+
+  # Move the cells at any markers left, for a new route
+  # Exit status 3 asks the make recipe for another round.
+  if {$markers && $round < 2} {
     write_db $build/12_eco_first.odb
-    if {![relocate_at_markers $report [expr {0.3 * $round}] [expr {2 + $round}]]} break
-    set report $build/reports/12_eco_drc_$round.rpt
-    eco_full_route $report
-    set markers [drc_markers $report]
-    puts "ECO $markers DRC markers after moving cells, round $round"
+    if {[relocate_at_markers $report [expr {0.3 * ($round + 1)}] [expr {3 + $round}]]} {
+      write_db $build/12_eco_placed.odb
+      exit 3
+    }
   }
   check_antennas -report_file $build/reports/12_eco_antennas.rpt
   if {![design_is_routed -verbose]} {
