@@ -736,9 +736,16 @@ already fill. Routed from such guides, route-8's ECO kept 150 markers and route-
 hold buffers, and on route-10 they stayed in the same places after the cells at them had moved. A
 route of only the changed nets on the old wires stopped with DRT-1231 (a pin without an access
 point) in its third pass on both. A global route of every net of route-10's ECO placement took
-24 s and had no overflow. Should markers remain, the logic cells at each one (registers, clock
-gates and clock cells stay) move two rows away, one more site apart, and every net is routed
-again, for up to two rounds. Sizing in the ECO aims at 10 ps of setup, since a route from the
+24 s and had no overflow. The global route, with the clock trunks lifted as in the flow, runs in a
+session of its own and writes its database, and the detailed route runs in the next session, as
+the flow's two stages do. In one session the detailed router kept the design that ``pin_access``
+had read for the global router, while the trunk nets still had the double rule: on trial t19's
+ECO placement its first pass ended at 26,643 violations, and in two sessions at 18,279, near the
+18,535 of the flow's own route of nearly the same placement; route-11's one-session ECO route
+converged too slowly to finish. Should
+markers remain, the logic cells at each one (registers, clock gates and clock cells stay) move
+two rows away, one more site apart, and the route step exits with status 3, so that the make
+recipe routes every net again, for up to two more rounds. Sizing in the ECO aims at 10 ps of setup, since a route from the
 guides moved route-8's worst endpoint by 7.5 ps.
 
 Resets

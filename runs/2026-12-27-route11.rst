@@ -78,3 +78,12 @@ Not run
 
 - The rest of the ECO, sign-off at either level, the own checks, the pair, ``signoff run
   --release`` and the hand-off. Release 1.1 is not made, and release 1.0 stands.
+
+Route-12
+--------
+
+Route-12 is ``make signoff`` from a clean clone of commit 9fc340a, which lifts the clock trunks
+after global routing, started at 21:35. Its detailed route was held behind the ECO route of trial
+t19 (``2026-12-27-t19.rst``), and it was stopped at 22:17, before that route began, when t19's
+ECO showed that a global and detailed route in one session starts a third worse than the flow's
+own route. Its own ECO would have routed that way, so it could not have made the release.

@@ -124,6 +124,13 @@ The ECO of the current flow ran on t19's database in a scratch build (its ``find
 (route-11: 398 on 81), added 15 hold buffers on their scan inputs and 213 on the rest (104 and
 1,072), and sized setup to +10.6 ps at SS; 303 cells changed against 1,393.
 
+Its route, global and detailed in one session as the ECO then did, ended its first pass at 26,643
+violations, as route-10b's and route-11's had (26,370), although it had a fifth of their changes,
+and its second pass ran 21 minutes. Its log reads the design once, when ``pin_access`` ran
+for the global router with the double rule on the trunk nets, and the detailed route reused that
+design. The same placement, routed globally in one session and in detail in the next, ended its
+first pass at 18,279 violations, against 18,535 for t19's own route.
+
 Not run
 -------
 

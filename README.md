@@ -34,8 +34,13 @@ violations after eight passes) and was stopped (`runs/2026-12-27-route11.rst`). 
 now lifts every clock net above the leaves to M6 and M7 (commit 9fc340a). Trial t19, route-10's
 global route with the lift routed in full, had no marker, the spine within 3 ps of its estimate,
 registers at 263.5 to 349.3 ps at SS, 30 setup misses and 209 hold endpoints, and an ECO of 32
-later registers and 228 hold buffers (`runs/2026-12-27-t19.rst`). Run route-12, `make signoff`
-from a clean clone of 9fc340a, was running when this was written. Release 1.0 stands.
+later registers and 228 hold buffers (`runs/2026-12-27-t19.rst`). That ECO's route, global and
+detailed in one session, began as slowly as route-11's, because the detailed router reused the
+design read for the global router while the trunk nets still had their double rule; in two
+sessions, as the flow itself routes, the same placement's first pass ended at 18,279 violations
+against 26,643. The ECO now routes in two sessions a round (commit e4e64be). Run route-12, a
+clean clone of 9fc340a, was stopped before its detailed route, since its ECO would have routed in
+one session. Release 1.0 stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
@@ -85,7 +90,7 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | 1.1 (not made) | f2abf1a | route-8 | no sign-off: the ECO's route ended with router markers | not built | insertion delay (409.8 ps before the ECO), tree skew |
 | 1.1 (not made) | bb1ddcc | route-10 | no sign-off: the ECO's route kept 160 router markers after one round of moves, stopped for route-10b | not built | insertion delay (409.8 ps before the ECO), tree skew |
 | 1.1 (not made) | a9805f4 | route-11 | no sign-off: the ECO's full route had 870 violations after eight passes and was stopped | not built | insertion delay (409.8 ps before the ECO), tree skew |
-| 1.1 (running) | 9fc340a | route-12 | clock trunks lifted to M6 and M7; running when recorded | not built | |
+| 1.1 (not made) | 9fc340a | route-12 | clock trunks lifted; stopped before its detailed route, since its ECO would route in one session | not built | |
 
 Release 1.0 is the build of commit cb3cb18 by run route-7, and a checkout of that commit rebuilds
 it. Main has moved on since: the clock tree stage, global routing, the ECO, the view writer, the
