@@ -119,7 +119,7 @@ square gate of the weight loader comes next (334.7 ps against 287.7 ps).
 ECO on t19
 ----------
 
-The ECO of the current flow ran on t19's database in a scratch build (its ``find``, skew,
+The ECO of commit 9fc340a ran on t19's database in a scratch build (its ``find``, skew,
 ``choose`` and ``apply`` steps took four minutes). It clocked 32 registers later on 23 stages
 (route-11: 398 on 81), added 15 hold buffers on their scan inputs and 213 on the rest (104 and
 1,072), and sized setup to +10.6 ps at SS; 303 cells changed against 1,393.
