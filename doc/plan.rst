@@ -745,8 +745,10 @@ ECO placement its first pass ended at 26,643 violations, and in two sessions at 
 converged too slowly to finish. Should
 markers remain, the logic cells at each one (registers, clock gates and clock cells stay) move
 two rows away, one more site apart, and the route step exits with status 3, so that the make
-recipe routes every net again, for up to two more rounds. Sizing in the ECO aims at 10 ps of setup, since a route from the
-guides moved route-8's worst endpoint by 7.5 ps.
+recipe routes every net again, for up to two more rounds. Sizing in the ECO aims at 20 ps of
+setup, since the full route of trial t19's ECO took its worst endpoint from +10.6 ps on
+global-route parasitics to −3.1 ps extracted (route-8's route from the old guides moved it by
+7.5 ps). The larger margin has not yet been through a full run.
 
 Resets
 ------

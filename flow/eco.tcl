@@ -21,7 +21,7 @@ set slew_target 0.9
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_target 5.0
 set setup_margin 5.0
-set repair_margin 10.0
+set repair_margin 20.0
 
 # Time a routed database at one corner with its extracted parasitics
 # The parasitics go in ahead of the constraints, as in sign-off, because the port budgets count from the
@@ -969,9 +969,8 @@ if {$step eq "find"} {
   # Pin swaps and gate clones move loads between nets of cells that keep their master, which the
   # rerouting below would miss, so both are left out. Rebuffering builds its trees from the global
   # routes, and on route-5 it stopped with RSZ-0074 on a net whose guides did not reach all its pins:
-  # the repair here sizes and swaps threshold voltages only. It aims 10 ps above zero: route-8's ECO
-  # repaired to +5.1 ps on global-route parasitics, and after the route of every net from its guides
-  # setup read -2.4 ps on one endpoint.
+  # the repair here sizes and swaps threshold voltages only. It aims 20 ps above zero: trial t19's ECO
+  # repaired to +10.6 ps on global-route parasitics, and after its full route setup read -3.1 ps.
   set_dont_touch [get_cells {hold* eco_hold*}]
   repair_timing -setup -setup_margin $repair_margin -repair_tns 100 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering

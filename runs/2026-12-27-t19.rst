@@ -129,7 +129,23 @@ violations, as route-10b's and route-11's had (26,370), although it had a fifth 
 and its second pass ran 21 minutes. Its log reads the design once, when ``pin_access`` ran
 for the global router with the double rule on the trunk nets, and the detailed route reused that
 design. The same placement, routed globally in one session and in detail in the next, ended its
-first pass at 18,279 violations, against 18,535 for t19's own route.
+first pass at 18,279 violations, against 18,535 for t19's own route, and converged as that did:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18279.
+   [INFO DRT-0199]   Number of violations = 2363.
+   [INFO DRT-0199]   Number of violations = 1622.
+   [INFO DRT-0199]   Number of violations = 89.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO 0 DRC markers after round 0
+   ECO after setup at SS: worst -3.1 ps, total -6.3 ps, 3 endpoints failing
+
+The route took setup from +10.6 ps on global-route parasitics to −3.1 ps extracted, so the ECO's
+sizing now aims at +20 ps (it aimed at +10 ps). Hold at FF after this route, the ECO's check
+step and sign-off were not run on it.
 
 Not run
 -------

@@ -211,11 +211,12 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
    * - t19
      - trial: route-10's global route with every clock net above the leaves lifted to M6 and M7,
        routed in full; the ECO on it
-     - −45.5 after detailed route; +10.6 after the ECO's sizing
-     - −245.1 after detailed route
+     - −45.5 after detailed route; +10.6 after the ECO's sizing; −3.1 after the ECO's route
+     - −245.1 after detailed route; −6.3 after the ECO's route
      - −10.1 at FF after detailed route, 209 endpoints under 5 ps
      - 
-     - 0 after detailed route; ECO route's first pass 26,643 in one session, 18,279 in two
+     - 0 after detailed route; ECO route's first pass 26,643 in one session, 18,279 in two,
+       and 0 after the seventh pass in two
      - 
      - ``2026-12-27-t19.rst``
    * - route-12

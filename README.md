@@ -38,7 +38,9 @@ later registers and 228 hold buffers (`runs/2026-12-27-t19.rst`). That ECO's rou
 detailed in one session, began as slowly as route-11's, because the detailed router reused the
 design read for the global router while the trunk nets still had their double rule; in two
 sessions, as the flow itself routes, the same placement's first pass ended at 18,279 violations
-against 26,643. The ECO now routes in two sessions a round (commit e4e64be). Run route-12, a
+against 26,643, and the route ended with no marker after seven passes and setup at −3.1 ps at SS.
+The ECO now routes in two sessions a round (commit e4e64be) and sizes setup to +20 ps ahead of
+its route. Run route-12, a
 clean clone of 9fc340a, was stopped before its detailed route, since its ECO would have routed in
 one session. Release 1.0 stands.
 
