@@ -269,6 +269,50 @@ proc prepare_trunk_routing {} {
   }
 }
 
+# Narrow the lifted guides to one gcell for a global-route estimate
+# The global router reads a guide three gcells wide as a few vias and no wire. On route-10's lifted guides
+# estimate_parasitics -global_routing put spine node 3 at 91 ps, and trial t19 routed it at 187 ps. The
+# middle gcell is the run that the router chose, now on M6 or M7. Use it for estimates only, because the
+# detailed router needs the wide guides.
+proc narrow_lifted_guides {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set g [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+  set narrowed 0
+  foreach net [$block getNets] {
+    set guides {}
+    set wide 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      set via [[$guide getViaLayer] getName]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      set across_x [expr {$x2 - $x1 == 3 * $g}]
+      set across_y [expr {$y2 - $y1 == 3 * $g}]
+      if {$layer eq $via && $layer eq "M7" && $across_x || $layer ne $via && $across_x && $across_y} {
+        set x1 [expr {$x1 + $g}]
+        set x2 [expr {$x2 - $g}]
+        set wide 1
+      }
+      if {$layer eq $via && $layer eq "M6" && $across_y || $layer ne $via && $across_x && $across_y} {
+        set y1 [expr {$y1 + $g}]
+        set y2 [expr {$y2 - $g}]
+        set wide 1
+      }
+      lappend guides [list $layer $via $x1 $y1 $x2 $y2]
+    }
+    if {!$wide} continue
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via x1 y1 x2 y2
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+    incr narrowed
+  }
+  puts "ROUTE lifted guides of $narrowed nets narrowed to one gcell for the estimate"
+}
+
 # Report the late arrival at the output of each spine node and tap
 # The tree is balanced on placement estimates, so each later stage shows how far its wire has moved them.
 proc report_spine {stage} {

@@ -3,6 +3,11 @@
 # Run from the project's root:
 #   ODB=build/isc_unit/11_route.odb SPEF=build/isc_unit/11_route.spef openroad -no_init -no_splash -exit scripts/clock_path_compare.tcl
 #   ODB=build/isc_unit/10_groute.odb openroad ... (no SPEF: placement estimates on the tree's M7 wire)
+#   ODB=build/isc_unit/10_groute.odb GROUTE=1 openroad ... (global-route estimate from the guides in the database)
+# TRUNKS=lift prepares the trunks as the flow does at the end of global routing, for a database written before
+# the lift: lifted to M6 and M7, and the double rule of global routing taken off, which both estimates read as
+# double-width wire. TRUNKS=unlifted takes the rule off alone. GROUTE=1 narrows lifted guides to one gcell
+# first (narrow_lifted_guides), unless NARROW=0.
 # Optional: CORNER=SS or FF (SS), OUT=file for every register's arrival, PATHS=number of latest registers
 # traced (3), ALSO=a register's instance name to trace as well. Each traced pin prints a DIAGPATH line with
 # its late arrival. With SPEF set, the script also prints setup at SS, or hold at FF, as the ECO reads them.
@@ -23,8 +28,20 @@ if {[info exists ::env(SPEF)]} {
 } else {
   open_stage $database func 1 $corner
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set source "placement estimate"
+  if {[info exists ::env(TRUNKS)]} {
+    set clock_trunk_lift [expr {$::env(TRUNKS) eq "lift"}]
+    prepare_trunk_routing
+  }
+  if {[info exists ::env(GROUTE)] && $::env(GROUTE)} {
+    if {![info exists ::env(NARROW)] || $::env(NARROW)} {
+      narrow_lifted_guides
+    }
+    estimate_parasitics -global_routing
+    set source "global-route estimate"
+  } else {
+    estimate_parasitics -placement
+    set source "placement estimate"
+  }
 }
 set block [ord::get_db_block]
 
@@ -115,8 +132,14 @@ if {[info exists ::env(TAP_GROUPS)] && $::env(TAP_GROUPS)} {
     set values [dict get $groups $feeder]
     set sum 0.0
     foreach value $values { set sum [expr {$sum + $value}] }
-    puts [format "DIAGGROUP %-48s %5d registers, mean %6.1f ps, latest %6.1f ps" $feeder [llength $values] \
-      [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+    set output ""
+    if {$feeder ne ""} {
+      set inst [[ord::get_db_block] findInst $feeder]
+      set pin [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
+      set output [format %.1f [get_property [get_pins $feeder/$pin] arrival_max_rise]]
+    }
+    puts [format "DIAGGROUP %-48s %5d registers, mean %6.1f ps, latest %6.1f ps, feeder output %s ps" $feeder \
+      [llength $values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values] $output]
   }
 }
 
