@@ -451,9 +451,10 @@ so the M7 estimate reads their delay 5 to 15 ps low.
 
 On the clock layers the router put the spine on M4 and M5, the lowest it may use: the guides of
 node 1's net in route-8 hold 182 um of M5 and 64 um of M4, and its extracted wire has 4.9 kohm
-over 236 um (20.7 ohm/um). The global-route estimate of a clock net takes the clock wire of
-``set_wire_rc``, not the guides' layers, so it showed the spine within 2 ps of CTS (node 3 at
-190.1 ps against 189.6). After detailed routing node 2 came at 180.6 ps and node 3 at 232.6 ps,
+over 236 um (20.7 ohm/um). The global-route estimate showed the spine within 2 ps of CTS (node 3
+at 190.1 ps against 189.6) only because the double rule was still on those nets and halved their
+estimated resistance: it follows the guides' layers, and with the rule taken off it reads node 3 at
+238.0 ps. After detailed routing node 2 came at 180.6 ps and node 3 at 232.6 ps,
 33 and 43 ps late, while the north taps came 8 to 15 ps early. The tree is balanced on one wire
 and routed on another until its spine is held to M7 on its own: a clock layer range holds the
 whole tree, so the spine's nets need guides of their own ahead of global routing.
@@ -504,8 +505,10 @@ of core_clk and aclk arrive at 266.9 to 409.8 ps, mean 350.7 ps, and 8,329 of th
 The same script on route-10's global-routed database, with placement estimates on the tree's M7
 wire, reads 264.1 to 334.2 ps, mean 290.5 ps. The whole tree, not one branch, comes about 60 ps
 later routed than estimated. (The flow's own report at CTS put gate branch 2's output at 156.6 ps,
-23 ps later than this estimate of the same stage on the global-routed database; the cause of that
-difference was not traced.) The latest register's clock path shows where, stage by stage:
+23 ps later than this estimate of the same stage on the global-routed database. Route-10's
+global-routed database still carries global routing's double-width rule on 240 clock nets, which
+halves their estimated resistance; with the rule taken off, the same estimate reads 156.4 ps.) The
+latest register's clock path shows where, stage by stage:
 
 .. list-table:: Clock path of ``beat_data[125]`` (broadcast port, gated tree), route-10 before the ECO
    :header-rows: 1
@@ -579,12 +582,29 @@ seven passes, as route-10 did, and the spine came within 3 ps of its estimate (n
 mean 312.5 ps (route-10: 266.9 to 409.8 ps, mean 350.7 ps), and 175.5 to 244.0 ps at FF. Setup
 missed at 30 endpoints (−45.5 ps) against 392 (−72.2 ps), and 209 endpoints were under 5 ps of
 hold at FF against 564, so the ECO clocked 32 registers later and added 228 hold buffers, against
-398 and 1,176. The north and weight taps come 12 to 16 ps ahead of their estimate. Below the
-taps and gates the registers still come late: the mean under each tap or gate came 17 to 47 ps
-after the tree stage's figure for it, 33 to 38 ps on the datapath taps, because the leaf nets
-route on M2 to M5 against the estimate's M7 wire. The broadcast port's local gate (mean 338.7 ps
-against 294.0 ps at CTS) holds the latest register. Balancing on the leaves' routed wire, for
-example padding again on global-route or extracted parasitics, is the next change.
+398 and 1,176. The north and weight taps come 12 to 16 ps ahead of their estimate.
+
+Measured the same way as the routed tree (late arrivals at SS with the functional constraints, so
+with the 5 % derate and the driving cell on ``core_clk``), the placement estimate of route-10's
+built tree puts the registers at 283.0 to 341.4 ps, mean 315.0 ps, and comes within 10 ps of t19's
+extracted figure for 28 of the 34 tap and gate groups. The six others are the padded groups at the
+north end (the four north and weight taps, the nonzero stream's head gate and the aclk gate), which
+t19 routes 12 to 21 ps earlier than estimated. The tree stage's own ``CTS balanced`` lines use the
+midway latency of ``core_clk`` alone, before the functional constraints are read (no derate, an
+ideal clock port), and read about 38 ps less at the latest register (``beat_data[117]``: 303.5 ps
+against 341.4 ps on route-10's tree database). So the lift has removed the routed wire's share, and
+what remains above 310 ps is the tree as built: its latest gated trees and the padding of every
+other group to within 15 ps of them. The broadcast port's local gate holds the latest register (t19:
+mean 338.7 ps, latest 349.3 ps; placement estimate 331.0 and 341.4 ps).
+
+The global router's estimate (``estimate_parasitics -global_routing`` on the guides) does not serve
+to balance the tree again after global routing. On route-10's lifted guides it reads every group 9.1
+to 35.8 ps later than t19, most of it above the taps and gates, because it counts the per-layer
+capacitance of the platform where the lifted runs, with double spacing, extract at 0.65 (north band)
+to 0.89 (datapath) of it. It must also be given the lifted guides narrowed to one gcell
+(``narrow_lifted_guides``), since the router reads a guide three gcells wide as no wire (spine node
+3 at 91.3 ps). ``scripts/clock_path_compare.tcl`` gives both estimates (``GROUTE=1``,
+``TRUNKS=lift``).
 
 Budget
 ^^^^^^

@@ -87,3 +87,11 @@ after global routing, started at 21:35. Its detailed route was held behind the E
 t19 (``2026-12-27-t19.rst``), and it was stopped at 22:17, before that route began, when t19's
 ECO showed that a global and detailed route in one session starts a third worse than the flow's
 own route. Its own ECO would have routed that way, so it could not have made the release.
+
+Route-13
+--------
+
+Route-13 is ``make signoff`` from a clean clone of commit 8057021, the first with the lift, the
+ECO's route in two sessions and its sizing to +20 ps together. It was started at 23:19 as a
+rehearsal and ended with its session a minute later, during synthesis, so it measured nothing.
+Run route-14 starts again from the same commit.

@@ -58,7 +58,7 @@ Late arrivals at SS, extracted, before any ECO (``report_spine`` and
      - 220.4 to 249.2 ps
      - 218.3 to 246.9 ps
    * - Register clock pins at SS
-     - 
+     - 283.0 to 341.4 ps, mean 315.0 ps
      - 266.9 to 409.8 ps, mean 350.7 ps
      - 263.5 to 349.3 ps, mean 312.5 ps
    * - Register clock pins at FF
@@ -81,40 +81,48 @@ Late arrivals at SS, extracted, before any ECO (``report_spine`` and
 The spine now lands within 3 ps of its estimate from pin to node 3, and so do the branches and
 the datapath taps (gate branch 2 at 156.1 ps against 156.6 ps). The north and weight taps come
 12 to 16 ps early, since their padding was set on the M7 estimate of wire that now routes faster
-than estimated. The rest of the lag sits below the taps and gates. With ``TAP_GROUPS=1`` the
-script gives the mean arrival of the registers under each tap and gate, which the tree stage's
-``CTS balanced`` lines give at CTS on placement estimates:
+than estimated. With ``TAP_GROUPS=1`` the script gives the mean arrival of the registers under
+each tap and gate. The tree stage's ``CTS balanced`` lines give a figure for each group too, but a
+different one: the midway latency of ``core_clk`` alone, before the functional constraints are
+read, so without the 5 % derate and with an ideal clock port. The script's placement estimate on
+route-10's tree database gives the late figure of the same tree:
 
 .. list-table::
    :header-rows: 1
 
    * - Registers under
-     - CTS (ps)
+     - Tree stage log, midway (ps)
+     - Placement estimate, late, mean (ps)
      - Route-10 latest (ps)
      - t19 mean (ps)
      - t19 latest (ps)
    * - North and weight taps (4)
      - 285.7 to 288.9
+     - 321.4 to 324.8
      - 311.0 to 321.1
      - 303.4 to 309.8
      - 309.4 to 318.1
    * - Datapath and accumulator taps (6)
      - 268.3 to 284.8
+     - 303.6 to 321.0
      - 353.1 to 381.8
      - 301.4 to 320.4
      - 306.0 to 331.9
    * - Clock gates (24)
      - 271.4 to 299.3
+     - 307.7 to 336.8
      - 316.2 to 409.8
      - 299.7 to 338.7
      - 305.8 to 349.3
 
-Each group's mean came 17 to 47 ps after its CTS figure: 17 to 23 ps on the north and weight taps,
-33 to 38 ps on the datapath and accumulator taps, and 17 to 47 ps under the gates. The leaf nets
-route on M2 to M5, at about 20 to 36 ohm/um, against the M7 wire (12.5 ohm/um) of the estimate,
-which design review R25 put at 5 to 15 ps. The latest register, ``beat_data[117]`` at 349.3 ps,
-sits under the broadcast port's local gate (mean 338.7 ps against 294.0 ps at CTS), and the
-square gate of the weight loader comes next (334.7 ps against 287.7 ps).
+A first reading of this table set t19's means against the tree stage's midway figures and took
+the 17 to 47 ps between them for leaf wire routed on M2 to M5 against the M7 estimate. Measured
+alike, the placement estimate is within 10 ps of t19 in 28 of the 34 groups (−8.9 to +20.8 ps),
+and the six misses are the padded north groups, which route 12 to 21 ps earlier than estimated.
+At ``beat_data[117]`` on route-10's tree database the midway figure is 303.5 ps and the late one
+341.4 ps. The registers' lateness is therefore the tree's own: its latest gated trees, under the
+broadcast port's local gate (``beat_data[117]`` at 349.3 ps, mean 338.7 ps) and the weight
+loader's square gate (334.7 ps), and the padding of every other group to within 15 ps of them.
 
 ECO on t19
 ----------

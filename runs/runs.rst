@@ -229,3 +229,12 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 
      - 
      - ``2026-12-27-route11.rst``
+   * - route-13
+     - ``make signoff`` from a clean clone of 8057021; ended with its session during synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-27-route11.rst``
