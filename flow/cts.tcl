@@ -214,12 +214,15 @@ dict for {shelf iterms} $sram_sinks {
   dict set sram_taps $shelf $net
 }
 
-# Upsize every clock gate before its tree is built
+# Swap every clock gate for an ICGx8DC in SLVT before its tree is built
 # An ICGx1 driving the root buffer of its tree put 100 to 150 ps between the gate's clock pin and its
-# registers (run route-7), which made the gated branches the latest of the tree.
+# registers (run route-7). The ICGx5 in RVT that replaced it still took 52 ps from clock to gated clock under
+# the broadcast port's local gate, whose registers were the latest of the tree. The ICGx8DC in SLVT takes
+# 22 ps there, which took 27 ps off the latest register at SS (run cts-5, trial a).
+set gate_master ICGx8DC_ASAP7_75t_SL
 foreach inst [$block getInsts] {
-  if {[regexp {^ICGx[0-9]+_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> flavor]} {
-    $inst swapMaster [$db findMaster ICGx5_$flavor]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster $gate_master]
   }
 }
 
@@ -379,6 +382,70 @@ foreach inst [$block getInsts] {
   incr roots
 }
 puts "CTS $roots root buffers taken out beside their taps and gates"
+
+# Take out the buffers that only pass the edge on to one or two buffers beside them
+# The builder puts a buffer at each branching level of its H-tree, and where a level's segments are short,
+# that buffer stands within a few um of the one or two that it drives and adds about 20 ps. Its driver then
+# takes their loads itself, if that leaves it at most ten. This took a level out of the upper_west tap's tree
+# and three gated trees, and 6 to 9 ps off the broadcast port's local gate, the latest (run cts-5, trial b).
+set pass_distance 20.0
+set pass_fanout 10
+set drivers {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf_|clock_tap_)} [$inst getName]]} {
+    lappend drivers [$inst getName]
+  }
+}
+set passed 0
+foreach name $drivers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  set net [$output getNet]
+  set through {}
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set child [$iterm getInst]
+    set loads {}
+    if {[string match clkbuf_* [$child getName]]} {
+      foreach load [[[$child findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+    set short [expr {[llength $loads] && [llength $loads] <= 2}]
+    foreach load $loads {
+      if {![string match BUF* [[[$load getInst] getMaster] getName]] || \
+          [distance_um [$load getInst] $child] > $pass_distance} {
+        set short 0
+      }
+    }
+    if {$short} {
+      lappend through $child
+      incr fanout [llength $loads]
+    } else {
+      incr fanout
+    }
+  }
+  if {![llength $through] || $fanout > $pass_fanout} continue
+  foreach child $through {
+    set inner [[$child findITerm Y] getNet]
+    foreach load [$inner getITerms] {
+      if {![$load isInputSignal]} continue
+      $load disconnect
+      $load connect $net
+    }
+    odb::dbInst_destroy $child
+    odb::dbNet_destroy $inner
+    incr passed
+  }
+}
+puts "CTS $passed buffers taken out that passed the edge to buffers beside them"
 
 # Hang the clock gates again where the builder left them
 # The builder moves each clock gate to the middle of its registers, and clones some, up to 250 um from where
@@ -540,6 +607,37 @@ proc report_groups {title} {
 report_worst_slack -max
 set arrivals [report_groups built]
 
+# Feed a reach buffer whose registers come early from its leaf's own input net
+# Fed one level up, a reach buffer makes up for a long wire, but where the wire is short its registers came
+# 23 to 33 ps ahead of the rest of their tree (run cts-5, trial f), among them port registers of the nonzero
+# stream under the north_west tap. Such a buffer moves one level down and keeps its place.
+set reach_refeed 15.0
+set refed 0
+dict for {reach leaf} $reach_leaves {
+  set net [$block findNet $reach]
+  set times {}
+  set group ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend times [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    set group [feeder $iterm]
+  }
+  if {$group eq "" || ![llength $times]} continue
+  set lead [expr {[lindex [dict get $arrivals $group] 0] - [tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {$lead < $reach_refeed} continue
+  set driver [[[$block findNet $leaf] getFirstOutput] getInst]
+  set input [[$block findInst [string range $reach 0 end-4]] findITerm A]
+  $input disconnect
+  $input connect [[$driver findITerm A] getNet]
+  puts [format "CTS reach buffer %s fed beside its leaf, its registers were %.1f ps ahead of %s" \
+    [string range $reach 0 end-4] $lead $group]
+  incr refed
+}
+if {$refed} {
+  estimate_parasitics -placement
+  set arrivals [report_groups refed]
+}
+
 # Set the target 15 ps inside the latest tap or gate
 # The gated trees end 20 to 30 ps behind the register taps (run cts-4, trial e). Port registers sit under
 # both, so the register taps are delayed to within 15 ps of the latest gate, which keeps the port registers
@@ -605,6 +703,65 @@ foreach pass {1 2} {
   estimate_parasitics -placement
   set arrivals [group_arrivals]
 }
+
+# Settle each branch at the fast corner with one more delay buffer of a chosen strength
+# Delay buffers slow down more from FF to SS than the spine's wire does, so a padded north tap or gate that is
+# on target at SS can come 11 to 14 ps early at FF, and its registers then launch into the datapath's with that
+# much less hold (run cts-5, trial b: 3,672 hold buffers against 2,127 in trial a). Each branch may therefore
+# take one more buffer, a BUFx4, BUFx12, BUFx2 or BUFx6f (15 to 23 ps at SS), where that brings it nearer the
+# target at FF and leaves it at SS no later than the latest gate, which set the target.
+set extra_buffers [list $delay_buffer BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells $extra_buffers]
+set added {}
+set choices {}
+dict for {group time} $arrivals {
+  lassign $time slow fast
+  if {$group eq "" || $fast eq ""} continue
+  set pin [expr {[string match clock_tap_* $group] ? "A" : "CLK"}]
+  set iterm [[$block findInst $group] findITerm $pin]
+  delay_pin $iterm 1
+  dict set added $group [[[$iterm getNet] getFirstOutput] getInst]
+  dict set choices $group [list [list keep $slow $fast]]
+}
+foreach master $extra_buffers {
+  dict for {group inst} $added {
+    $inst swapMaster [$db findMaster $master]
+  }
+  estimate_parasitics -placement
+  set trial [group_arrivals]
+  dict for {group inst} $added {
+    dict lappend choices $group [list $master {*}[dict get $trial $group]]
+  }
+}
+dict for {group inst} $added {
+  set best [lindex [dict get $choices $group] 0]
+  foreach choice [lrange [dict get $choices $group] 1 end] {
+    lassign $choice master slow fast
+    if {$slow > $target_slow + $late_allowance} continue
+    if {abs($target_fast - $fast) < abs($target_fast - [lindex $best 2])} {
+      set best $choice
+    }
+  }
+  lassign $best master slow fast
+  if {$master eq "keep"} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    continue
+  }
+  $inst swapMaster [$db findMaster $master]
+  lassign [lindex [dict get $choices $group] 0] - before_slow before_fast
+  puts [format "CTS %s: one more delay buffer %s, SS %.1f to %.1f ps, FF %.1f to %.1f ps" $group $master \
+    $before_slow $slow $before_fast $fast]
+}
+estimate_parasitics -placement
 
 report_groups balanced
 
