@@ -344,15 +344,20 @@ Node 3 ends the spine and drives its taps itself.
      - The spine node
      - The SRAM clock pins, and nothing else
 
-Every clock gate is an ICGx5, and the tree builder builds the leaf trees under the register taps
-and under every gate, with leaves of at most 24 registers within 50 um. It starts each tree with
+Every clock gate is an ICGx8DC in SLVT, which takes 22 ps from clock to gated clock under the
+broadcast port's local gate where an ICGx5 in RVT took 52 ps (run cts-5). The tree builder builds
+the leaf trees under the register taps and under every gate, with leaves of at most 24 registers within 50 um. It starts each tree with
 a root buffer at the middle of its sinks, where the tap or gate already stands, and the script
 takes that buffer out, so the tap or gate drives its loads itself. The builder also moves each
 gate to the middle of its registers, and clones some, up to 250 um from where placement put
 them, so the gate taps are built after it, from the gates' new places. Its H-tree hands a few far
 registers to a leaf up to 165 um away: each register over 20 um from its leaf moves to a nearer
 leaf of the same tree, and a group still over 30 um away gets a leaf buffer of its own in its
-middle, fed beside the driver of the leaf that had it. The buffers of a node stand four and eight
+middle, fed beside the driver of the leaf that had it. Where such a buffer's registers come
+15 ps or more ahead of the rest of their tree, it is fed from its leaf's own input net instead.
+Where a level of the builder's H-tree is short, its buffer stands within a few um of the one or
+two buffers that it drives and adds about 20 ps, so such a buffer is taken out and its driver
+takes the loads, as long as that leaves the driver ten loads at most. The buffers of a node stand four and eight
 rows apart, so that they draw on different ground rails: three BUFx24 side by side on one rail at
 node 2 dropped VSS by 1.03 % in route-6.
 
@@ -373,6 +378,10 @@ The tree is balanced at SS and FF together. The spine's delay is mostly wire, wh
 changes between corners, while the padding is made of buffers, whose delay falls to about two
 thirds at FF. Each padding count therefore splits the remaining error evenly between the two
 corners. The delay buffers are SLVT like the clock buffers, because LVT ones fall further.
+Whole BUFx4 steps (23 ps at SS, 14 ps at FF) still leave a padded north branch that is on target
+at SS up to 14 ps early at FF, which its launch paths pay in hold buffers. Each branch may
+therefore take one more delay buffer, a BUFx4, BUFx12, BUFx2 or BUFx6f, where that brings it
+nearer the target at FF and leaves it at SS no later than the latest gate.
 
 After the tree, each scan chain is stitched again, leaf by leaf, so that most scan hops stay on
 one leaf. A chain keeps its flops, its length and its last flop.
@@ -638,12 +647,52 @@ arrivals with the 5 % derate) is as follows.
    * - SRAM clock pins
      - 210 to 245
 
-The plan's aim was every register by about 310 ps, so that the ECO keeps 40 ps of later clock
-under 350 ps. Trial g reaches 283 to 300 ps on the register taps, but the gated trees of the
+The plan's aim is every register by about 310 ps, so that the ECO keeps 40 ps of later clock
+under 350 ps. On route-7's placement, trial g of run cts-4 reached 283 to 300 ps on the register taps, but the gated trees of the
 broadcast port (``u_bcast_port.u_local_gate``, three levels after the gate for registers across
 the whole width) and the nonzero stream's head end at 335 to 341 ps. Those trees set the
-insertion, and the register taps wait for them to within 15 ps. The ECO may clock no register
-later than 340 ps at SS (late arrival, the insertion check's measure).
+insertion, and the register taps wait for them to within 15 ps. Route-14 built the same tree
+on its own placement (283.0 to 341.4 ps, mean 315.0 ps). Run cts-5 shortened the gated trees on
+that placement, with stronger gates and fewer levels, and so lowered the target that every other
+branch is padded to. The registers then arrive at 276.2 to 305.0 ps at SS (mean 290.1 ps) and 184.6
+to 217.6 ps at FF on placement estimates, setup after the tree's repair is −16.1 ps against
+−34.5 ps, and hold repair adds 2,225 buffers against 2,111. The accumulator SRAMs stay on node 3,
+so their lead over the registers falls by 25 ps, to 41.6 ps at SS, and hold repair mends 51 of
+their input pins. The ECO may clock no register later than 340 ps at SS (late arrival, the
+insertion check's measure).
+
+.. list-table:: Trials of run cts-5 on route-14's placement (late arrivals at SS, placement estimates)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Registers (ps)
+     - Result
+   * - Route-14
+     - ICGx5 gates in RVT, padded to 15 ps inside the latest gate
+     - 283.0 to 341.4
+     - Setup −34.5 ps, 2,111 hold buffers
+   * - a
+     - ICGx8DC gates in SLVT
+     - 258.6 to 314.0
+     - Target 27 ps lower, 40 registers over 310 ps
+   * - b
+     - a, with the builder's pass-through buffers taken out
+     - 241.9 to 305.0
+     - North branches 11 to 14 ps early at FF, 3,672 hold buffers
+   * - c
+     - b, padded to 7.3 ps inside the latest gate
+     - 258.6 to 312.4
+     - 47 registers over 310 ps
+   * - d, e, g
+     - Accumulator SRAMs clocked earlier, from node 2 or on node 3 itself
+     - 276.2 to 329.2
+     - Node 3 later, or SRAM clock slew of 374 to 405 ps; dropped
+   * - f
+     - b, with one more delay buffer a branch chosen at FF and early reach buffers fed from
+       their leaf
+     - 276.2 to 305.0
+     - Setup −16.1 ps, 2,225 hold buffers; kept
 
 Trials of the tree on route-7's placement
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
