@@ -286,6 +286,28 @@ reading of the plan.
        markers are expected in that column.
      - ``TRIAL`` lines, ``report_spine`` and ``clock_path_compare.tcl`` on the full route of
        t19
+   * - R28
+     - The tree of run cts-5 (ICGx8DC gates in SLVT, the builder's pass-through buffers taken
+       out, reach buffers refed from their leaf, one more delay buffer a branch chosen at FF),
+       read with its stage rerun on route-14's placement. Every branch that kept the extra
+       buffer came 10.3 to 17.2 ps later at SS, near its ceiling of the latest gate, and each
+       candidate was scored with every branch swapped at once; the 11 to 14 ps that it mends
+       at FF is less than the 12 to 21 ps by which the north groups routed early in t19, and
+       route-14's hold repair leaves endpoints at +10.0 ps. The clock-gating check at the
+       cloned head gate of the nonzero stream (``ENA``) stays at −16.1 ps after the tree's
+       repair, its enable launched about 160 ps after the gate's clock. The refeed brings
+       back the feed that R21 removed and does not measure its registers after (they came at
+       288.0 to 294.6 ps, near the mean). The accumulator SRAMs lead the registers by 37 to
+       47 ps at SS and 22.6 ps at FF, not 100 ps. The swap passes the flow's dont-use lists and
+       also changes the aclk divider's gate. The record's figures are placement estimates.
+     - serious
+     - Made: the plan and record name every figure a placement estimate, and this row. Not
+       made before the first full run (route-15): a branch-by-branch choice at FF with a 5 ps
+       bound at SS, a registered or uncloned head-gate enable (the ECO sizes that path), a
+       branch buffer of their own for the accumulator SRAM taps, a check of the refed groups,
+       and a written gate master list in the settings.
+     - Route-15: ``check_clocks.tcl`` at SS, TT and FF after detailed route, hold at FF in
+       ``func`` and ``shift``, ``equiv``, and the group figures against trial f
 
 Rows R16 to R20 come from a reading of the clock-gate divider and the designed clock tree, made
 before their first layout run. Rows R21 and R22 come from a reading of the reworked tree stage
@@ -297,7 +319,9 @@ Row R25 comes from a reading of the tree of run cts-4 against the requirements, 
 trials on route-7's placement, before route-8.
 Row R26 comes from a reading of the trunk-guide lift against the requirements, on the
 databases of trial t17 and of route-8, with no full route of the lift. Row R27 comes from a
-reading of the lift's second form on route-10's global-routed database, before its full route.
+reading of the lift's second form on route-10's global-routed database, before its full route. Row
+R28 comes from a reading of run cts-5's tree against the requirements, with its tree stage run
+again on route-14's placement, before its first full run.
 
 Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
 330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).

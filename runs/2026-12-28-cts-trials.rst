@@ -98,6 +98,8 @@ The tree stage's log of trial f and h shows the three new steps:
 Results
 -------
 
+Every figure in this table is a placement estimate; none has been routed.
+
 .. list-table::
    :header-rows: 1
 
