@@ -69,8 +69,9 @@ $(ISC_BUILD)/12_eco.odb: $(ISC_BUILD)/eco.stamp
 	@for round in 0 1 2; do \
 	  $(call isc_round,12_eco_groute_$$round,ECO=groute ECO_ROUND=$$round $(ISC_OPENROAD) flow/eco.tcl) || exit 1; \
 	  $(call isc_round,12_eco_route_$$round,ECO=route ECO_ROUND=$$round $(ISC_OPENROAD) flow/eco.tcl); \
-	  status=$$?; [ $$status = 3 ] || exit $$status; \
-	done; exit 1
+	  status=$$?; [ $$status = 0 ] && break; [ $$status = 3 ] && [ $$round != 2 ] || exit 1; \
+	done
+	@$(call isc_run,12_eco_vt,ECO=vt $(ISC_OPENROAD) flow/eco.tcl)
 
 $(ISC_BUILD)/12_eco.spef: $(ISC_BUILD)/12_eco.odb
 

@@ -1092,7 +1092,7 @@ if {$step eq "find"} {
   if {![llength $touched]} {
     open_stage $build/12_eco_placed.odb func 1 SS
     puts "ECO nothing to route"
-    write_db $build/12_eco.odb
+    write_db $build/12_eco_routed.odb
     file copy -force $build/11_route.spef $build/12_eco.spef
     exit 0
   }
@@ -1119,7 +1119,7 @@ if {$step eq "find"} {
   if {![design_is_routed -verbose]} {
     error "the design has unrouted nets"
   }
-  write_db $build/12_eco.odb
+  write_db $build/12_eco_routed.odb
 
   # Time the result at the slow corner with extracted parasitics
   define_process_corner -ext_model_index 0 X
@@ -1130,6 +1130,47 @@ if {$step eq "find"} {
   if {$markers} {
     error "$markers DRC markers after the ECO route"
   }
+} elseif {$step eq "vt"} {
+  # Swap cells on the paths still short of setup to a faster threshold voltage
+  # The route moves setup by up to 21 ps from the figure that the ECO sized to (route-14: +19.8 ps on
+  # global-route parasitics, -1.4 ps extracted). A cell of the next flavor (RVT to LVT, LVT to SLVT) has the
+  # same outline and pins, so the routed wires stay as they are and the parasitics stay valid. Registers,
+  # clock cells and hold buffers keep their flavor, because a faster one takes hold from the paths through them.
+  open_routed $build/12_eco_routed.odb $build/12_eco.spef SS
+  report_slack max SS routed
+  set swapped {}
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    set cells {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [regexp {^(clock_|clkbuf_|clkload|hold|eco_)} $name]} continue
+        if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor] && $name ni $cells} {
+          lappend cells $name
+        }
+      }
+    }
+    if {![llength $cells]} break
+    foreach name $cells {
+      set master [get_property [get_cells $name] ref_name]
+      regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor
+      set faster $stem[expr {$flavor eq "R" ? "L" : "SL"}]
+      replace_cell $name $faster
+      lappend swapped "$name $master $faster"
+    }
+    puts "ECO pass $pass: [llength $cells] cells on [llength $ends] paths under $setup_margin ps swapped to a faster flavor"
+  }
+  set out [open $build/12_eco_vt.txt w]
+  puts $out [join $swapped \n]
+  close $out
+  puts "ECO [llength $swapped] threshold-voltage swaps"
+  report_slack max SS swapped
+  write_db $build/12_eco.odb
 } else {
   # Time the result at the fast corner
   open_routed $build/12_eco.odb $build/12_eco.spef FF
