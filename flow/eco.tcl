@@ -1165,6 +1165,26 @@ if {$step eq "find"} {
     }
     puts "ECO pass $pass: [llength $cells] cells on [llength $ends] paths under $setup_margin ps swapped to a faster flavor"
   }
+  # Swap the drivers of nets still near the slew limit the same way
+  # Route-14's route left two pins over the limit at SS (_127971_/B at 0.330 ns against 0.32) on a net that
+  # the ECO's sizing had brought under 90 % of it on global-route parasitics.
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set faster_drivers 0
+    foreach driver [slew_drivers $slew_target] {
+      set name [$driver getName]
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]} continue
+      set faster $stem[expr {$flavor eq "R" ? "L" : "SL"}]
+      replace_cell $name $faster
+      lappend swapped "$name $master $faster"
+      incr faster_drivers
+    }
+    puts "ECO slew pass $pass: $faster_drivers drivers swapped to a faster flavor"
+    if {!$faster_drivers} break
+  }
+  set remaining [llength [slew_drivers 1.0]]
+  puts "ECO $remaining drivers over the slew limit at SS after the swaps"
+
   set out [open $build/12_eco_vt.txt w]
   puts $out [join $swapped \n]
   close $out
