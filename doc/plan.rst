@@ -817,7 +817,16 @@ two rows away, one more site apart, and the route step exits with status 3, so t
 recipe routes every net again, for up to two more rounds. Sizing in the ECO aims at 20 ps of
 setup, since the full route of trial t19's ECO took its worst endpoint from +10.6 ps on
 global-route parasitics to −3.1 ps extracted (route-8's route from the old guides moved it by
-7.5 ps). The larger margin has not yet been through a full run.
+7.5 ps). Route-14's route still took it from +19.8 ps to −1.4 ps, at one port register, and left
+two pins over the slew limit on a net that the slew step had brought under 90 % of it.
+
+The ECO therefore ends with a step on the routed database, timed with its extracted parasitics:
+every cell on a path still under 5 ps of setup at SS, and the driver of every net over 90 % of the
+slew limit, goes to the next threshold-voltage flavor (RVT to LVT, LVT to SLVT). The flavors share
+outline and pins, so no wire changes and the parasitics stay valid. Registers, clock cells and
+hold buffers keep their flavor, because a faster one would take hold from the paths through them.
+On a copy of route-14's routed ECO the step swapped 19 cells, setup went from −1.4 ps to +6.4 ps,
+the slew pins from 0.330 ns to 0.272 ns, and hold at FF stayed at +3.0 ps.
 
 Resets
 ------

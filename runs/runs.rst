@@ -238,3 +238,48 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 
      - 
      - ``2026-12-27-route11.rst``
+   * - route-14
+     - ``make signoff`` from a clean clone of 8057021 (trunks lifted, ECO route in two sessions, sizing to +20 ps); every stage and both sign-offs ran; core_clk insertion 347.5 ps at SS, check_clocks.tcl and flat timing pass; unit not signed off
+     - −45.5 after detailed route; +19.8 after the ECO's sizing; −1.4 after the ECO's route and at sign-off
+     - −245.1 after detailed route; −1.4 at sign-off
+     - +3.0 at FF after the ECO (ECO check), +2.6 at sign-off
+     - 0
+     - 0 after detailed route and after the ECO's route (seventh pass)
+     - 51.30 % (``check_utilization.py``)
+     - ``2026-12-28-route14.rst``
+   * - cts-5
+     - trial: the tree stage alone on route-14's placement, trials a to h; ICGx8DC gates, pass-through buffers out, one more delay buffer a branch at FF
+     - −16.1 after the tree's repair (route-14: −34.5)
+     - 
+     - 2,225 hold buffers after the tree's repair (2,111)
+     - 
+     - 
+     - 
+     - ``2026-12-28-cts-trials.rst``
+   * - route-15
+     - ``make signoff`` from a clean clone of 9afe852 (cts-5's tree); stopped during placement when route-14's sign-off showed the ECO's two misses
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-28-route14.rst``
+   * - route-16
+     - ``make signoff`` from a clean clone of b54fc89 (the ECO's last step for setup); stopped during the tree stage to add the step's slew swaps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-28-route14.rst``
+   * - route-17
+     - ``make signoff`` from a clean clone of 79cbc03 (cts-5's tree, the ECO's last step for setup and slew); running when this table was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-28-route14.rst``

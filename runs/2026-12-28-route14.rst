@@ -1,0 +1,162 @@
+Route-14: the lifted trunks in a full run, insertion within 350 ps, two sign-off misses
+======================================================================================
+
+Route-14 is ``make signoff`` from a clean clone of commit 8057021, run at 8 jobs on one commit from
+23:37 to 03:01 (3 h 25 min). It is the first full run with the clock trunks lifted to M6 and M7 at global
+routing, the ECO's route in two sessions and its sizing to +20 ps. It repeated route-10 up to
+global routing line for line (the same 209 lifted runs of 87 nets) and trial t19 through detailed
+routing (18,535 violations after the first pass, none after the seventh, setup −45.48 ps at SS).
+
+The insertion check passes for the first time: core_clk reaches its latest register at 347.5 ps
+at SS, and the tree's registers spread 75.4 ps. The unit is not signed off. Sign-off fails setup
+by 1.4 ps at one endpoint and slew at two pins, both on paths that the route moved after the ECO
+had sized them. Release 1.1 is therefore not made from this run.
+
+ECO
+---
+
+.. code-block:: text
+
+   ECO before setup at SS: worst -45.5 ps, total -245.1 ps, 30 endpoints failing
+   ECO before hold at FF: worst -10.1 ps, total -111.8 ps, 45 endpoints failing
+   ECO 32 registers on 23 clock delay stages in 19 groups, 0 without room for a later clock
+   ECO 213 hold buffers added, 0 endpoints short of the hold target
+   ECO repaired setup at SS: worst 19.8 ps, total 0.0 ps, 0 endpoints failing
+   ECO 3 drivers upsized for slew, 0 without a stronger cell
+   [INFO DRT-0199]   Number of violations = 18166.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO 0 DRC markers after round 0
+   ECO after setup at SS: worst -1.4 ps, total -1.4 ps, 1 endpoints failing
+   ECO after hold at FF: worst 3.0 ps, total 0.0 ps, 0 endpoints failing
+
+The ECO's route converged in one round of seven passes, as on trial t19's ECO placement. It took
+setup from +19.8 ps on global-route parasitics to −1.4 ps extracted, a loss of 21.2 ps against
+13.7 ps on t19 with the smaller margin.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst _127971_/B 0.3295 ns (at most 0.32), _127970_/Y 0.3223 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.001389 ns (at least 0), u_rsum_port.share[4]$_DFF_P_/QN to rsum_out_data[4]$_DFF_P_/D; 1 of 24682 endpoints miss, by 0.001389 ns in all
+   SIGNOFF FAIL isc_unit (not signed off): 25 passed; failed: slack, electrical
+
+The setup miss runs from ``u_rsum_port.share[4]`` through a carry chain of AO21x1 cells and two
+fanout buffers to the port register ``rsum_out_data[4]``, which keeps its clock for the port
+window, and ends on a BUFx2 (``place7122``) that drives 15.1 fF with 125 ps of slew. The slew
+pins sit on one net of an AO21x1 (``_127970_``) that the ECO's slew step had brought under 90 %
+of the limit on global-route parasitics. Hold at FF is +2.6 ps (sign-off's figure in
+``runs/signoff.csv`` of the run's clone).
+
+Both misses are routed-wire effects that no new route can be asked to mend in time. The ECO now
+ends with a step that swaps the cells on paths still under 5 ps of setup, and the drivers of nets
+over 90 % of the slew limit, to the next threshold-voltage flavor. The flavors share outline and
+pins, so the wires and the parasitics stand (commits b54fc89 and 79cbc03). Run on a copy of
+route-14's routed ECO database, the step swapped 19 cells in about a minute:
+
+.. code-block:: text
+
+   ECO routed setup at SS: worst -1.4 ps, total -1.4 ps, 1 endpoints failing
+   ECO pass 0: 17 cells on 3 paths under 5.0 ps swapped to a faster flavor
+   ECO slew pass 0: 2 drivers swapped to a faster flavor
+   ECO 0 drivers over the slew limit at SS after the swaps
+   ECO swapped setup at SS: worst 6.4 ps, total 0.0 ps, 0 endpoints failing
+   ECO after hold at FF: worst 3.0 ps, total 0.0 ps, 0 endpoints failing
+
+with ``_127971_/B`` at 0.272 ns. Sign-off was not run on that copy.
+
+Clocks
+------
+
+``scripts/check_clocks.tcl`` on the final database with the views' parasitics (sign-off's
+latency, midway between early and late, except the insertion, which is the late arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - core_clk insertion (limit 350 ps)
+     - 347.5 ps
+     - 277.9 ps
+     - 242.1 ps
+   * - aclk insertion (limit 420 ps)
+     - 324.6 ps
+     - 247.3 ps
+     - 207.6 ps
+   * - core_clk registers (11,579)
+     - 247.6 to 323.0 ps, spread 75.4 ps
+     - 193.8 to 258.5 ps, spread 64.7 ps
+     - 165.3 to 225.5 ps, spread 60.2 ps
+   * - Port registers of core_clk (594)
+     - spread 35.2 ps
+     - spread 36.2 ps
+     - spread 39.0 ps
+   * - SRAM clock pins ahead of the register mean
+     - 67.5 to 112.3 ps
+     - 48.5 to 94.0 ps
+     - 38.3 to 85.3 ps
+   * - ECO's 32 later registers from the mean
+     - −24.3 to +31.7 ps
+     - −25.7 to +17.9 ps
+     - −27.7 to +17.9 ps
+   * - Worst clock-pin slew (limit 60 ps at TT)
+     - 47.3 ps
+     - 39.7 ps
+     - 36.1 ps
+
+.. code-block:: text
+
+   clocks: tree skew target 80 ps over every register but the ECO's later ones, a specification target that fails the check where unmet: worst 75.4 ps at SS func core_clk
+   CHECK clocks PASS
+   CHECK flat_timing PASS: chain and link paths meet setup and hold at SS and FF flat, and agree with the models
+
+The script and the ECO now count the same 594 port registers of core_clk. The flat timing check
+passes on the views written by this run, with the reference that route-7's views were rewritten
+with. The utilization check reads 51.30 %, and the Vt, scan-shift, reset and Liberty checks pass.
+
+The routed layout (``isc_unit_route14.png``) and the tree over the floorplan
+(``isc_unit_tree_route14.png``) are drawn from this run's GDS and tree database.
+
+The pair
+--------
+
+The pair, built on route-14's views, passes every group of its own sign-off but ``levels``,
+which fails because no run of the unit's own has signed off the unit's GDS. From the unit's
+models, setup is +19.3 ps at SS (``rsum_out_data[102]``) and hold +15.1 ps at FF. The flat timing
+check times both units' netlists with their SPEF and the models side by side, and every figure
+agrees:
+
+.. code-block:: text
+
+   FLAT SS link setup model worst u_unit0/rsum_in_data[89]   487.75 ps, flat worst u_unit0/rsum_in_data[89]   490.23 ps, agree
+   FLAT SS link hold  model worst u_unit1/link_west_in     149.59 ps, flat worst u_unit1/link_west_in     143.47 ps, agree
+   FLAT SS port setup model worst rsum_out_data[102]        19.32 ps, flat worst rsum_out_data[102]        24.36 ps, agree
+   FLAT SS port hold  model worst rsum_in_data[124]         64.63 ps, flat worst rsum_in_data[124]         64.42 ps, agree
+   FLAT FF link setup model worst u_unit0/rsum_in_valid    674.88 ps, flat worst u_unit0/rsum_in_valid    681.44 ps, agree
+   FLAT FF link hold  model worst u_unit0/rsum_in_data[56]    49.21 ps, flat worst u_unit0/rsum_in_data[56]    48.09 ps, agree
+   FLAT FF port setup model worst rsum_in_valid            144.12 ps, flat worst rsum_in_valid            146.40 ps, agree
+   FLAT FF port hold  model worst bcast_in_data[91]         15.09 ps, flat worst bcast_in_data[91]         15.39 ps, agree
+
+The unit's Liberty models match the routed unit at SS, TT and FF (1,428 figures a corner, every
+worst difference within 0.05 ps).
+
+Not run
+-------
+
+- ``signoff run --release`` and the hand-off, since the unit is not signed off.
+- Sign-off on route-14's database after the new last ECO step (only the ECO's own timing).
+
+Runs after route-14
+-------------------
+
+Route-15, a clean clone of 9afe852 with run cts-5's tree (``2026-12-28-cts-trials.rst``), was
+started at 01:48 and stopped during placement once route-14's ECO check showed the setup miss.
+Route-16, a clean clone of b54fc89 with the ECO's last step for setup, was stopped during its
+tree stage when sign-off showed the slew pins as well. Route-17 is ``make signoff`` from a clean
+clone of 79cbc03, with cts-5's tree and the last step for setup and slew, started at 02:31.

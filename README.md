@@ -8,7 +8,7 @@ round polynomial into a chain that runs along a row of abutted instances. It hol
 multiply lanes and nine 256 x 128 SRAMs. `isc_pair` is two abutted instances that prove the chain
 ports close.
 
-![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run route-7)](runs/isc_unit_tree_route7.png)
+![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run route-14)](runs/isc_unit_tree_route14.png)
 
 **Status: both levels signed off, release 1.0.** Run route-7 rebuilt the unit from a clean
 clone with `make signoff`, and `signoff` on it gives SIGNOFF PASS: setup +4.0 ps at SS, hold
@@ -23,26 +23,20 @@ the flat netlists rank the pair's port hold paths differently although every sla
 Its cause, the reference of the output budgets, is traced and changed, and route-7's views written
 again with the change pass the script. A full run has not yet confirmed it.
 
-**Release 1.1 not made.** Runs route-8, route-10 and route-11 (`make signoff` from clean clones)
-built the same layout up to the ECO, and none of their ECOs routed clean. Their routed tree
-reached 266.9 to 409.8 ps at SS before the ECO, because the router put the clock trunks on M4 and
-M5 while the tree had been balanced on M7's wire: node 1's net to node 2 took 71 ps against 21 ps
-estimated. The skew that this left between the taps on either side of node 2 made 392 setup
-misses and 564 endpoints under 5 ps of hold at FF, so the ECO clocked 398 registers later and
-added 1,176 hold buffers. Route-11's ECO route of every net then converged too slowly (870
-violations after eight passes) and was stopped (`runs/2026-12-27-route11.rst`). Global routing
-now lifts every clock net above the leaves to M6 and M7 (commit 9fc340a). Trial t19, route-10's
-global route with the lift routed in full, had no marker, the spine within 3 ps of its estimate,
-registers at 263.5 to 349.3 ps at SS, 30 setup misses and 209 hold endpoints, and an ECO of 32
-later registers and 228 hold buffers (`runs/2026-12-27-t19.rst`). That ECO's route, global and
-detailed in one session, began as slowly as route-11's, because the detailed router reused the
-design read for the global router while the trunk nets still had their double rule; in two
-sessions, as the flow itself routes, the same placement's first pass ended at 18,279 violations
-against 26,643, and the route ended with no marker after seven passes and setup at −3.1 ps at SS.
-The ECO now routes in two sessions a round (commit e4e64be) and sizes setup to +20 ps ahead of
-its route. Run route-12, a
-clean clone of 9fc340a, was stopped before its detailed route, since its ECO would have routed in
-one session. Release 1.0 stands.
+**Release 1.1 not made.** Run route-14, `make signoff` from a clean clone of 8057021 on one
+commit, is the first full run with the clock trunks lifted to M6 and M7 at global routing. Its
+core_clk insertion is 347.5 ps at SS against 350 ps, its registers spread 75.4 ps against 80 ps,
+and `check_clocks.tcl` passes, as do the flat timing check (the models and the flat netlists
+agree within 6.6 ps on every link and port path) and the Liberty check. The pair passes every
+group but `levels`. The unit is not signed off: setup misses by 1.4 ps at SS at one port
+register, and two pins exceed the slew limit (0.3295 ns against 0.32 ns), both on paths that the
+ECO's route moved after its sizing (`runs/2026-12-28-route14.rst`). The ECO now ends with a step
+that swaps the cells on such paths to a faster threshold-voltage flavor, with no new route; on a
+copy of route-14's database it took setup to +6.4 ps and the slew to 0.272 ns. Run route-17,
+`make signoff` from a clean clone of 79cbc03 with that step and the shorter tree of run cts-5
+(registers at 276.2 to 305.0 ps at SS on placement estimates, against 283.0 to 341.4 ps), was
+running when this was written, and its `signoff run --release` and hand-off are still to come.
+Release 1.0 stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
@@ -93,6 +87,8 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | 1.1 (not made) | bb1ddcc | route-10 | no sign-off: the ECO's route kept 160 router markers after one round of moves, stopped for route-10b | not built | insertion delay (409.8 ps before the ECO), tree skew |
 | 1.1 (not made) | a9805f4 | route-11 | no sign-off: the ECO's full route had 870 violations after eight passes and was stopped | not built | insertion delay (409.8 ps before the ECO), tree skew |
 | 1.1 (not made) | 9fc340a | route-12 | clock trunks lifted; stopped before its detailed route, since its ECO would route in one session | not built | |
+| 1.1 (not made) | 8057021 | route-14 | SIGNOFF FAIL: setup −1.4 ps at SS at one endpoint, two pins over the slew limit | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off) | the unit's two misses, cell count |
+| 1.1 (running) | 79cbc03 | route-17 | | | |
 
 Release 1.0 is the build of commit cb3cb18 by run route-7, and a checkout of that commit rebuilds
 it. Main has moved on since: the clock tree stage, global routing, the ECO, the view writer, the
