@@ -178,3 +178,9 @@ Not run
 - ``scripts/check_clocks.tcl`` in shift mode, and on the repaired database.
 - The plan's clock tree section and design review, which still describe ICGx5 gates and padding in
   whole BUFx4 steps.
+
+Run route-17 (``make signoff`` from a clean clone of 79cbc03) has since routed this tree. After
+detailed route, extracted, its registers arrive at 262.4 to 304.1 ps at SS (mean 282.2 ps) and
+174.5 to 222.8 ps at FF (``2026-12-28-route14.rst``). Against trial f's placement estimate the
+latest register came 0.9 ps earlier at SS and 5.2 ps later at FF, the mean 7.9 and 3.3 ps earlier,
+and the earliest 13.8 and 10.1 ps earlier.

@@ -160,3 +160,45 @@ started at 01:48 and stopped during placement once route-14's ECO check showed t
 Route-16, a clean clone of b54fc89 with the ECO's last step for setup, was stopped during its
 tree stage when sign-off showed the slew pins as well. Route-17 is ``make signoff`` from a clean
 clone of 79cbc03, with cts-5's tree and the last step for setup and slew, started at 02:31.
+
+Route-17 was judged at global route and after detailed route, before its ECO, with
+``scripts/clock_path_compare.tcl`` (late arrivals of the 11,726 register clock pins of core_clk and
+aclk, functional constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-14
+     - Route-17
+   * - Registers at SS, placement estimate at global route
+     - 283.0 to 341.4 ps, mean 315.0 ps
+     - 276.2 to 305.0 ps, mean 290.1 ps
+   * - Registers at SS, extracted after detailed route
+     - 263.5 to 349.3 ps, mean 312.5 ps (t19, the same layout)
+     - 262.4 to 304.1 ps, mean 282.2 ps
+   * - Registers at FF, extracted after detailed route
+     - 175.5 to 244.0 ps, mean 218.0 ps
+     - 174.5 to 222.8 ps, mean 199.8 ps
+   * - Spine node 3 after detailed route
+     - 187.1 ps
+     - 178.7 ps
+   * - Hold buffers after the tree's repair
+     - 2,111
+     - 2,225
+   * - Setup at SS after global route's repair
+     - +10.05 ps
+     - +10.12 ps
+   * - Setup at SS after detailed route
+     - −45.5 ps, 30 endpoints
+     - −22.9 ps, 13 endpoints
+   * - Endpoints under 5 ps of hold at FF after detailed route
+     - 209 (worst −10.1 ps)
+     - 161 (worst −6.5 ps)
+   * - ECO: later registers, hold buffers
+     - 32, 228
+     - 12, 171
+
+Every register of route-17 arrives by 304.1 ps at SS after detailed route, under the budget of
+about 310 ps, and the latest is again under the broadcast port's local gate. The router's first
+pass ended at 19,110 violations and the seventh at none.
