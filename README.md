@@ -35,8 +35,11 @@ that swaps the cells on such paths to a faster threshold-voltage flavor, with no
 copy of route-14's database it took setup to +6.4 ps and the slew to 0.272 ns. Run route-17,
 `make signoff` from a clean clone of 79cbc03 with that step and the shorter tree of run cts-5
 (registers at 276.2 to 305.0 ps at SS on placement estimates, against 283.0 to 341.4 ps), was
-running when this was written, and its `signoff run --release` and hand-off are still to come.
-Release 1.0 stands.
+running when this was written. After its detailed route, extracted and before its ECO, every
+register arrived by 304.1 ps at SS (262.4 to 304.1 ps, mean 282.2 ps, against 263.5 to 349.3 ps
+for route-14's layout), setup missed by 22.9 ps at 13 endpoints against 45.5 ps at 30, and its ECO
+clocked 12 registers later and added 171 hold buffers, against 32 and 228. Its sign-off,
+`signoff run --release` and hand-off are still to come. Release 1.0 stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
