@@ -202,3 +202,23 @@ aclk, functional constraints):
 Every register of route-17 arrives by 304.1 ps at SS after detailed route, under the budget of
 about 310 ps, and the latest is again under the broadcast port's local gate. The router's first
 pass ended at 19,110 violations and the seventh at none.
+
+Route-17's ECO sized setup to +20.1 ps, and its route (18,336 violations after the first pass,
+none after the seventh) took setup to −11.0 ps at SS at four endpoints, a loss of 31 ps. The new
+last step then swapped 45 cells on seven paths and two slew drivers and brought setup to +5.9 ps
+with no pin over the slew limit:
+
+.. code-block:: text
+
+   ECO after setup at SS: worst -11.0 ps, total -24.9 ps, 4 endpoints failing
+   ECO pass 0: 45 cells on 7 paths under 5.0 ps swapped to a faster flavor
+   ECO slew pass 0: 2 drivers swapped to a faster flavor
+   ECO swapped setup at SS: worst 5.9 ps, total 0.0 ps, 0 endpoints failing
+   ECO after hold at FF: worst -1.4 ps, total -1.9 ps, 3 endpoints failing
+
+Hold at FF now misses at three endpoints after the route, by 1.4 ps at
+``u_rsum_port.u_east_rx.arrival_data[85]`` and by 0.4 and 0.1 ps at two scan inputs. The ECO
+route alone made them: the same check on the routed database before the swaps reads the same
+−1.4 ps. The ECO repairs hold to 5 ps on global-route parasitics, and route-14's route had left
++3.0 ps of it, so the route moves hold by up to 6.4 ps. A larger hold target in the ECO is the
+change that follows. Route-17's sign-off had not ended when this record was written.

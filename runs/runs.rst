@@ -276,9 +276,9 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - ``2026-12-28-route14.rst``
    * - route-17
      - ``make signoff`` from a clean clone of 79cbc03 (cts-5's tree, the ECO's last step for setup and slew); registers at 262.4 to 304.1 ps at SS after detailed route; running when this table was written
-     - −22.9 after detailed route; +20.1 after the ECO's sizing
+     - −22.9 after detailed route; +20.1 after the ECO's sizing; −11.0 after the ECO's route; +5.9 after its threshold-voltage swaps
      - −102.1 after detailed route
-     - −6.5 at FF after detailed route, 161 endpoints under 5 ps
+     - −6.5 at FF after detailed route, 161 endpoints under 5 ps; −1.4 after the ECO (3 endpoints)
      - 
      - 0 after detailed route (seventh pass)
      - 

@@ -38,8 +38,10 @@ copy of route-14's database it took setup to +6.4 ps and the slew to 0.272 ns. R
 running when this was written. After its detailed route, extracted and before its ECO, every
 register arrived by 304.1 ps at SS (262.4 to 304.1 ps, mean 282.2 ps, against 263.5 to 349.3 ps
 for route-14's layout), setup missed by 22.9 ps at 13 endpoints against 45.5 ps at 30, and its ECO
-clocked 12 registers later and added 171 hold buffers, against 32 and 228. Its sign-off,
-`signoff run --release` and hand-off are still to come. Release 1.0 stands.
+clocked 12 registers later and added 171 hold buffers, against 32 and 228. The ECO's new last
+step took setup from −11.0 ps after the ECO's route to +5.9 ps, but the route left three
+endpoints short of hold at FF, by up to 1.4 ps, which the step does not mend, so route-17 is not
+expected to sign off either. Release 1.0 stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
