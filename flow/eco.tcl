@@ -19,7 +19,11 @@ set port_files $build/12_eco_ports.tcl
 set port_target 30.0
 set slew_target 0.9
 set hold_cell BUFx2_ASAP7_75t_R
-set hold_target 5.0
+# Hold is repaired to this margin on the detailed route's parasitics, since the ECO's own route moves it:
+# by +3.0 ps on run route-14, and by 6.4 ps or more the other way on run route-17, whose margin of 5 ps
+# left three endpoints under zero at FF (worst u_rsum_port.u_east_rx.arrival_data[85], -1.4 ps), none
+# of them on its list.
+set hold_target 12.0
 set setup_margin 5.0
 set repair_margin 20.0
 
