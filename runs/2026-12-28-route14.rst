@@ -219,6 +219,44 @@ with no pin over the slew limit:
 Hold at FF now misses at three endpoints after the route, by 1.4 ps at
 ``u_rsum_port.u_east_rx.arrival_data[85]`` and by 0.4 and 0.1 ps at two scan inputs. The ECO
 route alone made them: the same check on the routed database before the swaps reads the same
-−1.4 ps. The ECO repairs hold to 5 ps on global-route parasitics, and route-14's route had left
-+3.0 ps of it, so the route moves hold by up to 6.4 ps. A larger hold target in the ECO is the
-change that follows. Route-17's sign-off had not ended when this record was written.
+−1.4 ps. The ECO lists the endpoints under 5 ps of hold on the detailed route's parasitics,
+and none of the three was on its list, so its route moved them by 6.4 ps or more; route-14's
+route had moved hold the other way, leaving +3.0 ps.
+
+Route-17's sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The session ended while route-17's ``make signoff`` wrote the views. The same command was run
+again in the same clone at 4 jobs (``isc_r17.signoff2.log``), and reused every stage up to the
+GDS. The unit fails ``slack`` alone, on hold at FF, and passes the other 26 groups, ``drc``,
+``lvs``, ``ir``, ``gatesim`` and ``mutants`` among them:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 640 s
+         fail hold/func/FF: -0.001435 ns (at least 0), rsum_in_data[85] to u_rsum_port.u_east_rx.arrival_data[85]$_DFF_P_/D; 3 of 24680 endpoints miss, by 0.001945 ns in all
+         fail hold/shift/FF: -0.002179 ns (at least 0), rsum_in_data[85] to u_rsum_port.u_east_rx.arrival_data[85]$_DFF_P_/D; 4 of 36430 endpoints miss, by 0.002967 ns in all
+   SIGNOFF FAIL isc_unit (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +5.9 ps at SS, power 92.5 mW, wire length 795,954 um. ``scripts/check_clocks.tcl``
+passes with the new tree, and ``isc_pair-flat``, utilization (51.31 %), Vt, scan-shift, reset
+and Liberty checks pass:
+
+.. code-block:: text
+
+   clocks: corner mode   clock     clock pins  insertion ps port regs   port skew ps
+   clocks: SS     func   core_clk       11588         315.1       594           30.4
+   clocks: SS     func   aclk             147         294.0       101           13.6
+   clocks: TT     func   core_clk       11588         256.1       594           26.6
+   clocks: FF     func   core_clk       11588         227.0       594           30.0
+   clocks: corner mode   clock     registers    low high mean spread tree regs    low high mean spread
+   clocks: SS     func   core_clk      11579  245.5 292.5 265.1 47.0     11567  245.5 283.4 265.1 37.9
+   clocks: TT     func   core_clk      11579  192.4 238.0 214.9 45.7     11567  192.4 233.6 214.9 41.2
+   clocks: FF     func   core_clk      11579  161.9 211.3 189.5 49.4     11567  161.9 208.5 189.5 46.6
+   clocks: corner mode   clock     port regs    port low high skew SRAMs    SRAM lead ps  ECO regs     ECO after mean ps
+   clocks: SS     func   core_clk        594      245.5 276.0 30.4     9   40.8 to 112.0        12           9.2 to 27.4
+
+Against route-14, the insertion at SS falls from 347.5 to 315.1 ps, the spread of all registers
+from 75.4 to 47.0 ps, and that of the port registers from 35.2 to 30.4 ps. Clock-pin slew is at
+most 42.1 ps at TT (``u_sram_e2.u_macro/clk``). The ECO now lists every endpoint under 12 ps of
+hold at FF (commit 642717e), and route-18 is ``make signoff`` from a clean clone of that commit.

@@ -275,11 +275,20 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 
      - ``2026-12-28-route14.rst``
    * - route-17
-     - ``make signoff`` from a clean clone of 79cbc03 (cts-5's tree, the ECO's last step for setup and slew); registers at 262.4 to 304.1 ps at SS after detailed route; running when this table was written
-     - −22.9 after detailed route; +20.1 after the ECO's sizing; −11.0 after the ECO's route; +5.9 after its threshold-voltage swaps
+     - ``make signoff`` from a clean clone of 79cbc03 (cts-5's tree, the ECO's last step for setup and slew), finished in a second session; SIGNOFF FAIL on ``slack`` alone (hold); ``check_clocks.tcl`` passes: insertion 315.1 ps at SS, registers spread 47.0 ps
+     - −22.9 after detailed route; +20.1 after the ECO's sizing; −11.0 after the ECO's route; +5.9 after its threshold-voltage swaps and at sign-off
      - −102.1 after detailed route
-     - −6.5 at FF after detailed route, 161 endpoints under 5 ps; −1.4 after the ECO (3 endpoints)
+     - −6.5 at FF after detailed route, 161 endpoints under 5 ps; −1.4 after the ECO (3 endpoints); sign-off −1.4 in ``func``, −2.2 in ``shift``
      - 
-     - 0 after detailed route (seventh pass)
+     - 0 after detailed route (seventh pass); sign-off ``drc`` passes
+     - 11,868 (cells), 51.31 % utilization
+     - ``2026-12-28-route14.rst``
+   * - route-18
+     - ``make signoff`` from a clean clone of 642717e (route-17 with the ECO's hold margin at 12 ps); running when this table was written
+     - 
+     - 
+     - 
+     - 
+     - 
      - 
      - ``2026-12-28-route14.rst``

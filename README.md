@@ -34,14 +34,19 @@ ECO's route moved after its sizing (`runs/2026-12-28-route14.rst`). The ECO now 
 that swaps the cells on such paths to a faster threshold-voltage flavor, with no new route; on a
 copy of route-14's database it took setup to +6.4 ps and the slew to 0.272 ns. Run route-17,
 `make signoff` from a clean clone of 79cbc03 with that step and the shorter tree of run cts-5
-(registers at 276.2 to 305.0 ps at SS on placement estimates, against 283.0 to 341.4 ps), was
-running when this was written. After its detailed route, extracted and before its ECO, every
+(registers at 276.2 to 305.0 ps at SS on placement estimates, against 283.0 to 341.4 ps), ended
+in a second session. After its detailed route, extracted and before its ECO, every
 register arrived by 304.1 ps at SS (262.4 to 304.1 ps, mean 282.2 ps, against 263.5 to 349.3 ps
 for route-14's layout), setup missed by 22.9 ps at 13 endpoints against 45.5 ps at 30, and its ECO
 clocked 12 registers later and added 171 hold buffers, against 32 and 228. The ECO's new last
 step took setup from −11.0 ps after the ECO's route to +5.9 ps, but the route left three
-endpoints short of hold at FF, by up to 1.4 ps, which the step does not mend, so route-17 is not
-expected to sign off either. Release 1.0 stands.
+endpoints short of hold at FF, by up to 1.4 ps, which the step does not mend. Sign-off fails the
+unit on that hold alone (−1.4 ps in `func`, −2.2 ps in `shift`, from `rsum_in_data[85]`) and
+passes its other 26 groups. `check_clocks.tcl` passes on route-17: core_clk insertion 315.1 ps at
+SS, 256.1 ps at TT and 227.0 ps at FF, all registers spread 47.0 ps at SS and the port registers
+30.4 ps. The ECO now lists every endpoint under 12 ps of hold in place of 5 ps, and run route-18,
+`make signoff` from a clean clone of 642717e, was running when this was written. Release 1.0
+stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
@@ -93,7 +98,8 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | 1.1 (not made) | a9805f4 | route-11 | no sign-off: the ECO's full route had 870 violations after eight passes and was stopped | not built | insertion delay (409.8 ps before the ECO), tree skew |
 | 1.1 (not made) | 9fc340a | route-12 | clock trunks lifted; stopped before its detailed route, since its ECO would route in one session | not built | |
 | 1.1 (not made) | 8057021 | route-14 | SIGNOFF FAIL: setup −1.4 ps at SS at one endpoint, two pins over the slew limit | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off) | the unit's two misses, cell count |
-| 1.1 (running) | 79cbc03 | route-17 | | | |
+| 1.1 (not made) | 79cbc03 | route-17 | SIGNOFF FAIL on `slack` alone: hold −1.4 ps at FF in `func`, −2.2 ps in `shift` | not run to its end when this was written | the unit's hold |
+| 1.1 (running) | 642717e | route-18 | | | |
 
 Release 1.0 is the build of commit cb3cb18 by run route-7, and a checkout of that commit rebuilds
 it. Main has moved on since: the clock tree stage, global routing, the ECO, the view writer, the
