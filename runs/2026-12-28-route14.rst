@@ -258,5 +258,7 @@ and Liberty checks pass:
 
 Against route-14, the insertion at SS falls from 347.5 to 315.1 ps, the spread of all registers
 from 75.4 to 47.0 ps, and that of the port registers from 35.2 to 30.4 ps. Clock-pin slew is at
-most 42.1 ps at TT (``u_sram_e2.u_macro/clk``). The ECO now lists every endpoint under 12 ps of
+most 42.1 ps at TT (``u_sram_e2.u_macro/clk``). The pair, built on route-17's views, fails ``levels`` alone, as
+route-14's did; from the unit's models, setup is +30.3 ps at SS and hold +10.2 ps at FF, and the
+flat timing check passes (link hold at FF +39.5 ps flat against +40.6 ps from the models). The ECO now lists every endpoint under 12 ps of
 hold at FF (commit 642717e), and route-18 is ``make signoff`` from a clean clone of that commit.

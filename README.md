@@ -98,7 +98,7 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | 1.1 (not made) | a9805f4 | route-11 | no sign-off: the ECO's full route had 870 violations after eight passes and was stopped | not built | insertion delay (409.8 ps before the ECO), tree skew |
 | 1.1 (not made) | 9fc340a | route-12 | clock trunks lifted; stopped before its detailed route, since its ECO would route in one session | not built | |
 | 1.1 (not made) | 8057021 | route-14 | SIGNOFF FAIL: setup −1.4 ps at SS at one endpoint, two pins over the slew limit | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off) | the unit's two misses, cell count |
-| 1.1 (not made) | 79cbc03 | route-17 | SIGNOFF FAIL on `slack` alone: hold −1.4 ps at FF in `func`, −2.2 ps in `shift` | not run to its end when this was written | the unit's hold |
+| 1.1 (not made) | 79cbc03 | route-17 | SIGNOFF FAIL on `slack` alone: hold −1.4 ps at FF in `func`, −2.2 ps in `shift` | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off); setup +30.3 ps at SS, hold +10.2 ps at FF from the models | the unit's hold |
 | 1.1 (running) | 642717e | route-18 | | | |
 
 Release 1.0 is the build of commit cb3cb18 by run route-7, and a checkout of that commit rebuilds
