@@ -785,6 +785,12 @@ were early, most of them the input registers of the nonzero stream, 28 to 34 ps 
 ``u_clock_divider.phase_port``, 67 to 69 ps early at both corners. On route-7's, 20 were early
 beyond 30 ps, and after the ECO every port register lay within 32.1 ps of the mean at FF.
 
+The ECO lists every endpoint under 12 ps of hold at FF on the detailed route's parasitics and
+gives each the buffers that bring it to 12 ps. Its own route moves hold afterwards: route-14's by
++3.0 ps, and route-17's by 6.4 ps or more the other way, which left three endpoints under zero at
+FF when the list stopped at 5 ps (``u_rsum_port.u_east_rx.arrival_data[85]``, −1.4 ps, from the
+input ``rsum_in_data[85]``, and two scan inputs), none of them on that list.
+
 Hold buffers go at the endpoint's pin as far as its setup slack at SS allows. Where that is too
 little, they go further back on the hold path, at the first input pin whose own setup slack takes
 them, which is usually the branch from the early register that the hold path starts at. Route-7's
