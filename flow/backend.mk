@@ -72,6 +72,9 @@ $(ISC_BUILD)/12_eco.odb: $(ISC_BUILD)/eco.stamp
 	  status=$$?; [ $$status = 0 ] && break; [ $$status = 3 ] && [ $$round != 2 ] || exit 1; \
 	done
 	@$(call isc_run,12_eco_vt,ECO=vt $(ISC_OPENROAD) flow/eco.tcl)
+	@$(call isc_run,12_eco_hold_func,ECO=hold_vt ECO_MODE=func $(ISC_OPENROAD) flow/eco.tcl)
+	@$(call isc_run,12_eco_hold_shift,ECO=hold_vt ECO_MODE=shift $(ISC_OPENROAD) flow/eco.tcl)
+	@$(call isc_run,12_eco_hold_setup,ECO=hold_setup $(ISC_OPENROAD) flow/eco.tcl)
 
 $(ISC_BUILD)/12_eco.spef: $(ISC_BUILD)/12_eco.odb
 

@@ -25,6 +25,8 @@ set hold_cell BUFx2_ASAP7_75t_R
 # of them on its list.
 set hold_target 12.0
 set setup_margin 5.0
+# Hold left under this at FF after the ECO's route is mended by threshold-voltage swaps on the routed database
+set hold_vt_margin 1.0
 set repair_margin 20.0
 
 # Time a routed database at one corner with its extracted parasitics
@@ -1194,6 +1196,122 @@ if {$step eq "find"} {
   close $out
   puts "ECO [llength $swapped] threshold-voltage swaps"
   report_slack max SS swapped
+  write_db $build/12_eco_vt.odb
+} elseif {$step eq "hold_vt"} {
+  # Swap cells on the paths still short of hold at FF to a slower threshold voltage, in one mode
+  # The ECO's route routes every net again, the clock's leaf nets too, and so moves clock arrivals: on
+  # route-18 the scan hop from u_scatter_accumulate.stage_column[52] to stage_column[41] lost 13.8 ps of
+  # hold, since the capture clock came 17.7 ps later and the launch clock 4.9 ps later, and missed by
+  # 0.08 ps. A slower flavor (SLVT to LVT, LVT to RVT) has the same outline and pins, so, as in the step
+  # above, the wires and parasitics stay. Each pass swaps one cell on each path, nearest the endpoint
+  # first and the launching register last; clock cells, clock gates and the cells that the step above
+  # made faster keep their flavor. The next step times setup at SS and takes back any swap on a path
+  # that then misses it.
+  set mode $::env(ECO_MODE)
+  set database [expr {$mode eq "func" ? "$build/12_eco_vt.odb" : "$build/12_eco_hold.odb"}]
+  open_routed $database $build/12_eco.spef FF $mode
+  report_slack min FF "$mode before the swaps"
+  set list_file $build/12_eco_hold_vt.txt
+  set swapped {}
+  set kept {}
+  if {$mode ne "func"} {
+    set source [open $list_file]
+    set swapped [split [string trim [read $source]] \n]
+    close $source
+    foreach line $swapped {
+      dict set kept [lindex $line 0] 1
+    }
+  }
+  set source [open $build/12_eco_vt.txt]
+  foreach line [split [string trim [read $source]] \n] {
+    dict set kept [lindex $line 0] 1
+  }
+  close $source
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_vt_margin -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    set cells {}
+    foreach end $ends {
+      set chosen ""
+      # The last pin is the endpoint's, on the capturing register, which keeps its flavor
+      foreach pin [lreverse [lrange [[$end path] pins] 0 end-1]] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {[regexp {^ICG} $master] || [regexp {^(clock_|clkbuf_|clkload|eco_skew)} $name]} continue
+        if {[dict exists $kept $name] || $name in $cells} continue
+        if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master]} {
+          set chosen $name
+          break
+        }
+      }
+      if {$chosen ne ""} {
+        lappend cells $chosen
+      }
+    }
+    if {![llength $cells]} break
+    foreach name $cells {
+      set master [get_property [get_cells $name] ref_name]
+      regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor
+      set slower $stem[expr {$flavor eq "SL" ? "L" : "R"}]
+      replace_cell $name $slower
+      lappend swapped "$name $master $slower"
+      dict set kept $name 1
+    }
+    puts "ECO hold pass $pass ($mode): [llength $cells] cells on [llength $ends] paths under $hold_vt_margin ps swapped to a slower flavor"
+  }
+  set out [open $list_file w]
+  puts $out [join $swapped \n]
+  close $out
+  report_slack min FF "$mode after the swaps"
+  write_db $build/12_eco_hold.odb
+} elseif {$step eq "hold_setup"} {
+  # Take back the hold swaps on paths that miss setup at SS, and on nets that they brought over the slew target
+  open_routed $build/12_eco_hold.odb $build/12_eco.spef SS
+  report_slack max SS "after the hold swaps"
+  set source [open $build/12_eco_hold_vt.txt]
+  set swaps {}
+  foreach line [split [string trim [read $source]] \n] {
+    if {[llength $line]} {
+      dict set swaps [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $source
+  set undone 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set names {}
+    foreach end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set name [get_full_name $inst]
+        if {[dict exists $swaps $name] && $name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+    foreach driver [slew_drivers 1.0] {
+      set name [$driver getName]
+      if {[dict exists $swaps $name] && $name ni $names} {
+        lappend names $name
+      }
+    }
+    if {![llength $names]} break
+    foreach name $names {
+      replace_cell $name [dict get $swaps $name]
+      dict unset swaps $name
+      incr undone
+    }
+  }
+  puts "ECO $undone hold swaps taken back for setup or slew, [dict size $swaps] kept"
+  set out [open $build/12_eco_hold_vt.txt w]
+  dict for {name master} $swaps {
+    puts $out [list $name $master]
+  }
+  close $out
+  report_slack max SS "hold swaps kept"
+  puts "ECO [llength [slew_drivers 1.0]] drivers over the slew limit at SS"
   write_db $build/12_eco.odb
 } else {
   # Time the result at the fast corner
