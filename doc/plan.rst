@@ -834,6 +834,22 @@ hold buffers keep their flavor, because a faster one would take hold from the pa
 On a copy of route-14's routed ECO the step swapped 19 cells, setup went from −1.4 ps to +6.4 ps,
 the slew pins from 0.330 ns to 0.272 ns, and hold at FF stayed at +3.0 ps.
 
+The ECO's route routes every net again, the clock's leaf nets too, and so moves clock arrivals
+after the hold list was made. On route-18 the scan hop from
+``u_scatter_accumulate.stage_column[52]`` to ``stage_column[41]`` had 13.7 ps of hold at FF before
+the ECO and −0.08 ps after it: its capture clock came 17.7 ps later and its launch clock 4.9 ps
+later, most of it at the capture's leaf buffer (``clkbuf_leaf_3_clock_tap_lower_east_clk``, 24.3 ps
+before and 37.9 ps after on the late path at FF, into the same 16.6 fF). The ECO therefore ends
+with two more steps on the routed database. At FF, in ``func`` and then in ``shift``, each path
+under 1 ps of hold gets one cell of a slower flavor (SLVT to LVT, LVT to RVT) per pass, nearest
+the endpoint first and the launching register last, for up to six passes; clock cells, clock gates
+and the cells that the setup step made faster keep their flavor. At SS, any such swap on a path
+that then misses setup, or on a net over the slew limit, is taken back. On a copy of route-18's
+routed ECO one swap (the launching register) took that hold from −0.08 ps to +7.7 ps, with setup
+unchanged at +12.5 ps and no net over the slew limit. A miss that no swap mends stays, and the
+ECO's check reports it. Keeping the clock nets' routes through the ECO's route would remove the
+cause, and has not been tried.
+
 Resets
 ------
 
