@@ -284,11 +284,29 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 11,868 (cells), 51.31 % utilization
      - ``2026-12-28-route14.rst``
    * - route-18
-     - ``make signoff`` from a clean clone of 642717e (route-17 with the ECO's hold margin at 12 ps); running when this table was written
+     - ``make signoff`` from a clean clone of 642717e (route-17 with the ECO's hold margin at 12 ps), 207 min 53 s; SIGNOFF FAIL on ``slack`` alone (one scan hop, hold −0.08 ps at FF); ``check_clocks.tcl`` passes: insertion 316.9 ps at SS, registers spread 47.4 ps
+     - −4.9 after the ECO's route; +12.5 after its threshold-voltage swaps and at sign-off
+     - −10.4 after the ECO's route
+     - 836 ECO hold buffers (802 endpoints under 12 ps); −0.08 at sign-off, in ``func`` and ``shift``
+     - 
+     - 0 after the ECO's route (seventh pass); sign-off ``drc`` passes
+     - 11,916.9 (cells), 51.41 % utilization
+     - ``2026-12-28-route18.rst``
+   * - route-18 hold probe
+     - route-18's routed ECO database in a probe, with the ECO's new hold swaps (commit c4830b1): one register from LVT to RVT
+     - +12.5
+     - 0
+     - +7.7 at FF (the ECO's check)
+     - 
+     - 
+     - 
+     - ``2026-12-28-route18.rst``
+   * - route-19
+     - ``make signoff`` from a clean clone of c4830b1 (route-18 with the ECO's hold swaps on the routed database), started at 08:31; running when this table was written
      - 
      - 
      - 
      - 
      - 
      - 
-     - ``2026-12-28-route14.rst``
+     - ``2026-12-28-route18.rst``

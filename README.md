@@ -44,8 +44,16 @@ endpoints short of hold at FF, by up to 1.4 ps, which the step does not mend. Si
 unit on that hold alone (−1.4 ps in `func`, −2.2 ps in `shift`, from `rsum_in_data[85]`) and
 passes its other 26 groups. `check_clocks.tcl` passes on route-17: core_clk insertion 315.1 ps at
 SS, 256.1 ps at TT and 227.0 ps at FF, all registers spread 47.0 ps at SS and the port registers
-30.4 ps. The ECO now lists every endpoint under 12 ps of hold in place of 5 ps, and run route-18,
-`make signoff` from a clean clone of 642717e, was running when this was written. Release 1.0
+30.4 ps. The ECO now lists every endpoint under 12 ps of hold in place of 5 ps. Run route-18, `make
+signoff` from a clean clone of 642717e with that margin, fails the unit on one scan hop alone
+(`stage_column[52]` to `stage_column[41]` in the scatter-accumulate unit, hold −0.08 ps at FF),
+which had 13.7 ps before the ECO: the ECO's route routes the clock's leaf nets again, and the hop's
+capture clock came 17.7 ps later (`runs/2026-12-28-route18.rst`). Its setup is +12.5 ps at SS,
+`check_clocks.tcl` passes (insertion 316.9 ps at SS, all registers spread 47.4 ps), and the pair
+fails `levels` alone. The ECO now ends with threshold-voltage swaps to a slower flavor on paths
+under 1 ps of hold at FF, taken back where they cost setup or slew; on a copy of route-18's routed
+database one swap took that hold to +7.7 ps with setup unchanged. Run route-19, `make signoff`
+from a clean clone of c4830b1 with those swaps, was running when this was written. Release 1.0
 stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
@@ -99,7 +107,8 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | 1.1 (not made) | 9fc340a | route-12 | clock trunks lifted; stopped before its detailed route, since its ECO would route in one session | not built | |
 | 1.1 (not made) | 8057021 | route-14 | SIGNOFF FAIL: setup −1.4 ps at SS at one endpoint, two pins over the slew limit | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off) | the unit's two misses, cell count |
 | 1.1 (not made) | 79cbc03 | route-17 | SIGNOFF FAIL on `slack` alone: hold −1.4 ps at FF in `func`, −2.2 ps in `shift` | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off); setup +30.3 ps at SS, hold +10.2 ps at FF from the models | the unit's hold |
-| 1.1 (running) | 642717e | route-18 | | | |
+| 1.1 (not made) | 642717e | route-18 | SIGNOFF FAIL on `slack` alone: hold −0.08 ps at FF at one scan hop | SIGNOFF FAIL on `levels` alone; setup +24.9 ps at SS, hold +16.5 ps at FF from the models | the unit's hold |
+| 1.1 (running) | c4830b1 | route-19 | | | |
 
 Release 1.0 is the build of commit cb3cb18 by run route-7, and a checkout of that commit rebuilds
 it. Main has moved on since: the clock tree stage, global routing, the ECO, the view writer, the
