@@ -269,6 +269,18 @@ proc slew_drivers {fraction} {
   return $drivers
 }
 
+# Swap a cell to the next threshold-voltage flavor, faster (RVT to LVT to SLVT) or slower, and return
+# its name, old master and new master
+proc swap_flavor {name direction} {
+  set master [get_property [get_cells $name] ref_name]
+  regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor
+  set order {R L SL}
+  set index [expr {[lsearch -exact $order $flavor] + ($direction eq "faster" ? 1 : -1)}]
+  set other $stem[lindex $order $index]
+  replace_cell $name $other
+  return "$name $master $other"
+}
+
 # Cells of a master's family and threshold voltage with the same pins and more drive, weakest first
 # ASAP7 names drive after an x: x1, x2, xp5 (0.5), x1p5 (1.5), with an f for the fast variants.
 proc stronger_cells {master} {
@@ -1163,11 +1175,7 @@ if {$step eq "find"} {
     }
     if {![llength $cells]} break
     foreach name $cells {
-      set master [get_property [get_cells $name] ref_name]
-      regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor
-      set faster $stem[expr {$flavor eq "R" ? "L" : "SL"}]
-      replace_cell $name $faster
-      lappend swapped "$name $master $faster"
+      lappend swapped [swap_flavor $name faster]
     }
     puts "ECO pass $pass: [llength $cells] cells on [llength $ends] paths under $setup_margin ps swapped to a faster flavor"
   }
@@ -1252,11 +1260,7 @@ if {$step eq "find"} {
     }
     if {![llength $cells]} break
     foreach name $cells {
-      set master [get_property [get_cells $name] ref_name]
-      regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor
-      set slower $stem[expr {$flavor eq "SL" ? "L" : "R"}]
-      replace_cell $name $slower
-      lappend swapped "$name $master $slower"
+      lappend swapped [swap_flavor $name slower]
       dict set kept $name 1
     }
     puts "ECO hold pass $pass ($mode): [llength $cells] cells on [llength $ends] paths under $hold_vt_margin ps swapped to a slower flavor"
