@@ -117,6 +117,10 @@ probe outside the release clone:
 
 The one swap is the launching register, ``stage_column[52]``, from LVT to RVT.
 
+Commit 14d8335 then put the flavor swap of both steps in one procedure. Run again on the same copy,
+from the routed ECO database, the threshold-voltage step made the same 111 swaps (the same list,
+line for line) and the hold steps the same one, with the same figures as above.
+
 Route-19
 --------
 
