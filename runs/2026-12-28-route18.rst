@@ -125,7 +125,15 @@ Route-19
 --------
 
 Route-19 is ``make signoff`` from a clean clone of c4830b1, started at 08:31. Its stages up to the
-ECO's threshold-voltage step are those of route-18, whose inputs it repeats.
+ECO's threshold-voltage step are those of route-18, whose inputs it repeats. Its ECO made the same
+836 hold buffers and 111 threshold-voltage swaps, and the new hold steps made the one swap:
+
+.. code-block:: text
+
+   ECO after hold at FF: worst 7.7 ps, total 0.0 ps, 0 endpoints failing
+   ECO port registers at FF from -17.3 to 13.1 ps of the mean latency
+
+Its final stage, views and sign-off were running when this record was written.
 
 Not run
 -------

@@ -53,7 +53,7 @@ capture clock came 17.7 ps later (`runs/2026-12-28-route18.rst`). Its setup is +
 fails `levels` alone. The ECO now ends with threshold-voltage swaps to a slower flavor on paths
 under 1 ps of hold at FF, taken back where they cost setup or slew; on a copy of route-18's routed
 database one swap took that hold to +7.7 ps with setup unchanged. Run route-19, `make signoff`
-from a clean clone of c4830b1 with those swaps, was running when this was written. Release 1.0
+from a clean clone of c4830b1 with those swaps, repeated route-18 through its ECO's route, made the same one swap and ended its ECO with hold +7.7 ps at FF and setup +12.5 ps at SS; its sign-off was running when this was written. Release 1.0
 stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
