@@ -302,7 +302,7 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 
      - ``2026-12-28-route18.rst``
    * - route-19
-     - ``make signoff`` from a clean clone of c4830b1 (route-18 with the ECO's hold swaps on the routed database), started at 08:31; ECO ended with hold +7.7 ps at FF and setup +12.5 ps at SS; sign-off running when this table was written
+     - ``make signoff`` from a clean clone of c4830b1 (route-18 with the ECO's hold swaps on the routed database), started at 08:31; ECO ended with hold +7.7 ps at FF and setup +12.5 ps at SS; ended 12:02: ``isc_unit`` SIGNOFF PASS, ``check_clocks.tcl`` passes (316.9 ps at SS); ``isc_pair`` fails ``levels`` alone, its sign-off having run beside the unit's
      - 
      - 
      - 

@@ -53,7 +53,7 @@ capture clock came 17.7 ps later (`runs/2026-12-28-route18.rst`). Its setup is +
 fails `levels` alone. The ECO now ends with threshold-voltage swaps to a slower flavor on paths
 under 1 ps of hold at FF, taken back where they cost setup or slew; on a copy of route-18's routed
 database one swap took that hold to +7.7 ps with setup unchanged. Run route-19, `make signoff`
-from a clean clone of c4830b1 with those swaps, repeated route-18 through its ECO's route, made the same one swap and ended its ECO with hold +7.7 ps at FF and setup +12.5 ps at SS; its sign-off was running when this was written. Release 1.0
+from a clean clone of c4830b1 with those swaps, repeated route-18 through its ECO's route, made the same one swap and ended its ECO with hold +7.7 ps at FF and setup +12.5 ps at SS; its `make signoff` ended at 12:02: `isc_unit` SIGNOFF PASS (27 groups, hold and setup included), `check_clocks.tcl` passes (insertion 316.9 ps at SS), and `isc_pair` fails `levels` alone, because `make signoff` runs the pair's sign-off beside the unit's, before any run of the unit's own has judged its GDS. `signoff run --release` at both levels and the hand-off from route-19 were not run when this was written. Release 1.0
 stands.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
@@ -108,7 +108,7 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | 1.1 (not made) | 8057021 | route-14 | SIGNOFF FAIL: setup −1.4 ps at SS at one endpoint, two pins over the slew limit | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off) | the unit's two misses, cell count |
 | 1.1 (not made) | 79cbc03 | route-17 | SIGNOFF FAIL on `slack` alone: hold −1.4 ps at FF in `func`, −2.2 ps in `shift` | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off); setup +30.3 ps at SS, hold +10.2 ps at FF from the models | the unit's hold |
 | 1.1 (not made) | 642717e | route-18 | SIGNOFF FAIL on `slack` alone: hold −0.08 ps at FF at one scan hop | SIGNOFF FAIL on `levels` alone; setup +24.9 ps at SS, hold +16.5 ps at FF from the models | the unit's hold |
-| 1.1 (running) | c4830b1 | route-19 | | | |
+| 1.1 (not yet made) | c4830b1 | route-19 | SIGNOFF PASS (`make signoff`, 27 groups) | SIGNOFF FAIL on `levels` alone: the pair's sign-off ran beside the unit's | `signoff run --release` and hand-off not run yet |
 
 Release 1.0 is the build of commit cb3cb18 by run route-7, and a checkout of that commit rebuilds
 it. Main has moved on since: the clock tree stage, global routing, the ECO, the view writer, the
