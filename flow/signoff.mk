@@ -25,12 +25,17 @@ signoff:
 	@$(call signoff_step,isc_unit-gds,$(MAKE) isc_unit-gds,isc_unit-final)
 	@$(call signoff_step,isc_unit-views,$(MAKE) isc_unit-views,isc_unit-final)
 
-# Run the unit's sign-off, the own checks and the pair side by side, since none reads another's results
+# Run the unit's sign-off, the own checks and the pair's flow side by side, since none reads another's
+# results. The pair's sign-off starts only once the unit's has ended: its levels group asks that a
+# run of the unit's own has judged the unit's GDS, and fails when the two run together.
 	@{ $(call signoff_step,signoff-isc_unit,signoff run signoff/isc_unit.toml -j $(JOBS) --out build/signoff/isc_unit --record); } & \
+	unit_signoff=$$!; \
 	{ $(foreach check,$(CHECK_TARGETS),$(call signoff_step,$(check),$(MAKE) $(check));) } & \
 	{ $(call signoff_step,isc_pair,$(MAKE) isc_pair UNIT_SOURCE=unit,isc_unit-views); \
-	  $(call signoff_step,isc_pair-flat,$(MAKE) isc_pair-flat UNIT_SOURCE=unit,isc_pair); \
-	  $(call signoff_step,signoff-isc_pair,signoff run signoff/isc_pair.toml -j $(JOBS) --out build/signoff/isc_pair --record); } & \
+	  $(call signoff_step,isc_pair-flat,$(MAKE) isc_pair-flat UNIT_SOURCE=unit,isc_pair); } & \
+	pair_flow=$$!; \
+	wait $$unit_signoff $$pair_flow; \
+	$(call signoff_step,signoff-isc_pair,signoff run signoff/isc_pair.toml -j $(JOBS) --out build/signoff/isc_pair --record); \
 	wait
 
 # Tabulate the steps

@@ -152,7 +152,10 @@ KLayout, Python 3 and `signoff`, the sign-off command of this machine. Build out
 
 `make signoff` builds both levels from the checkout to GDS and runs the sign-off command and the
 own checks on them. It takes hours, so it is run by hand and not in CI. The steps run in this
-order, and each one runs even when an earlier one has failed:
+order, and each one runs even when an earlier one has failed. The unit's sign-off, the own checks
+and the pair's flow run side by side; the pair's sign-off waits for the unit's, since its `levels`
+group fails unless a run of the unit's own has already judged the unit's GDS (route-19's pair failed
+`levels` alone when the two ran together):
 
 | Step | Runs |
 |---|---|
@@ -160,7 +163,7 @@ order, and each one runs even when an earlier one has failed:
 | `signoff-isc_unit` | `signoff run signoff/isc_unit.toml -j 8 --out build/signoff/isc_unit --record` |
 | `check-reset-x` to `check-liberty` | Every target of `make checks`, on the RTL and on `build/isc_unit/6_final.odb` with its views |
 | `isc_pair`, `isc_pair-flat` | The pair's flow to GDS on the routed unit's views (`UNIT_SOURCE=unit`), then its flat timing |
-| `signoff-isc_pair` | `signoff run signoff/isc_pair.toml -j 8 --out build/signoff/isc_pair --record` |
+| `signoff-isc_pair` | `signoff run signoff/isc_pair.toml -j 8 --out build/signoff/isc_pair --record`, once `signoff-isc_unit` and the pair's flow have ended |
 
 The target ends with a table of the steps, each PASS or FAIL with the last verdict line of its
 log, and exits non-zero if any step failed. A sign-off run passes only with `SIGNOFF PASS`, since
