@@ -7,8 +7,9 @@ pins on their shared edge, so a row needs no routing between its instances. This
 the chip must do around the macro. The ports and registers are specified in the interface
 document, and the floorplan and clocking in the plan.
 
-The macro is signed off by run route-7 (SIGNOFF PASS). Figures on this page come from that run,
-the routed unit and the pair built on its views, unless another run is named.
+The macro is signed off by run route-19 (release 1.1, SIGNOFF PASS at both levels). Figures on
+this page come from that run, the routed unit and the pair built on its views, unless another run
+is named.
 
 Placing a row
 -------------
@@ -24,7 +25,7 @@ origin, every instance of the row lies on the site grid and on the M1, M3, M5 an
    :header-rows: 1
 
    * - Item
-     - Route-7
+     - Route-19
    * - Outline
      - 112.320 x 439.020 um, width 65 steps of 1.728 um
    * - West and east pins
@@ -35,7 +36,7 @@ origin, every instance of the row lies on the site grid and on the M1, M3, M5 an
      - none
 
 The outline may grow to 114.048 x 442.260 um (66 steps), the frozen outline of the
-specification's limits. Route-7 is 112.320 x 439.020 um (65 steps), and its pins follow the same
+specification's limits. Route-19 is 112.320 x 439.020 um (65 steps), and its pins follow the same
 order table. The pin order table ``flow/pin_order.csv`` lists every pin with its edge, layer and order
 along the edge, and the hand-off holds it next to the LEF that it was checked against.
 
@@ -71,36 +72,36 @@ the budgets assume.
 .. list-table::
    :header-rows: 1
 
-   * - Arrival after the ``core_clk`` pin (route-7, ``check_clocks.tcl``)
+   * - Arrival after the ``core_clk`` pin (route-19, ``check_clocks.tcl``)
      - SS
      - TT
      - FF
    * - core_clk at the port registers
-     - 350.6 to 386.8 ps
-     - 277.1 to 319.5 ps
-     - 236.2 to 286.1 ps
+     - 246.8 to 277.5 ps
+     - 200.3 to 226.9 ps
+     - 172.0 to 202.4 ps
    * - aclk at the AXI4-Lite port registers (through the divider's gate)
-     - 350.2 to 363.0 ps
-     - 273.1 to 286.0 ps
-     - 232.2 to 245.9 ps
+     - 257.4 to 271.2 ps
+     - 200.8 to 215.0 ps
+     - 170.9 to 186.3 ps
 
 The specification limits the insertion delay to 350 ps for core_clk and 420 ps for aclk. The
-macro's tree misses the first at SS (458.6 ps to the latest register, behind the ECO's delay
-stages) and meets the second (392.1 ps), and the miss is listed below.
-The model's clock-tree paths span every clock pin inside, from the SRAMs, which are clocked up to
-100 ps ahead of their registers, to the latest register. Balance your clock tree against the
+macro's tree meets both: 316.9 ps for core_clk at SS, to the latest of the 12 registers that the
+ECO clocks later on purpose, and 294.5 ps for aclk.
+The model's clock-tree paths span every clock pin inside, from the SRAMs, which are clocked 44 to
+112 ps ahead of the registers' mean at SS, to the latest register. Balance your clock tree against the
 port registers' mean arrival, not against the model's extremes.
 
 The note beside each model (``isc_unit_SS.clock`` and so on) gives the registers' mean arrival
 after the pin, without derates, on its first line, and their mean early and late arrivals on the
 next two. If you stand for the macro's registers with a virtual clock, take its early latency from
 the early line and its late latency from the late line, each under your own derate. The kit's
-early and late tables put them 9.6 ps apart at FF and 14.7 ps at SS (route-7).
+early and late tables put them 8.5 ps apart at FF and 12.7 ps at SS (route-19).
 
 Neighbors must see matched clock latency. Skew between the ``core_clk`` pins of two abutted
 instances adds directly to one side of the link and takes from the other. In the pair, both pins
-are driven from one buffer midway between them, and the flat timing of the link leaves 43.5 ps of
-hold at FF and 468.9 ps of setup at SS. Skew between neighbors beyond that hold slack can break
+are driven from one buffer midway between them, and the flat timing of the link leaves 54.8 ps of
+hold at FF and 490.4 ps of setup at SS. Skew between neighbors beyond that hold slack can break
 the link.
 
 Resets
@@ -210,12 +211,12 @@ such reserve, because the minimum outside delay is 0 on both sides.
 
 The hand-off lists these budgets per port in ``isc_unit.budgets.csv``. At the west end of a row,
 the fabric router owns the 607 ps outside the macro. In the pair, timed from the models, the
-west-end output ``link_west_out`` keeps 30.6 ps of setup at SS, and the west-end inputs keep
-20.9 ps of hold at FF (``bcast_in_data[28]``).
+west-end outputs keep 24.9 ps of setup at SS (``rsum_out_data[102]``) and 17.9 ps of hold at FF
+(``rsum_out_data[63]``), and no input of the pair keeps less than 16.5 ps of hold at FF
+(``u1_axi_wdata[17]``).
 
-Input pins load the chip with 0.70 fF at the median. Every switching input now has a buffer at
-its pin, and the SS model gives at most 6.0 fF (``rsum_in_valid``) and 5.3 fF on the nonzero
-stream.
+Input pins load the chip with 0.66 fF at the median. Every switching input has a buffer at its
+pin, and the SS model gives at most 5.6 fF, on the nonzero stream (``nz_valid``).
 
 Power
 -----
@@ -242,15 +243,15 @@ straps, and leaves 2.0 % to the chip's grid.
    :header-rows: 1
 
    * - Figure
-     - Route-7
+     - Route-19
    * - Static drop inside the macro
-     - 0.854 % on VDD (5.98 mV) and 0.675 % on VSS, against 1.0 %
+     - 0.662 % on VDD (4.63 mV) and 0.661 % on VSS, against 1.0 %
    * - Static drop in the pair's grid, each unit at its workload power
      - 1.58 % on VDD and 1.22 % on VSS with the grid above, against 2.0 %, each unit at
-       93.6 mW (the pair's configuration, above route-7's 93.1 mW); 2.80 % on VDD with the
+       93.6 mW (the pair's configuration, above route-19's 92.6 mW); 2.80 % on VDD with the
        first grid (route-3)
-   * - Power on the workload at SS
-     - 93.1 mW, of which 54.2 mW in the SRAMs (estimate from their typical model) and 9.7 mW in
+   * - Power on the workload at TT
+     - 92.6 mW, of which 54.1 mW in the SRAMs (estimate from their typical model) and 9.2 mW in
        the clock network
    * - Power density
      - 1.9 W/mm² of die, about 3.0 W for 32 instances
@@ -323,25 +324,8 @@ edge. When it fails, the target removes ``build/handoff/`` and exits non-zero.
 Open items
 ----------
 
-These items of the pending list in ``signoff/pending`` change what the chip sees.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Route-7
-     - What it means for the chip
-   * - Clock insertion (``clock_insertion``)
-     - 458.6 ps at SS against 350 ps, at ``engine_final_m[77]`` behind the ECO's delay stages;
-       the mean register latency is 372.0 ps; aclk 392.1 ps passes 420 ps
-     - The macro's registers see the clock 358.2 ps after its pin at SS without derates (the
-       latency note beside each model), and your tree must allow for that, later than the
-       specification's figure
-   * - Flat and model ranking of the pair's port hold (``flat_timing``)
-     - Every pair path closes from the models and flat. The worst port hold is the output
-       ``rsum_out_data[65]`` in the models (+9.8 ps at FF, +42.4 ps flat) and the input
-       ``bcast_in_data[28]`` flat (+16.7 ps at FF, +20.9 ps from the models)
-     - If you stand for the macro's registers with a virtual clock, take the early and late
-       lines of the latency note, not a derated midpoint. A ``-reference_pin`` reads an
-       output's hold better than such a clock, by the registers' spread between early and late
-       arrival (38.2 ps at FF)
+Route-19 closes the clock insertion (316.9 ps at SS against 350 ps; route-7 had 458.6 ps) and the
+flat timing check (models and flat netlists within 6.6 ps on every link and port path; route-7's
+ranked the pair's port hold paths differently). The one item left in ``signoff/pending``, the cell
+count, changes nothing that the chip sees. The macro's registers see the clock 252.1 ps after its
+pin at SS without derates (the latency note beside each model), 182.8 ps at FF.

@@ -694,6 +694,50 @@ insertion check's measure).
      - 276.2 to 305.0
      - Setup −16.1 ps, 2,225 hold buffers; kept
 
+The tree in the signed-off layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run route-19 (release 1.1) built cts-5's tree, routed it with the trunks lifted, and ran the ECO
+with its cap of 340 ps. ``scripts/check_clocks.tcl`` on its final database, with its own views,
+reads the following (sign-off's latency, midway between early and late arrival, except the
+insertion, which is the late arrival).
+
+.. list-table:: Clock figures of route-19 (``check_clocks.tcl``)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - core_clk insertion, to the latest register (target 350 ps)
+     - 316.9 ps
+     - 255.9 ps
+     - 227.8 ps
+   * - Spread of all 11,579 core_clk registers (target 80 ps)
+     - 246.8 to 294.2 ps, 47.4 ps
+     - 192.7 to 237.9 ps, 45.2 ps
+     - 162.2 to 211.5 ps, 49.2 ps
+   * - Spread of the 11,567 registers that the ECO left on the tree's timing (the tree's balance)
+     - 38.4 ps
+     - 42.7 ps
+     - 49.2 ps
+   * - Spread of the 594 core_clk port registers (target 80 ps)
+     - 30.7 ps
+     - 26.5 ps
+     - 30.3 ps
+   * - aclk insertion (target 420 ps) and spread of its 147 registers
+     - 294.5 ps, 13.8 ps
+     - 232.8 ps, 14.3 ps
+     - 201.2 ps, 15.5 ps
+
+Two offsets are deliberate, and neither is counted in the port figure:
+
+- The nine SRAM clock pins lead the registers' mean by 43.9 to 112.4 ps at SS (31.9 to 95.7 ps at
+  TT, 25.6 to 88.0 ps at FF), chosen for the SRAMs' 50 ps setup and hold.
+- The ECO clocks 12 registers later by delay stages, 7.3 to 28.7 ps after the registers' mean at
+  SS (−8.0 to 19.8 ps at FF). They are counted in the spread over all registers above, and the
+  latest of them is the latest register (294.2 ps midway at SS, against 285.2 ps for the others).
+
 Trials of the tree on route-7's placement
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

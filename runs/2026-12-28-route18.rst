@@ -133,7 +133,7 @@ ECO's threshold-voltage step are those of route-18, whose inputs it repeats. Its
    ECO after hold at FF: worst 7.7 ps, total 0.0 ps, 0 endpoints failing
    ECO port registers at FF from -17.3 to 13.1 ps of the mean latency
 
-Its final stage, views and sign-off were running when this record was written.
+Its sign-off, release runs and hand-off are in ``2026-12-28-route19.rst``.
 
 Not run
 -------

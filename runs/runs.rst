@@ -302,11 +302,20 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 
      - ``2026-12-28-route18.rst``
    * - route-19
-     - ``make signoff`` from a clean clone of c4830b1 (route-18 with the ECO's hold swaps on the routed database), started at 08:31; ECO ended with hold +7.7 ps at FF and setup +12.5 ps at SS; ended 12:02: ``isc_unit`` SIGNOFF PASS, ``check_clocks.tcl`` passes (316.9 ps at SS); ``isc_pair`` fails ``levels`` alone, its sign-off having run beside the unit's
+     - ``make signoff`` from a clean clone of c4830b1 (route-18 with the ECO's hold swaps on the routed database), 210 min 49 s on one commit; ``isc_unit`` SIGNOFF PASS, ``isc_pair`` FAIL on ``levels`` alone (its sign-off ran beside the unit's); then ``signoff run --release``: SIGNOFF PASS at both levels (release 1.1); ``check_clocks.tcl`` passes: insertion 316.9 ps at SS, registers spread 47.4 ps; hand-off built
+     - −4.9 after the ECO's route; +12.5 after its threshold-voltage swaps and at sign-off
+     - 0 at sign-off
+     - 836 ECO hold buffers, one hold swap; +7.7 at FF in ``func``, +4.3 at FF in ``shift`` (an input path) at sign-off
+     - 
+     - 0 after the ECO's route; sign-off ``drc`` passes
+     - 11,916.9 (cells), 51.41 % utilization
+     - ``2026-12-28-route19.rst``
+   * - route-20
+     - ``make signoff`` from a clean clone of bdab80e (route-19 with the pair's sign-off after the unit's), started at 14:54; running when this row was written
      - 
      - 
      - 
      - 
      - 
      - 
-     - ``2026-12-28-route18.rst``
+     - ``2026-12-28-route19.rst``

@@ -8,93 +8,70 @@ round polynomial into a chain that runs along a row of abutted instances. It hol
 multiply lanes and nine 256 x 128 SRAMs. `isc_pair` is two abutted instances that prove the chain
 ports close.
 
-![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run route-14)](runs/isc_unit_tree_route14.png)
+![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run route-19)](runs/isc_unit_tree_route19.png)
 
-**Status: both levels signed off, release 1.0.** Run route-7 rebuilt the unit from a clean
-clone with `make signoff`, and `signoff` on it gives SIGNOFF PASS: setup +4.0 ps at SS, hold
-+3.2 ps at FF, every port register inside the port window, no slew or capacitance over its limit,
-0.85 % of static drop, and drc, lvs, equivalence and gate-level simulation clean. `isc_pair`,
-built on route-7's views, gives SIGNOFF PASS too: setup +25.0 ps at SS and hold +8.2 ps at FF from
-the unit's models, and 1.58 % of drop in its grid. The flat timing of both units closes the links
-and the pair's ports at SS and FF. Two of the project's own checks stay open, each in
-`signoff/pending` with its figure and cause: the insertion delay (458.6 ps at SS against 350 ps,
-after three recorded attempts), and the flat timing script's comparison, in which the models and
-the flat netlists rank the pair's port hold paths differently although every slack is positive.
-Its cause, the reference of the output budgets, is traced and changed, and route-7's views written
-again with the change pass the script. A full run has not yet confirmed it.
+**Status: both levels signed off, release 1.1.** Run route-19, `make signoff` from a clean clone
+of commit c4830b1 on one commit from start to end, built the unit and the pair, and `signoff run
+--release` on its build gives SIGNOFF PASS at `isc_unit` and at `isc_pair`. The unit's setup is
++12.5 ps at SS and its hold +4.3 ps at FF; core_clk's insertion delay is 316.9 ps at SS against
+350 ps, so `check_clocks.tcl` passes, with every register of the tree spread over 47.4 ps at SS
+against 80 ps. The pair's setup is +24.9 ps at SS and its hold +16.5 ps at FF from the unit's
+models, and the flat timing of both units agrees with the models within 6.6 ps on every link and
+port path. The hand-off (`make handoff HANDOFF_RUN=route-19`) was built from route-19's build.
+One target of the specification stays open in `signoff/pending`: the cell count (79,494
+synthesized against an estimate of about 50,000 placed cells). Release 1.0 (route-7) stays in the
+release history below.
 
-**Release 1.1 not made.** Run route-14, `make signoff` from a clean clone of 8057021 on one
-commit, is the first full run with the clock trunks lifted to M6 and M7 at global routing. Its
-core_clk insertion is 347.5 ps at SS against 350 ps, its registers spread 75.4 ps against 80 ps,
-and `check_clocks.tcl` passes, as do the flat timing check (the models and the flat netlists
-agree within 6.6 ps on every link and port path) and the Liberty check. The pair passes every
-group but `levels`. The unit is not signed off: setup misses by 1.4 ps at SS at one port
-register, and two pins exceed the slew limit (0.3295 ns against 0.32 ns), both on paths that the
-ECO's route moved after its sizing (`runs/2026-12-28-route14.rst`). The ECO now ends with a step
-that swaps the cells on such paths to a faster threshold-voltage flavor, with no new route; on a
-copy of route-14's database it took setup to +6.4 ps and the slew to 0.272 ns. Run route-17,
-`make signoff` from a clean clone of 79cbc03 with that step and the shorter tree of run cts-5
-(registers at 276.2 to 305.0 ps at SS on placement estimates, against 283.0 to 341.4 ps), ended
-in a second session. After its detailed route, extracted and before its ECO, every
-register arrived by 304.1 ps at SS (262.4 to 304.1 ps, mean 282.2 ps, against 263.5 to 349.3 ps
-for route-14's layout), setup missed by 22.9 ps at 13 endpoints against 45.5 ps at 30, and its ECO
-clocked 12 registers later and added 171 hold buffers, against 32 and 228. The ECO's new last
-step took setup from −11.0 ps after the ECO's route to +5.9 ps, but the route left three
-endpoints short of hold at FF, by up to 1.4 ps, which the step does not mend. Sign-off fails the
-unit on that hold alone (−1.4 ps in `func`, −2.2 ps in `shift`, from `rsum_in_data[85]`) and
-passes its other 26 groups. `check_clocks.tcl` passes on route-17: core_clk insertion 315.1 ps at
-SS, 256.1 ps at TT and 227.0 ps at FF, all registers spread 47.0 ps at SS and the port registers
-30.4 ps. The ECO now lists every endpoint under 12 ps of hold in place of 5 ps. Run route-18, `make
-signoff` from a clean clone of 642717e with that margin, fails the unit on one scan hop alone
-(`stage_column[52]` to `stage_column[41]` in the scatter-accumulate unit, hold −0.08 ps at FF),
-which had 13.7 ps before the ECO: the ECO's route routes the clock's leaf nets again, and the hop's
-capture clock came 17.7 ps later (`runs/2026-12-28-route18.rst`). Its setup is +12.5 ps at SS,
-`check_clocks.tcl` passes (insertion 316.9 ps at SS, all registers spread 47.4 ps), and the pair
-fails `levels` alone. The ECO now ends with threshold-voltage swaps to a slower flavor on paths
-under 1 ps of hold at FF, taken back where they cost setup or slew; on a copy of route-18's routed
-database one swap took that hold to +7.7 ps with setup unchanged. Run route-19, `make signoff`
-from a clean clone of c4830b1 with those swaps, repeated route-18 through its ECO's route, made the same one swap and ended its ECO with hold +7.7 ps at FF and setup +12.5 ps at SS; its `make signoff` ended at 12:02: `isc_unit` SIGNOFF PASS (27 groups, hold and setup included), `check_clocks.tcl` passes (insertion 316.9 ps at SS), and `isc_pair` fails `levels` alone, because `make signoff` runs the pair's sign-off beside the unit's, before any run of the unit's own has judged its GDS. `signoff run --release` at both levels and the hand-off from route-19 were not run when this was written. Release 1.0
-stands.
+Within route-19's `make signoff` the pair's sign-off failed `levels` alone, because it ran beside
+the unit's before any run of the unit's own had judged the unit's GDS; its other 26 groups passed.
+`make signoff` now starts the pair's sign-off once the unit's has ended (commit bdab80e), and run
+route-20, `make signoff` from a clean clone of that commit, was started at 14:54 to show both levels
+passing within `make signoff` itself; it was running when this was written.
+
+How release 1.1 got there, each step in its run record under `runs/`: route-14 lifted the clock
+trunks to M6 and M7 at global routing and brought the insertion to 347.5 ps; cts-5 shortened the
+gated trees (registers at 276.2 to 305.0 ps at SS on placement estimates, against 283.0 to
+341.4 ps); route-17 added the ECO's threshold-voltage swaps for setup and slew; route-18 took the
+ECO's hold margin to 12 ps; route-19 added hold swaps to a slower threshold voltage on the routed
+ECO database, which mended the one scan hop that the ECO's route had moved under zero in route-18.
 
 **RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
 reason: the divider became a clock gate of the standard-cell library (the clocks report of
 route-3), a phase high at two edges counts once (review R16), and every assertion block waits for
 a reset (the pair's gate-level simulation). The frozen outline, at most 50,439 um² (a die of
-114.048 x 442.260 um), is a goal of the specification's limits; route-7's die is 112.320 x
+114.048 x 442.260 um), is a goal of the specification's limits; route-19's die is 112.320 x
 439.020 um (49,311 um²).
 
 ## Targets
 
-Figures are at SS in `func` unless a corner is named. They come from run route-7, `make signoff`
-in a clean clone: started at commit 4ae5d64, resumed once during synthesis at 83340c1, and
-fast-forwarded while it ran to cb3cb18, with changes to the ECO script, the pair's SDC, the
-pending list and documents, each read only by steps that had not yet started. Its ECO ran twice,
-the second time after a change to the ECO script alone. Runs are recorded under `runs/`.
+Figures are at SS in `func` unless a corner is named. They come from run route-19, `make signoff`
+in a clean clone of commit c4830b1 on one commit, and from `signoff run --release` on its build.
+Runs are recorded under `runs/`; release 1.0's figures (route-7) are in its record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 0.937 ns, slack ≥ 0 | +4.0 ps at SS (`u_round_engine.folding` to `u_product_engine.operand_a[28]`), +100.8 ps at TT, +126.5 ps at FF | route-7, `signoff` |
-| Hold | ≥ 0 | +3.2 ps at FF (`nz_count[22]` to the scan input of `engine_final_z[89]`), +10.7 ps at SS, +10.8 ps at TT, in func and shift | route-7, `signoff` |
-| Router markers | 0 | 0 after detailed route and after the ECO's route | route-7 |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the PDK has no deck) | route-7, `signoff` |
-| Cells | about 50,000 (ceiling 150,000 at synthesis) | 79,494 synthesized, 88,337 placed | route-7, `signoff` |
-| Utilization | 51 to 52 % of the core | 51.57 % | route-7, `check_utilization.py` |
-| Outline | at most 50,439 um², strip about 4:1 | die 112.320 x 439.020 um (49,311 um²), core 3.97:1 | route-7, `signoff` goals |
-| SLVT share | ≤ 32 % of cells | 2.17 % | route-7, `check_vt.py` |
-| Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 458.6 ps at SS (356.6 at TT, 318.8 at FF), aclk 392.1 ps | route-7, `check_clocks.tcl` |
-| Port register skew | ≤ 80 ps | core_clk 36.2 ps at SS, 42.4 ps at TT, 49.9 ps at FF; aclk 12.7 ps | route-7, `check_clocks.tcl` |
-| Clock skew, the tree's registers | ≤ 80 ps | core_clk 104.0 ps at SS, 116.9 ps at TT, 126.6 ps at FF over the 11,394 registers on the tree's own clock; aclk 14.1 ps | route-7, `check_clocks.tcl` |
-| Clock offsets by design | listed | SRAM clock pins lead the register mean by 94.4 to 124.4 ps at SS (53.4 to 102.8 ps at FF); the ECO's 185 later registers sit −19.5 to +56.2 ps from it at SS, and with them core_clk spreads 129.9 ps at SS | route-7, `check_clocks.tcl` |
-| Clock-pin slew | ≤ 60 ps at TT | 39.7 ps, no pin over | route-7, `check_clocks.tcl` |
-| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | unit 0.854 % on VDD, 0.675 % on VSS; pair 1.58 % on VDD, 1.22 % on VSS | route-7, `signoff` |
-| Power | | 93.1 mW on the workload (clock 9.7 mW), SRAMs estimated | route-7, `signoff` |
-| Liberty against layout | within 10 ps | 1,428 figures a corner, every worst difference +0.0 ps at SS, TT and FF, input arcs with the unit's own derates | route-7, `check_liberty.tcl` |
-| Scan chains | 8, every chain shifts | 8 of 1,465 to 1,466 flops, no wrong bit | route-7, `scan_shift_sim.sh` |
-| Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100 % | route-7, `signoff` bench |
-| Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % | route-7, `signoff` bench |
-| Pair timing from the unit's models | slack ≥ 0 | setup +25.0 ps at SS (`rsum_in_data[120]` into `u_unit1`), hold +8.2 ps at FF (`u_unit1` to `u1_axi_rdata[9]`) | route-7, `signoff` on `isc_pair` |
-| Pair link timing, flat | slack ≥ 0 | links: setup +468.9 ps at SS (`u_unit0/rsum_in_data[102]`), hold +43.5 ps at FF (`u_unit0/rsum_in_data[70]`); pair ports: setup +20.6 ps at SS (`rsum_in_data[120]`), hold +16.7 ps at FF (`bcast_in_data[28]`) | route-7, `flat_timing.tcl` |
-| Coverage | 90 % of lines and branches | 100 % | route-7, `signoff` |
+| core_clk period, setup | 0.937 ns, slack ≥ 0 | +12.5 ps at SS (`pe_result[18]` to `engine_final_m[14]`), +134.7 ps at TT, +150.9 ps at FF | route-19, `signoff` |
+| Hold | ≥ 0 | +4.3 ps at FF in shift (`axi_wdata[17]` to `u_axi_regs.write_data[17]`), +7.7 ps at FF in func (`u_rsum_port.u_east_rx.arrival_data[120]` to `g_entry[2].entry[120]`), +22.0 ps at SS, +15.3 ps at TT | route-19, `signoff` |
+| Router markers | 0 | 0 after detailed route and after the ECO's route | route-19 |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the PDK has no deck) | route-19, `signoff` |
+| Cells | about 50,000 (ceiling 150,000 at synthesis) | 79,494 synthesized, 87,411 placed | route-19, `signoff` |
+| Utilization | 51 to 52 % of the core | 51.41 % | route-19, `check_utilization.py` |
+| Outline | at most 50,439 um², strip about 4:1 | die 112.320 x 439.020 um (49,311 um²), core 3.97:1 | route-19, `signoff` goals |
+| SLVT share | ≤ 32 % of cells | 1.84 % | route-19, `check_vt.py` |
+| Clock insertion delay | ≤ 350 ps core_clk, ≤ 420 ps aclk | core_clk 316.9 ps at SS (255.9 at TT, 227.8 at FF), aclk 294.5 ps at SS | route-19, `check_clocks.tcl` |
+| Port register skew | ≤ 80 ps | core_clk 30.7 ps at SS, 26.5 ps at TT, 30.3 ps at FF over 594 port registers; aclk 13.8 ps at SS over 101 | route-19, `check_clocks.tcl` |
+| Clock skew, all registers | ≤ 80 ps | core_clk 47.4 ps at SS, 45.2 ps at TT, 49.2 ps at FF over all 11,579 registers, the ECO's 12 later ones among them; 38.4, 42.7 and 49.2 ps over the 11,567 others; aclk 13.8 ps | route-19, `check_clocks.tcl` |
+| Clock offsets by design | listed | SRAM clock pins lead the register mean by 43.9 to 112.4 ps at SS (25.6 to 88.0 ps at FF); the ECO's 12 later registers sit 7.3 to 28.7 ps after it at SS | route-19, `check_clocks.tcl` |
+| Clock-pin slew | ≤ 60 ps at TT | 33.2 ps, no pin over | route-19, `signoff` clocks |
+| Static IR drop | ≤ 1.0 % in the unit, 2.0 % in the pair | unit 0.662 % on VDD, 0.661 % on VSS; pair 1.58 % on VDD, 1.22 % on VSS | route-19, `signoff` |
+| Power | | 92.6 mW on the workload at TT (clock 9.2 mW, SRAMs 54.1 mW estimated) | route-19, `signoff` |
+| Liberty against layout | within 10 ps | 1,428 figures a corner, every worst difference within 0.1 ps at SS, TT and FF | route-19, `check_liberty.tcl` |
+| Scan chains | 8, every chain shifts | 8 of 1,465 to 1,466 flops, no wrong bit | route-19, `scan_shift_sim.sh` |
+| Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100 % | route-19, `signoff` bench |
+| Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % | route-19, `signoff` bench |
+| Pair timing from the unit's models | slack ≥ 0 | setup +24.9 ps at SS (`u_unit0/rsum_out_data[102]` to `rsum_out_data[102]`), hold +16.5 ps at FF (`u1_axi_wdata[17]` into `u_unit1`) | route-19, `signoff` on `isc_pair` |
+| Pair link timing, flat | slack ≥ 0 | links: setup +490.4 ps at SS (`u_unit0/rsum_in_data[102]`), hold +54.8 ps at FF (`u_unit0/rsum_in_data[64]`); pair ports: setup +29.9 ps at SS (`rsum_out_data[102]`), hold +16.5 ps at FF (`rsum_out_data[65]`); models and flat within 6.6 ps | route-19, `flat_timing.tcl` |
+| Coverage | 90 % of lines and branches | unit 100 % and 100 %; pair 99.6 % and 98.3 % | route-19, `signoff` |
 
 ## Releases
 
@@ -108,27 +85,31 @@ the second time after a change to the ECO script alone. Runs are recorded under 
 | 1.1 (not made) | 8057021 | route-14 | SIGNOFF FAIL: setup −1.4 ps at SS at one endpoint, two pins over the slew limit | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off) | the unit's two misses, cell count |
 | 1.1 (not made) | 79cbc03 | route-17 | SIGNOFF FAIL on `slack` alone: hold −1.4 ps at FF in `func`, −2.2 ps in `shift` | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off); setup +30.3 ps at SS, hold +10.2 ps at FF from the models | the unit's hold |
 | 1.1 (not made) | 642717e | route-18 | SIGNOFF FAIL on `slack` alone: hold −0.08 ps at FF at one scan hop | SIGNOFF FAIL on `levels` alone; setup +24.9 ps at SS, hold +16.5 ps at FF from the models | the unit's hold |
-| 1.1 (not yet made) | c4830b1 | route-19 | SIGNOFF PASS (`make signoff`, 27 groups) | SIGNOFF FAIL on `levels` alone: the pair's sign-off ran beside the unit's | `signoff run --release` and hand-off not run yet |
+| 1.1 | c4830b1 | route-19 | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | SIGNOFF PASS (`--release`, 28 groups); within `make signoff` FAIL on `levels` alone, its sign-off run beside the unit's | cell count |
 
-Release 1.0 is the build of commit cb3cb18 by run route-7, and a checkout of that commit rebuilds
-it. Main has moved on since: the clock tree stage, global routing, the ECO, the view writer, the
-pair's constraints and stand-in, and the testbenches changed for release 1.1, each with its run in
-`runs/runs.rst`. `runs/signoff.csv` still holds the figures that route-7's `--record` wrote. The
-hand-off (`make handoff HANDOFF_RUN=route-7`) was built from route-7's build, and its pin order
-matches its LEF abstract on all 719 pins.
+Release 1.1 is the build of commit c4830b1 by run route-19, and a checkout of that commit rebuilds
+it. `runs/signoff.csv` holds the figures that route-19's `make signoff` wrote with `--record`, and
+the release runs compared their figures with them. The hand-off (`make handoff
+HANDOFF_RUN=route-19`) was built from route-19's build; its manifest names commit c4830b1, and its
+pin order matches its LEF abstract on all 719 pins. Release 1.0 is the build of commit cb3cb18 by
+run route-7; its figures are in `runs/2026-12-26-route7.rst`.
 
-| Level | `make signoff` (route-7) | `signoff run --release` |
+| Level | `make signoff` (route-19) | `signoff run --release` (route-19's build) |
 |---|---|---|
 | `isc_unit` | SIGNOFF PASS, 27 groups | SIGNOFF PASS, 28 groups (record included) |
-| `isc_pair` | SIGNOFF PASS, 27 groups | SIGNOFF PASS, 28 groups (record included) |
+| `isc_pair` | SIGNOFF FAIL on `levels` alone, 26 groups passed | SIGNOFF PASS, 28 groups (record included) |
 
-Closed in route-7: setup and hold at every corner and mode of both levels, the port window, slew
-and capacitance, the unit's static drop (VSS fell from 1.034 % to 0.675 % once the spine's branch
-buffers stopped sharing one ground rail), router markers after the ECO, DRC, LVS, the Liberty
-models (within 0.1 ps of the layout at SS, TT and FF), scan, utilization, SLVT share and
-port-register skew. Open, with their figures in `signoff/pending`: the core_clk insertion delay
-(458.6 ps at SS against 350 ps), the flat timing script's ranking of the pair's port hold paths,
-and the cell count (79,494 synthesized against the specification's estimate of about 50,000).
+Closed in route-19, beyond what route-7 closed: the core_clk insertion delay (316.9 ps at SS
+against 350 ps, 458.6 ps in route-7), the tree's skew over all registers (47.4 ps at SS against
+80 ps, 129.9 ps in route-7 with the ECO's later registers), and the flat timing check (the models
+and the flat netlists agree within 6.6 ps, where route-7's ranked the pair's port hold paths
+differently). Open, with its figure in `signoff/pending`: the cell count (79,494 synthesized
+against the specification's estimate of about 50,000).
+
+The release runs were `signoff run signoff/isc_unit.toml --release -j 8 --out
+build/signoff/release-isc_unit`, then the same for `isc_pair` with its own `--out`, in route-19's
+clone after its `make signoff`. A release run may not take `--record`: it compares its figures
+with the record that a run of its own wrote.
 
 ## Using it
 
@@ -173,11 +154,7 @@ logs are in `build/signoff/steps/`. `--record` writes each run's figures to `run
 against which later runs are held within 2 %, so commit that file only after a run whose figures
 you keep.
 
-The figures in `runs/signoff.csv` are route-7's, written by its `make signoff`. Route-7's table
-marked both sign-off steps FAIL although each log ends in SIGNOFF PASS, since the table compared
-the whole line with the words SIGNOFF PASS; it now reads the start of the line. Its other two
-failed steps are `check-clocks` (insertion delay) and `isc_pair-flat` (ranking of port hold), both
-open items of the pending list.
+The figures in `runs/signoff.csv` are route-19's, written by its `make signoff`.
 
 ## Documents
 
