@@ -111,6 +111,20 @@ build/signoff/release-isc_unit`, then the same for `isc_pair` with its own `--ou
 clone after its `make signoff`. A release run may not take `--record`: it compares its figures
 with the record that a run of its own wrote.
 
+Known weaknesses of release 1.1, each with the run record or document that shows it:
+
+- The ECO's route routes every net again, the clock's leaf nets too, so capture clocks move after
+  the ECO has chosen its hold buffers (route-18: one scan hop's capture clock 17.7 ps later, 13.6 ps
+  of it at one leaf buffer whose load stayed the same; why its delay grew is not traced). The hold
+  swaps at the ECO's end mend such paths afterwards; keeping the clock nets' routes through the
+  ECO's route was not tried (`runs/2026-12-28-route18.rst`).
+- Two mutants of the pair's draw (99 and 108) survive. The testbench document argues that neither
+  changes any output of `isc_pair`, from the design and from seven pair runs in which every
+  output matched; no formal proof was made.
+- Paths that touch the SRAMs are timed on their typical-only views, and power and static drop
+  take the SRAMs from those views and activity from a run without cell delays, as the sign-off's
+  notes say. The kit has no LVS deck: the sign-off traces metal and vias to the cells' pins.
+
 ## Using it
 
 The project needs the installed tools Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
