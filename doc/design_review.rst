@@ -340,7 +340,7 @@ Run route-3 gave the first results on the routed unit and on the pair built from
      - The flat timing of both units' final netlists with their SPEF closes the links at SS
        (setup +485 ps) and at FF (hold +8.5 ps, against +44 ps from the models). The pair's own
        port paths ranked differently in the flat run and in the models in route-7. Both views
-       now count from the same virtual clocks, and in route-19 (release 1.1) the flat timing
+       now count from the same virtual clocks, and in route-19 and route-20 (release 1.1) the flat timing
        check passes, the models and the flat netlists within 6.6 ps on every link and port path.
    * - R6
      - The unit's models now carry AXI4-Lite arcs against core_clk, and the pair's sign-off

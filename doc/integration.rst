@@ -7,9 +7,10 @@ pins on their shared edge, so a row needs no routing between its instances. This
 the chip must do around the macro. The ports and registers are specified in the interface
 document, and the floorplan and clocking in the plan.
 
-The macro is signed off by run route-19 (release 1.1, SIGNOFF PASS at both levels). Figures on
-this page come from that run, the routed unit and the pair built on its views, unless another run
-is named.
+The macro is signed off by run route-20 (release 1.1, SIGNOFF PASS at both levels), which
+rebuilt run route-19's layout byte for byte in its DEF. Figures on this page come from route-19's
+reports, the routed unit and the pair built on its views, and are the same in route-20, unless
+another run is named.
 
 Placing a row
 -------------

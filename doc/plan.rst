@@ -697,7 +697,8 @@ insertion check's measure).
 The tree in the signed-off layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Run route-19 (release 1.1) built cts-5's tree, routed it with the trunks lifted, and ran the ECO
+Run route-19 (the layout of release 1.1; route-20 rebuilt the same DEF) built cts-5's tree,
+routed it with the trunks lifted, and ran the ECO
 with its cap of 340 ps. ``scripts/check_clocks.tcl`` on its final database, with its own views,
 reads the following (sign-off's latency, midway between early and late arrival, except the
 insertion, which is the late arrival).

@@ -1,5 +1,5 @@
-Route-19: release 1.1, both levels signed off
-=============================================
+Route-19 and route-20: release 1.1, both levels signed off
+===========================================================
 
 Route-19 is ``make signoff`` from a clean clone of commit c4830b1 with an empty ``build/``, run at
 8 jobs on that one commit from 08:31 to 12:02 (210 min 49 s). It is route-18 with the ECO's hold
@@ -145,6 +145,35 @@ and ``isc_unit_tree_route19.png`` the clock tree over the floorplan, drawn from 
 Route-20
 --------
 
-Route-20 is ``make signoff`` from a clean clone of commit bdab80e, whose only change to the flow is
-the order of the two sign-off runs in ``flow/signoff.mk``. It was started at 14:54, at 8 jobs, and
-was running when this record was written.
+Route-20 is ``make signoff`` from a clean clone of commit bdab80e with an empty ``build/``, whose
+only change to the flow is the order of the two sign-off runs in ``flow/signoff.mk``. It ran at 8
+jobs on that one commit from 14:54 to 18:12 (198 min 38 s), and every step passed:
+
+.. code-block:: text
+
+   signoff-isc_unit   PASS     SIGNOFF PASS isc_unit: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   check-clocks       PASS     CHECK clocks PASS
+   isc_pair-flat      PASS     CHECK flat_timing PASS: chain and link paths meet setup and hold at SS and FF flat, and agree with the models
+   signoff-isc_pair   PASS     SIGNOFF PASS isc_pair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, goals, faults, record
+   signoff: 0 of 13 steps failed, logs in build/signoff/steps
+
+The unit's sign-off ended at 17:49:58 and the pair's began after it; its ``levels`` group read
+``pass isc_unit: build/signoff/isc_unit/report.json says PASS``. The ECO's logs repeat route-19's
+(hold +7.7 ps at FF, setup +12.5 ps at SS after the hold swaps). Route-20's ``6_final.def`` has the
+same MD5 as route-19's, the ``runs/signoff.csv`` that its ``--record`` wrote is the same file as
+route-19's, and the verdict lines and figures of both levels' sign-off reports and of the own
+checks' logs, collected from each run and compared with ``diff``, are the same but for the pair's
+``levels`` group. The hand-off GDS differs from route-19's only in the date stamps of
+its library record and its 145 structure records (read record by record).
+
+``make handoff HANDOFF_RUN=route-20`` wrote the hand-off with commit bdab80e in its manifest, and
+its pin check passed on 719 pins. The release runs, side by side at ``-j 7`` in the clone:
+
+.. code-block:: text
+
+   signoff run signoff/isc_unit.toml --release -j 7 --out build/signoff/release-isc_unit
+   SIGNOFF PASS isc_unit: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/isc_pair.toml --release -j 7 --out build/signoff/release-isc_pair
+   SIGNOFF PASS isc_pair: 28 passed; not applicable: lock, frozen, antenna, rebuilt, goals, faults
+
+Route-20's build is release 1.1.

@@ -311,7 +311,7 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 11,916.9 (cells), 51.41 % utilization
      - ``2026-12-28-route19.rst``
    * - route-20
-     - ``make signoff`` from a clean clone of bdab80e (route-19 with the pair's sign-off after the unit's), started at 14:54; running when this row was written
+     - ``make signoff`` from a clean clone of bdab80e (route-19 with the pair's sign-off after the unit's), 14:54 to 18:12 (198 min 38 s) on one commit; all 13 steps pass, SIGNOFF PASS at ``isc_unit`` and ``isc_pair``; the same ``6_final.def`` as route-19, byte for byte, and the same recorded figures; ``signoff run --release`` at both levels: SIGNOFF PASS, 28 groups each; hand-off built (release 1.1)
      - 
      - 
      - 

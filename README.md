@@ -10,23 +10,27 @@ ports close.
 
 ![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run route-19)](runs/isc_unit_tree_route19.png)
 
-**Status: both levels signed off, release 1.1.** Run route-19, `make signoff` from a clean clone
-of commit c4830b1 on one commit from start to end, built the unit and the pair, and `signoff run
---release` on its build gives SIGNOFF PASS at `isc_unit` and at `isc_pair`. The unit's setup is
-+12.5 ps at SS and its hold +4.3 ps at FF; core_clk's insertion delay is 316.9 ps at SS against
-350 ps, so `check_clocks.tcl` passes, with every register of the tree spread over 47.4 ps at SS
-against 80 ps. The pair's setup is +24.9 ps at SS and its hold +16.5 ps at FF from the unit's
-models, and the flat timing of both units agrees with the models within 6.6 ps on every link and
-port path. The hand-off (`make handoff HANDOFF_RUN=route-19`) was built from route-19's build.
+**Status: both levels signed off, release 1.1.** Run route-20, `make signoff` from a clean clone
+of commit bdab80e with an empty `build/`, on that one commit from start to end (198 min 38 s),
+passed all 13 of its steps: SIGNOFF PASS at `isc_unit` and at `isc_pair`, and every own check,
+`check_clocks.tcl` and the flat timing check among them. `signoff run --release` on its build gives
+SIGNOFF PASS at both levels, and the hand-off (`make handoff HANDOFF_RUN=route-20`) was built from
+it. The unit's setup is +12.5 ps at SS and its hold +4.3 ps at FF; core_clk's insertion delay is
+316.9 ps at SS against 350 ps, with every register of the tree spread over 47.4 ps at SS against
+80 ps. The pair's setup is +24.9 ps at SS and its hold +16.5 ps at FF from the unit's models, and
+the flat timing of both units agrees with the models within 6.6 ps on every link and port path.
 One target of the specification stays open in `signoff/pending`: the cell count (79,494
 synthesized against an estimate of about 50,000 placed cells). Release 1.0 (route-7) stays in the
 release history below.
 
-Within route-19's `make signoff` the pair's sign-off failed `levels` alone, because it ran beside
-the unit's before any run of the unit's own had judged the unit's GDS; its other 26 groups passed.
-`make signoff` now starts the pair's sign-off once the unit's has ended (commit bdab80e), and run
-route-20, `make signoff` from a clean clone of that commit, was started at 14:54 to show both levels
-passing within `make signoff` itself; it was running when this was written.
+Route-20 rebuilt the layout of run route-19 (commit c4830b1): its `6_final.def` is the same file
+byte for byte, its GDS differs only in the date stamps of its library and structure records, and
+the figures that both runs' `--record` wrote to `runs/signoff.csv` are the same. The figures in this
+README come from route-19's reports and are route-20's too. Within route-19's `make signoff` the
+pair's sign-off failed `levels` alone, because it ran beside the unit's before any run of the
+unit's own had judged the unit's GDS; commit bdab80e starts the pair's sign-off once the unit's has
+ended, and route-20 is that commit's run. `signoff run --release` on route-19's build passed at
+both levels as well.
 
 How release 1.1 got there, each step in its run record under `runs/`: route-14 lifted the clock
 trunks to M6 and M7 at global routing and brought the insertion to 347.5 ps; cts-5 shortened the
@@ -45,7 +49,8 @@ a reset (the pair's gate-level simulation). The frozen outline, at most 50,439 u
 ## Targets
 
 Figures are at SS in `func` unless a corner is named. They come from run route-19, `make signoff`
-in a clean clone of commit c4830b1 on one commit, and from `signoff run --release` on its build.
+in a clean clone of commit c4830b1 on one commit, and are the same in run route-20 (commit
+bdab80e), which rebuilt the same layout and is the run of release 1.1.
 Runs are recorded under `runs/`; release 1.0's figures (route-7) are in its record.
 
 | Target | Specification | Measured | Run |
@@ -85,21 +90,23 @@ Runs are recorded under `runs/`; release 1.0's figures (route-7) are in its reco
 | 1.1 (not made) | 8057021 | route-14 | SIGNOFF FAIL: setup −1.4 ps at SS at one endpoint, two pins over the slew limit | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off) | the unit's two misses, cell count |
 | 1.1 (not made) | 79cbc03 | route-17 | SIGNOFF FAIL on `slack` alone: hold −1.4 ps at FF in `func`, −2.2 ps in `shift` | SIGNOFF FAIL on `levels` alone (the unit's GDS is not signed off); setup +30.3 ps at SS, hold +10.2 ps at FF from the models | the unit's hold |
 | 1.1 (not made) | 642717e | route-18 | SIGNOFF FAIL on `slack` alone: hold −0.08 ps at FF at one scan hop | SIGNOFF FAIL on `levels` alone; setup +24.9 ps at SS, hold +16.5 ps at FF from the models | the unit's hold |
-| 1.1 | c4830b1 | route-19 | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | SIGNOFF PASS (`--release`, 28 groups); within `make signoff` FAIL on `levels` alone, its sign-off run beside the unit's | cell count |
+| 1.1 (the same layout) | c4830b1 | route-19 | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | SIGNOFF PASS (`--release`, 28 groups); within `make signoff` FAIL on `levels` alone, its sign-off run beside the unit's | cell count |
+| 1.1 | bdab80e | route-20 | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | cell count |
 
-Release 1.1 is the build of commit c4830b1 by run route-19, and a checkout of that commit rebuilds
-it. `runs/signoff.csv` holds the figures that route-19's `make signoff` wrote with `--record`, and
-the release runs compared their figures with them. The hand-off (`make handoff
-HANDOFF_RUN=route-19`) was built from route-19's build; its manifest names commit c4830b1, and its
-pin order matches its LEF abstract on all 719 pins. Release 1.0 is the build of commit cb3cb18 by
+Release 1.1 is the build of commit bdab80e by run route-20, and a checkout of that commit rebuilds
+it; route-19 built the same layout from c4830b1. `runs/signoff.csv` holds the figures that
+route-20's `make signoff` wrote with `--record` (the same as route-19's), and the release runs
+compared their figures with them. The hand-off (`make handoff HANDOFF_RUN=route-20`) was built from
+route-20's build; its manifest names commit bdab80e, and its pin order matches its LEF abstract on
+all 719 pins. Release 1.0 is the build of commit cb3cb18 by
 run route-7; its figures are in `runs/2026-12-26-route7.rst`.
 
-| Level | `make signoff` (route-19) | `signoff run --release` (route-19's build) |
-|---|---|---|
-| `isc_unit` | SIGNOFF PASS, 27 groups | SIGNOFF PASS, 28 groups (record included) |
-| `isc_pair` | SIGNOFF FAIL on `levels` alone, 26 groups passed | SIGNOFF PASS, 28 groups (record included) |
+| Level | `make signoff` (route-20) | `signoff run --release` (route-20's build) | `make signoff` (route-19) | `signoff run --release` (route-19's build) |
+|---|---|---|---|---|
+| `isc_unit` | SIGNOFF PASS, 27 groups | SIGNOFF PASS, 28 groups (record included) | SIGNOFF PASS, 27 groups | SIGNOFF PASS, 28 groups (record included) |
+| `isc_pair` | SIGNOFF PASS, 27 groups | SIGNOFF PASS, 28 groups (record included) | SIGNOFF FAIL on `levels` alone, 26 groups passed | SIGNOFF PASS, 28 groups (record included) |
 
-Closed in route-19, beyond what route-7 closed: the core_clk insertion delay (316.9 ps at SS
+Closed in route-19 and route-20, beyond what route-7 closed: the core_clk insertion delay (316.9 ps at SS
 against 350 ps, 458.6 ps in route-7), the tree's skew over all registers (47.4 ps at SS against
 80 ps, 129.9 ps in route-7 with the ECO's later registers), and the flat timing check (the models
 and the flat netlists agree within 6.6 ps, where route-7's ranked the pair's port hold paths
@@ -108,7 +115,8 @@ against the specification's estimate of about 50,000).
 
 The release runs were `signoff run signoff/isc_unit.toml --release -j 8 --out
 build/signoff/release-isc_unit`, then the same for `isc_pair` with its own `--out`, in route-19's
-clone after its `make signoff`. A release run may not take `--record`: it compares its figures
+clone after its `make signoff`; in route-20's clone the two ran side by side at `-j 7`, since its
+`make signoff` had already judged the unit's GDS. A release run may not take `--record`: it compares its figures
 with the record that a run of its own wrote.
 
 Known weaknesses of release 1.1, each with the run record or document that shows it:
@@ -168,7 +176,7 @@ logs are in `build/signoff/steps/`. `--record` writes each run's figures to `run
 against which later runs are held within 2 %, so commit that file only after a run whose figures
 you keep.
 
-The figures in `runs/signoff.csv` are route-19's, written by its `make signoff`.
+The figures in `runs/signoff.csv` are route-20's, written by its `make signoff`, and the same as route-19's.
 
 ## Documents
 
