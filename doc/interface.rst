@@ -8,6 +8,11 @@ is specified here fully enough for a testbench to check the macro from this docu
 
 All times are in core_clk cycles unless stated otherwise. "Edge" means a rising edge of core_clk.
 
+The macro is built with ``LANES`` M31 multiply lanes, a build parameter of the design's package
+(``isc_pkg::LANES``). The product is three lanes, and four is the other legal build. A build
+with any other value stops at elaboration. The LANES register reports the value, and every rate
+and cycle count that depends on it is given below for both builds.
+
 Arithmetic
 ----------
 
@@ -459,13 +464,15 @@ STATUS.PHASE shows where the unit is.
        the input head
    * - 2
      - ACCUMULATE
-     - Adds weight(row)·value into the accumulator of the column, one nonzero per cycle
+     - Adds weight(row)·value into the accumulator of the column, up to min(1, LANES/4)
+       nonzeros per cycle
      - The tag advances (to SCALE), or the last nonzero is added and the pipeline is empty (to
        SUM of round 1)
    * - 3
      - SCALE
      - Multiplies every stored weight by ρ, or by ρ² when tag B is skipped
-     - After exactly 3,104 cycles (3,072 product cycles and 32 to empty the lanes)
+     - After exactly the scaling length of the cycle table below (3,072 product cycles and 32 to
+       empty the lanes)
    * - 4
      - SUM
      - Computes g(0), g(1), g(2) of round j, then combines them with the east beats and sends them
@@ -497,10 +504,68 @@ FINAL_M = M'(0) and FINAL_Z = Z'(0).
 Throughput
 ----------
 
-Within one tag's run of nonzeros, in steady state, the unit accepts one nonzero per cycle while
-successive nonzeros hit different accumulator banks (column[1:0]) or repeat the previous column,
-and at least 0.75 per cycle on uniformly random columns. The SCALE phase and the drain before it
-are outside these rates.
+Within one tag's run of nonzeros, in steady state, the unit adds min(1, LANES/4) nonzeros per
+cycle while successive nonzeros hit different accumulator banks (column[1:0]) or repeat the
+previous column, and at least 0.75 of that rate on uniformly random columns. With three lanes
+the rates are 0.75 and 0.5625 nonzeros per cycle, with four lanes 1 and 0.75. The SCALE phase
+and the drain before it are outside these rates.
+
+A nonzero takes four M31 products (its weight's four components times its value). With three
+lanes the unit issues at most three nonzeros in any four successive cycles to the product
+engine, and the pacing is applied there, where ACCUMULATE issues nonzeros. The stream itself is
+not paced: ``nz_ready`` falls only when the input buffer is full, so the stream backs up into
+the buffer and ``nz_ready`` then follows the rate at which nonzeros leave it. Witness beats and
+beats that are dropped never wait for the lanes, so outside ACCUMULATE, and for witness beats in
+LOAD, a stream of one beat per cycle is taken every cycle at either lane count.
+
+Cycle counts
+------------
+
+The phases other than ACCUMULATE keep their lengths at both lane counts, because an
+extension-by-extension product takes three cycles of the lanes in both builds. Here G is the
+number of groups of round j, 2^(9 − j) for j = 1 to 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Three lanes
+     - Four lanes
+   * - Nonzeros per cycle, distinct banks or repeated column
+     - 0.75
+     - 1
+   * - Product latency, issue to result
+     - 9
+     - 9
+   * - NZ_COUNT delay, from the edge where the port takes a nonzero to the edge where NZ_COUNT
+       counts it
+     - 12
+     - 12
+   * - Accumulator clear in LOAD
+     - 256
+     - 256
+   * - Scaling length (SCALE_CYCLES)
+     - 3,104
+     - 3,104
+   * - SUM of round 1, from the first cycle of SUM to the unit's own share being ready
+     - 256 · 11 + 10 = 2,826
+     - 2,826
+   * - SUM of rounds 2 to 9
+     - G · 19 + 10
+     - G · 19 + 10
+   * - SUM of round 10
+     - 20
+     - 20
+   * - FOLD of rounds 1 to 9, cycles with PHASE = FOLD
+     - G · 27 + 2
+     - G · 27 + 2
+   * - FOLD of round 10
+     - 22
+     - 22
+
+The own share of a round is ready when g(0), g(1) and g(2) of the unit are formed. The first
+cycle of SUM follows the edge that ends ACCUMULATE or FOLD, and the phase then stays in SUM until
+the round's third beat is sent. FOLD begins on the edge after the CHALLENGE beat is taken.
 
 Registers
 ---------
@@ -587,10 +652,17 @@ SLVERR. Bits not listed read as zero.
      - 0
      - aclk
      - [31:0] free for software
+   * - 0x044
+     - LANES
+     - RO
+     - ``LANES``
+     - 
+     - [3:0] number of M31 multiply lanes of this build (3 or 4)
 
 START clears WEIGHT_COUNT, WITNESS_COUNT, NZ_COUNT, FINAL_M and FINAL_Z, and sets PROOF. It does
 not clear ERROR. STATUS.TAG takes the new tag in the first cycle of SCALE. NZ_COUNT counts a
-nonzero when its product is added, 12 cycles after the port takes it. A SCALE phase that START
+nonzero when its product is added, the NZ_COUNT delay of the cycle table after the port takes
+it. A SCALE phase that START
 aborts leaves its partial length in SCALE_CYCLES.
 
 The slave takes one write and one read at a time. It raises ``axi_awready`` and ``axi_wready``
