@@ -30,6 +30,15 @@ bench:
 bench-pair:
 	signoff run signoff/isc_pair.toml --only lock,design,bench -j $(JOBS) --out build/signoff/isc_pair.bench
 
+# Run the benches on the four-lane build
+.PHONY: bench-lanes4 bench-pair-lanes4
+
+bench-lanes4:
+	signoff run signoff/isc_unit.toml -D variant=-lanes4 --only lock,design,bench -j $(JOBS) --out build/signoff/isc_unit-lanes4.bench
+
+bench-pair-lanes4:
+	signoff run signoff/isc_pair.toml -D variant=-lanes4 --only lock,design,bench -j $(JOBS) --out build/signoff/isc_pair-lanes4.bench
+
 mutants:
 	signoff run signoff/isc_unit.toml --only mutants -j $(JOBS) --out build/signoff/isc_unit.mutants
 
@@ -44,4 +53,4 @@ early-pair: build/isc_pair/1_synth.v
 	signoff run signoff/isc_pair.toml --early build/isc_pair/1_synth.v -j $(JOBS) --out build/signoff/isc_pair.early
 
 # Continuous integration
-ci: model cases check-reset-x bench bench-pair mutants coverage isc_unit-place early early-pair isc_unit-check-place
+ci: model cases check-reset-x bench bench-pair bench-lanes4 bench-pair-lanes4 mutants coverage isc_unit-place early early-pair isc_unit-check-place

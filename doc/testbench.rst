@@ -11,6 +11,10 @@ row and ``east_end`` high on ``u_unit1``.
 The testbench is written from the specification alone. Where the macro and the specification
 disagree, the testbench follows the specification and the run fails.
 
+The same files test the product's three-lane build and the four-lane build. The testbench takes the
+lane count from the design's package (``isc_pkg::LANES``), which is compiled ahead of the testbench
+files, and every run prints it in its first line.
+
 How the testbench drives the macro
 ----------------------------------
 
@@ -89,18 +93,89 @@ Checks in every run
      - No AXI4-Lite output changes on a core_clk edge between aclk edges
    * - End of a proof
      - STATUS in DONE, FINAL_M0 to FINAL_Z3, WEIGHT_COUNT, WITNESS_COUNT, NZ_COUNT, SCALE_CYCLES
-       (3,104) after a window with a tag change, and an ERROR of 0 unless a run injects errors
+       (the scaling length of the cycle table) after a window with a tag change, and an ERROR of 0
+       unless a run injects errors
    * - Start of a proof
      - STATUS shows LOAD and the new proof number, the counters and final values read 0, and
        ERROR is unchanged
    * - Each round
      - STATUS shows CHALLENGE and the round before the testbench sends the round's challenge
 
+Lane count and cycle counts
+---------------------------
+
+``tb/tb_pkg.sv`` holds the cycle table of Interface of isc_unit (Cycle counts) once, with one
+column for three lanes and one for four. Both testbenches take every expected cycle count and the
+rate scale from the column of the build. A build with another lane count fails every run at its
+start, since the table has no column for it.
+
+Both testbenches also read the LANES register (0x044) and require it to equal
+``isc_pkg::LANES``. The unit testbench does so in ``axi``, at reset, after a write to it and after
+the writes to unmapped addresses. The pair testbench reads it from both units at the start of every
+run.
+
+Only some figures of the table can be seen at the ports, because the specification anchors most of
+them to events inside the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Check
+     - Run
+   * - Nonzeros per cycle
+     - Scale of the two rate figures. The shares must reach 99 % and 75 %, and neither may exceed
+       101 % (see Figures)
+     - ``workload``
+   * - Product latency
+     - None. The ports don't show when a nonzero is issued to the product engine
+     - 
+   * - NZ_COUNT delay
+     - From below only. No NZ_COUNT read may show a nonzero sooner than the delay after the port
+       took it
+     - ``conflict``
+   * - Accumulator clear
+     - None. The ports show the clear only through the end of LOAD, which also waits for 1,024
+       WEIGHT beats
+     - 
+   * - Scaling length
+     - Exactly, through SCALE_CYCLES at the end of every proof with a tag change
+     - Every proof, both testbenches
+   * - SUM of round 1
+     - From below only. Round 1's first beat on ``rsum_out`` comes at least the NZ_COUNT delay plus
+       this SUM after the port took the last nonzero
+     - ``east_end``
+   * - SUM of rounds 2 to 10 and FOLD of rounds 1 to 9
+     - Up to one constant, the same in every round (see below)
+     - ``east_end``
+   * - FOLD of round 10
+     - None. ``pair_final`` places its reads around it, and they must see the change to DONE
+     - ``pair_final``
+
+For rounds 1 to 9, ``east_end`` takes the time from the edge at which ``bcast_in`` samples the
+challenge to the edge at which the round-sum beat 0 of the next round appears on ``rsum_out``, and
+subtracts that round's FOLD and the next round's SUM from the table. The rest is the latency from
+the port to the unit taking the challenge plus the latency from the share being ready to the beat
+on ``rsum_out``. The specification gives neither, so the check requires only that the rest is the
+same in all nine rounds, and prints it (4 cycles on the RTL at both lane counts). A change of the
+cycles per group of SUM or FOLD is therefore caught, and a change of their constant terms alone is
+not. This relies on both latencies being the same in every round. With ``east_end`` high the
+round-sum chain carries nothing else, and the round's first beat always has one of the sender's
+four credits left from the round before.
+
+The NZ_COUNT delay is checked from below because the specification does not say at which edge a
+read samples a core_clk register. Each read's data is driven on the aclk edge before the one at
+which the testbench takes it, since ``axi_rready`` stays high in ``conflict``, and can show only
+state from before that edge. The closest read shows a nonzero 14 cycles (four lanes) or 15 cycles
+(three lanes) after the port took it, so a counter up to 2 cycles early (3 with three lanes) would
+pass. With three lanes, a nonzero that waits in the input buffer for the lanes is counted later than
+the delay, which the bound allows.
+
 Runs
 ----
 
-Each run is selected by a plusarg, for example ``+test=basic``. The cycle counts and times were
-measured on the RTL with Verilator 5.046.
+Each run is selected by a plusarg, for example ``+test=basic``. The cycle counts were measured on
+the RTL with Verilator 5.046 at both lane counts, and the times at three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -108,62 +183,75 @@ measured on the RTL with Verilator 5.046.
    * - Run
      - Case
      - What it checks
-     - Cycles
+     - Cycles, 3 lanes
+     - Cycles, 4 lanes
      - Time (s)
    * - ``workload``
      - workload
      - The whole proof with ``nz_valid`` high throughout. ``FIGURE distinct_rate_pct`` over
        tag A, ``FIGURE random_rate_pct`` over tag B and ``FIGURE cycles`` for the proof. The
-       rates must reach 99 % and 75 %
+       rates must reach 99 % and 75 % and must not exceed 101 %. The 512 witness beats, offered on
+       every cycle in LOAD, must be taken on 512 successive edges
+     - 41,626
      - 38,668
-     - 0.28
+     - 0.48
    * - ``basic``
      - basic
      - Random gaps and slow credits on both chains and on the stream. Broadcast crossing in at
        most 3 cycles whenever the east credit had arrived. Round-sum crossing in at most 3
        cycles for east beats sent after the unit's share was ready. CONTROL.PAUSE holds
        ``nz_ready`` low for 300 cycles
-     - 31,025
-     - 0.24
+     - 30,951
+     - 30,987
+     - 0.22
    * - ``east_end``
      - east_end
      - ``east_end`` high for ten rounds with the east pins tied low: no broadcast output, no
-       east credit, the unit's share alone goes west, STATUS.EAST_END set and LINK_EAST_UP clear
-     - 29,929
-     - 0.22
+       east credit, the unit's share alone goes west, STATUS.EAST_END set and LINK_EAST_UP clear.
+       The rounds' timing against the cycle table
+     - 30,017
+     - 29,925
+     - 0.19
    * - ``empty``
      - empty
      - An empty window closed by one zero-valued nonzero, through ten rounds
-     - 23,929
-     - 0.17
+     - 23,961
+     - 23,961
+     - 0.23
    * - ``conflict``
      - conflict, carry
      - Runs of one column, repeats at distance 1 to 8, one-bank runs and dense column 0, with
-       the stream never idle. Then the carry case, whose challenges make one fold sum of every
-       round wrap past p with a carry through 8 to 30 bits, or sum to exactly p, in each of its
-       four components
-     - 60,829
-     - 0.57
+       the stream never idle, and NZ_COUNT read throughout against its delay. Then the carry
+       case, whose challenges make one fold sum of every round wrap past p with a carry through
+       8 to 30 bits, or sum to exactly p, in each of its four components
+     - 61,239
+     - 60,837
+     - 0.45
    * - ``tags``
      - skip_b, start_c
      - skip_b stopped by the START of start_c right after challenge 3, start_c whole, then skip_b
-       whole with an ERROR flag carried over its START. SCALE_CYCLES reads 3,104 after each
+       whole with an ERROR flag carried over its START. SCALE_CYCLES reads the table's scaling
+       length after each
+     - 74,577
      - 74,397
-     - 0.53
+     - 0.46
    * - ``errors``
      - basic
      - Every error of Interface of isc_unit, Errors, in IDLE, LOAD, the stream, the rounds and
        DONE, each with its flag and outcome, and the proof still correct. Too few weights and a
        missing ρ hold the stream in LOAD until the next START. Write-one-to-clear with byte
        strobes, and a flag set on every cycle while it is cleared
-     - 57,135
-     - 0.43
+     - 33,339
+     - 33,259
+     - 0.29
    * - ``axi``
      - none
-     - Reset values, byte strobes, read-only writes, unmapped addresses (SLVERR, including
-       aliases of mapped ones), a write and a read accepted on one aclk edge, 400 cycles of noise
-       between aclk edges, slow ``axi_bready`` and ``axi_rready``
-     - 3,201
+     - Reset values, LANES against ``isc_pkg::LANES``, byte strobes, read-only writes (LANES
+       among them), unmapped addresses from 0x048 on (SLVERR, including aliases of mapped ones
+       such as 0x444 and 0x844), a write and a read accepted on one aclk edge, 400 cycles of
+       noise between aclk edges, slow ``axi_bready`` and ``axi_rready``
+     - 3,125
+     - 3,125
      - 0.02
    * - ``reset_core``
      - basic, empty, skip_b
@@ -173,87 +261,101 @@ measured on the RTL with Verilator 5.046.
        the round-sum sender held to its 4 credits. A 100-cycle reset in which core registers
        read their reset values and the aclk domain keeps its own. A reset in each of 8 cycles of
        a STATUS read and of an ERROR clear
-     - 41,707
-     - 0.30
+     - 41,815
+     - 41,755
+     - 0.40
    * - ``reset_axi``
      - basic
      - ``aresetn`` alone while a write is offered, with PAUSE set, which it must release. In
        each of 8 cycles of an ERROR clear, and across a STATUS read after each challenge. An
        access in the first aclk cycle after each. The proof must finish correctly
+     - 29,815
      - 29,731
-     - 0.21
+     - 0.18
    * - ``reset_both``
      - basic
      - ``core_rst_n`` alone, then both resets together, each at its minimum length after a
        random stretch of traffic (``+seed``). Then ``aresetn`` alone in a third proof, which must
        finish correctly
-     - 37,827
-     - 0.28
+     - 40,395
+     - 38,345
+     - 0.26
    * - ``links``
      - empty
      - The unit's reset with both neighbors leaving reset 3 cycles before to 3 after it. Credits
        counted on both chains after each, the broadcast sender held to 4 credits. Each neighbor
        reset alone while beats flow. Then a whole proof
-     - 25,577
-     - 0.19
+     - 25,583
+     - 25,583
+     - 0.15
 
-The pair testbench has seven runs. ``pair_middle`` to ``pair_abort`` reach unit logic that the
-first two leave idle and in which mutants of the pair had survived (the sequencer's accept, the
-broadcast receiver's oldest select, the sender's credit count, the divider tick, a receiver clock
-gate's enable). ``pair_final`` times the final values against STATUS.
+The pair testbench has seven runs, each of which first checks the LANES register of both units.
+``pair_middle`` to ``pair_abort`` reach unit logic that the first two leave idle and in which
+mutants of the pair had survived (the sequencer's accept, the broadcast receiver's oldest select,
+the sender's credit count, the divider tick, a receiver clock gate's enable). ``pair_final`` times
+the final values against STATUS.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What it checks
-     - Cycles
+     - Cycles, 3 lanes
+     - Cycles, 4 lanes
      - Time (s)
    * - ``pair_basic``
      - One proof through both units with back-pressure at the west edge. The west beats carry
        the sum of both shares, and each unit's final values and counters match its own
-     - 30,109
-     - 0.38
+     - 30,105
+     - 30,067
+     - 0.34
    * - ``pair_reset``
      - ``u_unit1`` reset alone in round 2, after which ``u_unit0`` waits and a new START with a
        new proof number completes. Then ``u_unit0`` reset alone in round 2, after which
        ``u_unit1`` sends round sums of the old proof into its fresh FIFO, and a new proof
        completes
-     - 96,925
-     - 1.25
+     - 97,281
+     - 96,945
+     - 1.17
    * - ``pair_middle``
      - The pair inside a row (``east_end`` low) with a testbench neighbor to the east, whose
        receiver stalls for 30 to 90 cycles every 80 to 240 cycles, so the broadcast chain backs up
        through both units. Every broadcast beat leaves east unchanged and in order, the west
        round-sum beats equal the model's plus the east neighbor's random shares, and the east
        credits and the STATUS link bit are right after the proof
-     - 31,147
-     - 0.38
+     - 31,427
+     - 31,365
+     - 0.36
    * - ``pair_window``
      - Two proofs with each unit's nonzeros reordered within their tags. The first proof ends on
        a column that the first tag also hits, the second starts on it, and a nonzero follows the
        last flag at once. Results, NZ_COUNT and ERROR (0) match the model
-     - 59,633
-     - 0.72
+     - 59,823
+     - 59,653
+     - 0.85
    * - ``pair_clear``
      - In IDLE, nonzeros set ERROR.NZ_PHASE every second cycle on either parity. A read 0 to 3
        aclk cycles after each clear still shows the flag, eight clears a unit
-     - 265
-     - 0.004
+     - 283
+     - 283
+     - 0.01
    * - ``pair_abort``
      - START arrives while both units add nonzeros of one tag, then a whole proof runs. Only
        WITNESS_COUNT may appear in ERROR, from beats left in the input buffer
-     - 31,011
-     - 0.37
+     - 31,097
+     - 31,029
+     - 0.36
    * - ``pair_final``
      - Six proofs, each with r_10 sent on the same aclk phase and both units read during the last
        fold. Each proof reads STATUS of one unit and FINAL_M0 of the other at four edges 12 cycles
        apart, and the next proof swaps the two. Over the six proofs the reads are offered every 4
-       cycles from 4 to 48 cycles after r_10 reaches the west port, so each unit has both
-       registers at 12 common edges. FINAL_M0 must read 0 at every such edge where STATUS is not
-       yet DONE, and the model's value where it is
-     - 178,943
-     - 2.46
+       cycles from 4 to 48 cycles after r_10 reaches the west port, a window that starts 18 cycles
+       short of the last fold's length, so each unit has both registers at 12 common edges.
+       FINAL_M0 must read 0 at every such edge where STATUS is not yet DONE, and the model's value
+       where it is
+     - 179,467
+     - 178,963
+     - 2.21
 
 ``pair_middle`` to ``pair_abort`` follow two rules of Interface of isc_unit. A nonzero that
 follows the last flag is taken while the stream is open, waits at the head, and the next START
@@ -287,6 +389,30 @@ Then run each test from the repository root, since the testbench reads ``tests/c
    build/tb/isc_unit_tb/isc_unit_tb +test=basic +period_ns=0.937
 
 The pair testbench builds the same way with ``--top-module isc_pair_tb`` and ``tb/isc_pair_tb.sv``.
+Add ``-DISC_LANES=4`` to build either testbench for four lanes.
+
+Sign-off runs both testbenches at each lane count. The three-lane build is the default, and the
+four-lane build takes its own design files, ``designs/isc_unit-lanes4.json`` and
+``designs/isc_pair-lanes4.json``, which define ``ISC_LANES`` as 4 for the RTL and the testbench
+alike. You select them with the ``variant`` variable of the sign-off configuration, and the run is
+then named ``isc_unit-lanes4`` or ``isc_pair-lanes4``. CI runs all four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Command
+   * - ``make bench``
+     - ``signoff run signoff/isc_unit.toml --only lock,design,bench``
+   * - ``make bench-pair``
+     - ``signoff run signoff/isc_pair.toml --only lock,design,bench``
+   * - ``make bench-lanes4``
+     - ``signoff run signoff/isc_unit.toml -D variant=-lanes4 --only lock,design,bench``
+   * - ``make bench-pair-lanes4``
+     - ``signoff run signoff/isc_pair.toml -D variant=-lanes4 --only lock,design,bench``
+
+Each target writes to its own folder under ``build/signoff/``. The runs of one build take about 3 s
+for the unit and 6 s for the pair, at either lane count.
 
 .. list-table::
    :header-rows: 1
@@ -319,25 +445,35 @@ The runs print these figures. The values are those of ``workload`` on the RTL.
 
    * - Figure
      - Meaning
-     - Value
+     - 3 lanes
+     - 4 lanes
    * - ``distinct_rate_pct``
      - Nonzeros taken per cycle over tag A, whose columns change bank or repeat, as a share of
-       min(1, LANES/4)
+       min(1, LANES/4) nonzeros per cycle (the first figure of the cycle table)
+     - 100.02
      - 100.00
    * - ``random_rate_pct``
      - The same over tag B, whose columns are uniformly random
+     - 99.95
      - 97.39
    * - ``cycles``
      - The proof from START to DONE in ``workload``, the whole run elsewhere
+     - 41,626
      - 38,668
    * - ``workload_start_ns``, ``workload_end_ns``
      - Times of the START and of DONE in ``workload``, which bound the activity window for power
+     - 14.1, 39,017.6
      - 14.1, 36,246.0
 
 The rates are measured within one tag's run. The first 256 nonzeros of each tag are left out,
 because the input buffer takes the first beats of a tag before the stall at the tag change, and
 the window would then include the drain and SCALE (Interface of isc_unit, Throughput). Each rate
 is still taken over 4,144 nonzeros, from the first to the last of them.
+
+The rates are taken where the port takes nonzeros, and with three lanes the stream backs up into
+the input buffer. A share can then exceed 100 % by the beats that the buffer holds at the end of
+the window and not at its start. The ceiling of 101 % allows 41 such beats, more than a small
+input buffer holds, so a unit that takes nonzeros faster than its lanes can add them fails it.
 
 Limitations
 -----------
@@ -357,6 +493,9 @@ Limitations
 - The broadcast crossing is timed only for beats whose east credit reached the unit at least one
   edge before the beat. Beats that wait for credit are not timed.
 - The length of SCALE is checked only through SCALE_CYCLES.
+- Of the other figures of the cycle table, the product latency and the accumulator clear are not
+  checked, the NZ_COUNT delay and the SUM of round 1 are checked from below only, and the other
+  SUM and FOLD lengths up to one constant (see Lane count and cycle counts).
 - Long carries are forced only in fold sums, one per round and component, by the carry case in
   ``conflict``. The sums that form g(0) to g(2) reach them by chance only. The carry case kills
   mutant 3 of the unit's default draw (``group_propagate[15]`` of component c in the round

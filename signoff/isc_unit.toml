@@ -1,7 +1,11 @@
 # Inner-sumcheck unit, hard macro
 include = "signoff/isc_unit.limits.toml"
-design = "designs/isc_unit.json"
+name = "isc_unit$variant"
+design = "designs/isc_unit$variant.json"
 patience = 4
+
+[vars]
+variant = ""
 
 [files]
 synth = "build/isc_unit/1_synth.v"

@@ -8,7 +8,6 @@ module isc_pair_tb;
   import tb_pkg::*;
 
   // The specification's numbers
-  localparam int SCALE_CYCLES = 3104;
   localparam int ROUNDS = 10;
   localparam int ROUND_BEATS = 3 * ROUNDS;
   localparam int LOAD_BEATS = 1026;
@@ -18,7 +17,9 @@ module isc_pair_tb;
   localparam int CORE_RESET_EDGES = 4;
   localparam int SWEEP_GRIDS = 3;
   localparam int SWEEP_READS = 4;
-  localparam int SWEEP_FIRST = 4;
+
+  // Start the reads after r_10 18 edges short of the last fold, so that their 44 edges bracket DONE
+  localparam int SWEEP_FIRST = LAST_FOLD_CYCLES - 18;
 
   // Registers
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -29,6 +30,7 @@ module isc_pair_tb;
   localparam logic [11:0] REG_SCALE_CYCLES = 12'h01c;
   localparam logic [11:0] REG_FINAL_M0 = 12'h020;
   localparam logic [11:0] REG_FINAL_Z0 = 12'h030;
+  localparam logic [11:0] REG_LANES = 12'h044;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [31:0] LINK_BITS = 32'h0000_0c00;
 
@@ -1252,7 +1254,8 @@ module isc_pair_tb;
     u_west_receiver.name = "west neighbor";
     u_east_sender.name = "east neighbor";
     u_east_receiver.name = "east neighbor";
-    note($sformatf("test %s, core_clk period %0.3f ns", test, period_ns));
+    note($sformatf("test %s, core_clk period %0.3f ns, %0d lanes", test, period_ns, LANES));
+    check_table_column();
 
     // Power-up
     while (cycle < 10) begin
@@ -1288,6 +1291,11 @@ module isc_pair_tb;
       fail("east link not up after reset");
     end
     note(east_end ? "resets released, west link up" : "resets released, west and east links up");
+
+    // Check each unit's lane count against the build
+    for (int unit = 0; unit < 2; unit++) begin
+      expect_register(unit, REG_LANES, LANES, "LANES against isc_pkg::LANES");
+    end
 
     case (test)
       "pair_basic": test_pair_basic();

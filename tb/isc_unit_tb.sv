@@ -8,7 +8,6 @@ module isc_unit_tb;
   import tb_pkg::*;
 
   // The specification's numbers
-  localparam int SCALE_CYCLES = 3104;
   localparam int ROUNDS = 10;
   localparam int ROUND_BEATS = 3 * ROUNDS;
   localparam int LOAD_BEATS = 1026;
@@ -20,6 +19,7 @@ module isc_unit_tb;
   localparam int AXI_RESET_EDGES = 4;
   localparam real DISTINCT_RATE_GOAL = 99.0;
   localparam real RANDOM_RATE_GOAL = 75.0;
+  localparam real RATE_CEILING = 101.0;
 
   // Registers
   localparam logic [11:0] REG_ID = 12'h000;
@@ -33,6 +33,7 @@ module isc_unit_tb;
   localparam logic [11:0] REG_FINAL_M0 = 12'h020;
   localparam logic [11:0] REG_FINAL_Z0 = 12'h030;
   localparam logic [11:0] REG_SCRATCH = 12'h040;
+  localparam logic [11:0] REG_LANES = 12'h044;
   localparam logic [31:0] ID_VALUE = 32'h4953_4301;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -315,6 +316,10 @@ module isc_unit_tb;
   int           rsum_latency_checked = 0;
   int           rsum_latency_worst = 0;
 
+  // Edges of each challenge at bcast_in and of each round's first beat on rsum_out
+  longint       challenge_edge [$];
+  longint       round_edge [$];
+
   // Cycle count
   always @(posedge core_clk) begin
     tb_pkg::cycle <= tb_pkg::cycle + 1;
@@ -402,6 +407,9 @@ module isc_unit_tb;
     while (u_west_sender.sent_data.size() > 0) begin
       beat = u_west_sender.sent_data.pop_front();
       sent = u_west_sender.sent_edge.pop_front();
+      if (beat[127:124] == BEAT_CHALLENGE) begin
+        challenge_edge.push_back(sent);
+      end
       if (!east_end) begin
         bcast_expected.push_back(beat);
         bcast_expected_edge.push_back(sent);
@@ -458,6 +466,9 @@ module isc_unit_tb;
       expected = west_expected.pop_front();
       index = west_received;
       west_received++;
+      if (index % 3 == 0) begin
+        round_edge.push_back(arrival);
+      end
       if (beat != expected) begin
         fail($sformatf("%s round %0d beat %0d: west %032h, model %032h", case_name, index / 3 + 1,
                        index % 3, beat, expected));
@@ -791,6 +802,8 @@ module isc_unit_tb;
       late_beat[k] = 1'b0;
     end
     west_received = 0;
+    challenge_edge.delete();
+    round_edge.delete();
     u_nz.clear_rates();
     u_west_receiver.hold = stingy_west;
     load_base = u_west_sender.sent_total + u_west_sender.queue.size();
@@ -1028,10 +1041,12 @@ module isc_unit_tb;
     real distinct;
     real random;
     note("workload: tag A changes bank or repeats its column, tag B is uniformly random");
+    note($sformatf("workload: rates are shares of %0.2f nonzeros per cycle at %0d lanes", NONZEROS_PER_CYCLE,
+                   LANES));
     stream_after_load = 1'b1;
     run_proof("workload");
-    distinct = u_nz.rate_pct(0);
-    random = u_nz.rate_pct(1);
+    distinct = u_nz.rate_pct(0) / NONZEROS_PER_CYCLE;
+    random = u_nz.rate_pct(1) / NONZEROS_PER_CYCLE;
     $display("FIGURE distinct_rate_pct %0.2f", distinct);
     $display("FIGURE random_rate_pct %0.2f", random);
     $display("FIGURE cycles %0d", proof_end_edge - proof_start_edge);
@@ -1045,6 +1060,20 @@ module isc_unit_tb;
     end
     if (random < RANDOM_RATE_GOAL) begin
       fail($sformatf("random-column rate %0.2f%% is below %0.1f%%", random, RANDOM_RATE_GOAL));
+    end
+
+    // Bound the shares by the lanes, which the input buffer can exceed by its depth only
+    if (distinct > RATE_CEILING || random > RATE_CEILING) begin
+      fail($sformatf("nonzeros taken faster than %0d lanes add them: shares %0.2f%% and %0.2f%%", LANES, distinct,
+                     random));
+    end
+
+    // Check that witness beats never wait for the lanes
+    if (u_nz.witness_count != WITNESS_BEATS || u_nz.witness_last - u_nz.witness_first != WITNESS_BEATS - 1) begin
+      fail($sformatf("%0d witness beats offered on every cycle took edges %0d to %0d", u_nz.witness_count,
+                     u_nz.witness_first, u_nz.witness_last));
+    end else begin
+      note($sformatf("%0d witness beats taken on successive edges", WITNESS_BEATS));
     end
   endtask
 
@@ -1106,7 +1135,44 @@ module isc_unit_tb;
     u_west_sender.gap_percent = 15;
     u_west_receiver.take_percent = 40;
     run_proof("east_end");
+    check_round_timing();
     check_idle_credits("east_end");
+  endtask
+
+  // Hold the rounds to the cycle table
+  // The ports show neither the edge at which the unit takes a challenge nor the one at which its share is
+  // ready. From a challenge on bcast_in to the next round's first beat on rsum_out is therefore the
+  // table's FOLD and SUM plus an offset, which must be the same in rounds 1 to 9.
+  task automatic check_round_timing();
+    int offset;
+    int first_offset;
+    int round_one;
+
+    if (challenge_edge.size() != ROUNDS || round_edge.size() != ROUNDS || u_nz.nonzero_edge.size() == 0) begin
+      fail($sformatf("round timing: %0d challenges and %0d rounds logged", challenge_edge.size(),
+                     round_edge.size()));
+      return;
+    end
+
+    // Bound round 1 by the last nonzero, which must be counted before SUM starts
+    round_one = int'(round_edge[0] - u_nz.nonzero_edge[$]);
+    if (round_one < NZ_COUNT_DELAY + sum_cycles(1)) begin
+      fail($sformatf("round 1's first beat left %0d cycles after the last nonzero, NZ_COUNT delay and SUM are %0d",
+                     round_one, NZ_COUNT_DELAY + sum_cycles(1)));
+    end
+
+    first_offset = 0;
+    for (int round = 1; round < ROUNDS; round++) begin
+      offset = int'(round_edge[round] - challenge_edge[round - 1]) - fold_cycles(round) - sum_cycles(round + 1);
+      if (round == 1) begin
+        first_offset = offset;
+      end else if (offset != first_offset) begin
+        fail($sformatf("round %0d: %0d cycles from the challenge to round %0d, %0d over the table, round 1 %0d over",
+                       round, offset + fold_cycles(round) + sum_cycles(round + 1), round + 1, offset, first_offset));
+      end
+    end
+    note($sformatf("round timing: FOLD and SUM of rounds 1 to 9 match the table plus %0d cycles", first_offset));
+    note($sformatf("round timing: round 1's first beat left %0d cycles after the last nonzero", round_one));
   endtask
 
   task automatic test_empty();
@@ -1117,9 +1183,62 @@ module isc_unit_tb;
     check_idle_credits("empty");
   endtask
 
+  // NZ_COUNT never counts a nonzero before the table's delay
+  // A read's data is driven on the aclk edge before the one that takes it, since rready stays high, and
+  // holds state from before that edge. When a read samples NZ_COUNT is not specified, so the delay is
+  // checked from below only.
+  bit nz_count_watch = 1'b0;
+
+  task automatic watch_nz_count();
+    logic [31:0] value;
+    longint      driven;
+    int          margin;
+    int          closest;
+    int          reads;
+    closest = 1 << 30;
+    reads = 0;
+    while (nz_count_watch) begin
+      read_register(REG_NZ_COUNT, value);
+      driven = u_axi.read_response_edge - 2;
+      if (value == 0) begin
+        continue;
+      end
+      if (int'(value) > u_nz.nonzero_edge.size()) begin
+        fail($sformatf("NZ_COUNT reads %0d with %0d nonzeros taken", value, u_nz.nonzero_edge.size()));
+        continue;
+      end
+
+      // Count from the port taking the newest counted nonzero to the last edge that the read can show
+      margin = int'(driven - 1 - u_nz.nonzero_edge[value - 1]);
+      reads++;
+      if (margin < closest) begin
+        closest = margin;
+      end
+      if (margin < NZ_COUNT_DELAY) begin
+        fail($sformatf("NZ_COUNT counted nonzero %0d at most %0d cycles after the port took it, the delay is %0d",
+                       value, margin, NZ_COUNT_DELAY));
+      end
+    end
+    note($sformatf("NZ_COUNT read %0d times, the closest showing a nonzero %0d cycles after the port took it",
+                   reads, closest));
+    if (reads == 0) begin
+      fail("NZ_COUNT never read above 0, so its delay went unjudged");
+    end
+  endtask
+
   task automatic test_conflict();
     note("conflict: column runs, repeats at distance 1 to 8, one-bank runs, dense column 0");
-    run_proof("conflict");
+    nz_count_watch = 1'b1;
+    fork
+      run_proof("conflict");
+      watch_nz_count();
+      begin
+        while (west_received == 0) begin
+          @(negedge core_clk);
+        end
+        nz_count_watch = 1'b0;
+      end
+    join
     note($sformatf("conflict: %0d nonzeros of tag A, %0d of tag B, %0d of tag C accepted", u_nz.tag_count[0],
                    u_nz.tag_count[1], u_nz.tag_count[2]));
 
@@ -1486,11 +1605,11 @@ module isc_unit_tb;
     logic [31:0] data;
     logic [3:0]  strobe;
     logic [31:0] mask;
-    logic [11:0] unmapped [11] = '{12'h044, 12'h048, 12'h07c, 12'h080, 12'h100, 12'h3fc, 12'h400, 12'h800,
-                                   12'h804, 12'h840, 12'hffc};
-    logic [11:0] read_only [14] = '{REG_ID, REG_STATUS, REG_WEIGHT_COUNT, REG_WITNESS_COUNT, REG_NZ_COUNT,
+    logic [11:0] unmapped [12] = '{12'h048, 12'h04c, 12'h07c, 12'h080, 12'h100, 12'h3fc, 12'h400, 12'h444,
+                                   12'h800, 12'h804, 12'h844, 12'hffc};
+    logic [11:0] read_only [15] = '{REG_ID, REG_STATUS, REG_WEIGHT_COUNT, REG_WITNESS_COUNT, REG_NZ_COUNT,
                                     REG_SCALE_CYCLES, 12'h020, 12'h024, 12'h028, 12'h02c, 12'h030, 12'h034,
-                                    12'h038, 12'h03c};
+                                    12'h038, 12'h03c, REG_LANES};
     logic [31:0] idle_status;
 
     idle_status = status_word(PHASE_IDLE, 0, 0, 1'b1, 1'b1, 1'b0, 0);
@@ -1508,6 +1627,7 @@ module isc_unit_tb;
       expect_register(REG_FINAL_Z0 + 12'(4 * i), 32'd0, "FINAL_Z reset value");
     end
     expect_register(REG_SCRATCH, 32'd0, "SCRATCH reset value");
+    expect_register(REG_LANES, LANES, "LANES against isc_pkg::LANES");
 
     note("axi: SCRATCH byte strobes");
     scratch = 32'hffff_ffff;
@@ -1573,6 +1693,7 @@ module isc_unit_tb;
       expect_register(REG_FINAL_M0 + 12'(4 * i), 32'd0, "FINAL_M after a write");
       expect_register(REG_FINAL_Z0 + 12'(4 * i), 32'd0, "FINAL_Z after a write");
     end
+    expect_register(REG_LANES, LANES, "LANES after a write");
 
     note("axi: ERROR write-one-to-clear");
     u_west_sender.push(broadcast_beat(4'd0));
@@ -1588,6 +1709,7 @@ module isc_unit_tb;
     expect_register(REG_CONTROL, 32'd0, "CONTROL after unmapped writes");
     expect_register(REG_ERROR, 32'd0, "ERROR after unmapped writes");
     expect_register(REG_ID, ID_VALUE, "ID after unmapped writes");
+    expect_register(REG_LANES, LANES, "LANES after unmapped writes");
 
     note("axi: a write and a read on one aclk edge");
     same_edge(REG_SCRATCH, 32'h1357_9bdf, 32'h2468_ace0, 32'h1357_9bdf, "SCRATCH");
@@ -2109,7 +2231,8 @@ module isc_unit_tb;
       "workload": watchdog_limit = 120000;
       default: watchdog_limit = 150000;
     endcase
-    note($sformatf("test %s, core_clk period %0.3f ns", test, period_ns));
+    note($sformatf("test %s, core_clk period %0.3f ns, %0d lanes", test, period_ns, LANES));
+    check_table_column();
 
     power_up();
     case (test)

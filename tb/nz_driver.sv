@@ -37,6 +37,10 @@ module nz_driver (
   longint tag_first [3] = '{0, 0, 0};
   longint tag_last [3] = '{0, 0, 0};
   longint storm_miss [$];
+  longint nonzero_edge [$];
+  int     witness_count = 0;
+  longint witness_first = 0;
+  longint witness_last = 0;
 
   function automatic void push(input logic [63:0] beat, input bit stop = 1'b0);
     queue.push_back(beat);
@@ -56,6 +60,8 @@ module nz_driver (
       tag_first[tag] = 0;
       tag_last[tag] = 0;
     end
+    nonzero_edge.delete();
+    witness_count = 0;
   endfunction
 
   function automatic bit idle();
@@ -73,7 +79,15 @@ module nz_driver (
   function automatic void record(input logic [63:0] beat, input longint edge_number);
     int tag;
     accepted_total++;
+    if (beat[63:62] == 2'd1) begin
+      if (witness_count == 0) begin
+        witness_first = edge_number;
+      end
+      witness_count++;
+      witness_last = edge_number;
+    end
     if (beat[63:62] == 2'd0 && beat[53:52] != 2'd3) begin
+      nonzero_edge.push_back(edge_number);
       tag = int'(beat[53:52]);
       tag_count[tag]++;
       if (tag_count[tag] == rate_skip + 1) begin
