@@ -55,6 +55,7 @@ module isc_axi_regs (
   localparam logic [9:0] REG_FINAL_Z2 = 10'd14;
   localparam logic [9:0] REG_FINAL_Z3 = 10'd15;
   localparam logic [9:0] REG_SCRATCH = 10'd16;
+  localparam logic [9:0] REG_LANES = 10'd17;
 
   logic        write_address_valid;
   logic        write_data_valid;
@@ -123,7 +124,7 @@ module isc_axi_regs (
   // Decode the write
   // Only word-aligned addresses are listed, so any other byte address gets SLVERR.
   assign write_index = write_address[11:2];
-  assign write_mapped = write_address[1:0] == 2'd0 && write_index <= REG_SCRATCH;
+  assign write_mapped = write_address[1:0] == 2'd0 && write_index <= REG_LANES;
   assign byte_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 
   // Update CONTROL, SCRATCH and the ERROR clear mask
@@ -177,7 +178,7 @@ module isc_axi_regs (
 
   // Select the read value
   assign read_index = read_address[11:2];
-  assign read_mapped = read_address[1:0] == 2'd0 && read_index <= REG_SCRATCH;
+  assign read_mapped = read_address[1:0] == 2'd0 && read_index <= REG_LANES;
 
   assign final_m0 = final_m[30:0];
   assign final_m1 = final_m[61:31];
@@ -207,6 +208,7 @@ module isc_axi_regs (
       REG_FINAL_Z2: read_value = {1'b0, final_z2};
       REG_FINAL_Z3: read_value = {1'b0, final_z3};
       REG_SCRATCH: read_value = scratch;
+      REG_LANES: read_value = 32'(isc_pkg::LANES);
       default: read_value = 32'd0;
     endcase
   end

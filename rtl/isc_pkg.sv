@@ -7,6 +7,13 @@ package isc_pkg;
   // QM31 component slices of a 124-bit value
   localparam int QM31_W = 124;
 
+  // Multiply lanes
+  // A four-lane build defines ISC_LANES=4; only 3 and 4 are legal.
+`ifndef ISC_LANES
+`define ISC_LANES 3
+`endif
+  localparam int LANES = `ISC_LANES;
+
   // Product engine issue-to-result cycles
   localparam int PRODUCT_LATENCY = 9;
 

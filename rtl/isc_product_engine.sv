@@ -2,7 +2,7 @@
 
 module isc_product_engine #(
   parameter int TAG_W = 16,
-  parameter int LANES = 4
+  parameter int LANES = isc_pkg::LANES
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -37,9 +37,9 @@ module isc_product_engine #(
   logic                              third_step;
   logic [61:0]                       step_a;
   logic [61:0]                       step_b;
-  logic [123:0]                      lane_a;
-  logic [123:0]                      lane_b;
-  logic [123:0]                      lane_product;
+  logic [31*LANES-1:0]               lane_a;
+  logic [31*LANES-1:0]               lane_b;
+  logic [31*LANES-1:0]               lane_product;
   logic [61:0]                       next_partial;
   logic [61:0]                       partial;
   logic [61:0]                       first_partial;
@@ -48,10 +48,9 @@ module isc_product_engine #(
   logic [61:0]                       next_diagonal;
   logic [61:0]                       diagonal;
   logic [123:0]                      extension_result;
-  logic [2:0][123:0]                 base_delay;
+  logic [123:0]                      base_product;
 
   // Accept an issue
-  assign issue_ready = (hold_count == 2'd0);
   assign accept = issue_valid & issue_ready;
 
   // Block issue while an extension product holds the lanes
@@ -128,35 +127,176 @@ module isc_product_engine #(
     end
   end
 
-  // Spread the factors over the lanes
-  // Lanes 0 to 3 form re re, im im, re im and im re of a CM31 product, or the four components times a base value.
-  always_comb begin
-    if (stage_ext[1] | second_step | third_step) begin
-      lane_a = {step_a[61:31], step_a[30:0], step_a[61:31], step_a[30:0]};
-      lane_b = {step_b[30:0], step_b[61:31], step_b[61:31], step_b[30:0]};
-    end else begin
-      lane_a = operand_a;
-      lane_b = {4{operand_b[30:0]}};
+  if (LANES == 4) begin : four_lanes
+    logic [2:0][123:0] base_delay;
+
+    assign issue_ready = (hold_count == 2'd0);
+
+    // Spread the factors over the lanes
+    // Lanes 0 to 3 form re re, im im, re im and im re of a CM31 product, or the four components times a base value.
+    always_comb begin
+      if (stage_ext[1] | second_step | third_step) begin
+        lane_a = {step_a[61:31], step_a[30:0], step_a[61:31], step_a[30:0]};
+        lane_b = {step_b[30:0], step_b[61:31], step_b[61:31], step_b[30:0]};
+      end else begin
+        lane_a = operand_a;
+        lane_b = {4{operand_b[30:0]}};
+      end
     end
-  end
 
-  // Multiply in the lanes
-  for (genvar lane = 0; lane < LANES; lane++) begin : multiplier
-    isc_m31_mul u_lane (
-      .clk     (clk),
-      .a       (lane_a[31*lane +: 31]),
-      .b       (lane_b[31*lane +: 31]),
-      .product (lane_product[31*lane +: 31])
+    // Multiply in the lanes
+    for (genvar lane = 0; lane < 4; lane++) begin : multiplier
+      isc_m31_mul u_lane (
+        .clk     (clk),
+        .a       (lane_a[31*lane +: 31]),
+        .b       (lane_b[31*lane +: 31]),
+        .product (lane_product[31*lane +: 31])
+      );
+    end
+
+    // Combine lane products into a CM31 product
+    isc_m31_add #(.COUNT(2)) u_partial (
+      .a        ({lane_product[92:62], lane_product[30:0]}),
+      .b        ({lane_product[123:93], lane_product[61:31]}),
+      .subtract (2'b01),
+      .sum      (next_partial)
     );
-  end
 
-  // Combine lane products into a CM31 product
-  isc_m31_add #(.COUNT(2)) u_partial (
-    .a        ({lane_product[92:62], lane_product[30:0]}),
-    .b        ({lane_product[123:93], lane_product[61:31]}),
-    .subtract (2'b01),
-    .sum      (next_partial)
-  );
+    // Delay base products to the common latency
+    always_ff @(posedge clk) begin
+      base_delay <= {base_delay[1:0], lane_product};
+    end
+
+    assign base_product = base_delay[2];
+  end else if (LANES == 3) begin : three_lanes
+    logic [1:0]               spill_count;
+    logic [1:0]               lane_spill;
+    logic [LAST_STAGE:1][1:0] stage_first_lane;
+    logic [123:0]             previous_a;
+    logic [30:0]              previous_b;
+    logic [123:0]             spill_a;
+    logic [30:0]              spill_b;
+    logic [61:0]              step_sum;
+    logic [92:0]              karatsuba_a;
+    logic [92:0]              karatsuba_b;
+    logic [30:0]              cross_sum;
+    logic [92:0]              early_product;
+    logic [123:0]             assembled;
+    logic [1:0][123:0]        base_delay;
+
+    // Count the products of a base issue that spill into the next lane cycle
+    // A base product needs four lane slots and a cycle has three, so each back-to-back base issue
+    // leaves one more slot for the next cycle. Three in a row fill the next cycle, which then takes
+    // no issue. An extension product starts only on empty lanes.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        spill_count <= 2'd0;
+      end else if (accept & ~issue_ext) begin
+        spill_count <= spill_count + 2'd1;
+      end else begin
+        spill_count <= 2'd0;
+      end
+    end
+
+    assign issue_ready = (hold_count == 2'd0) & (issue_ext ? (spill_count == 2'd0) : (spill_count != 2'd3));
+
+    // Keep the spilling product when the next one is taken
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        previous_a <= operand_a;
+        previous_b <= operand_b[30:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lane_spill <= spill_count;
+      stage_first_lane <= {stage_first_lane[LAST_STAGE-1:1], spill_count};
+    end
+
+    assign spill_a = stage_valid[1] ? previous_a : operand_a;
+    assign spill_b = stage_valid[1] ? previous_b : operand_b[30:0];
+
+    // Form the Karatsuba factors of a CM31 product
+    // Lanes 0 to 2 take re re, im im and (re + im)(re + im).
+    isc_m31_add #(.COUNT(2)) u_step_sum (
+      .a        ({step_b[30:0], step_a[30:0]}),
+      .b        ({step_b[61:31], step_a[61:31]}),
+      .subtract (2'b00),
+      .sum      (step_sum)
+    );
+
+    assign karatsuba_a = {step_sum[30:0], step_a[61:31], step_a[30:0]};
+    assign karatsuba_b = {step_sum[61:31], step_b[61:31], step_b[30:0]};
+
+    // Rotate base components onto the lanes
+    // Lanes below lane_spill finish the spilled product, and the rest start the new one.
+    always_comb begin
+      if ((stage_valid[1] & stage_ext[1]) | second_step | third_step) begin
+        lane_a = karatsuba_a;
+        lane_b = karatsuba_b;
+      end else begin
+        for (int lane = 0; lane < 3; lane++) begin
+          if (lane < int'(lane_spill)) begin
+            lane_a[31*lane +: 31] = spill_a[31*(4 - int'(lane_spill) + lane) +: 31];
+            lane_b[31*lane +: 31] = spill_b;
+          end else begin
+            lane_a[31*lane +: 31] = operand_a[31*(lane - int'(lane_spill)) +: 31];
+            lane_b[31*lane +: 31] = operand_b[30:0];
+          end
+        end
+      end
+    end
+
+    // Multiply in the lanes
+    for (genvar lane = 0; lane < 3; lane++) begin : multiplier
+      isc_m31_mul u_lane (
+        .clk     (clk),
+        .a       (lane_a[31*lane +: 31]),
+        .b       (lane_b[31*lane +: 31]),
+        .product (lane_product[31*lane +: 31])
+      );
+    end
+
+    // Combine lane products into a CM31 product
+    // re = ac - bd and im = (a + b)(c + d) - ac - bd
+    isc_m31_add #(.COUNT(1)) u_cross (
+      .a        (lane_product[30:0]),
+      .b        (lane_product[61:31]),
+      .subtract (1'b0),
+      .sum      (cross_sum)
+    );
+
+    isc_m31_add #(.COUNT(2)) u_partial (
+      .a        ({lane_product[92:62], lane_product[30:0]}),
+      .b        ({cross_sum, lane_product[61:31]}),
+      .subtract (2'b11),
+      .sum      (next_partial)
+    );
+
+    // Assemble a base product from two lane cycles
+    // A product that started on lane b has components 0 to 2 - b in the earlier cycle, on lanes b
+    // to 2, and the rest on lanes 0 to b in the later one.
+    always_ff @(posedge clk) begin
+      early_product <= lane_product;
+    end
+
+    always_comb begin
+      case (stage_first_lane[6])
+        2'd0: assembled = {lane_product[30:0], early_product[92:0]};
+        2'd1: assembled = {lane_product[61:0], early_product[92:31]};
+        default: assembled = {lane_product[92:0], early_product[92:62]};
+      endcase
+    end
+
+    // Delay base products to the common latency
+    always_ff @(posedge clk) begin
+      base_delay <= {base_delay[0], assembled};
+    end
+
+    assign base_product = base_delay[1];
+  end else begin : unsupported
+    $fatal(1, "isc_product_engine: LANES is %0d, and only 3 and 4 are built", LANES);
+  end
 
   always_ff @(posedge clk) begin
     partial <= next_partial;
@@ -199,17 +339,12 @@ module isc_product_engine #(
     .sum      (extension_result)
   );
 
-  // Delay base products to the common latency
-  always_ff @(posedge clk) begin
-    base_delay <= {base_delay[1:0], lane_product};
-  end
-
   // Register the result
   always_ff @(posedge clk) begin
     if (stage_ext[LAST_STAGE]) begin
       result <= extension_result;
     end else begin
-      result <= base_delay[2];
+      result <= base_product;
     end
   end
 
@@ -226,7 +361,7 @@ module isc_product_engine #(
   // Check the supported configuration
   always @(posedge clk) begin
     if (reset_edges == 3'd4 && !reset) begin
-      assert (LANES == 4);
+      assert (LANES == 3 || LANES == 4);
       assert (PRODUCT_LATENCY == 9);
     end
   end

@@ -1,6 +1,8 @@
 // Scatter-accumulate
 
-module isc_scatter_accumulate (
+module isc_scatter_accumulate #(
+  parameter int LANES = isc_pkg::LANES
+) (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 abort,
@@ -28,6 +30,7 @@ module isc_scatter_accumulate (
   output logic                 pe_issue_valid,
   output logic [123:0]         pe_issue_a,
   output logic [123:0]         pe_issue_b,
+  input  logic                 pe_issue_ready,
   input  logic [123:0]         pe_result,
 
   output logic                 added,
@@ -59,6 +62,8 @@ module isc_scatter_accumulate (
   logic [9:0]                      previous_column;
   logic                            head_repeat;
   logic                            room;
+  logic                            lane_free;
+  logic [1:0]                      lane_run;
   logic [3:0]                      read_bank;
 
   // Running sum
@@ -101,7 +106,21 @@ module isc_scatter_accumulate (
   // cycle then still leave one free entry, so the buffer never overflows.
   assign head_repeat = previous_valid && (head_col == previous_column);
   assign room = head_repeat || (occupancy <= 3'(ENTRIES - 2));
-  assign head_pop = accept && head_valid && (head_tag == current_tag) && room;
+  assign head_pop = accept && head_valid && (head_tag == current_tag) && room && lane_free;
+
+  // Pace the head to the lanes
+  // With three lanes the product engine takes at most three nonzeros in a row and needs the fourth
+  // cycle to finish their products. The run length here is its spill count READ_STAGE cycles early,
+  // since nothing else issues during ACCUMULATE.
+  always_ff @(posedge clk) begin
+    if (reset || abort || !head_pop) begin
+      lane_run <= 2'd0;
+    end else begin
+      lane_run <= lane_run + 2'd1;
+    end
+  end
+
+  assign lane_free = (LANES >= 4) || (lane_run != 2'd3);
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
@@ -336,5 +355,22 @@ module isc_scatter_accumulate (
   // Report progress
   assign added = add_valid;
   assign idle = pipeline_empty && !sum_dirty && !(|entry_valid);
+
+  // Count edges in reset, for the checks below
+  // A start from random or all-ones registers can show any reset before the first one has acted, so the
+  // checks wait for four edges in reset, as in isc_rsum_port.
+  logic [2:0] reset_edges = 3'd0;
+  always @(posedge clk) begin
+    if (reset && reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
+  // Check that the product engine takes every issue
+  always @(posedge clk) begin
+    if (reset_edges == 3'd4 && !reset) begin
+      assert (!pe_issue_valid || pe_issue_ready);
+    end
+  end
 
 endmodule

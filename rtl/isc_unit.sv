@@ -54,6 +54,9 @@ module isc_unit (
   output logic [7:0]   scan_out
 );
 
+  // Multiply lanes of this build
+  localparam int LANES = isc_pkg::LANES;
+
   // Clocks and resets
   logic                aclk;
   logic                aclk_tick;
@@ -455,7 +458,7 @@ module isc_unit (
   );
 
   // Scatter-accumulate
-  isc_scatter_accumulate u_scatter_accumulate (
+  isc_scatter_accumulate #(.LANES(LANES)) u_scatter_accumulate (
     .clk            (core_clk),
     .reset          (reset),
     .abort          (start),
@@ -479,6 +482,7 @@ module isc_unit (
     .pe_issue_valid (sa_pe_valid),
     .pe_issue_a     (sa_pe_a),
     .pe_issue_b     (sa_pe_b),
+    .pe_issue_ready (pe_issue_ready),
     .pe_result      (pe_result),
     .added          (added),
     .idle           (scatter_idle)
@@ -643,7 +647,7 @@ module isc_unit (
   end
 
   // Product engine
-  isc_product_engine #(.TAG_W(16)) u_product_engine (
+  isc_product_engine #(.TAG_W(16), .LANES(LANES)) u_product_engine (
     .clk          (core_clk),
     .reset        (reset),
     .issue_valid  (pe_issue_valid),
