@@ -26,20 +26,34 @@ origin, every instance of the row lies on the site grid and on the M1, M3, M5 an
    :header-rows: 1
 
    * - Item
-     - Route-19
+     - Three lanes, 61 steps
+     - Release 1.1 (route-19), 65 steps
    * - Outline
-     - 112.320 x 439.020 um, width 65 steps of 1.728 um
+     - 105.408 x 439.020 um
+     - 112.320 x 439.020 um
+   * - Core
+     - 103.248 x 436.860 um, 1.08 um inside the outline
+     - 110.160 x 436.860 um, 1.08 um inside the outline
    * - West and east pins
      - 262 on each edge, M4 and M6 alternating, between y = 87.468 and 265.616 um
+     - The same
    * - North pins
-     - 195 on M5, ``core_clk`` at x = 56.172 um
+     - 195 on M5, between x = 1.452 and 104.124 um, ``core_clk`` at x = 52.716 um
+     - 195 on M5, between x = 1.500 and 111.036 um, ``core_clk`` at x = 56.172 um
    * - South pins
-     - none
+     - None
+     - None
 
-The outline may grow to 114.048 x 442.260 um (66 steps), the frozen outline of the
-specification's limits. Route-19 is 112.320 x 439.020 um (65 steps), and its pins follow the same
-order table. The pin order table ``flow/pin_order.csv`` lists every pin with its edge, layer and order
-along the edge, and the hand-off holds it next to the LEF that it was checked against.
+Pin coordinates are those of the pin centres. The three-lane build keeps release 1.1's height,
+pin order, and the heights and layers of the west and east pins, and only its width changes. That
+width is set by the three-lane placed cell count (the plan, section Floorplan), which gives 61
+steps (run place3-1). At any width ``core_clk`` lies on the M5 track nearest the middle of the
+north edge, and the other north pins keep their order on either side of it. A row of eight
+instances at 61 steps is 843.264 um wide.
+
+Release 1.1's limits allowed an outline of up to 114.048 x 442.260 um (66 steps). The pin order
+table ``flow/pin_order.csv`` lists every pin with its edge, layer and order along the edge, and
+the hand-off holds it next to the LEF that it was checked against.
 
 Tie ``east_end`` high on the last instance of each row and low on every other. It must not
 change while the core_clk domain is out of reset. At the ends of a row:

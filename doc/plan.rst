@@ -27,7 +27,7 @@ the RTL as written.
      - 1,024 WEIGHT beats and ρ, one per cycle. The 256-cycle accumulator clear and the 512
        witness beats overlap them, and ρ² takes one extension product (11 cycles).
    * - ACCUMULATE
-     - one per nonzero, plus 16 to empty
+     - one per nonzero with four lanes, four per three nonzeros with three, plus 16 to empty
      - The scatter-accumulate pipeline of 12 stages and the write buffers
    * - SCALE
      - exactly 3,104
@@ -38,9 +38,12 @@ the RTL as written.
        engine
 
 The round engine works on one group at a time. SUM takes 11 cycles a group in round 1, where
-Z is base field, and 19 afterwards. FOLD takes 27 cycles a group, and writes the group's results
-before it reads the next group, so a bank never sees a read and a write in one cycle and the
-in-place writes are safe.
+Z is base field, and 19 afterwards, with 10 more to empty the engine. FOLD takes 27 cycles a
+group, and writes the group's results before it reads the next group, so a bank never sees a
+read and a write in one cycle and the in-place writes are safe. The table gives the figures of
+the cycle table in the interface document, which hold at three and at four lanes: SUM from its
+first cycle to the unit's own share, and FOLD as the cycles in the phase. They were read from a
+simulation of the RTL at four lanes with the basic case.
 
 .. list-table::
    :header-rows: 1
@@ -51,77 +54,115 @@ in-place writes are safe.
      - FOLD cycles
    * - 1
      - 1,024
-     - 2,825
-     - 6,912
+     - 2,826
+     - 6,914
    * - 2
      - 512
-     - 2,441
-     - 3,456
+     - 2,442
+     - 3,458
    * - 3
      - 256
-     - 1,225
-     - 1,728
+     - 1,226
+     - 1,730
    * - 4
      - 128
-     - 617
-     - 864
+     - 618
+     - 866
    * - 5
      - 64
-     - 313
-     - 432
+     - 314
+     - 434
    * - 6
      - 32
-     - 161
-     - 216
+     - 162
+     - 218
    * - 7
      - 16
-     - 85
-     - 108
+     - 86
+     - 110
    * - 8
      - 8
-     - 47
-     - 54
+     - 48
+     - 56
    * - 9
      - 4
-     - 28
-     - 27
+     - 29
+     - 29
    * - 10
      - 2
-     - 19
      - 20
+     - 22
 
 Arithmetic on the lanes
 -----------------------
 
-The unit has ``LANES`` = 4 M31 multipliers, which the accumulation, the scaling and the rounds
-share in turn. One extension-by-base product (a weight times a matrix value) takes the four lanes
-for one cycle, so accumulation issues one nonzero per cycle. An extension-by-extension product
-uses Karatsuba at the QM31 level: three CM31 products, x0·y0, x1·y1 and (x0 + x1)(y0 + y1), each
-as four M31 products in one cycle. It therefore takes the lanes for three cycles, and the
-combining adders form x0·y0 + (2 + i)·x1·y1 and the u term. Both kinds leave the engine after
-the same 9 cycles, so results keep their issue order. The scaling of 1,024 weights takes
-1,024 × 3 = 3,072 product cycles.
+The unit has ``LANES`` = 3 M31 multipliers, which the accumulation, the scaling and the rounds
+share in turn. ``LANES`` is a parameter of the design's package, and a build with
+``ISC_LANES=4`` defined has four, which was release 1.1's design and stays legal. Both kinds of
+product leave the engine 9 cycles after their issue, so results keep their issue order at either
+lane count, and every consumer takes them in that order.
+
+An extension-by-extension product uses Karatsuba at both levels. At the QM31 level it needs three
+CM31 products, x0·y0, x1·y1 and (x0 + x1)(y0 + y1), and each CM31 product (a + b·i)(c + d·i) is
+formed from the three M31 products ac, bd and (a + b)(c + d), as ac − bd and
+(a + b)(c + d) − ac − bd. That is nine M31 products, three a cycle for three cycles, so the
+lanes are busy for exactly the three cycles that four lanes take with one Karatsuba level (twelve
+products). The two sums a + b and c + d are formed in front of the lanes from registered
+operands, and the two differences after them from the lanes' output registers, so no stage gets
+more than two modular adds. SCALE keeps its 1,024 × 3 = 3,072 product cycles and the 12-bit phase
+counter of the weight scaler, the scaler keeps its slot of three cycles, and the round engine's
+cycles per group do not change. The other choice, twelve products in four cycles with one
+Karatsuba level, would make SCALE 4,128 cycles, which wraps the scaler's 12-bit counter, and
+would lengthen every extension product in the rounds by a third. It was not taken, because both
+levels of Karatsuba cost only four modular adders.
+
+An extension-by-base product (a weight times a matrix value) needs four M31 products, one for each
+component of the weight. Three lanes give three products a cycle, so the products of successive
+issues are laid over the lanes in turn: the first issue takes lanes 0 to 2 and spills its fourth
+product into lane 0 of the next cycle, the next issue takes lanes 1 and 2 and spills two, and
+the third takes lane 2 and spills three, which fill the fourth cycle. The engine counts the
+products that spill (0 to 3) and takes no base issue while three are pending, and no extension
+issue while any is, so at most three nonzeros issue in every four cycles. A spill register keeps
+the operands of the spilling product once the next one is captured, and the lane inputs are
+rotated from it and from the new operands by the spill count. After the lanes, the early part of
+each product is held for one cycle and joined to the late part, and two more registers bring it
+to the common latency of 9.
+
+``issue_ready`` follows the spill count and the extension hold, and it is registered state
+except for the issuer's own extension bit. The weight loader and the round engine wait on it. The
+scatter-accumulate issues at a fixed stage three cycles after its head, so it does not wait on
+it. Instead it paces the head: it counts the nonzeros that it takes in a row and takes no fourth,
+which is the engine's spill count three cycles early, because nothing else issues during
+ACCUMULATE. An assertion in the scatter-accumulate checks that the engine is ready for every issue.
+
+The round engine and the weight scaler need no other change. The rounds issue base products only
+in round 1, where the prepare steps leave a gap after every second issue of a pair, so the pacing
+never holds them, and SUM and FOLD keep the lengths of the cycle table in the interface document
+at both lane counts. The scaler issues an extension product every third cycle, and each finds
+the lanes empty.
 
 Each lane takes four cycles. It recodes one operand into 16 radix-4 Booth rows and rotates each
 row by its weight, which is exact because 2^31 = 1 modulo p, so a negative row is the bitwise
 complement. Three levels of 3-to-2 adders reduce the rows to six in the second stage, three more
 reduce them to two in the third, and one modular add with an end-around carry gives the product
 in the fourth. The engine spends the remaining five cycles forming x0 + x1 and y0 + y1 ahead of
-the lanes and combining the CM31 products after them, one modular add deep per stage.
+the lanes and combining the CM31 products after them, at most two modular adds deep per stage.
 
 Size and lane count
 ~~~~~~~~~~~~~~~~~~~
 
-The unit synthesizes to about 80,000 standard cells and the nine SRAMs, not the 50,000 placed
-cells that the specification estimates for four lanes. The flow's own synthesis of the current
-RTL gives 80,467 standard cells (``make isc_unit-synth``, commit 8beeb14 with the clock-gate
-divider). Run route-3 synthesized 79,785 before the divider change and placed 99,394 with taps,
-timing repair and hold buffers.
+The planned size of the unit is 67,448 standard cells at synthesis and the nine SRAMs, with three
+lanes. That is the count of the flow's own synthesis (``make isc_unit-synth``) of the three-lane
+RTL that passes both testbenches. Run place3-1 placed it on the 61-step outline with 70,794 cells
+after scan insertion and timing repair, before the clock tree (release 1.1 had 83,264 at the same
+stage and 87,411 in its final layout). The specification estimates about 50,000
+placed cells for four lanes. Release 1.1's four-lane layout synthesized 79,494 cells and placed
+87,411 (run route-19), and the same flow gives 80,011 for the four-lane build of the current
+RTL.
 
-The table shows where the cells go. It comes from a second synthesis of the same RTL with
-``flow/synth.tcl`` and ``flow/settings.tcl``, changed only so that the count keeps the units
-apart: ``read_slang`` takes ``--keep-hierarchy``, every module except ``isc_m31_add`` is marked
-``keep_hierarchy`` before ``synth -flatten``, and ``stat -top isc_unit`` counts the result.
+The table shows where the cells go. It comes from ``scripts/size_table.tcl``, which runs
+``flow/synth.tcl`` with every module except ``isc_m31_add`` kept as a level of hierarchy, and
+``scripts/size_table.py``, which sums the local counts of ``stat`` into these rows.
 
 .. list-table::
    :header-rows: 1
@@ -132,50 +173,50 @@ apart: ``read_slang`` takes ``--keep-hierarchy``, every module except ``isc_m31_
      - Flip-flops
      - Share
    * - Multiply lanes
-     - ``u_product_engine.multiplier[0..3].u_lane``
-     - 26,180
-     - 1,364
-     - 27.9 %
-   * - Product engine around the lanes (operand sums, CM31 and QM31 combining, tags)
+     - ``u_product_engine.three_lanes.multiplier[0..2].u_lane``
+     - 19,635
+     - 1,023
+     - 22.1 %
+   * - Product engine around the lanes (operand sums, spill register, rotation, CM31 and QM31 combining, tags)
      - ``u_product_engine``
-     - 9,897
-     - 1,279
-     - 10.5 %
+     - 10,715
+     - 1,386
+     - 12.1 %
    * - Round engine
      - ``u_round_engine``
-     - 15,056
+     - 15,124
      - 1,535
-     - 16.0 %
+     - 17.0 %
    * - Scatter-accumulate
      - ``u_scatter_accumulate``
-     - 15,836
-     - 2,296
-     - 16.9 %
+     - 16,551
+     - 2,298
+     - 18.6 %
    * - SRAM wrappers, without the nine macros
      - ``u_sram_*``
-     - 8,550
+     - 8,559
      - 2,412
-     - 9.1 %
+     - 9.6 %
    * - Chain ports and FIFOs
      - ``u_bcast_port``, ``u_rsum_port``, ``u_link_*``
      - 7,182
      - 1,839
-     - 7.7 %
+     - 8.1 %
    * - Nonzero input
      - ``u_nz_input``
      - 1,155
      - 470
-     - 1.2 %
+     - 1.3 %
    * - Weight loader and scaler
      - ``u_weight_loader``, ``u_weight_scaler``
      - 2,622
      - 474
-     - 2.8 %
+     - 2.9 %
    * - Sequencer and AXI4-Lite registers
      - ``u_sequencer``, ``u_axi_regs``
-     - 2,847
+     - 2,859
      - 612
-     - 3.0 %
+     - 3.2 %
    * - Clock gates, divider and synchronizers
      - every ``isc_clock_gate``, ``u_clock_divider``, ``u_*_reset_sync``
      - 106
@@ -185,43 +226,46 @@ apart: ``read_slang`` takes ``--keep-hierarchy``, every module except ``isc_m31_
      - ``isc_unit`` itself
      - 4,380
      - 1
-     - 4.7 %
+     - 4.9 %
    * - Total with the hierarchy kept
      - 
-     - 93,811
-     - 12,288
+     - 88,888
+     - 12,056
      - 100 %
    * - Total of the flow's flat synthesis
      - 
-     - 80,467
-     - 11,726
+     - 67,448
+     - 11,556
      - 
 
-The hierarchical total is 13,344 cells above the flat one, because a kept boundary stops the
-optimizer at it. The flat run merges registers that hold the same value in several units, such
-as the write data that the four weight wrappers register alike (562 flip-flops in all), and maps
-the logic of neighboring units together. Read the rows for the split and the flat total for the
-size.
+A kept boundary stops the optimizer at it, so the hierarchical total lies 21,440 cells above the
+flat one. The flat run merges registers that hold the same value in several units, such as the
+write data that the four weight wrappers register alike, and maps the logic of neighboring units
+together. Read the rows for the split and the flat total for the size.
 
-One lane costs 6,545 cells (341 flip-flops, 796 um²), 7 % of the unit. Most of the rest is
-spent on 124-bit extension values. The round engine, the scatter-accumulate and the product
-engine each hold extension adders and pipeline registers of 124 bits, and the scatter-accumulate
-also compares the columns of 11 stages for its forwarding.
+The unit is larger than the estimate because most of its logic is spent on 124-bit extension
+values, not on the lanes. The round engine, the scatter-accumulate and the product engine each
+hold extension adders and pipeline registers of 124 bits, the scatter-accumulate compares the
+columns of 11 stages for its forwarding, and the SRAM wrappers register every pin of nine
+128-bit memories. The lanes are 22 % of the hierarchical count. One lane costs 6,545 cells
+(341 flip-flops, 796 um²).
 
-The specification accepts 3 to 6 lanes at a rate of min(1, LANES/4), so the rate of 0.75 that
-three lanes give is allowed and is no reason for four. The specification plans four lanes, and
-its estimate of 50,000 cells is for four. The reason is the nonzero stream, which carries one
-nonzero per core_clk cycle, where core_clk is the command clock of the memory that holds the
-matrices. Four is the fewest lanes that take that stream at its full rate,
-since one extension-by-base product is exactly four M31 products and leaves the lanes in one
-cycle. More lanes do not raise the accumulation rate above one. They only shorten SCALE and the
-rounds.
+Going from four lanes to three took 12,563 cells off the flat count. One lane and the four-lane
+combining adder account for about 5,000 of them in the hierarchical counts (93,811 at four lanes,
+88,888 at three), while the spill register, the rotation and the assembly registers add about
+800 to the product engine. The rest comes from the mapper: for the four-lane netlist it chooses
+4,100 more OAI21, 3,600 more NAND2 and 2,600 more AOI21 cells, and for the three-lane one
+1,200 more AO21 and 1,400 more AO22 cells, so the flat area falls by 1,333 um², not by 12,563
+small cells' worth.
 
-Three lanes would save at most one lane, 6,545 cells or 7 %, and the flat count would stay near
-74,000 cells. The engine would then need registers to assemble a product over two cycles, which takes
-back part of that saving. ACCUMULATE would take a third longer at 0.75 nonzeros per cycle, and
-SCALE would take 4,096 product cycles instead of 3,072. Four lanes are kept. The count is held
-against the specification's estimate as an open item of ``signoff/pending``.
+The specification accepts 3 to 6 lanes at a rate of min(1, LANES/4), and its estimate is for
+four. Three is the count that comes nearest the planned size, so the unit is built with three.
+The price is 25 % of the accumulation rate: ACCUMULATE adds 0.75 nonzeros per cycle instead of
+one, so it takes a third longer for the same nonzeros. No other phase is longer. SCALE keeps
+3,104 cycles and the rounds keep the cycle counts of the table above, because Karatsuba at both
+levels fits an extension product into three cycles of three lanes. The count stays about 35 %
+above the estimate, and ``signoff/pending`` keeps the size as an open item against it; the cell
+ceiling of the specification's limits (150,000 at synthesis) is unchanged.
 
 Memories
 --------
@@ -277,7 +321,17 @@ that its bank is not read. Every stage from 2 to 12 compares its column with the
 column and takes the running sum on a match, and stage 1 also takes a buffered entry, so a read
 always sees every earlier update. A new accumulator read is allowed only while at most two buffer
 entries are occupied. Successive nonzeros in different banks keep at most two occupied, which
-gives exactly one nonzero per cycle. Uniformly random columns gave 97.3 % in the workload run.
+gives exactly one nonzero per cycle with four lanes. Uniformly random columns gave 97.3 % of it
+in the workload run of release 1.1.
+
+With three lanes the head takes no fourth nonzero in a row (Arithmetic on the lanes), and the
+rest of the pipeline is unchanged. The product latency stays 9, so the add stage stays at 12, the
+forwarding compares stages 2 to 12 as before, and the write-buffer rule holds as it is: a cycle
+still has at most one push and loses at most the drain of the bank that the head reads, and the
+paced cycles read nothing, so every bank can drain in them. A nonzero that waits for the lanes
+stays at the head, and the stream backs up into the input buffer, whose ``nz_ready`` falls only
+when it is full. Witness beats and dropped beats are taken by the input buffer's checks and never
+reach the head, so they are never paced.
 
 Chain ports
 -----------
@@ -916,32 +970,62 @@ aclk reset alone the proof goes on, and a pending AXI4-Lite response is lost.
 Floorplan
 ---------
 
-The outline is sized from the synthesized netlist by ``flow/floorplan.tcl``. The cell area, the
-area that the scan flip-flops add, an allowance of 8 % for timing repair, the nine SRAMs and the
-tap cells must cover 52 % of the core, in a strip four times as tall as it is wide. The die width
-is then rounded up to a multiple of 1.728 um, the least common multiple of the site width and the
-M1, M3, M5 and M7 pitches, so that the east neighbor of an abutted row stays on the site grid and
-on every track. For the first synthesis (run place-2) this gave:
+The macro is a strip 439.020 um tall, the height of the chip's rows, which release 1.1 set and
+the three-lane build keeps. Its width is a whole number N of 1.728 um steps, the least common
+multiple of the site width and the M1, M3, M5 and M7 pitches, so that the east neighbor of an
+abutted row stays on the site grid and on every track. The core lies 1.08 um inside the die on
+every side, so it is 436.860 um tall (1,618 rows) and N x 1.728 − 2.16 um wide. N is
+``die_steps`` in ``flow/settings.tcl``.
+
+You choose N from the netlist. The standard cells after placement, the nine SRAMs and the tap
+cells must cover at most 52 % of the core, so the core must be at least
+
+::
+
+   W_core = (A_placed + A_SRAM + A_taps) / 0.52 / 436.860 um
+
+wide, and N is the die width W_core + 2.16 um divided by 1.728 um, rounded up. A_placed is the
+synthesized cell area, plus what the scan flip-flops add over plain ones, plus an allowance of
+8 % for timing repair, the clock tree and hold buffers. ``flow/floorplan.tcl`` sums these areas
+from the netlist and prints the utilization that they give on the outline of the settings,
+together with the N of the formula. One step changes the utilization by about 0.8 points.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Area (um²)
+   * - Area (um²)
+     - Four lanes, release 1.1
+     - Three lanes
    * - Standard cells, synthesized
-     - 10,264
+     - 10,112 (11,726 flip-flops)
+     - 8,779 (11,556 flip-flops)
    * - Scan flip-flops over plain ones
      - 855
+     - 842
    * - Repair allowance (8 %)
-     - 890
+     - 877
+     - 770
    * - SRAMs (9 x 16.72 x 84.0 um)
      - 12,640
+     - 12,640
    * - Tap cells
-     - 299
-   * - Core at 52 %
-     - 47,989 (109.5 x 438.2 um)
+     - 302
+     - 289
+   * - Total
+     - 24,786
+     - 23,321
+   * - N at 52 % or less
+     - 65 steps, 112.320 um (51.50 %)
+     - 61 steps, 105.408 um (51.70 %)
 
-From north to south the core holds four bands.
+The three-lane column is the floorplan stage's own print for the netlist of run place3-1 (67,448
+cells). Release 1.1's layout ended at 51.41 % with 87,411 placed cells, against 51.50 %
+estimated. Sixty steps would give 52.58 %, so the three-lane die is 61 steps: 105.408 x
+439.020 um, 46,277 um², with a core of 103.248 x 436.860 um. After placement, scan insertion and
+timing repair, run place3-1 measured 22,839 um² of cells and SRAMs in the core (50.6 %), where
+release 1.1 had 50.4 % at the same stage.
+
+From north to south the core holds four bands. Their heights do not depend on N.
 
 .. list-table::
    :header-rows: 1
@@ -955,15 +1039,43 @@ From north to south the core holds four bands.
        divider and the clock entry at the centre of the north edge
    * - Weight shelf
      - 84.0
-     - ``u_sram_e0`` (MY) flush west, ``u_sram_e1`` (R0) and ``u_sram_e2`` (MY) back to back,
-       ``u_sram_e3`` (R0) flush east, so that the pins face two channels of 21.2 um
+     - ``u_sram_e0`` (MY) flush west, ``u_sram_e1`` (R0) and ``u_sram_e2`` (MY) back to back at
+       the middle of the core, ``u_sram_e3`` (R0) flush east, so that the pins face two channels
    * - Datapath
-     - 184.2
+     - 182.8
      - Multiply lanes, round engine, scatter-accumulate, and the chain ports with their pins on
        both edges
    * - Accumulator shelf
      - 84.0
-     - ``u_sram_a0`` to ``u_sram_a3``, arranged as the weight shelf, flush with the south edge
+     - ``u_sram_a0`` to ``u_sram_a3`` in the columns of ``u_sram_e0`` to ``u_sram_e3``, flush with
+       the south edge
+
+Across the strip, only the SRAM columns and the two channels follow the width. Each SRAM is
+16.72 um wide and lies on the M5 tracks, moved by less than a pitch away from the edge or middle
+line that it is placed against, so each channel is about (W_core − 66.88 um) / 2. The channel
+minimum of 10 um (``sram_channel_min``) therefore holds for N of 52 or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - West edge of the column (um)
+     - 61 steps
+     - 65 steps (release 1.1)
+   * - ``u_sram_w``, ``u_sram_e0``, ``u_sram_a0``
+     - 1.112
+     - 1.112
+   * - ``u_sram_e1``, ``u_sram_a1``
+     - 35.952
+     - 39.408
+   * - ``u_sram_e2``, ``u_sram_a2``
+     - 52.712
+     - 56.168
+   * - ``u_sram_e3``, ``u_sram_a3``
+     - 87.600
+     - 94.512
+   * - Channels E0 to E1 and E2 to E3
+     - 18.120 and 18.168
+     - 21.576 and 21.624
 
 The channels are wider than the 13 um of the first estimate because the cell area is 70 % above
 it. Weight reads flow south from the weight shelf into the lanes, and the accumulator
@@ -971,8 +1083,14 @@ read-modify-write stays between the lanes and the accumulator shelf.
 
 Pins follow the committed table ``flow/pin_order.csv``, which ``flow/pin_order.py`` generates.
 West and east pins are partners at the same height, on M4 and M6, within the datapath band. The
-north pins are on M5, with ``core_clk`` at the centre. The power grid uses M1 and M2 rails, M5
-straps that cross the SRAMs' M4 rails, M6, and M7 straps that are the macro's supply pins.
+band keeps its height, so their centres lie between y = 87.468 and 265.616 um at any width. The
+north pins are on M5, with ``core_clk`` on the track nearest the middle of the edge (x = 52.716
+um at 61 steps). The pins before it in the table spread over the west half of the core and the
+rest over the east half. The clock spine follows from the same places: it runs south from the
+pin over the line between E1 and E2 (x = 52.69 um at 61 steps). The power grid uses M1 and M2
+rails, M5 straps that cross the SRAMs' M4 rails, M6, and M7 straps that are the macro's supply
+pins. The M7 pairs start 1.728 um inside the west core edge and repeat every 10.8 um, so 61 steps
+hold 10 VDD and 10 VSS straps.
 
 Power grid and IR drop
 ----------------------

@@ -37,32 +37,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization after placement
-set row_height 0.27
-set site_width 0.054
-set placed_area [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
-set core_area [expr {($placed_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$core_area / $core_width}]
-set tap_area [expr {($core_height / $row_height) * ($core_width / $tap_distance + 2) * 0.108 * $row_height}]
-set core_area [expr {$core_area + $tap_area / $target_utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-
-# Snap the outline to whole sites and rows
+# Take the outline from the settings
 # The die width is a multiple of 1.728 um, the least common multiple of the site width and the
 # M1, M3, M5 and M7 pitches, so that an abutted copy stays on the site grid and on every track.
+set row_height 0.27
+set site_width 0.054
 set margin 1.08
 set abutment_pitch 1.728
-set die_width [expr {ceil(($core_width + 2 * $margin) / $abutment_pitch) * $abutment_pitch}]
-set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {$die_steps * $abutment_pitch}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+foreach {length unit} [list $core_width $site_width $core_height $row_height] {
+  if {abs($length / $unit - round($length / $unit)) > 1e-6} {
+    error [format "core of %.3f x %.3f um is not a whole number of sites and rows" $core_width $core_height]
+  }
+}
+
+# Estimate the utilization after placement on this outline
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
+set tap_area [expr {($core_height / $row_height) * ($core_width / $tap_distance + 2) * 0.108 * $row_height}]
+set used_area [expr {$placed_area + $macro_area + $tap_area}]
+set utilization [expr {$used_area / ($core_width * $core_height)}]
+
+# Find the fewest steps that keep the estimate at or under the target
+set fit_width [expr {$used_area / $target_utilization / $core_height + 2 * $margin}]
+set fit_steps [expr {int(ceil($fit_width / $abutment_pitch - 1e-6))}]
 puts [format "FLOORPLAN cells %.0f um2 (%d flops), scan swap +%.0f um2, repair allowance %.0f%%, placed cells %.0f um2" \
   $cell_area $flops $scan_area [expr {100 * $repair_growth}] $placed_area]
-puts [format "FLOORPLAN SRAMs %.0f um2, taps about %.0f um2, core = (cells + SRAMs + taps) / %.2f = %.0f um2" \
-  $macro_area $tap_area $target_utilization [expr {$core_width * $core_height}]]
-puts [format "FLOORPLAN core %.3f x %.3f um (height/width %.2f), die %.3f x %.3f um" \
-  $core_width $core_height [expr {$core_height / $core_width}] $die_width $die_height]
+puts [format "FLOORPLAN SRAMs %.0f um2, taps about %.0f um2, cells + SRAMs + taps %.0f um2" \
+  $macro_area $tap_area $used_area]
+puts [format "FLOORPLAN die %d steps, %.3f x %.3f um, core %.3f x %.3f um (height/width %.2f)" \
+  $die_steps $die_width $die_height $core_width $core_height [expr {$core_height / $core_width}]]
+puts [format "FLOORPLAN utilization %.2f%% on %d steps, the fewest steps for at most %.0f%% are %d (%.3f um)" \
+  [expr {100 * $utilization}] $die_steps [expr {100 * $target_utilization}] $fit_steps \
+  [expr {$fit_steps * $abutment_pitch}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

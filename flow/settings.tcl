@@ -1,9 +1,14 @@
 # Flow settings
 
 set design isc_unit
-set build build/isc_unit
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+
+# Build folder, moved by ISC_BUILD as in make
+set build build/isc_unit
+if {[info exists ::env(ISC_BUILD)]} {
+  set build $::env(ISC_BUILD)
+}
 
 # Kit views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -37,11 +42,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set slvt_cells {*_ASAP7_75t_SL}
 
 # Floorplan
-# The growth allowance covers repair, the clock tree and hold buffers up to routing. The target sits in the
-# middle of the 51 to 52 % that the final layout is held to: route-4 was sized at 52 % and ended at 52.00 %.
-set target_utilization 0.515
+# The chip's rows fix the die height. The width is the fewest 1.728 um steps that keep the utilization, as
+# the floorplan stage estimates it from the synthesized netlist, at or under the target. The growth
+# allowance covers repair, the clock tree and hold buffers up to routing.
+set die_height 439.020
+set die_steps 61
+set target_utilization 0.52
 set repair_growth 0.08
-set aspect_ratio 4.0
 set macro_halo 2.0
 set sram_channel_min 10.0
 set tap_cell TAPCELL_ASAP7_75t_R

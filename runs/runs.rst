@@ -319,3 +319,12 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 
      - 
      - ``2026-12-28-route19.rst``
+   * - place3-1
+     - three lanes, scan and placement repair (``7_repair.odb``), 61 steps
+     - +39.9
+     - 0
+     - −12.4 (ideal clocks, unrepaired)
+     - 
+     - not run
+     - 22,839 (cells and SRAMs)
+     - ``2026-12-28-place3.rst``

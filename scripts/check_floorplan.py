@@ -6,6 +6,10 @@ import sys
 
 import odb
 
+DIE_HEIGHT_UM = 439.020
+ABUTMENT_PITCH_UM = 1.728
+CORE_MARGIN_UM = 1.08
+ASPECT_RANGE = (3.5, 4.5)
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 3.0
 SCAN_CHAINS = 8
@@ -82,6 +86,22 @@ def main():
         check(layer_number(high) <= TOP_LAYER and layer_number(low) >= 1,
               f"flow {key} {settings[key]} leave M1 to M{TOP_LAYER}")
     halo = float(settings["macro_halo"])
+
+    # Outline
+    steps = int(settings["die_steps"])
+    check(float(settings["die_height"]) == DIE_HEIGHT_UM,
+          f"flow die height {settings['die_height']} um is not {DIE_HEIGHT_UM:.3f} um")
+    check(die.xMin() == 0 and die.yMin() == 0, "the die does not start at the origin")
+    check(die.dy() == round(DIE_HEIGHT_UM * micron), f"die height {um(die.dy()):.3f} um is not {DIE_HEIGHT_UM:.3f} um")
+    check(die.dx() == steps * round(ABUTMENT_PITCH_UM * micron),
+          f"die width {um(die.dx()):.3f} um is not {steps} steps of {ABUTMENT_PITCH_UM} um")
+    margin = round(CORE_MARGIN_UM * micron)
+    check((core.xMin() - die.xMin(), core.yMin() - die.yMin(), die.xMax() - core.xMax(), die.yMax() - core.yMax())
+          == (margin,) * 4, f"the core is not {CORE_MARGIN_UM} um inside the die on every side")
+    aspect = die.dy() / die.dx()
+    check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], f"height/width {aspect:.2f} is outside {ASPECT_RANGE}")
+    print(f"CHECK outline {um(die.dx()):.3f} x {um(die.dy()):.3f} um, {steps} steps of {ABUTMENT_PITCH_UM} um, "
+          f"height/width {aspect:.2f}")
 
     # Utilization
     area = 0
