@@ -326,6 +326,138 @@ again on route-14's placement, before its first full run.
 Two close calls were not shown to fail: core_clk insertion delay to the far south sinks (about
 330 ps against 350 ps), and hold at the SRAM inputs (50 ps at every corner).
 
+Three-lane derivative
+---------------------
+
+Rows D1 to D5 come from the review of the derivative's plan, before any of its work. Rows D6 to
+D14 come from a fresh reading of the three-lane schedule, the pacing and the testbench's
+expectations against the specification, made on commit 94c9bbf before placement run place3-2. It
+included a simulation of the product engine against a reference of its own and monitors on both
+benches. It found no fault in the schedule or the pacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Setting ``LANES`` to 3 breaks the design. The product engine is wired for four lanes, the
+       scatter-accumulate issues every cycle at a fixed latency, and the weight scaler counts
+       three-cycle slots with a 12-bit counter. A count taken on such RTL trims the missing logic
+       and is too low.
+     - serious
+     - A three-lane schedule in the product engine: Karatsuba at both levels for extension products
+       (three cycles, so the scaler's slot and counter and the round engine keep their lengths),
+       base products laid over the lanes with a spill count, spill register and two-cycle assembly,
+       one latency of 9, ``issue_ready`` toward the issuers, and the scatter-accumulate's head paced
+       to three nonzeros in four cycles. The count was taken only on RTL that passes both benches.
+     - Unit and pair benches at three lanes (``make bench``, ``make bench-pair``); the unit's
+       mutants at three lanes (``make mutants``, 50 caught, none survive); the count of run place3-2
+       with its commit
+   * - D2
+     - Adopting the three-lane count as the planned size could read as the size item closed, while
+       the count stays well above the estimate at the cost of 25 % of the rate.
+     - moderate
+     - The plan's section Size and lane count states the count, what makes the unit larger than the
+       estimate and the price of the third lane. The README shows the estimate, the four-lane and
+       the three-lane counts side by side. The cell ceiling of the limits is unchanged.
+     - README, section Three-lane derivative; the plan; ``signoff/pending`` row ``cell_count``
+   * - D3
+     - A testbench that takes its expected cycle counts and rate scale from the unit's own register
+       checks the design against itself. The pair bench also hard-coded 3,104 scaling cycles, and
+       the register map test probed the address that a new register takes.
+     - serious
+     - ``LANES`` is one parameter of the design's package that RTL and testbench both read, and the
+       LANES register is checked against it. Every expected count comes from the cycle table of the
+       interface document. The specification and the testbench were committed before the RTL.
+     - Both benches at three and four lanes from the same files (``make bench``, ``make bench-
+       lanes4``, ``make bench-pair``, ``make bench-pair-lanes4``); the ``axi`` run's register map
+       test
+   * - D4
+     - Pacing the stream by holding ``nz_ready`` low one cycle in four would leave the error test's
+       storm check (one beat every cycle in DONE) without a qualifying window, so the set-and-clear
+       rule of ERROR would lose its test.
+     - serious
+     - The pacing is applied where ACCUMULATE issues nonzeros. ``nz_ready`` falls only when the
+       input buffer fills, as before, so witness beats and dropped beats are taken every cycle.
+     - The ``errors`` run at three lanes (flag kept in 6 of 6 clears); the witness beats taken on
+       successive edges in every run; the rates of the ``workload`` run
+   * - D5
+     - Tightening the one locked limits file to the three-lane outline makes any four-lane layout
+       fail its die-area goal, and release 1.1's commit no longer matches the lock.
+     - moderate
+     - The level keeps its name, since the chip instantiates ``isc_unit``. Four lanes stay on main
+       as a bench build only, release 1.1 is rebuilt from its own commit, and its sign-off stands as
+       recorded against the limits of its time.
+     - README, sections Status and Releases
+   * - D6
+     - The imaginary part of a CM31 product took two modular adds in series after the lanes. On the
+       engine alone, synthesized with the flow's recipe and timed without wires at SS, the path into
+       ``partial`` had −124 ps (+354 ps at four lanes), and run place3-1 closed it only through
+       placement repair (−25.6 ps at global placement).
+     - moderate
+     - One 3-to-2 row of (a + b)(c + d) and the complements of ac and bd, then one modular add. A
+       row of ones would need three inputs of ones, and lane products are canonical, so the add
+       never returns p.
+     - A product-engine simulation against a reference of its own (random and edge operands, both
+       lane counts); both benches; the timing of run place3-2
+   * - D7
+     - The cycle table gave an NZ_COUNT delay of 12 from the port's take, while the RTL counts a
+       nonzero 14 edges after it (port register, head, 12 stages), and later behind pacing. The
+       testbench checked it from below only, so a counter one cycle late passed.
+     - moderate
+     - The table gives 14 at both lane counts for a nonzero that finds the input buffer and head
+       empty, later by any wait. The testbench bounds the delay from above too.
+     - The ``conflict`` run's NZ_COUNT bounds
+   * - D8
+     - SUM of round 1 was checked from below only, and round 1 is the only SUM whose base products
+       wait on the engine's ready. A design in which round 1 started 512 cycles late passed every
+       run.
+     - moderate
+     - The testbench bounds round 1 from above as well.
+     - The ``east_end`` run's round timing
+   * - D9
+     - The constant terms of SUM and FOLD were absorbed into one measured offset, so a design with
+       every FOLD 2 cycles longer passed.
+     - minor
+     - The testbench bounds the offset from the specification's chain timing.
+     - The ``east_end`` run's round timing
+   * - D10
+     - The throughput section said that ``nz_ready`` falls only when the input buffer is full. It
+       falls at most two edges after the head stops being taken, and while PAUSE is set.
+     - minor
+     - The section now refers to the rule of the nonzero stream and to PAUSE.
+     - The interface document
+   * - D11
+     - The throughput section said that dropped beats never wait for the lanes. In ACCUMULATE a beat
+       to be dropped waits behind the nonzeros ahead of it in the in-order buffer.
+     - minor
+     - The claim is limited to witness beats, and dropped beats wait only behind earlier nonzeros.
+     - The interface document
+   * - D12
+     - The plan said that round 1's prepare steps leave a gap after every second base issue. Three
+       issues run in a row, and the spill count reaches 3 in the one cycle without an issue, so the
+       pacing holds nothing but with no margin.
+     - minor
+     - The plan states the pattern and the zero margin.
+     - The ``east_end`` run's upper bound on round 1 (D8)
+   * - D13
+     - The weight scaler issues without a ready and is correct only because the lanes are empty when
+       SCALE starts and every third cycle after.
+     - minor
+     - An assertion in the scaler, as in the scatter-accumulate, checks that the engine is ready for
+       every issue.
+     - Every bench run that passes SCALE, at three and four lanes
+   * - D14
+     - The project's review table had no rows for the derivative.
+     - minor
+     - This section.
+     - This document
+
 Results on the routed design
 ----------------------------
 

@@ -513,10 +513,12 @@ and the drain before it are outside these rates.
 A nonzero takes four M31 products (its weight's four components times its value). With three
 lanes the unit issues at most three nonzeros in any four successive cycles to the product
 engine, and the pacing is applied there, where ACCUMULATE issues nonzeros. The stream itself is
-not paced: ``nz_ready`` falls only when the input buffer is full, so the stream backs up into
-the buffer and ``nz_ready`` then follows the rate at which nonzeros leave it. Witness beats and
-beats that are dropped never wait for the lanes, so outside ACCUMULATE, and for witness beats in
-LOAD, a stream of one beat per cycle is taken every cycle at either lane count.
+not paced: ``nz_ready`` falls only when the input buffer fills, by the rule of the nonzero
+stream (at most two edges after the head stops being taken), or while CONTROL.PAUSE is set. The
+stream backs up into the buffer, and ``nz_ready`` then follows the rate at which nonzeros leave
+it. Witness beats never wait for the lanes, and a beat that is dropped waits only behind the
+nonzeros ahead of it in the buffer. Outside ACCUMULATE, and for witness beats in LOAD, a stream of
+one beat per cycle is therefore taken every cycle at either lane count.
 
 Cycle counts
 ------------
@@ -537,10 +539,10 @@ number of groups of round j, 2^(9 − j) for j = 1 to 9.
    * - Product latency, issue to result
      - 9
      - 9
-   * - NZ_COUNT delay, from the edge where the port takes a nonzero to the edge where NZ_COUNT
-       counts it
-     - 12
-     - 12
+   * - NZ_COUNT delay, from the edge where the port takes a nonzero that finds the input buffer
+       and the head empty to the edge where NZ_COUNT counts it
+     - 14
+     - 14
    * - Accumulator clear in LOAD
      - 256
      - 256
@@ -662,7 +664,7 @@ SLVERR. Bits not listed read as zero.
 START clears WEIGHT_COUNT, WITNESS_COUNT, NZ_COUNT, FINAL_M and FINAL_Z, and sets PROOF. It does
 not clear ERROR. STATUS.TAG takes the new tag in the first cycle of SCALE. NZ_COUNT counts a
 nonzero when its product is added, the NZ_COUNT delay of the cycle table after the port takes
-it. A SCALE phase that START
+it, or later by the cycles that it waits in the input buffer or at the head. A SCALE phase that START
 aborts leaves its partial length in SCALE_CYCLES.
 
 The slave takes one write and one read at a time. It raises ``axi_awready`` and ``axi_wready``

@@ -108,8 +108,11 @@ formed from the three M31 products ac, bd and (a + b)(c + d), as ac − bd and
 (a + b)(c + d) − ac − bd. That is nine M31 products, three a cycle for three cycles, so the
 lanes are busy for exactly the three cycles that four lanes take with one Karatsuba level (twelve
 products). The two sums a + b and c + d are formed in front of the lanes from registered
-operands, and the two differences after them from the lanes' output registers, so no stage gets
-more than two modular adds. SCALE keeps its 1,024 × 3 = 3,072 product cycles and the 12-bit phase
+operands, one modular add deep. After the lanes, the imaginary part is a single 3-to-2 row of
+(a + b)(c + d) and the complements of ac and bd (the complement of a canonical value is its
+negative modulo p) followed by one modular add, in parallel with ac − bd. A first version used
+two modular adds in series there, which a fresh reading measured at −124 ps on the engine alone;
+run place3-1 closed it only through placement repair. SCALE keeps its 1,024 × 3 = 3,072 product cycles and the 12-bit phase
 counter of the weight scaler, the scaler keeps its slot of three cycles, and the round engine's
 cycles per group do not change. The other choice, twelve products in four cycles with one
 Karatsuba level, would make SCALE 4,128 cycles, which wraps the scaler's 12-bit counter, and
@@ -136,17 +139,21 @@ which is the engine's spill count three cycles early, because nothing else issue
 ACCUMULATE. An assertion in the scatter-accumulate checks that the engine is ready for every issue.
 
 The round engine and the weight scaler need no other change. The rounds issue base products only
-in round 1, where the prepare steps leave a gap after every second issue of a pair, so the pacing
-never holds them, and SUM and FOLD keep the lengths of the cycle table in the interface document
-at both lane counts. The scaler issues an extension product every third cycle, and each finds
-the lanes empty.
+in round 1. In each group SUM issues kinds 0 and 1 of pair 0, then kind 2 of pair 0 and kinds 0
+and 1 of pair 1 in three successive cycles, then kind 2 of pair 1 after the prepare steps, so the
+spill count reaches 3 exactly in a cycle that has no issue. The pacing never holds the rounds,
+but with no margin: a schedule with a fourth base issue in a row would lengthen round 1. SUM and
+FOLD keep the lengths of the cycle table in the interface document at both lane counts, and the
+unit testbench bounds round 1 from both sides. The scaler issues an extension product every third
+cycle, each finds the lanes empty, and an assertion in the scaler checks that the engine is ready
+for every issue, as in the scatter-accumulate.
 
 Each lane takes four cycles. It recodes one operand into 16 radix-4 Booth rows and rotates each
 row by its weight, which is exact because 2^31 = 1 modulo p, so a negative row is the bitwise
 complement. Three levels of 3-to-2 adders reduce the rows to six in the second stage, three more
 reduce them to two in the third, and one modular add with an end-around carry gives the product
 in the fourth. The engine spends the remaining five cycles forming x0 + x1 and y0 + y1 ahead of
-the lanes and combining the CM31 products after them, at most two modular adds deep per stage.
+the lanes and combining the CM31 products after them, at most one modular add deep per stage.
 
 Size and lane count
 ~~~~~~~~~~~~~~~~~~~

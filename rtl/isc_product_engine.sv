@@ -180,6 +180,7 @@ module isc_product_engine #(
     logic [92:0]              karatsuba_a;
     logic [92:0]              karatsuba_b;
     logic [30:0]              cross_sum;
+    logic [30:0]              cross_majority;
     logic [92:0]              early_product;
     logic [123:0]             assembled;
     logic [1:0][123:0]        base_delay;
@@ -258,18 +259,18 @@ module isc_product_engine #(
     end
 
     // Combine lane products into a CM31 product
-    // re = ac - bd and im = (a + b)(c + d) - ac - bd
-    isc_m31_add #(.COUNT(1)) u_cross (
-      .a        (lane_product[30:0]),
-      .b        (lane_product[61:31]),
-      .subtract (1'b0),
-      .sum      (cross_sum)
-    );
+    // re = ac - bd, and im = (a + b)(c + d) - ac - bd is one 3-to-2 row of (a + b)(c + d), ~ac and ~bd
+    // ahead of a single add, because the complement of a canonical value is its negative mod p and
+    // the carry row doubles by a rotation. Both rows are all ones only if all three inputs are, and a
+    // lane product is canonical, so the add never returns p.
+    assign cross_sum = lane_product[92:62] ^ ~lane_product[30:0] ^ ~lane_product[61:31];
+    assign cross_majority = (lane_product[92:62] & ~lane_product[30:0]) | (lane_product[92:62] & ~lane_product[61:31])
+                          | (~lane_product[30:0] & ~lane_product[61:31]);
 
     isc_m31_add #(.COUNT(2)) u_partial (
-      .a        ({lane_product[92:62], lane_product[30:0]}),
-      .b        ({cross_sum, lane_product[61:31]}),
-      .subtract (2'b11),
+      .a        ({cross_sum, lane_product[30:0]}),
+      .b        ({cross_majority[29:0], cross_majority[30], lane_product[61:31]}),
+      .subtract (2'b01),
       .sum      (next_partial)
     );
 

@@ -507,6 +507,7 @@ module isc_unit (
     .pe_issue_a      (sc_pe_a),
     .pe_issue_b      (sc_pe_b),
     .pe_issue_tag    (sc_pe_tag),
+    .pe_issue_ready  (pe_issue_ready),
     .pe_result_valid (pe_result_valid),
     .pe_result       (pe_result),
     .pe_result_tag   (pe_result_tag),

@@ -20,6 +20,7 @@ module isc_weight_scaler (
   output logic [123:0]         pe_issue_a,
   output logic [123:0]         pe_issue_b,
   output logic [15:0]          pe_issue_tag,
+  input  logic                 pe_issue_ready,
   input  logic                 pe_result_valid,
   input  logic [123:0]         pe_result,
   input  logic [15:0]          pe_result_tag,
@@ -136,10 +137,11 @@ module isc_weight_scaler (
     end
   end
 
-  // Check the bank schedule
+  // Check the bank schedule, and that the product engine takes every issue
   always_ff @(posedge clk) begin
     if (reset_edges == 3'd4 && !reset) begin
       assert ((READ_LATENCY + PRODUCT_LATENCY + 1) % 3 != 0);
+      assert (!pe_issue_valid || pe_issue_ready);
     end
   end
 
