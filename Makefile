@@ -11,7 +11,7 @@ include flow/backend.mk
 include flow/signoff.mk
 include flow/handoff.mk
 
-.PHONY: ci model cases bench bench-pair mutants coverage early early-pair
+.PHONY: ci model cases bench bench-pair mutants proofs coverage early early-pair
 
 # Check the reference model
 model:
@@ -42,6 +42,10 @@ bench-pair-lanes4:
 mutants:
 	signoff run signoff/isc_unit.toml --only mutants -j $(JOBS) --out build/signoff/isc_unit.mutants
 
+# Prove that the pair's two surviving mutants change no output
+proofs:
+	bash tests/formal/run.sh
+
 coverage:
 	signoff run signoff/isc_unit.toml --only coverage -j $(JOBS) --out build/signoff/isc_unit.coverage
 
@@ -53,4 +57,4 @@ early-pair: build/isc_pair/1_synth.v
 	signoff run signoff/isc_pair.toml --early build/isc_pair/1_synth.v -j $(JOBS) --out build/signoff/isc_pair.early
 
 # Continuous integration
-ci: model cases check-reset-x bench bench-pair bench-lanes4 bench-pair-lanes4 mutants coverage isc_unit-place early early-pair isc_unit-check-place
+ci: model cases check-reset-x bench bench-pair bench-lanes4 bench-pair-lanes4 mutants proofs coverage isc_unit-place early early-pair isc_unit-check-place

@@ -331,9 +331,9 @@ Three-lane derivative
 
 Rows D1 to D5 come from the review of the derivative's plan, before any of its work. Rows D6 to
 D14 come from a fresh reading of the three-lane schedule, the pacing and the testbench's
-expectations against the specification, made on commit 94c9bbf before placement run place3-2. It
-included a simulation of the product engine against a reference of its own and monitors on both
-benches. It found no fault in the schedule or the pacing.
+expectations against the specification, made on commit 94c9bbf before placement runs place3-2 and
+place3-3. It included a simulation of the product engine against a reference of its own and
+monitors on both benches, and it found no fault in the schedule or the pacing.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ benches. It found no fault in the schedule or the pacing.
        one latency of 9, ``issue_ready`` toward the issuers, and the scatter-accumulate's head paced
        to three nonzeros in four cycles. The count was taken only on RTL that passes both benches.
      - Unit and pair benches at three lanes (``make bench``, ``make bench-pair``); the unit's
-       mutants at three lanes (``make mutants``, 50 caught, none survive); the count of run place3-2
+       mutants at three lanes (``make mutants``, 50 caught, none survive); the count of run place3-3
        with its commit
    * - D2
      - Adopting the three-lane count as the planned size could read as the size item closed, while
@@ -404,7 +404,7 @@ benches. It found no fault in the schedule or the pacing.
        row of ones would need three inputs of ones, and lane products are canonical, so the add
        never returns p.
      - A product-engine simulation against a reference of its own (random and edge operands, both
-       lane counts); both benches; the timing of run place3-2
+       lane counts); both benches; the timing of run place3-3
    * - D7
      - The cycle table gave an NZ_COUNT delay of 12 from the port's take, while the RTL counts a
        nonzero 14 edges after it (port register, head, 12 stages), and later behind pacing. The

@@ -26,19 +26,19 @@ origin, every instance of the row lies on the site grid and on the M1, M3, M5 an
    :header-rows: 1
 
    * - Item
-     - Three lanes, 61 steps
+     - Three lanes, 63 steps
      - Release 1.1 (route-19), 65 steps
    * - Outline
-     - 105.408 x 439.020 um
+     - 108.864 x 439.020 um
      - 112.320 x 439.020 um
    * - Core
-     - 103.248 x 436.860 um, 1.08 um inside the outline
+     - 106.704 x 436.860 um, 1.08 um inside the outline
      - 110.160 x 436.860 um, 1.08 um inside the outline
    * - West and east pins
      - 262 on each edge, M4 and M6 alternating, between y = 87.468 and 265.616 um
      - The same
    * - North pins
-     - 195 on M5, between x = 1.452 and 104.124 um, ``core_clk`` at x = 52.716 um
+     - 195 on M5, between x = 1.452 and 107.580 um, ``core_clk`` at x = 54.444 um
      - 195 on M5, between x = 1.500 and 111.036 um, ``core_clk`` at x = 56.172 um
    * - South pins
      - None
@@ -46,10 +46,10 @@ origin, every instance of the row lies on the site grid and on the M1, M3, M5 an
 
 Pin coordinates are those of the pin centres. The three-lane build keeps release 1.1's height,
 pin order, and the heights and layers of the west and east pins, and only its width changes. That
-width is set by the three-lane placed cell count (the plan, section Floorplan), which gives 61
-steps (run place3-1). At any width ``core_clk`` lies on the M5 track nearest the middle of the
+width is set by the three-lane placed cell count (the plan, section Floorplan), which gives 63
+steps (run place3-3). At any width ``core_clk`` lies on the M5 track nearest the middle of the
 north edge, and the other north pins keep their order on either side of it. A row of eight
-instances at 61 steps is 843.264 um wide.
+instances at 63 steps is 870.912 um wide.
 
 Release 1.1's limits allowed an outline of up to 114.048 x 442.260 um (66 steps). The pin order
 table ``flow/pin_order.csv`` lists every pin with its edge, layer and order along the edge, and

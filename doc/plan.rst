@@ -112,8 +112,9 @@ operands, one modular add deep. After the lanes, the imaginary part is a single 
 (a + b)(c + d) and the complements of ac and bd (the complement of a canonical value is its
 negative modulo p) followed by one modular add, in parallel with ac − bd. A first version used
 two modular adds in series there, which a fresh reading measured at −124 ps on the engine alone;
-run place3-1 closed it only through placement repair. SCALE keeps its 1,024 × 3 = 3,072 product cycles and the 12-bit phase
-counter of the weight scaler, the scaler keeps its slot of three cycles, and the round engine's
+run place3-1 closed it only through placement repair. The row and one add leave +110.5 ps at
+global placement in run place3-3. SCALE keeps its 1,024 × 3 = 3,072 product cycles and the
+12-bit phase counter of the weight scaler, the scaler keeps its slot of three cycles, and the round engine's
 cycles per group do not change. The other choice, twelve products in four cycles with one
 Karatsuba level, would make SCALE 4,128 cycles, which wraps the scaler's 12-bit counter, and
 would lengthen every extension product in the rounds by a third. It was not taken, because both
@@ -158,14 +159,14 @@ the lanes and combining the CM31 products after them, at most one modular add de
 Size and lane count
 ~~~~~~~~~~~~~~~~~~~
 
-The planned size of the unit is 67,448 standard cells at synthesis and the nine SRAMs, with three
-lanes. That is the count of the flow's own synthesis (``make isc_unit-synth``) of the three-lane
-RTL that passes both testbenches. Run place3-1 placed it on the 61-step outline with 70,794 cells
-after scan insertion and timing repair, before the clock tree (release 1.1 had 83,264 at the same
-stage and 87,411 in its final layout). The specification estimates about 50,000
-placed cells for four lanes. Release 1.1's four-lane layout synthesized 79,494 cells and placed
-87,411 (run route-19), and the same flow gives 80,011 for the four-lane build of the current
-RTL.
+The planned size of the unit is 75,882 standard cells at synthesis and the nine SRAMs, with three
+lanes. That is the count of the flow's own synthesis (``make isc_unit-synth``) of the frozen
+three-lane RTL (commit 2153a75), which passes both testbenches. Run place3-3 placed it on the
+63-step outline with 79,131 cells after scan insertion and timing repair, before the clock tree
+(release 1.1 had 83,264 at the same stage and 87,411 in its final layout). The specification
+estimates about 50,000 placed cells for four lanes. Release 1.1's four-lane layout synthesized
+79,494 cells (run route-19), and the same flow gives 80,011 for the four-lane build of the
+current RTL.
 
 The table shows where the cells go. It comes from ``scripts/size_table.tcl``, which runs
 ``flow/synth.tcl`` with every module except ``isc_m31_add`` kept as a level of hierarchy, and
@@ -183,22 +184,22 @@ The table shows where the cells go. It comes from ``scripts/size_table.tcl``, wh
      - ``u_product_engine.three_lanes.multiplier[0..2].u_lane``
      - 19,635
      - 1,023
-     - 22.1 %
+     - 21.9 %
    * - Product engine around the lanes (operand sums, spill register, rotation, CM31 and QM31 combining, tags)
      - ``u_product_engine``
-     - 10,715
+     - 11,282
      - 1,386
-     - 12.1 %
+     - 12.6 %
    * - Round engine
      - ``u_round_engine``
      - 15,124
      - 1,535
-     - 17.0 %
+     - 16.9 %
    * - Scatter-accumulate
      - ``u_scatter_accumulate``
      - 16,551
      - 2,298
-     - 18.6 %
+     - 18.5 %
    * - SRAM wrappers, without the nine macros
      - ``u_sram_*``
      - 8,559
@@ -208,7 +209,7 @@ The table shows where the cells go. It comes from ``scripts/size_table.tcl``, wh
      - ``u_bcast_port``, ``u_rsum_port``, ``u_link_*``
      - 7,182
      - 1,839
-     - 8.1 %
+     - 8.0 %
    * - Nonzero input
      - ``u_nz_input``
      - 1,155
@@ -236,16 +237,16 @@ The table shows where the cells go. It comes from ``scripts/size_table.tcl``, wh
      - 4.9 %
    * - Total with the hierarchy kept
      - 
-     - 88,888
+     - 89,455
      - 12,056
      - 100 %
    * - Total of the flow's flat synthesis
      - 
-     - 67,448
+     - 75,882
      - 11,556
      - 
 
-A kept boundary stops the optimizer at it, so the hierarchical total lies 21,440 cells above the
+A kept boundary stops the optimizer at it, so the hierarchical total lies 13,573 cells above the
 flat one. The flat run merges registers that hold the same value in several units, such as the
 write data that the four weight wrappers register alike, and maps the logic of neighboring units
 together. Read the rows for the split and the flat total for the size.
@@ -257,20 +258,25 @@ columns of 11 stages for its forwarding, and the SRAM wrappers register every pi
 128-bit memories. The lanes are 22 % of the hierarchical count. One lane costs 6,545 cells
 (341 flip-flops, 796 um²).
 
-Going from four lanes to three took 12,563 cells off the flat count. One lane and the four-lane
-combining adder account for about 5,000 of them in the hierarchical counts (93,811 at four lanes,
-88,888 at three), while the spill register, the rotation and the assembly registers add about
-800 to the product engine. The rest comes from the mapper: for the four-lane netlist it chooses
-4,100 more OAI21, 3,600 more NAND2 and 2,600 more AOI21 cells, and for the three-lane one
-1,200 more AO21 and 1,400 more AO22 cells, so the flat area falls by 1,333 um², not by 12,563
-small cells' worth.
+Going from four lanes to three took one lane, 6,545 cells, off the hierarchical count (93,811 at
+four lanes, 89,455 at three), while the spill register, the rotation and the assembly registers
+add about 1,400 to the product engine around the lanes. The flat count fell by 4,129 cells and
+its area by 525 um² (10,112 to 9,587 um²), less than the lane's 796 um².
+
+The flat count also moves with the mapper. The first synthesis of the three-lane RTL (commit
+94c9bbf, run place3-1) gave 67,448 cells and 8,779 um². The fix of design review row D6 changed
+one 31-bit combine in the product engine, and the next synthesis gave 75,882 cells and 9,587 um²:
+ABC chose about 2,500 more NAND2, 2,400 more OAI21 and 1,800 more AOI21 cells, and 1,000 fewer
+AO32 ones, for logic that is otherwise the same. The four-lane build maps like the second run. A
+count of this design is therefore good to about 10 %, and the planned size is the count of the
+frozen RTL, on which the outline is sized.
 
 The specification accepts 3 to 6 lanes at a rate of min(1, LANES/4), and its estimate is for
 four. Three is the count that comes nearest the planned size, so the unit is built with three.
 The price is 25 % of the accumulation rate: ACCUMULATE adds 0.75 nonzeros per cycle instead of
 one, so it takes a third longer for the same nonzeros. No other phase is longer. SCALE keeps
 3,104 cycles and the rounds keep the cycle counts of the table above, because Karatsuba at both
-levels fits an extension product into three cycles of three lanes. The count stays about 35 %
+levels fits an extension product into three cycles of three lanes. The count stays about 50 %
 above the estimate, and ``signoff/pending`` keeps the size as an open item against it; the cell
 ceiling of the specification's limits (150,000 at synthesis) is unchanged.
 
@@ -1005,32 +1011,34 @@ together with the N of the formula. One step changes the utilization by about 0.
      - Three lanes
    * - Standard cells, synthesized
      - 10,112 (11,726 flip-flops)
-     - 8,779 (11,556 flip-flops)
+     - 9,587 (11,556 flip-flops)
    * - Scan flip-flops over plain ones
      - 855
      - 842
    * - Repair allowance (8 %)
      - 877
-     - 770
+     - 834
    * - SRAMs (9 x 16.72 x 84.0 um)
      - 12,640
      - 12,640
    * - Tap cells
      - 302
-     - 289
+     - 296
    * - Total
      - 24,786
-     - 23,321
+     - 24,200
    * - N at 52 % or less
      - 65 steps, 112.320 um (51.50 %)
-     - 61 steps, 105.408 um (51.70 %)
+     - 63 steps, 108.864 um (51.91 %)
 
-The three-lane column is the floorplan stage's own print for the netlist of run place3-1 (67,448
-cells). Release 1.1's layout ended at 51.41 % with 87,411 placed cells, against 51.50 %
-estimated. Sixty steps would give 52.58 %, so the three-lane die is 61 steps: 105.408 x
-439.020 um, 46,277 um², with a core of 103.248 x 436.860 um. After placement, scan insertion and
-timing repair, run place3-1 measured 22,839 um² of cells and SRAMs in the core (50.6 %), where
-release 1.1 had 50.4 % at the same stage.
+The three-lane column is the floorplan stage's own print for the frozen RTL's netlist (run
+place3-3, 75,882 cells). Release 1.1's layout ended at 51.41 % with 87,411 placed cells, against
+51.50 % estimated. Sixty-two steps would give 52.77 %, so the three-lane die is 63 steps:
+108.864 x 439.020 um, 47,793 um², with a core of 106.704 x 436.860 um. The first three-lane
+netlist (67,448 cells, run place3-1) fitted 61 steps at 51.70 %, and the netlist after the fix of
+design review row D6 gave 53.64 % on them (run place3-2), which set the width to 63. After
+placement, scan insertion and timing repair, run place3-3 measured 23,667 um² of cells and SRAMs
+in the core (50.8 %), where release 1.1 had 50.4 % at the same stage.
 
 From north to south the core holds four bands. Their heights do not depend on N.
 
@@ -1066,22 +1074,22 @@ minimum of 10 um (``sram_channel_min``) therefore holds for N of 52 or more.
    :header-rows: 1
 
    * - West edge of the column (um)
-     - 61 steps
+     - 63 steps
      - 65 steps (release 1.1)
    * - ``u_sram_w``, ``u_sram_e0``, ``u_sram_a0``
      - 1.112
      - 1.112
    * - ``u_sram_e1``, ``u_sram_a1``
-     - 35.952
+     - 37.680
      - 39.408
    * - ``u_sram_e2``, ``u_sram_a2``
-     - 52.712
+     - 54.440
      - 56.168
    * - ``u_sram_e3``, ``u_sram_a3``
-     - 87.600
+     - 91.056
      - 94.512
    * - Channels E0 to E1 and E2 to E3
-     - 18.120 and 18.168
+     - 19.848 and 19.896
      - 21.576 and 21.624
 
 The channels are wider than the 13 um of the first estimate because the cell area is 70 % above
@@ -1091,12 +1099,12 @@ read-modify-write stays between the lanes and the accumulator shelf.
 Pins follow the committed table ``flow/pin_order.csv``, which ``flow/pin_order.py`` generates.
 West and east pins are partners at the same height, on M4 and M6, within the datapath band. The
 band keeps its height, so their centres lie between y = 87.468 and 265.616 um at any width. The
-north pins are on M5, with ``core_clk`` on the track nearest the middle of the edge (x = 52.716
-um at 61 steps). The pins before it in the table spread over the west half of the core and the
+north pins are on M5, with ``core_clk`` on the track nearest the middle of the edge (x = 54.444
+um at 63 steps). The pins before it in the table spread over the west half of the core and the
 rest over the east half. The clock spine follows from the same places: it runs south from the
-pin over the line between E1 and E2 (x = 52.69 um at 61 steps). The power grid uses M1 and M2
+pin over the line between E1 and E2 (x = 54.42 um at 63 steps). The power grid uses M1 and M2
 rails, M5 straps that cross the SRAMs' M4 rails, M6, and M7 straps that are the macro's supply
-pins. The M7 pairs start 1.728 um inside the west core edge and repeat every 10.8 um, so 61 steps
+pins. The M7 pairs start 1.728 um inside the west core edge and repeat every 10.8 um, so 63 steps
 hold 10 VDD and 10 VSS straps.
 
 Power grid and IR drop

@@ -46,7 +46,7 @@ set slvt_cells {*_ASAP7_75t_SL}
 # the floorplan stage estimates it from the synthesized netlist, at or under the target. The growth
 # allowance covers repair, the clock tree and hold buffers up to routing.
 set die_height 439.020
-set die_steps 61
+set die_steps 63
 set target_utilization 0.52
 set repair_growth 0.08
 set macro_halo 2.0

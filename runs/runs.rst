@@ -320,11 +320,29 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 
      - ``2026-12-28-route19.rst``
    * - place3-1
-     - three lanes, scan and placement repair (``7_repair.odb``), 61 steps
+     - three lanes (94c9bbf), scan and placement repair (``7_repair.odb``), 61 steps
      - +39.9
      - 0
      - −12.4 (ideal clocks, unrepaired)
      - 
      - not run
      - 22,839 (cells and SRAMs)
+     - ``2026-12-28-place3.rst``
+   * - place3-2
+     - three lanes (2153a75), scan and placement repair, 61 steps; estimate 53.64 %, width raised
+     - +38.4
+     - 0
+     - −13.4 (ideal clocks, unrepaired)
+     - 
+     - not run
+     - 23,658 (cells and SRAMs)
+     - ``2026-12-28-place3.rst``
+   * - place3-3
+     - three lanes (2153a75), scan and placement repair, 63 steps
+     - +29.9
+     - 0
+     - −11.9 (ideal clocks, unrepaired)
+     - 
+     - not run
+     - 23,667 (cells and SRAMs)
      - ``2026-12-28-place3.rst``
