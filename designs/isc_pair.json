@@ -75,6 +75,7 @@
       "+test=pair_reset",
       "+test=pair_middle",
       "+test=pair_window",
+      "+test=pair_banks",
       "+test=pair_clear",
       "+test=pair_abort",
       "+test=pair_final"

@@ -131,8 +131,9 @@ them to events inside the macro.
      - None. The ports don't show when a nonzero is issued to the product engine
      - 
    * - NZ_COUNT delay
-     - From below only. No NZ_COUNT read may show a nonzero sooner than the delay after the port
-       took it
+     - From both sides, to within the sampling uncertainty of each read. No read may show a
+       nonzero sooner than the delay after the port took it, and a read must show every nonzero
+       that found the input buffer empty once the delay has passed (see below)
      - ``conflict``
    * - Accumulator clear
      - None. The ports show the clear only through the end of LOAD, which also waits for 1,024
@@ -142,34 +143,71 @@ them to events inside the macro.
      - Exactly, through SCALE_CYCLES at the end of every proof with a tag change
      - Every proof, both testbenches
    * - SUM of round 1
-     - From below only. Round 1's first beat on ``rsum_out`` comes at least the NZ_COUNT delay plus
-       this SUM after the port took the last nonzero
+     - Within a window, 15 cycles wide on the RTL. Round 1's first beat on ``rsum_out`` comes 1
+       to 3 cycles after this SUM, counted from the end of ACCUMULATE, which STATUS reads bracket
+       (see below)
      - ``east_end``
    * - SUM of rounds 2 to 10 and FOLD of rounds 1 to 9
-     - Up to one constant, the same in every round (see below)
+     - Up to one constant, the same in every round and between 3 and 7 cycles (see below)
      - ``east_end``
    * - FOLD of round 10
      - None. ``pair_final`` places its reads around it, and they must see the change to DONE
      - ``pair_final``
 
 For rounds 1 to 9, ``east_end`` takes the time from the edge at which ``bcast_in`` samples the
-challenge to the edge at which the round-sum beat 0 of the next round appears on ``rsum_out``, and
-subtracts that round's FOLD and the next round's SUM from the table. The rest is the latency from
-the port to the unit taking the challenge plus the latency from the share being ready to the beat
-on ``rsum_out``. The specification gives neither, so the check requires only that the rest is the
-same in all nine rounds, and prints it (4 cycles on the RTL at both lane counts). A change of the
-cycles per group of SUM or FOLD is therefore caught, and a change of their constant terms alone is
-not. This relies on both latencies being the same in every round. With ``east_end`` high the
-round-sum chain carries nothing else, and the round's first beat always has one of the sender's
-four credits left from the round before.
+challenge (edge n) to the edge at which the round-sum beat 0 of the next round appears on
+``rsum_out``, and subtracts that round's FOLD and the next round's SUM from the table. The rest is
+an offset of three parts, which Interface of isc_unit bounds but does not fix:
 
-The NZ_COUNT delay is checked from below because the specification does not say at which edge a
-read samples a core_clk register. Each read's data is driven on the aclk edge before the one at
-which the testbench takes it, since ``axi_rready`` stays high in ``conflict``, and can show only
-state from before that edge. The closest read shows a nonzero 14 cycles (four lanes) or 15 cycles
-(three lanes) after the port took it, so a counter up to 2 cycles early (3 with three lanes) would
-pass. With three lanes, a nonzero that waits in the input buffer for the lanes is counted later than
-the delay, which the bound allows.
+- The unit takes its copy of the challenge when it forwards the beat (Broadcast beats). That is at
+  edge n + 1 at the earliest, behind the port register, and at edge n + 3 at the latest, by the
+  broadcast crossing. With ``east_end`` high the beat is discarded without waiting for credit.
+- FOLD begins on the edge after the take.
+- Beat 0 leaves on ``rsum_out`` 1 to 3 edges after the share is ready. The unit waits for its share
+  before it sends, and the round-sum crossing allows at most 3 cycles once the share is ready. With
+  ``east_end`` high the share is added to zero in place of an east beat.
+
+The offset must therefore lie between 3 and 7 cycles, and it must be the same in all nine rounds.
+It is 4 cycles on the RTL at both lane counts. A change of the cycles per group of SUM or FOLD is
+caught, and a change of their constant terms only when it moves the offset out of that range, so
+a FOLD 2 cycles shorter or 4 cycles longer fails and one 2 cycles longer passes. The equality
+relies on both latencies being the same in every round. With ``east_end`` high the round-sum chain
+carries nothing else, and the round's first beat always has one of the sender's four credits left
+from the round before.
+
+The AXI4-Lite slave is in the aclk domain, so it can sample NZ_COUNT and STATUS, which are
+core_clk registers, only on aclk edges (Interface of isc_unit, Clocks). Every input passes a port
+register and every output leaves from a register. The address of a read therefore reaches the
+slave at the aclk edge that first samples ``axi_arvalid`` (edge a), and its data leaves from the
+aclk edge at which ``axi_rvalid`` is first driven high (edge d). The testbench finds both edges at
+the pins. The read shows a core_clk register as it stood after one edge from a + 1 to d − 1, and
+the width of that window, d − a − 2 cycles, is the read's sampling uncertainty. It is 4 cycles on
+the RTL.
+
+``conflict`` holds NZ_COUNT to the delay in two ways. No read may show a nonzero whose port edge
+is less than the delay before d − 1, which holds for every nonzero, since one that waits in the
+input buffer or at the head is only counted later. In the carry case the nonzeros come 32 to 47
+cycles apart, and a read must then show every nonzero that found the input buffer and the head
+empty, if its port edge plus the delay is no later than a + 1. The testbench takes a nonzero to
+have found them empty when it has the tag of the one before it, so that no SCALE intervenes, and a
+read whose window ended before the port took it already showed the one before it counted. With
+either lane count 288 of the 300 nonzeros qualify, about 25 of them meet a read whose window opens
+exactly at the delay, and the run fails if none qualifies or none is met exactly. On the RTL the
+closest read shows a nonzero exactly 14 cycles after the port took it at both lane counts, so a
+counter one cycle early fails. A counter late by up to the sampling uncertainty passes, because
+from the ports it can't be told from a read that samples late in its window.
+
+Round 1 follows ACCUMULATE and not a challenge, and the cycle table does not time the drain from
+the last nonzero being added to the end of ACCUMULATE, so the offset of the later rounds does not
+carry over. Instead, ``east_end`` reads STATUS back to back from the edge at which the port takes
+the last nonzero until a read shows SUM. ACCUMULATE ends no earlier than the NZ_COUNT delay after
+that edge, and after the first edge that the last read showing ACCUMULATE can show. It ends no
+later than the last edge that the first read showing SUM can show. Round 1's first beat must leave
+on ``rsum_out`` 1 to 3 cycles after the SUM of round 1, counted from those two edges. On the RTL
+the window spans edges 10,854 to 10,869 with three lanes (the beat leaves at 10,861) and 10,764 to
+10,769 with four lanes (at 10,768). A stall of the round engine in round 1 fails it (a pacing stall
+of 512 cycles puts the beat 3,360 cycles after the last nonzero instead of 2,848), and a change of
+a few cycles may pass.
 
 Runs
 ----
@@ -208,10 +246,11 @@ the RTL with Verilator 5.046 at both lane counts, and the times at three lanes.
      - east_end
      - ``east_end`` high for ten rounds with the east pins tied low: no broadcast output, no
        east credit, the unit's share alone goes west, STATUS.EAST_END set and LINK_EAST_UP clear.
-       The rounds' timing against the cycle table
-     - 30,017
+       STATUS read back to back from the last nonzero until it shows SUM. The rounds' timing
+       against the cycle table
+     - 30,019
      - 29,925
-     - 0.19
+     - 0.16
    * - ``empty``
      - empty
      - An empty window closed by one zero-valued nonzero, through ten rounds
@@ -221,12 +260,13 @@ the RTL with Verilator 5.046 at both lane counts, and the times at three lanes.
    * - ``conflict``
      - conflict, carry
      - Runs of one column, repeats at distance 1 to 8, one-bank runs and dense column 0, with
-       the stream never idle, and NZ_COUNT read throughout against its delay. Then the carry
-       case, whose challenges make one fold sum of every round wrap past p with a carry through
-       8 to 30 bits, or sum to exactly p, in each of its four components
-     - 61,239
-     - 60,837
-     - 0.45
+       the stream never idle, and NZ_COUNT read throughout against its delay from below. Then the
+       carry case, whose challenges make one fold sum of every round wrap past p with a carry
+       through 8 to 30 bits, or sum to exactly p, in each of its four components. Its nonzeros
+       come 32 to 47 cycles apart, and NZ_COUNT is read against its delay from both sides
+     - 72,299
+     - 71,939
+     - 0.41
    * - ``tags``
      - skip_b, start_c
      - skip_b stopped by the START of start_c right after challenge 3, start_c whole, then skip_b
@@ -289,11 +329,12 @@ the RTL with Verilator 5.046 at both lane counts, and the times at three lanes.
      - 25,583
      - 0.15
 
-The pair testbench has seven runs, each of which first checks the LANES register of both units.
-``pair_middle`` to ``pair_abort`` reach unit logic that the first two leave idle and in which
-mutants of the pair had survived (the sequencer's accept, the broadcast receiver's oldest select,
-the sender's credit count, the divider tick, a receiver clock gate's enable). ``pair_final`` times
-the final values against STATUS.
+The pair testbench has eight runs. Each first reads the LANES register of both units, then writes
+and reads the unmapped addresses 0x048 and 0x844 (an alias of LANES) of both, which must answer
+SLVERR (and the reads zero). ``pair_middle`` to ``pair_abort`` reach unit logic that the first two
+leave idle and in which mutants of the pair had survived (the sequencer's accept, the broadcast
+receiver's oldest select, the sender's credit count, the divider tick, a receiver clock gate's
+enable, the write buffer's free entry). ``pair_final`` times the final values against STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -306,45 +347,54 @@ the final values against STATUS.
    * - ``pair_basic``
      - One proof through both units with back-pressure at the west edge. The west beats carry
        the sum of both shares, and each unit's final values and counters match its own
-     - 30,105
-     - 30,067
-     - 0.34
+     - 30,229
+     - 30,189
+     - 0.36
    * - ``pair_reset``
      - ``u_unit1`` reset alone in round 2, after which ``u_unit0`` waits and a new START with a
        new proof number completes. Then ``u_unit0`` reset alone in round 2, after which
        ``u_unit1`` sends round sums of the old proof into its fresh FIFO, and a new proof
        completes
-     - 97,281
-     - 96,945
-     - 1.17
+     - 97,361
+     - 97,025
+     - 1.18
    * - ``pair_middle``
      - The pair inside a row (``east_end`` low) with a testbench neighbor to the east, whose
        receiver stalls for 30 to 90 cycles every 80 to 240 cycles, so the broadcast chain backs up
        through both units. Every broadcast beat leaves east unchanged and in order, the west
        round-sum beats equal the model's plus the east neighbor's random shares, and the east
        credits and the STATUS link bit are right after the proof
-     - 31,427
-     - 31,365
+     - 31,237
+     - 31,183
      - 0.36
    * - ``pair_window``
      - Two proofs with each unit's nonzeros reordered within their tags. The first proof ends on
        a column that the first tag also hits, the second starts on it, and a nonzero follows the
        last flag at once. Results, NZ_COUNT and ERROR (0) match the model
-     - 59,823
-     - 59,653
-     - 0.85
+     - 59,903
+     - 59,733
+     - 0.68
+   * - ``pair_banks``
+     - One proof with each unit's nonzeros sorted by accumulator bank and column within their tags,
+       and both streams never idle. Successive nonzeros then hit one bank with different columns,
+       which keeps that bank from draining and fills the write buffer (278 such pairs in
+       ``u_unit0`` and 185 in ``u_unit1``, and the run fails below half the nonzeros). Results
+       match the model, because the sums don't depend on the order within a tag
+     - 30,147
+     - 30,125
+     - 0.42
    * - ``pair_clear``
      - In IDLE, nonzeros set ERROR.NZ_PHASE every second cycle on either parity. A read 0 to 3
        aclk cycles after each clear still shows the flag, eight clears a unit
-     - 283
-     - 283
+     - 363
+     - 363
      - 0.01
    * - ``pair_abort``
      - START arrives while both units add nonzeros of one tag, then a whole proof runs. Only
        WITNESS_COUNT may appear in ERROR, from beats left in the input buffer
+     - 31,161
      - 31,097
-     - 31,029
-     - 0.36
+     - 0.35
    * - ``pair_final``
      - Six proofs, each with r_10 sent on the same aclk phase and both units read during the last
        fold. Each proof reads STATUS of one unit and FINAL_M0 of the other at four edges 12 cycles
@@ -353,9 +403,9 @@ the final values against STATUS.
        short of the last fold's length, so each unit has both registers at 12 common edges.
        FINAL_M0 must read 0 at every such edge where STATUS is not yet DONE, and the model's value
        where it is
-     - 179,467
-     - 178,963
-     - 2.21
+     - 179,547
+     - 179,043
+     - 1.97
 
 ``pair_middle`` to ``pair_abort`` follow two rules of Interface of isc_unit. A nonzero that
 follows the last flag is taken while the stream is open, waits at the head, and the next START
@@ -475,6 +525,62 @@ the input buffer. A share can then exceed 100 % by the beats that the buffer hol
 the window and not at its start. The ceiling of 101 % allows 41 such beats, more than a small
 input buffer holds, so a unit that takes nonzeros faster than its lanes can add them fails it.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic for each design, and
+runs every run of its testbench against each (``signoff run signoff/isc_unit.toml --only mutants``,
+and the same for ``isc_pair``). The figures are those of the three-lane build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Caught
+     - Proved equivalent
+     - Set aside
+     - Survivors
+   * - ``isc_unit``
+     - 50 (30 of 30, 20 of 20)
+     - 0
+     - 1
+     - 0
+   * - ``isc_pair``
+     - 48 (30 of 30, 18 of 20)
+     - 1
+     - 0
+     - 2
+
+In the unit's draw, mutant 18 holds ``scan_mode`` at 0 on the test pin of the clock divider's aclk
+gate. It shows only in scan mode, so sign-off sets it aside by rule. Mutant 2
+(``group_propagate[15]`` of component c in the round engine's accumulating adder stuck at 0) is
+killed by the carry case of ``conflict`` alone.
+
+In the pair's draw, mutant 93 (an abort term of ``u_unit1``'s weight scaler) changes no output and
+is proved equivalent. The pair runs before ``pair_banks`` and the unmapped-address checks left four
+survivors. Each is listed here with the run that now kills it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Killed by
+   * - 5
+     - ``u_unit1``'s scatter-accumulate writes a retired sum into entry 0 of its write buffer as
+       well as into the free entry that it chose, so the column held in entry 0 is lost
+     - ``pair_banks``, whose round sums then differ from the model's from round 1 on
+   * - 107
+     - ``u_unit1``'s register block maps every aligned address (``write_index <= REG_LANES`` stuck
+       at 1), so a write to an unmapped address answers OKAY
+     - Every run, at its unmapped writes (the sign-off run reports ``pair_clear``)
+   * - 99
+     - ``~base_witness`` stuck at 1 in ``u_unit0``'s round-engine weight request
+     - None, covered by formal proofs (Mutant proofs)
+   * - 109
+     - The reset value of ``u_unit0``'s weight-loader ``clearing`` inverted
+     - None, covered by formal proofs (Mutant proofs)
+
 Limitations
 -----------
 
@@ -494,36 +600,14 @@ Limitations
   edge before the beat. Beats that wait for credit are not timed.
 - The length of SCALE is checked only through SCALE_CYCLES.
 - Of the other figures of the cycle table, the product latency and the accumulator clear are not
-  checked, the NZ_COUNT delay and the SUM of round 1 are checked from below only, and the other
-  SUM and FOLD lengths up to one constant (see Lane count and cycle counts).
+  checked. An NZ_COUNT that counts up to 4 cycles late (the sampling uncertainty of a read) passes,
+  and so can a SUM of round 1 a few cycles off. The constant terms of SUM and FOLD are held only
+  to an offset of 3 to 7 cycles (see Lane count and cycle counts).
 - Long carries are forced only in fold sums, one per round and component, by the carry case in
-  ``conflict``. The sums that form g(0) to g(2) reach them by chance only. The carry case kills
-  mutant 3 of the unit's default draw (``group_propagate[15]`` of component c in the round
-  engine's accumulating adder stuck at 0), which no earlier case reached.
+  ``conflict``. The sums that form g(0) to g(2) reach them by chance only.
 - Only ``pair_final`` reads the FINAL registers during the last fold, so the unit testbench would
   not see a FINAL value that appears before DONE. No run reads FINAL in the cycle right after
   START, so a FINAL register that kept its old value for that one cycle would pass.
-- Two mutants of the pair's default draw survive, and no run of the testbench can catch them,
-  because neither changes any output of ``isc_pair`` for any input. The testbench sees the ports
-  only. It may not reach inside the design, the mutated design is a flattened netlist in which
-  neither signal keeps its name, and the RTL's assertions are left out when the mutants are
-  drawn. Run with each of the two, every output of ``isc_pair`` matched the unmutated design at
-  every cycle of all seven pair runs.
-
-  Mutant 99 (``~base_witness`` stuck at 1 in the round engine's weight-memory request) adds
-  weight-memory reads in round 1. Round 1 takes Z from the witness memory, so the round engine
-  ignores their data, and every later use of the weight memory reads it again first. Interface
-  of isc_unit specifies the ports and registers, not which memory is read in which round, so
-  these reads cost power only and the specification allows them.
-
-  Mutant 108 is listed as the reset value of the weight loader's ``clearing`` inverted, but in
-  the mutated netlist it inverts the flip-flop's whole next value. The accumulator clear then
-  writes every second cycle, reaches the last address after about 512 cycles, and starts again
-  until LOAD ends. This departs from the 256-cycle clear of Interface of isc_unit (Proof
-  sequence), but the ports show the clear only through the end of LOAD, and LOAD can't end
-  before 1,024 WEIGHT beats are taken, at most one per cycle. Any clear that ends within 1,024
-  cycles would pass for the same reason. The extra clears write zeros over zeros. The reset value
-  of ``clearing`` can't be seen either, because only START opens LOAD and START sets it.
 - A write and a read on one aclk edge are judged only when the slave accepts them on one edge.
   The testbench offers them at five relative offsets and fails if none lands on one edge.
 - A write to ERROR while the core_clk domain is in reset is answered OKAY, and nothing else about

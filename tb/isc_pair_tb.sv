@@ -32,6 +32,8 @@ module isc_pair_tb;
   localparam logic [11:0] REG_FINAL_Z0 = 12'h030;
   localparam logic [11:0] REG_LANES = 12'h044;
   localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+  localparam logic [11:0] UNMAPPED [2] = '{12'h048, 12'h844};
   localparam logic [31:0] LINK_BITS = 32'h0000_0c00;
 
   // Phases and flags
@@ -585,6 +587,52 @@ module isc_pair_tb;
     end
   endfunction
 
+  // Order one unit's nonzeros by accumulator bank, then column, within their tags
+  // Successive nonzeros then read one bank with different columns, so that bank can't drain while
+  // the head reads it and the write buffer fills. The order within a tag doesn't change the sums,
+  // so the model's results stand.
+  function automatic void plan_banks(input int unit);
+    logic [63:0] witness [$];
+    logic [63:0] nonzero [$];
+    logic [63:0] beat;
+    int          conflicts;
+
+    // Split the case stream
+    for (int i = 0; i < stream_beats[unit]; i++) begin
+      beat = unit == 0 ? case_stream0[i] : case_stream1[i];
+      if (i < WITNESS_BEATS) begin
+        witness.push_back(beat);
+      end else begin
+        beat[51] = 1'b0;
+        nonzero.push_back(beat);
+      end
+    end
+
+    // Sort by tag, bank and column word, and move the last flag
+    nonzero.sort(x) with ({x[53:52], x[32:31], x[40:33]});
+    nonzero[nonzero.size() - 1][51] = 1'b1;
+
+    // Count successive nonzeros of one tag that hit one bank with another column
+    conflicts = 0;
+    for (int i = 1; i < nonzero.size(); i++) begin
+      if (nonzero[i][53:52] == nonzero[i - 1][53:52] && nonzero[i][32:31] == nonzero[i - 1][32:31]
+          && nonzero[i][40:31] != nonzero[i - 1][40:31]) begin
+        conflicts++;
+      end
+    end
+    note($sformatf("u_unit%0d: %0d nonzeros ordered by bank, %0d successive pairs hit one bank with two columns",
+                   unit, nonzero.size(), conflicts));
+    if (2 * conflicts < nonzero.size()) begin
+      fail($sformatf("u_unit%0d: too few bank conflicts in the ordered stream to fill the write buffer", unit));
+    end
+
+    if (unit == 0) begin
+      plan0 = {witness, nonzero};
+    end else begin
+      plan1 = {witness, nonzero};
+    end
+  endfunction
+
   // Register access
 
   task automatic wait_cycles(input int count);
@@ -624,6 +672,33 @@ module isc_pair_tb;
     if ((value & mask) != (expected & mask)) begin
       fail($sformatf("u_unit%0d %s: 0x%03h reads 0x%08h, expected 0x%08h", unit, what, address, value & mask,
                      expected & mask));
+    end
+  endtask
+
+  // Write and read unmapped addresses, each answered with SLVERR, and the read with zero
+  task automatic expect_unmapped(input int unit);
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          status;
+    foreach (UNMAPPED[i]) begin
+      if (unit == 0) begin
+        u_axi0.write(UNMAPPED[i], 32'h5a5a_5a5a, 4'hf, resp, status);
+      end else begin
+        u_axi1.write(UNMAPPED[i], 32'h5a5a_5a5a, 4'hf, resp, status);
+      end
+      if (status != ANSWERED || resp != SLVERR) begin
+        fail($sformatf("u_unit%0d write of unmapped 0x%03h: status %0d, response %0d, expected SLVERR", unit,
+                       UNMAPPED[i], status, resp));
+      end
+      if (unit == 0) begin
+        u_axi0.read(UNMAPPED[i], value, resp, status);
+      end else begin
+        u_axi1.read(UNMAPPED[i], value, resp, status);
+      end
+      if (status != ANSWERED || resp != SLVERR || value != 32'd0) begin
+        fail($sformatf("u_unit%0d read of unmapped 0x%03h: status %0d, response %0d, data 0x%08h, expected SLVERR",
+                       unit, UNMAPPED[i], status, resp, value));
+      end
     end
   endtask
 
@@ -1022,6 +1097,15 @@ module isc_pair_tb;
     check_idle_credits("pair_window");
   endtask
 
+  task automatic test_pair_banks();
+    note("pair_banks: each unit's nonzeros ordered by accumulator bank within their tags, streams never idle");
+    load_case();
+    plan_banks(0);
+    plan_banks(1);
+    run_proof(int'(case_info[2]));
+    check_idle_credits("pair_banks");
+  endtask
+
   // Abort a proof with START while both units add nonzeros
   // Nonzeros left in an input buffer are checked against the new proof, which still waits for its
   // witness, so they may raise WITNESS_COUNT.
@@ -1292,16 +1376,19 @@ module isc_pair_tb;
     end
     note(east_end ? "resets released, west link up" : "resets released, west and east links up");
 
-    // Check each unit's lane count against the build
+    // Check each unit's lane count against the build, and its answer to unmapped addresses
     for (int unit = 0; unit < 2; unit++) begin
       expect_register(unit, REG_LANES, LANES, "LANES against isc_pkg::LANES");
+      expect_unmapped(unit);
     end
+    note("LANES of both units match the build, unmapped addresses answer SLVERR");
 
     case (test)
       "pair_basic": test_pair_basic();
       "pair_reset": test_pair_reset();
       "pair_middle": test_pair_middle();
       "pair_window": test_pair_window();
+      "pair_banks": test_pair_banks();
       "pair_clear": test_pair_clear();
       "pair_abort": test_pair_abort();
       "pair_final": test_pair_final();

@@ -325,6 +325,47 @@ module isc_unit_tb;
     tb_pkg::cycle <= tb_pkg::cycle + 1;
   end
 
+  // Edges of each AXI4-Lite read at the pins
+  // For the last read taken, read_address_edge is the aclk edge that first sampled its address and
+  // read_data_edge the one from which its data was driven. Pins are read at the rising edge, before the
+  // macro's aclk registers update.
+  bit     aclk_rises = 1'b0;
+  bit     read_offered = 1'b0;
+  bit     read_answering = 1'b0;
+  longint offer_edge = 0;
+  longint accepted_offer_edge = 0;
+  longint answer_edge = 0;
+  longint read_address_edge = 0;
+  longint read_data_edge = 0;
+
+  always @(posedge core_clk) begin
+    longint edge_number;
+    edge_number = tb_pkg::cycle + 1;
+    if (!aresetn) begin
+      read_offered = 1'b0;
+      read_answering = 1'b0;
+    end else if (aclk_rises) begin
+      if (axi_arvalid && !read_offered) begin
+        read_offered = 1'b1;
+        offer_edge = edge_number;
+      end
+      if (axi_arvalid && axi_arready) begin
+        read_offered = 1'b0;
+        accepted_offer_edge = offer_edge;
+      end
+      if (axi_rvalid && !read_answering) begin
+        read_answering = 1'b1;
+        answer_edge = edge_number - 2;
+      end
+      if (axi_rvalid && axi_rready) begin
+        read_answering = 1'b0;
+        read_address_edge = accepted_offer_edge;
+        read_data_edge = answer_edge;
+      end
+    end
+    aclk_rises = aclk_phase;
+  end
+
   // Drive the phase and link pins, and judge the ports, between edges
   always @(negedge core_clk) begin
     aclk_phase <= !aclk_phase;
@@ -1125,6 +1166,32 @@ module isc_unit_tb;
     check_idle_credits("basic");
   endtask
 
+  // Bracket the end of ACCUMULATE with STATUS reads once the last nonzero is taken
+  // Each read shows the phase after one edge from the one after its address is sampled to the one
+  // before its data is driven, as for NZ_COUNT.
+  longint accumulate_shown = -1;
+  longint sum_shown = -1;
+
+  task automatic watch_accumulate_end();
+    logic [31:0] status;
+    longint      limit;
+    while (!(u_nz.nonzero_edge.size() >= nonzeros && u_nz.idle()) && !abort) begin
+      @(negedge core_clk);
+    end
+    limit = cycle + 8000;
+    while (!abort && cycle < limit) begin
+      read_register(REG_STATUS, status);
+      if (int'(status[9:8]) == proof && int'(status[2:0]) >= PHASE_SUM) begin
+        sum_shown = read_data_edge - 1;
+        note($sformatf("east_end: STATUS first shows round %0d, phase %0d, by edge %0d", status[7:4], status[2:0],
+                       sum_shown));
+        return;
+      end
+      accumulate_shown = read_address_edge + 1;
+    end
+    fail("east_end: STATUS never left ACCUMULATE after the last nonzero");
+  endtask
+
   task automatic test_east_end();
     logic [31:0] status;
     note("east_end: last unit of a row, no east neighbor for ten rounds");
@@ -1134,36 +1201,68 @@ module isc_unit_tb;
     end
     u_west_sender.gap_percent = 15;
     u_west_receiver.take_percent = 40;
-    run_proof("east_end");
+    fork
+      run_proof("east_end");
+      watch_accumulate_end();
+    join
     check_round_timing();
     check_idle_credits("east_end");
   endtask
 
   // Hold the rounds to the cycle table
   // The ports show neither the edge at which the unit takes a challenge nor the one at which its share is
-  // ready. From a challenge on bcast_in to the next round's first beat on rsum_out is therefore the
-  // table's FOLD and SUM plus an offset, which must be the same in rounds 1 to 9.
+  // ready. The port registers and the crossing rules put the take 1 to 3 edges after bcast_in samples the
+  // challenge, FOLD begins one edge later, and the share leaves on rsum_out 1 to 3 edges after it is
+  // ready. From a challenge on bcast_in to the next round's first beat on rsum_out is therefore the table's
+  // FOLD and SUM plus an offset of 3 to 7 cycles, which must be the same in rounds 1 to 9.
+  localparam int OFFSET_MIN = 1 + 1 + 1;
+  localparam int OFFSET_MAX = CROSSING_CYCLES + 1 + CROSSING_CYCLES;
+
   task automatic check_round_timing();
-    int offset;
-    int first_offset;
-    int round_one;
+    int     offset;
+    int     first_offset;
+    int     round_one;
+    longint earliest_sum;
+    longint latest_sum;
+    longint earliest_beat;
+    longint latest_beat;
 
     if (challenge_edge.size() != ROUNDS || round_edge.size() != ROUNDS || u_nz.nonzero_edge.size() == 0) begin
       fail($sformatf("round timing: %0d challenges and %0d rounds logged", challenge_edge.size(),
                      round_edge.size()));
       return;
     end
+    if (sum_shown < 0) begin
+      fail("round timing: no STATUS read bracketed the end of ACCUMULATE");
+      return;
+    end
 
-    // Bound round 1 by the last nonzero, which must be counted before SUM starts
+    // Bound round 1 by the end of ACCUMULATE
+    // It ends once the last nonzero is counted, and after the edge of the last read that showed it.
+    // It ends by the edge of the first read that showed SUM.
+    earliest_sum = u_nz.nonzero_edge[$] + NZ_COUNT_DELAY;
+    if (accumulate_shown + 1 > earliest_sum) begin
+      earliest_sum = accumulate_shown + 1;
+    end
+    latest_sum = sum_shown;
+    earliest_beat = earliest_sum + sum_cycles(1) + 1;
+    latest_beat = latest_sum + sum_cycles(1) + CROSSING_CYCLES;
     round_one = int'(round_edge[0] - u_nz.nonzero_edge[$]);
-    if (round_one < NZ_COUNT_DELAY + sum_cycles(1)) begin
-      fail($sformatf("round 1's first beat left %0d cycles after the last nonzero, NZ_COUNT delay and SUM are %0d",
-                     round_one, NZ_COUNT_DELAY + sum_cycles(1)));
+    if (round_edge[0] < earliest_beat || round_edge[0] > latest_beat) begin
+      fail({$sformatf("round 1's first beat left at edge %0d, %0d cycles after the last nonzero, ", round_edge[0],
+                      round_one),
+            $sformatf("outside edges %0d to %0d from the end of ACCUMULATE (edges %0d to %0d) and SUM of %0d cycles",
+                      earliest_beat, latest_beat, earliest_sum, latest_sum, sum_cycles(1))});
     end
 
     first_offset = 0;
     for (int round = 1; round < ROUNDS; round++) begin
       offset = int'(round_edge[round] - challenge_edge[round - 1]) - fold_cycles(round) - sum_cycles(round + 1);
+      if (offset < OFFSET_MIN || offset > OFFSET_MAX) begin
+        fail($sformatf("round %0d: %0d cycles from the challenge to round %0d, %0d over the table, outside %0d to %0d",
+                       round, offset + fold_cycles(round) + sum_cycles(round + 1), round + 1, offset, OFFSET_MIN,
+                       OFFSET_MAX));
+      end
       if (round == 1) begin
         first_offset = offset;
       end else if (offset != first_offset) begin
@@ -1171,8 +1270,10 @@ module isc_unit_tb;
                        round, offset + fold_cycles(round) + sum_cycles(round + 1), round + 1, offset, first_offset));
       end
     end
-    note($sformatf("round timing: FOLD and SUM of rounds 1 to 9 match the table plus %0d cycles", first_offset));
-    note($sformatf("round timing: round 1's first beat left %0d cycles after the last nonzero", round_one));
+    note($sformatf("round timing: FOLD and SUM of rounds 1 to 9 match the table plus %0d cycles (%0d to %0d allowed)",
+                   first_offset, OFFSET_MIN, OFFSET_MAX));
+    note($sformatf("round timing: round 1's first beat left %0d cycles after the last nonzero, at edge %0d of %0d to %0d",
+                   round_one, round_edge[0], earliest_beat, latest_beat));
   endtask
 
   task automatic test_empty();
@@ -1183,40 +1284,92 @@ module isc_unit_tb;
     check_idle_credits("empty");
   endtask
 
-  // NZ_COUNT never counts a nonzero before the table's delay
-  // A read's data is driven on the aclk edge before the one that takes it, since rready stays high, and
-  // holds state from before that edge. When a read samples NZ_COUNT is not specified, so the delay is
-  // checked from below only.
-  bit nz_count_watch = 1'b0;
+  // Hold NZ_COUNT to the table's delay
+  // The aclk domain samples core_clk registers at aclk edges only, and the address reaches it at the edge
+  // that first samples axi_arvalid. A read therefore shows the count after one edge from the one after
+  // that to the one before its data is driven. No nonzero may show before the delay, and one taken into
+  // an empty input buffer must show in every read whose first such edge is at or past the delay.
+  bit     nz_count_watch = 1'b0;
 
-  task automatic watch_nz_count();
+  // Last edge shown by the first read that showed each nonzero counted
+  longint counted_by [$];
+
+  // Tell whether nonzero k found the input buffer and the head empty and had no cause to wait
+  // A read that showed the previous nonzero counted before the port took k proves the buffer empty, and
+  // the same tag rules out a SCALE.
+  function automatic bit found_empty(input int k);
+    if (k == 0 || counted_by.size() < k) begin
+      return 1'b0;
+    end
+    return u_nz.nonzero_tag[k] == u_nz.nonzero_tag[k - 1] && counted_by[k - 1] < u_nz.nonzero_edge[k];
+  endfunction
+
+  task automatic watch_nz_count(input bit sparse);
     logic [31:0] value;
-    longint      driven;
+    longint      first_shown;
+    longint      last_shown;
+    bit          judged [$];
     int          margin;
     int          closest;
     int          reads;
+    int          required;
+    int          sparse_count;
+    int          exact_count;
     closest = 1 << 30;
     reads = 0;
+    sparse_count = 0;
+    exact_count = 0;
+    counted_by.delete();
     while (nz_count_watch) begin
       read_register(REG_NZ_COUNT, value);
-      driven = u_axi.read_response_edge - 2;
-      if (value == 0) begin
-        continue;
-      end
+      first_shown = read_address_edge + 1;
+      last_shown = read_data_edge - 1;
       if (int'(value) > u_nz.nonzero_edge.size()) begin
         fail($sformatf("NZ_COUNT reads %0d with %0d nonzeros taken", value, u_nz.nonzero_edge.size()));
         continue;
       end
 
-      // Count from the port taking the newest counted nonzero to the last edge that the read can show
-      margin = int'(driven - 1 - u_nz.nonzero_edge[value - 1]);
-      reads++;
-      if (margin < closest) begin
-        closest = margin;
+      // Check that the newest counted nonzero was taken at least the delay before the last edge shown
+      if (value != 0) begin
+        margin = int'(last_shown - u_nz.nonzero_edge[value - 1]);
+        reads++;
+        if (margin < closest) begin
+          closest = margin;
+        end
+        if (margin < NZ_COUNT_DELAY) begin
+          fail($sformatf("NZ_COUNT counted nonzero %0d at most %0d cycles after the port took it, the delay is %0d",
+                         value, margin, NZ_COUNT_DELAY));
+        end
       end
-      if (margin < NZ_COUNT_DELAY) begin
-        fail($sformatf("NZ_COUNT counted nonzero %0d at most %0d cycles after the port took it, the delay is %0d",
-                       value, margin, NZ_COUNT_DELAY));
+      while (counted_by.size() < int'(value)) begin
+        counted_by.push_back(last_shown);
+      end
+      if (!sparse) begin
+        continue;
+      end
+
+      // Check that every nonzero that found the buffer empty is counted by the first edge shown
+      required = 0;
+      for (int k = 1; k < u_nz.nonzero_edge.size(); k++) begin
+        if (found_empty(k) && u_nz.nonzero_edge[k] + NZ_COUNT_DELAY <= first_shown) begin
+          required = k + 1;
+          while (judged.size() <= k) begin
+            judged.push_back(1'b0);
+          end
+          if (!judged[k]) begin
+            judged[k] = 1'b1;
+            sparse_count++;
+            if (u_nz.nonzero_edge[k] + NZ_COUNT_DELAY == first_shown) begin
+              exact_count++;
+            end
+          end
+        end
+      end
+      if (int'(value) < required) begin
+        fail({$sformatf("NZ_COUNT reads %0d, yet nonzero %0d, taken into an empty input buffer at edge %0d, ", value,
+                        required, u_nz.nonzero_edge[required - 1]),
+              $sformatf("was due at edge %0d and the read shows edge %0d at the earliest",
+                        u_nz.nonzero_edge[required - 1] + NZ_COUNT_DELAY, first_shown)});
       end
     end
     note($sformatf("NZ_COUNT read %0d times, the closest showing a nonzero %0d cycles after the port took it",
@@ -1224,6 +1377,22 @@ module isc_unit_tb;
     if (reads == 0) begin
       fail("NZ_COUNT never read above 0, so its delay went unjudged");
     end
+    if (sparse) begin
+      note($sformatf("NZ_COUNT due by the delay for %0d nonzeros that found the buffer empty, %0d of them at the first edge a read shows",
+                     sparse_count, exact_count));
+      if (sparse_count == 0) begin
+        fail("no nonzero was shown to find the buffer empty, so the delay went unjudged from above");
+      end else if (exact_count == 0) begin
+        fail("no read showed a nonzero's due edge as its first, so the delay was judged from above with slack only");
+      end
+    end
+  endtask
+
+  task automatic stop_nz_count_watch();
+    while (west_received == 0) begin
+      @(negedge core_clk);
+    end
+    nz_count_watch = 1'b0;
   endtask
 
   task automatic test_conflict();
@@ -1231,20 +1400,32 @@ module isc_unit_tb;
     nz_count_watch = 1'b1;
     fork
       run_proof("conflict");
-      watch_nz_count();
-      begin
-        while (west_received == 0) begin
-          @(negedge core_clk);
-        end
-        nz_count_watch = 1'b0;
-      end
+      watch_nz_count(1'b0);
+      stop_nz_count_watch();
     join
     note($sformatf("conflict: %0d nonzeros of tag A, %0d of tag B, %0d of tag C accepted", u_nz.tag_count[0],
                    u_nz.tag_count[1], u_nz.tag_count[2]));
 
     // Add the case whose folds carry through 8 to 30 bits or sum to p
+    // Its nonzeros come 32 to 47 cycles apart, so that a read can show each counted before the next is
+    // taken, and NZ_COUNT is then held to the delay from both sides.
     note("carry: each challenge puts one fold sum per component through a long carry or a sum of exactly p");
-    run_proof("carry");
+    note("carry: nonzeros 32 to 47 cycles apart, NZ_COUNT read throughout against its delay");
+    u_nz.nonzero_spacing = 32;
+    u_nz.spacing_jitter = 15;
+    load_case("carry");
+    begin_proof();
+    nz_count_watch = 1'b1;
+    fork
+      feed_load();
+      feed_stream();
+      feed_east();
+      run_rounds();
+      watch_nz_count(1'b1);
+      stop_nz_count_watch();
+    join
+    end_proof();
+    u_nz.nonzero_spacing = 0;
   endtask
 
   task automatic test_tags();

@@ -21,6 +21,8 @@ module nz_driver (
   int storm_period = 1;
   int storm_phase = 0;
   int rate_skip = 256;
+  int nonzero_spacing = 0;
+  int spacing_jitter = 0;
 
   // Beats to send, each with a hold after it when marked
   logic [63:0] queue [$];
@@ -28,6 +30,7 @@ module nz_driver (
 
   // Beat on the pins
   bit          presenting = 1'b0;
+  longint      next_nonzero_edge = 0;
   logic [63:0] current = '0;
   bit          current_stop = 1'b0;
 
@@ -38,6 +41,7 @@ module nz_driver (
   longint tag_last [3] = '{0, 0, 0};
   longint storm_miss [$];
   longint nonzero_edge [$];
+  int     nonzero_tag [$];
   int     witness_count = 0;
   longint witness_first = 0;
   longint witness_last = 0;
@@ -61,11 +65,17 @@ module nz_driver (
       tag_last[tag] = 0;
     end
     nonzero_edge.delete();
+    nonzero_tag.delete();
     witness_count = 0;
   endfunction
 
   function automatic bit idle();
     return queue.size() == 0 && !presenting;
+  endfunction
+
+  // Hold a nonzero back until the spacing after the last one has passed
+  function automatic bit spaced_out(input logic [63:0] beat);
+    return nonzero_spacing > 0 && beat[63:62] == 2'd0 && cycle + 1 < next_nonzero_edge;
   endfunction
 
   // Rate over one tag's run, leaving out the first rate_skip beats
@@ -89,6 +99,10 @@ module nz_driver (
     if (beat[63:62] == 2'd0 && beat[53:52] != 2'd3) begin
       nonzero_edge.push_back(edge_number);
       tag = int'(beat[53:52]);
+      nonzero_tag.push_back(tag);
+      if (nonzero_spacing > 0) begin
+        next_nonzero_edge = edge_number + nonzero_spacing + $urandom_range(spacing_jitter);
+      end
       tag_count[tag]++;
       if (tag_count[tag] == rate_skip + 1) begin
         tag_first[tag] = edge_number;
@@ -108,7 +122,7 @@ module nz_driver (
           current_stop = 1'b0;
           presenting = 1'b1;
         end
-      end else if (queue.size() > 0 && !hold && $urandom_range(99) >= gap_percent) begin
+      end else if (queue.size() > 0 && !hold && !spaced_out(queue[0]) && $urandom_range(99) >= gap_percent) begin
         current = queue.pop_front();
         current_stop = stop_after.pop_front();
         presenting = 1'b1;

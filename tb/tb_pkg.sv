@@ -10,7 +10,7 @@ package tb_pkg;
 
   // The specification's cycle table, three lanes then four
   localparam real NONZEROS_PER_CYCLE_OF [2] = '{0.75, 1.0};
-  localparam int  NZ_COUNT_DELAY_OF [2] = '{12, 12};
+  localparam int  NZ_COUNT_DELAY_OF [2] = '{14, 14};
   localparam int  SCALE_CYCLES_OF [2] = '{3104, 3104};
   localparam int  FIRST_SUM_CYCLES_OF [2] = '{2826, 2826};
   localparam int  SUM_GROUP_CYCLES_OF [2] = '{19, 19};

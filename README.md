@@ -4,49 +4,62 @@
 ASAP7 hard macro at 1,067 MHz. From a stream of matrix nonzeros it forms
 M(y) = Σ eq(rx, row)·(A + ρB + ρ²C)(row, y) over its 1,024 columns, runs ten rounds of a
 degree-2 sumcheck on Σ M(y)·Z(y) in the M31 extension field QM31, and adds its share of each
-round polynomial into a chain that runs along a row of abutted instances. It holds four M31
-multiply lanes and nine 256 x 128 SRAMs. `isc_pair` is two abutted instances that prove the chain
-ports close.
+round polynomial into a chain that runs along a row of abutted instances. It holds three M31
+multiply lanes (four in release 1.1, and in the four-lane build that the design's package still
+allows) and nine 256 x 128 SRAMs. `isc_pair` is two abutted instances that prove the chain ports
+close.
 
-![Clock tree of isc_unit over its floorplan: spine in red, taps in orange, gates in green, leaf wires in blue, SRAMs in dark red (run route-19)](runs/isc_unit_tree_route19.png)
+![Placed three-lane isc_unit on its 63-step outline: SRAMs in dark red, cells in blue and grey (run place3-3)](runs/isc_unit_place3.png)
 
-**Status: both levels signed off, release 1.1.** Run route-20, `make signoff` from a clean clone
-of commit bdab80e with an empty `build/`, on that one commit from start to end (198 min 38 s),
-passed all 13 of its steps: SIGNOFF PASS at `isc_unit` and at `isc_pair`, and every own check,
-`check_clocks.tcl` and the flat timing check among them. `signoff run --release` on its build gives
-SIGNOFF PASS at both levels, and the hand-off (`make handoff HANDOFF_RUN=route-20`) was built from
-it. The unit's setup is +12.5 ps at SS and its hold +4.3 ps at FF; core_clk's insertion delay is
-316.9 ps at SS against 350 ps, with every register of the tree spread over 47.4 ps at SS against
-80 ps. The pair's setup is +24.9 ps at SS and its hold +16.5 ps at FF from the unit's models, and
-the flat timing of both units agrees with the models within 6.6 ps on every link and port path.
-One target of the specification stays open in `signoff/pending`: the cell count (79,494
-synthesized against an estimate of about 50,000 placed cells). Release 1.0 (route-7) stays in the
-release history below.
+**Status.** Release 1.1 is the signed-off release: four lanes, commit bdab80e, run route-20, SIGNOFF
+PASS at `isc_unit` and `isc_pair`. A checkout of bdab80e rebuilds it with `make signoff`, and its
+sign-off stands as recorded against the specification's limits of its time (section Releases).
+Main is the three-lane derivative, taken through placement and not yet through the clock tree,
+routing or sign-off. What stands on main:
 
-Route-20 rebuilt the layout of run route-19 (commit c4830b1): its `6_final.def` is the same file
-byte for byte, its GDS differs only in the date stamps of its library and structure records, and
-the figures that both runs' `--record` wrote to `runs/signoff.csv` are the same. The figures in this
-README come from route-19's reports and are route-20's too. Within route-19's `make signoff` the
-pair's sign-off failed `levels` alone, because it ran beside the unit's before any run of the
-unit's own had judged the unit's GDS; commit bdab80e starts the pair's sign-off once the unit's has
-ended, and route-20 is that commit's run. `signoff run --release` on route-19's build passed at
-both levels as well.
+- Closed: the three-lane specification (cycle table, pacing, LANES register), the testbench at
+  three and four lanes from the same files, the three-lane RTL, mutants on the unit's draw (50
+  caught, none survive), coverage (100 % of lines and branches), the first synthesis count
+  of the frozen RTL (75,882 cells), the outline (63 steps, 108.864 x 439.020 um) and placed
+  timing at SS (+29.9 ps after placement repair, run place3-3).
+- Open: the cell count against the estimate (in `signoff/pending`), and the layout of the
+  derivative from the clock tree to GDS, its models, the pair and the hand-off, which are the
+  work of its release 2.0.
+- Mutants at three lanes: the unit's draw has 50 caught and none surviving. The pair's draw left
+  four survivors: the new pair run `pair_banks` and the unmapped-address check of every pair run
+  kill two (5 and 107), and `make proofs` proves by k-induction that the other two (99 and 109,
+  release 1.1's 99 and 108) change no output of `isc_unit` for any input sequence from reset
+  (document Mutant proofs).
 
-How release 1.1 got there, each step in its run record under `runs/`: route-14 lifted the clock
-trunks to M6 and M7 at global routing and brought the insertion to 347.5 ps; cts-5 shortened the
-gated trees (registers at 276.2 to 305.0 ps at SS on placement estimates, against 283.0 to
-341.4 ps); route-17 added the ECO's threshold-voltage swaps for setup and slew; route-18 took the
-ECO's hold margin to 12 ps; route-19 added hold swaps to a slower threshold voltage on the routed
-ECO database, which mended the one scan hop that the ECO's route had moved under zero in route-18.
+Figures for main come from the frozen RTL of commit 2153a75, its testbench runs and run place3-3
+(layout) unless a row names another run. Figures for release 1.1 come from route-19 and route-20.
 
-**RTL freeze.** The RTL was frozen at commit 437319f. It has changed since, each time with a
-reason: the divider became a clock gate of the standard-cell library (the clocks report of
-route-3), a phase high at two edges counts once (review R16), and every assertion block waits for
-a reset (the pair's gate-level simulation). The frozen outline, at most 50,439 um² (a die of
-114.048 x 442.260 um), is a goal of the specification's limits; route-19's die is 112.320 x
-439.020 um (49,311 um²).
+**RTL freeze of the derivative.** The three-lane RTL is frozen at commit 2153a75: the RTL of commit
+94c9bbf with the two fixes of the fresh reading in the design review (rows D6 and D13). A later
+change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit.
+Release 1.1's RTL was frozen at commit 437319f and changed after that three times, each with a
+reason: the divider became a kit clock gate (the clocks report of route-3), a phase high at two
+edges counts once (review R16), and every assertion block waits for a reset (the pair's
+gate-level simulation).
 
-## Targets
+## Three-lane derivative
+
+| Figure | Specification | Four lanes | Three lanes (main) | Run |
+|---|---|---|---|---|
+| Cells | about 50,000 placed (ceiling 150,000 at synthesis) | 79,494 synthesized, 83,264 after placement repair, 87,411 placed in the final layout (release 1.1) | 75,882 synthesized, 79,131 after placement repair | route-19; place3-3 |
+| Outline | strip about 4:1, rows 439.020 um tall | 112.320 x 439.020 um, 65 steps (release 1.1) | 108.864 x 439.020 um, 63 steps | route-19; place3-3 |
+| Utilization | 51 to 52 % | 51.41 % final (50.4 % after placement repair) | 51.91 % estimated by the floorplan stage, 50.8 % after placement repair | route-19; place3-3 |
+| Setup at SS after placement repair | within 5 % of the period (−47 ps) | +39.9 ps | +29.9 ps | route-19; place3-3 |
+| Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100.00 % of 1 | 100.02 % of 0.75 | `make bench-lanes4`; `make bench` on 94c9bbf |
+| Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % of 1 | 99.95 % of 0.75 | `make bench-lanes4`; `make bench` on 94c9bbf |
+| Scaling length | 3,104 cycles at both counts | 3,104 | 3,104 | both benches |
+| Coverage | 90 % of lines and branches | unit 100 % and 100 % (release 1.1) | unit 100 % and 100 % | route-19; `make coverage` on 94c9bbf |
+
+The four-lane figures of the benches come from the same files built with `ISC_LANES=4`; release
+1.1's own run gave the same rates. The plan (section Size and lane count) gives where the cells
+go and the price of the third lane: 25 % of the accumulation rate, with no other phase longer.
+
+## Targets of release 1.1
 
 Figures are at SS in `func` unless a corner is named. They come from run route-19, `make signoff`
 in a clean clone of commit c4830b1 on one commit, and are the same in run route-20 (commit
@@ -126,9 +139,9 @@ Known weaknesses of release 1.1, each with the run record or document that shows
   of it at one leaf buffer whose load stayed the same; why its delay grew is not traced). The hold
   swaps at the ECO's end mend such paths afterwards; keeping the clock nets' routes through the
   ECO's route was not tried (`runs/2026-12-28-route18.rst`).
-- Two mutants of the pair's draw (99 and 108) survive. The testbench document argues that neither
-  changes any output of `isc_pair`, from the design and from seven pair runs in which every
-  output matched; no formal proof was made.
+- Two mutants of the pair's draw (99 and 108) survived release 1.1's tests. They were later
+  proved to change no output (`make proofs`, also run on release 1.1's RTL with
+  `RTL=<copy of its rtl/>`; document Mutant proofs); no test can kill them.
 - Paths that touch the SRAMs are timed on their typical-only views, and power and static drop
   take the SRAMs from those views and activity from a run without cell delays, as the sign-off's
   notes say. The kit has no LVS deck: the sign-off traces metal and vias to the cells' pins.
@@ -141,8 +154,10 @@ KLayout, Python 3 and `signoff`, the sign-off command of this machine. Build out
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (20 minutes on a clean clone of this machine): model check, case check, reset simulation, both benches under `signoff`, mutants, coverage, the flow through global placement, `signoff --early`, and the floorplan check |
-| `make bench` | The unit's bench on the RTL under `signoff` |
+| `make ci` | The test command (CI_MINUTES on a clean clone of this machine): model check, case check, reset simulation, both benches under `signoff` at three and at four lanes, mutants, the mutant proofs, coverage, the flow through global placement, `signoff --early`, and the floorplan check |
+| `make bench` | The unit's bench on the RTL under `signoff` (three lanes) |
+| `make bench-lanes4`, `make bench-pair-lanes4` | The same benches on the four-lane build (`ISC_LANES=4`) |
+| `make proofs` | The formal proofs that two pair mutants change no output, with their failing checks |
 | `make isc_unit-placed` | Synthesis to placement repair and scan |
 | `make checks` | The project's own checks (reset, scan, Vt, utilization, clocks, Liberty) |
 | `make coverage` | Line and branch coverage of the unit's RTL under `signoff` |
@@ -177,6 +192,9 @@ against which later runs are held within 2 %, so commit that file only after a r
 you keep.
 
 The figures in `runs/signoff.csv` are route-20's, written by its `make signoff`, and the same as route-19's.
+They are release 1.1's four-lane figures. On main, `make signoff` builds the three-lane unit, whose
+figures will differ from them by more than 2 %, so its `record` group fails until the
+derivative's first full run writes its own record; a checkout of bdab80e still matches them.
 
 ## Documents
 
@@ -185,4 +203,5 @@ The figures in `runs/signoff.csv` are route-20's, written by its `make signoff`,
 - `doc/integration.rst`: what the chip must do around the macro
 - `doc/design_review.rst`: the review findings and what covers them
 - `doc/model.rst`, `doc/testbench.rst`, `doc/checks.rst`: the model, the testbench and the project's checks
+- `doc/proofs.rst`: the proofs that two mutants change no output
 - `runs/`: the table of runs and a record of each run that decided something
