@@ -21,6 +21,10 @@ foreach file [lsort [glob rtl/*.sv]] {
 read_slang -D SYNTHESIS --top $pair_design --ignore-assertions --blackboxed-module $unit_master {*}$sources
 hierarchy -check -top $pair_design
 yosys proc
+
+# Drop the unit's package constants from its instances
+# The macro takes no parameters, but the black box keeps the unit's LANES constant on each instance.
+setparam -unset LANES t:$unit_master
 opt -purge
 
 # Tie the west unit's row-end input low with a kit cell

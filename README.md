@@ -50,10 +50,10 @@ gate-level simulation).
 | Outline | strip about 4:1, rows 439.020 um tall | 112.320 x 439.020 um, 65 steps (release 1.1) | 108.864 x 439.020 um, 63 steps | route-19; place3-3 |
 | Utilization | 51 to 52 % | 51.41 % final (50.4 % after placement repair) | 51.91 % estimated by the floorplan stage, 50.8 % after placement repair | route-19; place3-3 |
 | Setup at SS after placement repair | within 5 % of the period (−47 ps) | +39.9 ps | +29.9 ps | route-19; place3-3 |
-| Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100.00 % of 1 | 100.02 % of 0.75 | `make bench-lanes4`; `make bench` on 94c9bbf |
-| Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % of 1 | 99.95 % of 0.75 | `make bench-lanes4`; `make bench` on 94c9bbf |
+| Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100.00 % of 1 | 100.02 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb |
+| Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % of 1 | 99.95 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb |
 | Scaling length | 3,104 cycles at both counts | 3,104 | 3,104 | both benches |
-| Coverage | 90 % of lines and branches | unit 100 % and 100 % (release 1.1) | unit 100 % and 100 % | route-19; `make coverage` on 94c9bbf |
+| Coverage | 90 % of lines and branches | unit 100 % and 100 % (release 1.1) | unit 100 % and 100 % | route-19; `make coverage` on 94c9bbf and in CI |
 
 The four-lane figures of the benches come from the same files built with `ISC_LANES=4`; release
 1.1's own run gave the same rates. The plan (section Size and lane count) gives where the cells
@@ -154,7 +154,7 @@ KLayout, Python 3 and `signoff`, the sign-off command of this machine. Build out
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (CI_MINUTES on a clean clone of this machine): model check, case check, reset simulation, both benches under `signoff` at three and at four lanes, mutants, the mutant proofs, coverage, the flow through global placement, `signoff --early`, and the floorplan check |
+| `make ci` | The test command (about 22 minutes on a clean clone of this machine): model check, case check, reset simulation, both benches under `signoff` at three and at four lanes, mutants, the mutant proofs, coverage, the flow through global placement, `signoff --early`, and the floorplan check |
 | `make bench` | The unit's bench on the RTL under `signoff` (three lanes) |
 | `make bench-lanes4`, `make bench-pair-lanes4` | The same benches on the four-lane build (`ISC_LANES=4`) |
 | `make proofs` | The formal proofs that two pair mutants change no output, with their failing checks |
