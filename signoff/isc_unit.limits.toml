@@ -116,7 +116,8 @@ min = 99.0
 figure = "bench_random_rate_pct"
 min = 75.0
 
-# Outline at RTL freeze: 52 % utilization, die 114.048 x 442.260 um
+# Outline of the three-lane unit at its RTL freeze: rows 439.020 um tall, 63 steps of
+# 1.728 um wide (108.864 um), the fewest steps at 52 % utilization
 [[goal]]
 figure = "die_area_um2"
-max = 50439.0
+max = 47794.0
