@@ -165,8 +165,8 @@ three-lane RTL (commit 2153a75), which passes both testbenches. Run place3-3 pla
 63-step outline with 79,131 cells after scan insertion and timing repair, before the clock tree
 (release 1.1 had 83,264 at the same stage and 87,411 in its final layout). The specification
 estimates about 50,000 placed cells for four lanes. Release 1.1's four-lane layout synthesized
-79,494 cells (run route-19), and the same flow gives 80,011 for the four-lane build of the
-current RTL.
+79,494 cells (run route-19), and the same flow gives 80,220 for the four-lane build of the
+frozen RTL (80,011 for that of commit 94c9bbf).
 
 The table shows where the cells go. It comes from ``scripts/size_table.tcl``, which runs
 ``flow/synth.tcl`` with every module except ``isc_m31_add`` kept as a level of hierarchy, and
@@ -265,11 +265,11 @@ its area by 525 um² (10,112 to 9,587 um²), less than the lane's 796 um².
 
 The flat count also moves with the mapper. The first synthesis of the three-lane RTL (commit
 94c9bbf, run place3-1) gave 67,448 cells and 8,779 um². The fix of design review row D6 changed
-one 31-bit combine in the product engine, and the next synthesis gave 75,882 cells and 9,587 um²:
-ABC chose about 2,500 more NAND2, 2,400 more OAI21 and 1,800 more AOI21 cells, and 1,000 fewer
-AO32 ones, for logic that is otherwise the same. The four-lane build maps like the second run. A
-count of this design is therefore good to about 10 %, and the planned size is the count of the
-frozen RTL, on which the outline is sized.
+one 31-bit combine in the product engine, and the next synthesis gave 75,882 cells and 9,587 um².
+Summed over the threshold voltages, ABC chose 3,181 more OAI21, 2,502 more NAND2, 1,815 more AOI21
+and 637 more AO32 cells, and 1,056 fewer AO22 ones, for logic that is otherwise the same. The
+section on mapper delay below gives the cause. The planned size is the count of the frozen RTL, on which the outline is
+sized.
 
 The specification accepts 3 to 6 lanes at a rate of min(1, LANES/4), and its estimate is for
 four. Three is the count that comes nearest the planned size, so the unit is built with three.
@@ -279,6 +279,58 @@ one, so it takes a third longer for the same nonzeros. No other phase is longer.
 levels fits an extension product into three cycles of three lanes. The count stays about 50 %
 above the estimate, and ``signoff/pending`` keeps the size as an open item against it; the cell
 ceiling of the specification's limits (150,000 at synthesis) is unchanged.
+
+Mapper delay and cell count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this section come from run abc-1. The synthesis log shows a delay of about 10.8 ns on
+ABC's ``stime -c`` line for both three-lane netlists (10,793.6 ps at commit 2153a75, 10,794.4 ps at
+94c9bbf) and 4.3 ns for the four-lane build. ABC takes that figure on the netlist that ``map``
+returns, before ``buffer -c``, so it is not a timing result. Its path starts at the sequencer's
+``own_load`` register, passes the product engine's grant in ``isc_unit`` and
+``u_product_engine.accept``, and ends at ``u_product_engine.operand_b[122]``. The path is ten cells
+deep, but four of its nets drive 149 to 504 pins each without a buffer, with slews up to 4.6 ns. In
+the four-lane build the same kind of path starts at ``u_round_engine.summing``. After ``buffer -c``
+ABC reports 743 ps for 2153a75, and ``upsize`` is skipped because that is under the 937 ps target.
+
+Static timing agrees with the buffered figure. OpenSTA on the synthesized netlist of 2153a75,
+with the SS Liberty, the functional constraints and ideal clocks, times ``own_load`` to
+``operand_b[122]`` at 617.8 ps with +272.1 ps of slack, and its worst core_clk path has +98.8 ps.
+Read the ``stime -c`` line as a report of unbuffered fanout. The path does not steer the mapping,
+since ABC reports the same 10.8 to 11.0 ns in every three-lane variant below while the count moves
+by 10,000 cells.
+
+The cell count follows another figure of ``map``. The synthesis gives ``map`` no required time,
+so it takes the arrival of its own longest path, in a model that ignores loads, as the required
+time of every output and recovers area only within it. At 94c9bbf that path was the CM31 combine
+into ``u_product_engine.next_partial`` at 1,041 ps. Commit 2153a75 took one add out of it, and the
+longest path became the lane operands (``u_product_engine.lane_a``) at 758 ps, so every other path
+lost 283 ps of room for area recovery. ABC run again on the saved input of 2153a75 gives 65,491
+cells with ``map -D 1041``, 1,957 fewer than 94c9bbf at the same required time, so the tighter
+required time accounts for about 10,400 cells. With ``map -D 937`` it gives 66,485 cells, with the
+cell mix of 94c9bbf. The four-lane build maps at 679 ps to 80,220 cells, or to 67,257 with
+``map -D 937``.
+
+.. list-table:: ABC run again on the saved input of the frozen RTL
+   :header-rows: 1
+
+   * - ``map`` required time
+     - Cells
+     - Worst core_clk slack at synthesis (OpenSTA, SS, ideal clocks)
+   * - Its own longest path, 758 ps (the flow's script)
+     - 75,882
+     - +98.8 ps
+   * - 937 ps
+     - 66,485
+     - +65.2 ps
+   * - 1,041 ps
+     - 65,491
+     - +35.2 ps
+
+At three lanes the extra cells buy margin at synthesis. None of the variants was placed, so their
+slack after repair is not known. The synthesis settings stay as they are, because the outline is
+sized on the committed count of 75,882. A count of this design moves by about 10 % with the
+required time that ``map`` finds, and a later area job can give ``map`` the clock period.
 
 Memories
 --------
@@ -456,11 +508,15 @@ one leaf. A chain keeps its flops, its length and its last flop.
 Spine wire and repeaters
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The spine is a repeated line. ``scripts/spine_rc.py`` reduces each SLVT buffer of the SS
-Liberty to its input capacitance, a drive resistance (the slope of delay against load at 30 ps
-of input slew) and an intrinsic delay. A span of length l then costs
-t_int + R_d (c l + C_in) + r l C_in + r c l²/2, which is least per micron at
-l_opt = sqrt(2 (t_int + R_d C_in) / (r c)).
+The spine is a repeated line. ``scripts/spine_rc.py`` reads the bands from the tree stage's log and
+reduces each SLVT buffer of the SS Liberty to its input capacitance, a drive resistance (the slope
+of delay against load at 30 ps of input slew) and an intrinsic delay. A span of length l then costs
+t_int + R_d (c l + C_in) + r l C_in + r c l²/2, which is least per micron at l_opt = sqrt(2 (t_int +
+R_d C_in) / (r c)). On the 63-step outline (the tree stage of run route-21) the nodes stand at
+437.0, 354.4, 176.5 and 88.1 um, so the spine runs 82.6, 177.9 and 88.4 um between them, within 3 um
+of release 1.1's 85, 176 and 87 um. The width moves only the spine's x (54.4 um), so the table
+below, made on these spans, differs from release 1.1's by 1 ps at most, and the layer, the buffers
+and the node places are kept.
 
 Only the vertical layers M5 and M7 can carry the spine. The platform's resistance agrees with
 the extraction rules within 2 %, but its capacitance is an average: the rules give 0.076 fF/um
@@ -469,7 +525,7 @@ double rule of global routing is taken off before detailed routing, and an even 
 minimum width is illegal on M5 and M7 (deck rules M5.W.3 and M7.W.3), so the spine is routed at
 default width.
 
-.. list-table:: Pin to node 3 (350 um) at SS, default width
+.. list-table:: Pin to node 3 (349 um) at SS, default width
    :header-rows: 1
 
    * - Layer (ohm/um, fF/um)
@@ -483,30 +539,30 @@ default width.
      - BUFx24
      - 128
      - 0.51
-     - 202
-     - 194
-     - 217
+     - 203
+     - 193
+     - 216
    * - M7 (12.5, 0.147)
      - BUFx24
      - 171
      - 0.38
-     - 151
-     - 155
-     - 187
+     - 152
+     - 154
+     - 186
    * - M7 (12.5, 0.147)
      - BUFx16f
      - 155
      - 0.36
-     - 139
-     - 139
-     - 173
+     - 140
+     - 138
+     - 172
    * - M7 (12.5, 0.147)
      - BUFx12f
      - 143
      - 0.35
      - 134
      - 132
-     - 168
+     - 167
 
 M7 takes about 60 ps off the M5 spine. The nodes stay where they are, since the weight shelf has
 room for no buffer and a repeater at each of its edges gains under 7 ps. The spine buffers are

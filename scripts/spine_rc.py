@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # Spine wire and repeater estimate
 
+import argparse
 import gzip
 import math
 import os
 import re
+import sys
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 buffers = ["BUFx4", "BUFx8", "BUFx10", "BUFx12", "BUFx12f", "BUFx16f", "BUFx24"]
@@ -13,11 +15,24 @@ input_slew = 30.0
 spacings = [44, 60, 90, 180]
 
 # Spine from the pin to its far node (um)
-# Repeaters can stand in the north band and the datapath, but not over the 84 um of the weight shelf.
-north_span = 85.0
-shelf_span = 89.0
-datapath_span = 176.0
-built_spans = [85.0, 176.0, 87.0]
+# The tree stage prints the bands that it reads from the SRAMs, and its nodes stand 2 um under the pin, 2.5 um
+# above the weight shelf, in the middle of the datapath and 3 um above the accumulator shelf. Repeaters can stand
+# in the north band and the datapath, but not over the weight shelf.
+parser = argparse.ArgumentParser()
+parser.add_argument("cts_log", help="log of the clock tree stage (build/isc_unit/logs/8_cts.log)")
+arguments = parser.parse_args()
+match = re.search(r"CTS spine at x ([\d.]+) um, bands: accumulator below ([\d.]+), datapath to ([\d.]+), "
+                  r"weight shelf to ([\d.]+), north to ([\d.]+)", open(arguments.cts_log).read())
+if not match:
+    sys.exit(f"{arguments.cts_log}: no line of the spine's bands")
+spine_x, accumulator_y1, weight_y0, weight_y1, core_y1 = (float(value) for value in match.groups())
+die_height = float(re.search(r"set die_height ([\d.]+)", open("flow/settings.tcl").read()).group(1))
+node_y = [die_height - 2.0, weight_y1 + 2.5, (accumulator_y1 + weight_y0) / 2, accumulator_y1 + 3.0]
+north_span = node_y[0] - node_y[1]
+shelf_span = node_y[1] - weight_y0
+datapath_span = weight_y0 - node_y[3]
+built_spans = [high - low for high, low in zip(node_y, node_y[1:])]
+print(f"SPINE at x {spine_x:.1f} um, nodes at y " + ", ".join(f"{y:.1f}" for y in node_y) + " um")
 
 
 # Read the timing of the SS buffers
@@ -136,8 +151,8 @@ def spine_spans(spacing):
 lef = read_lef()
 set_rc = {match.group(1): (float(match.group(2)), float(match.group(3))) for match in re.finditer(
     r"set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)", open(os.path.join(platform, "setRC.tcl")).read())}
-print(f"SPINE SS, input slew {input_slew:.0f} ps, Elmore wire delay, spine {north_span:.0f} + {shelf_span:.0f} (shelf) "
-      f"+ {datapath_span:.0f} um")
+print(f"SPINE SS, input slew {input_slew:.0f} ps, Elmore wire delay, spine {north_span:.1f} + {shelf_span:.1f} (shelf) "
+      f"+ {datapath_span:.1f} um")
 wires = []
 for layer, data in lef.items():
     resistance, rows = read_rules(int(layer[1:]))
@@ -182,17 +197,18 @@ stages = chain(cells["SLVT"][name], *set_rc[layer], spine_spans(spacing))
 print(f"SPINE {layer} {name} spans " + ", ".join(f"{length:.0f}" for length in spine_spans(spacing)) + " um: " +
       ", ".join(f"{delay + wire:.0f}" for delay, wire, slew in stages) + f" ps, far slew {stages[-1][2]:.0f} ps")
 
-# Compare the built spine with run cts-3, with the gate branch buffer on each far node
-cell = cells["SLVT"]["BUFx24"]
-r, c = set_rc["M5"]
-stages = chain(cell, r, c, built_spans + [87.0], side=cell["cin"])
-arrivals = [total(stages[1:count + 1]) - stages[count][1] + stages[0][1] for count in (1, 2, 3)]
-print("SPINE built, M5 BUFx24: outputs of nodes 1 to 3 " + ", ".join(f"{arrival:.0f}" for arrival in arrivals) +
-      " ps after node 0's output")
+# Time the spine as the tree stage builds it
+# Each node drives the next one and a branch buffer (BUFx24), and the tree is estimated on M7.
+cell = cells["SLVT"]["BUFx16f"]
+r, c = set_rc["M7"]
+stages = chain(cell, r, c, built_spans, side=cells["SLVT"]["BUFx24"]["cin"])
+arrivals = [total(stages[:count]) for count in (1, 2, 3)]
+print("SPINE built, M7 BUFx16f, spans " + ", ".join(f"{length:.1f}" for length in built_spans) + " um: nodes 1 to 3 " +
+      ", ".join(f"{arrival:.0f}" for arrival in arrivals) + " ps after node 0's input")
 
-# Split the close nodes of trial c3 into buffers and wire
+# Split the spine's delay into buffers and wire
 for spans in (built_spans, spine_spans(44)):
     wire = sum(stage[1] for stage in chain(cell, r, c, spans))
     delay = total(chain(cell, r, c, spans))
-    print(f"SPINE M5 BUFx24, {len(spans)} spans: {delay - wire:.0f} ps in buffers driving their wire, {wire:.0f} ps "
+    print(f"SPINE M7 BUFx16f, {len(spans)} spans: {delay - wire:.0f} ps in buffers driving their wire, {wire:.0f} ps "
           f"in its resistance, {delay:.0f} ps in all")
