@@ -237,18 +237,18 @@ Power
 -----
 
 The macro's supply pins are its M7 straps. They run north to south over the whole core, from
-y = 1.071 to 434.439 um, each 0.544 um wide, with one VDD and one VSS strap 0.128 um apart in
-every 10.8 um (10 VDD and 11 VSS straps in route-4). M8 and M9 above the macro belong to the
+y = 1.071 to 437.949 um, each 0.544 um wide, with one VDD and one VSS strap 0.128 um apart in
+every 10.8 um (10 VDD and 10 VSS straps at 63 steps). M8 and M9 above the macro belong to the
 chip's grid. Your M8 straps must cross the macro's M7 straps at intervals over its whole height
 and drop vias onto every strap of their rail, and your M9 straps must feed those M8 straps. In the
 pair, M8 and M9 straps 0.9 um wide at a 2.8 um pitch, with 0.5 um between VDD and VSS, stand in
 for the chip's grid, fed by 16 um bumps in rows 50 um apart. Note that the default via arrays
 break the deck's cut spacing between M8 and M9, and the pair spaces those cuts 0.114 um apart.
 
-The sign-off solver draws the macro's current at the middle of each M7 strap (y = 217.755 um in
-the macro). Put an M8 strap of each rail within about 0.25 um of that line, and a row of bumps
-within about 9 um of it. With the row 12.5 um off the line the pair's drop rose to 2.2 %, and to
-2.8 % at 25 um.
+The sign-off solver draws the macro's current at the middle of each M7 strap (y = 219.510 um in
+the 63-step macro). Put an M8 strap of each rail within about 0.25 um of that line, and a row of
+bumps within about 8.5 um of it. With the row 12.5 um off the line the pair's drop rose to 2.2 %,
+and to 2.8 % at 25 um.
 
 The specification allows a static drop of 3 % per rail with each SRAM at 3 mW, and shares it out
 between the levels because their drops add. The macro keeps 1.0 % of the supply, fed at its M7
@@ -270,6 +270,10 @@ straps, and leaves 2.0 % to the chip's grid.
        the clock network
    * - Power density
      - 1.9 W/mm² of die, about 3.0 W for 32 instances
+
+The 63-step unit is not routed yet. On stand-ins built from its placed database, with each unit at
+93.6 mW, the pair's grid drops 1.55 % on VDD and 1.33 % on VSS. These are estimates, and the
+pair document gives their run under Bumps and feed points.
 
 The pair's first grid, with straps 1.6 um wide at 5.4 um, put a VSS strap right over the line of
 strap middles, so each VDD strap's current ran 1.4 um along M7 to the nearest VDD strap. The grid

@@ -23,25 +23,25 @@ rows. Both units are upright (R0) and stand on the die's south edge.
    * - Item
      - Value
    * - Unit
-     - 111.672 x 440.370 um
+     - 108.864 x 439.020 um (63 steps)
    * - West and east margins
      - 13.824 um (8 steps of 1.728 um)
    * - North margin
      - 14.040 um (52 rows)
    * - Die
-     - 250.992 x 454.410 um
+     - 245.376 x 453.060 um
    * - ``u_unit0`` origin
      - (13.824, 0)
    * - ``u_unit1`` origin
-     - (125.496, 0), on the east edge of ``u_unit0``
+     - (122.688, 0), on the east edge of ``u_unit0``
 
 The rows start one row inside the die's south and north edges, so that the outer rails keep their
 vias. Rows and taps are cut wherever a unit lies, so standard cells are placed in the margin only.
 
-The unit is 111.672 um wide, which is not a multiple of the M5 pitch (0.048 um). With ``u_unit0`` on
-the M5 tracks, the north pins of ``u_unit1`` therefore lie 24 nm off them. The floorplan adds a
-second pattern of M5 tracks at that phase so that the router can reach those pins. A unit width
-that is a multiple of 1.728 um would make the extra tracks unnecessary.
+The unit's width is a whole number of 1.728 um steps, and so of the M5 pitch (0.048 um), which puts
+the north pins of both units on the M5 tracks. The floorplan still measures each unit's north pins
+against the tracks, and where they miss it adds a second pattern of M5 tracks at their phase, so
+that the router can reach them. A unit whose width is not a multiple of the pitch needs that.
 
 Pins and port buffers
 ---------------------
@@ -66,7 +66,7 @@ Every pair port reaches exactly one unit pin, except ``core_clk``, ``aclk_phase`
      - above the unit's own pin
    * - North centre
      - ``scan_mode``, ``aclk_phase``, ``core_clk``, ``scan_en`` (M5)
-     - 0.432 um apart on the abutment line, ``core_clk`` in the middle
+     - 0.432 um apart, ``core_clk`` in the middle on the M5 track nearest the abutment line
 
 Every port except ``core_clk`` has a ``BUFx2_ASAP7_75t_R`` on its line, 1.5 um from the unit's edge
 for inputs and from the die's edge for outputs. ``scan_en`` and ``scan_mode`` feed both units and get
@@ -117,7 +117,7 @@ straps narrower than 1 um (wider ones need 1 um). The KLayout deck's M8.S.8 and 
 beside any edge longer than 1 um, which every long wire at the LEF's 0.08 um track pitch breaks as
 well. Sign-off counts those two rules among the classes that stock blocks break, and its drc check
 on the rebuilt pair found no other marker. The M8 straps are placed so that a gap between a
-VDD and a VSS strap is centred on the middle of the units' M7 straps (217.755 um above the die's
+VDD and a VSS strap is centred on the middle of the units' M7 straps (219.510 um above the die's
 south edge), which ``flow/pair/pdn.tcl`` finds from the units' supply pins. The cuts between M6 and
 M7 are spaced at 0.34 x 0.08 um and those between M8 and M9 at 0.114 um, because the default via
 arrays break the deck's via spacing there. Each crossing of a unit strap and an M8 strap holds
@@ -130,8 +130,8 @@ The static drop of the pair's grid must stay within 2.0 % of the supply (14.0 mV
 of the unit's own 1.0 %. Each unit draws 92.8 mW, or 132.6 mA on each rail, so the pair's grid
 carries 265 mA. Sign-off's solver draws a macro's current at the middle of each of its supply pin
 shapes, which for a unit is one point halfway up each M7 strap (its current report shows none in
-the straps away from that point): 13.3 mA on each of the 10 VDD straps and 12.1 mA on each of the
-11 VSS straps, all on one line across the die. The drop from that
+the straps away from that point): 13.3 mA on each of the 10 VDD and 10 VSS straps, all on one line
+across the die. The drop from that
 line to the bumps is the sum of three terms, with the kit's resistances as sign-off reads them
 (0.401 ohm a square on M7, M8 and M9, 8.2 ohm a V7 cut and 6.3 ohm a V8 cut):
 
@@ -139,7 +139,7 @@ line to the bumps is the sum of three terms, with the kit's resistances as sign-
 * The V7 cuts of that crossing.
 * The M8 and M9 mesh from the line to the bump row. With each layer's straps at width w and pitch
   p, the mesh acts on one rail as a sheet of R = 0.401 p/w ohm a square. Each bump of a row P apart
-  collects I = 265 mA x P / 224.6 um from the line (224.6 um is the width of the two units). With
+  collects I = 265 mA x P / 217.728 um from the line (217.728 um is the width of the two units). With
   the row d off the line, the drop from a bump's edge (a = 8 um, half the pad) to the point of the
   line midway between two bumps is
   I R / (4 pi) x [ln(2 cosh(2 pi d / P) + 2) - ln(2 - 2 cos(2 pi a / P))],
@@ -151,30 +151,31 @@ For the worst VDD strap:
    :header-rows: 1
 
    * - Term
-     - 1.6 um at 5.4 um, no gap on the middle
-     - 0.9 um at 2.8 um, gap on the middle
+     - 1.6 um at 5.4 um, no gap on the middle (65 steps)
+     - 0.9 um at 2.8 um, gap on the middle (63 steps)
    * - M7 to M8
      - 1.39 um below and 2.42 um above: 1.02 ohm in parallel with 1.78 ohm, 0.65 ohm, 8.6 mV
      - 0.25 um below and 1.65 um above: 0.18 ohm in parallel with 1.22 ohm, 0.16 ohm, 2.1 mV
    * - V7
      - 147 cuts, 0.056 ohm, 0.7 mV
      - 84 cuts, 0.098 ohm, 1.3 mV
-   * - M8 and M9 to the bumps (P = 50 um, I = 59 mA)
-     - R = 1.35 ohm a square, d = 7.2 um: 10.6 mV
-     - R = 1.25 ohm a square, d = 0: 11.7 mV x ln(1 / sin(0.503)) = 11.7 mV x 0.73 = 8.6 mV
+   * - M8 and M9 to the bumps (P = 50 um)
+     - I = 59 mA, R = 1.35 ohm a square, d = 7.2 um: 10.6 mV
+     - I = 61 mA, R = 1.25 ohm a square, d = 0: 12.1 mV x ln(1 / sin(0.503)) = 12.1 mV x 0.73 =
+       8.8 mV
    * - Sum
      - 19.9 mV, 2.8 %
-     - 12.0 mV, 1.7 %
+     - 12.2 mV, 1.7 %
 
 Most of the old drop was the 1.4 um of M7 between the middle of the unit's VDD straps and the
 nearest VDD strap on M8, because a VSS strap lay across that point. The M7 term is set by the M8
 straps' phase and spacing, so the gap between VDD and VSS straps is placed on the middle, and it is
 made 0.5 um by keeping the straps under 1 um wide. The narrower straps at about half the pitch
 also hold 8 % more metal, which lowers the mesh's sheet resistance by as much. The mesh term
-depends on where the bump rows lie: 8.6 mV with a row on the line, 9.7 mV at 7.2 um off it,
-11.9 mV at 12.5 um and 19.3 mV midway between two rows (25 um). The bump rows are therefore placed
-on the units' middle, and a chip that places the unit rows must keep a bump row within 9 um of each
-unit row's middle, where the sum reaches 14 mV. The sum leaves out that the solver joins the strap
+depends on where the bump rows lie: 8.8 mV with a row on the line, 10.0 mV at 7.2 um off it,
+12.3 mV at 12.5 um and 20.0 mV midway between two rows (25 um). The bump rows are therefore placed
+on the units' middle, and a chip that places the unit rows must keep a bump row within 8.5 um of
+each unit row's middle, where the sum reaches 14 mV. The sum leaves out that the solver joins the strap
 middles of each unit in one node, so that the better straps carry more of the current, and it
 therefore comes out a little above the solver's figures below.
 
@@ -183,7 +184,10 @@ Bumps and feed points
 
 The grid is fed as from flip-chip micro-bumps with 16 um pads, at a 25 um pitch along a row and
 50 um between rows. Each rail's bumps are 50 um apart in both directions, and VDD and VSS alternate
-along each row. One row lies on the middle of the units' M7 straps:
+along each row. One row lies on the middle of the units' M7 straps. The columns are counted from
+the abutment line, with a VDD column 12.5 um west of it and a VSS column 12.5 um east of it, so that
+both units see the same pattern at any unit width. Counted from the die's west edge, as for release
+1.1, the last VSS column of the 63-step pair would miss the die by 0.124 um.
 
 .. list-table::
    :header-rows: 1
@@ -192,42 +196,55 @@ along each row. One row lies on the middle of the units' M7 straps:
      - Bump centres (um)
      - Bumps
    * - VDD
-     - x = 12.5 + 50i, y = 217.755 + 50j
+     - x = 10.188 + 50i, y = 19.510 + 50j
      - 45
    * - VSS
-     - x = 37.5 + 50i, y = 217.755 + 50j
+     - x = 35.188 + 50i, y = 19.510 + 50j
      - 45
 
 A bump is counted only where its pad lies wholly on the die. Each bump feeds every M9 strap of its
 rail under the pad (five or six at the 2.8 um pitch), at four points along the strap 4 um apart,
 since a single point per bump overstates the drop of the thin M9. The final stage writes the points
-(1,008 on VDD and 1,044 on VSS) to ``build/isc_pair/power_sources.toml``, and they stand under
+(1,008 on VDD and 1,080 on VSS) to ``build/isc_pair/power_sources.toml``, and they stand under
 ``[power]`` in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
 
-   * - Static drop, 92.8 mW a unit
+   * - Static drop
      - VDD
      - VSS
-   * - 1.6 um straps at 5.4 um, bump rows at y = 25 + 50j
+   * - Four-lane unit at 92.8 mW, 1.6 um straps at 5.4 um, bump rows at y = 25 + 50j
      - 2.80 %, 19.6 mV
      - 1.14 %, 8.0 mV
-   * - 0.9 um straps at 2.8 um, gap and bump row on the units' middle
+   * - Four-lane unit at 92.8 mW, 0.9 um straps at 2.8 um, gap and bump row on the units' middle
      - 1.52 %, 10.6 mV
      - 1.29 %, 9.0 mV
+   * - 63-step stand-in at 93.6 mW, columns from the die's west edge (estimate)
+     - 1.55 %, 10.8 mV
+     - 1.45 %, 10.1 mV
+   * - 63-step stand-in at 93.6 mW, columns from the abutment line (estimate)
+     - 1.55 %, 10.8 mV
+     - 1.33 %, 9.3 mV
 
-The first row is the pair's sign-off ir check before the change, the second the same check on the
-pair rebuilt with the new grid and bumps. The worst node of each is a unit's supply node, which
-the solver places at the centre of the unit's straps of that net (VDD of ``u_unit0`` at 66.176,
-217.755 um in both runs, and VSS of ``u_unit1`` at 183.224, 217.755 um before and of ``u_unit0`` at
-70.904, 217.755 um after).
+The first row is the pair's sign-off ir check before the grid was changed, the second the same
+check on the pair rebuilt with the new grid and bumps. The worst node of each is a unit's supply
+node, which the solver places at the centre of the unit's straps of that net (VDD of ``u_unit0``
+at 66.176, 217.755 um in both runs, and VSS of ``u_unit1`` at 183.224, 217.755 um before and of
+``u_unit0`` at 70.904, 217.755 um after).
+
+The last two rows are estimates from the pair built on stand-ins of the placed 63-step unit
+(``UNIT_SOURCE=standin``), with each unit at the 93.6 mW of the sign-off configuration. The unit's
+supply straps in the stand-in abstract are those of its power grid stage, so only the unit's power
+is assumed. Both worst nodes lie in ``u_unit1`` (VDD at 175.040, 219.510 um and VSS at 174.368,
+219.510 um). With the columns counted from the west edge, VSS has four columns and 864 feed points,
+and its drop is 0.12 points higher.
 
 Clock
 -----
 
 ``core_clk`` enters at the north centre. One ``BUFx16f_ASAP7_75t_L`` on the abutment line, 4 um
-above the units, drives both units' clock pins, which lie 55.8 um to each side of it, so the two
+above the units, drives both units' clock pins, which lie 54.4 um to each side of it, so the two
 branches are alike. Each unit's own insertion delay is in its Liberty model as its clock tree paths, and its
 registers' mean arrival in the note beside the model.
 

@@ -28,8 +28,16 @@ set height [expr {[$die yMax] / double($micron)}]
 set half_pad [expr {$bump_pad / 2}]
 set middle [unit_supply_middle]
 set first_row [expr {$middle - floor(($middle - $half_pad) / $bump_pitch) * $bump_pitch}]
+
+# Lay the columns out from the abutment line, VDD a quarter pitch west of it and VSS a quarter pitch east
+# Counted from the die's west edge instead, the columns would shift with the unit's width. At 63 steps the last
+# VSS column would miss the die by 0.124 um, and the east unit's outer VSS straps would lie 35 um from a bump.
+set abutment [expr {[[[$block findInst u_unit0] getBBox] xMax] / double($micron)}]
 set sources [open $pair_build/power_sources.toml w]
-foreach net {VDD VSS} start {12.5 37.5} {
+foreach net {VDD VSS} side {-1 1} {
+  set start [expr {$abutment + $side * $bump_pitch / 4}]
+  set start [expr {$start - floor(($start - $half_pad) / $bump_pitch) * $bump_pitch}]
+  puts [format "FINISH %s bump columns from x = %.3f um, rows from y = %.3f um" $net $start $first_row]
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {

@@ -50,8 +50,8 @@ if {[$west_box xMax] != [$east_box xMin] || [$west_box yMin] != [$east_box yMin]
 }
 
 # Add M5 tracks under any unit whose north pins miss the platform's
-# The unit's width is not a whole number of M5 pitches, so the east unit's pins sit between two tracks. A second
-# pattern of tracks at that phase gives the router access to them.
+# A unit width that is not a whole number of M5 pitches puts the east unit's pins between two tracks. A second
+# pattern of tracks at that phase gives the router access to them. At 63 steps both units' pins are on track.
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set tracks [$grid getGridX]
 set origin [lindex $tracks 0]

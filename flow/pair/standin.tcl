@@ -6,13 +6,15 @@ set standin $pair_build/standin
 set corner $::env(CORNER)
 
 # Write the views' constraints
-# The dividers are bypassed (scan_mode = 1), because a model written with aclk as an inner generated clock has no
-# arcs on the AXI4-Lite pins. No driving cell is set, so the clock port's driver stays out of every arc.
+# The aclk registers are clocked by core_clk through the divider's gate, with no clock of their own, because a
+# model written with aclk as an inner generated clock has no arcs on the AXI4-Lite pins. scan_mode is held at 0,
+# since OpenSTA passes no edge through a kit clock gate whose SE is held at 1. No driving cell is set, so the
+# clock port's driver stays out of every arc.
 set sdc [open $standin/isc_unit_views.sdc w]
 puts $sdc "create_clock -name core_clk -period 937 \[get_ports core_clk\]"
 puts $sdc "set_clock_uncertainty -setup 28 \[all_clocks\]"
 puts $sdc "set_clock_uncertainty -hold 8 \[all_clocks\]"
-puts $sdc "set_case_analysis 1 \[get_ports scan_mode\]"
+puts $sdc "set_case_analysis 0 \[get_ports scan_mode\]"
 puts $sdc "set_case_analysis 0 \[get_ports scan_en\]"
 close $sdc
 
