@@ -186,8 +186,12 @@ The grid is fed as from flip-chip micro-bumps with 16 um pads, at a 25 um pitch 
 50 um between rows. Each rail's bumps are 50 um apart in both directions, and VDD and VSS alternate
 along each row. One row lies on the middle of the units' M7 straps. The columns are counted from
 the abutment line, with a VDD column 12.5 um west of it and a VSS column 12.5 um east of it, so that
-both units see the same pattern at any unit width. Counted from the die's west edge, as for release
-1.1, the last VSS column of the 63-step pair would miss the die by 0.124 um.
+the pattern stays centred on the pair at any unit width. The two units see it mirrored, VDD nearer
+the line in ``u_unit0`` and VSS in ``u_unit1``, and in a chip row each unit stands 8.864 um further
+along the 50 um pitch than its west neighbor. The solver's figure therefore holds for this phase
+alone, and the mesh term of the sum above, taken midway between bumps, bounds any other. Counted
+from the die's west edge, as for release 1.1, the last VSS column of the 63-step pair would miss
+the die by 0.124 um.
 
 .. list-table::
    :header-rows: 1

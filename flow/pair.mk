@@ -88,8 +88,12 @@ $(PAIR_BUILD)/5_hold.odb: $(PAIR_BUILD)/hold.stamp
 $(PAIR_BUILD)/5_route.odb: $(PAIR_BUILD)/route.stamp
 	@$(call pair_run,5_route,$(PAIR_OPENROAD) flow/pair/route.tcl)
 
+# Fail when the feed points that sign-off reads differ from the bumps that the finish stage placed
 $(PAIR_BUILD)/6_final.odb: $(PAIR_BUILD)/finish.stamp
 	@$(call pair_run,6_finish,$(PAIR_OPENROAD) flow/pair/finish.tcl)
+	@if diff <(grep '^sources\.' $(PAIR_BUILD)/power_sources.toml) <(grep '^sources\.' signoff/isc_pair.toml) > /dev/null; \
+	then echo "CHECK feed points of signoff/isc_pair.toml match the finish stage's bumps"; \
+	else echo "CHECK feed points of signoff/isc_pair.toml differ from $(PAIR_BUILD)/power_sources.toml"; rm -f $@; exit 1; fi
 
 # Stream the GDS from the DEF with the kit's cells and the unit's layout
 # The technology file is rewritten with absolute LEF paths, because KLayout reads them relative to the DEF.
