@@ -17,7 +17,9 @@ set skew_hold_target 10.0
 set insertion_cap 340.0
 set port_files $build/12_eco_ports.tcl
 set port_target 30.0
-set slew_target 0.9
+# Nets are mended for slew down to this share of the limit, since the ECO's full route moves them: on route-21
+# one net under 0.85 of the limit before it ended at 329 ps against 320.
+set slew_target 0.75
 set hold_cell BUFx2_ASAP7_75t_R
 # Hold is repaired to this margin on the detailed route's parasitics, since the ECO's own route moves it:
 # by +3.0 ps on run route-14, and by 6.4 ps or more the other way on run route-17, whose margin of 5 ps
@@ -1035,6 +1037,41 @@ if {$step eq "find"} {
   }
   puts "ECO $upsized drivers upsized for slew, [llength $unmended] without a stronger cell: $unmended"
 
+  # Buffer the loads of each driver that has no stronger cell
+  # Route-21 left three such pins 9 ps over the limit at sign-off (OA21x2 drivers, which have no larger
+  # size). A stronger buffer beside the driver takes over the long wire.
+  set slew_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set buffered 0
+  foreach driver $given_up {
+    set loads {}
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+    if {![llength $loads] || [llength [$net getBTerms]]} continue
+    set name slew_buffer_$buffered
+    set output [odb::dbNet_create $block ${name}_net]
+    set inst [odb::dbInst_create $block $slew_buffer $name]
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+    puts "ECO $name drives the [llength $loads] loads of [$driver getName] for slew"
+    incr buffered
+  }
+  if {$buffered} {
+    report_slack max SS "slew buffers placed"
+  }
+
   # Legalize only the new and resized cells
   # A new cell keeps two sites free on each side: abutted to an existing register, or one site from it, a
   # buffer left the register's scan input without an access point for the router (DRT-1231 on route-6).
@@ -1218,6 +1255,12 @@ if {$step eq "find"} {
   set mode $::env(ECO_MODE)
   set database [expr {$mode eq "func" ? "$build/12_eco_vt.odb" : "$build/12_eco_hold.odb"}]
   open_routed $database $build/12_eco.spef FF $mode
+
+  # Free scan_mode in shift, as the skew step does
+  # Held at 1, it stops every edge at the divider's clock gate, and the aclk registers go untimed.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_mode]
+  }
   report_slack min FF "$mode before the swaps"
   set list_file $build/12_eco_hold_vt.txt
   set swapped {}
@@ -1241,8 +1284,10 @@ if {$step eq "find"} {
     set cells {}
     foreach end $ends {
       set chosen ""
-      # The last pin is the endpoint's, on the capturing register, which keeps its flavor
-      foreach pin [lreverse [lrange [[$end path] pins] 0 end-1]] {
+      # Walk from the endpoint back toward the launch
+      # A path lists its pins from the endpoint's back to the clock source. The first pin is the capturing
+      # register's, which keeps its flavor, and the clock cells behind the launching register are skipped.
+      foreach pin [lrange [[$end path] pins] 1 end] {
         set inst [$pin instance]
         if {$inst eq "NULL" || $inst eq ""} continue
         set name [get_full_name $inst]
