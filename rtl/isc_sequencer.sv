@@ -291,10 +291,9 @@ module isc_sequencer (
   end
 
   // Follow CONTROL.PAUSE on aclk edges
+  // The core reset leaves CONTROL alone, so the copy is loaded from it in reset as well.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      pause <= 1'b0;
-    end else if (aclk_tick) begin
+    if (reset || aclk_tick) begin
       pause <= pause_request;
     end
   end

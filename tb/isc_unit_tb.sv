@@ -1970,11 +1970,17 @@ module isc_unit_tb;
 
   task automatic long_core_reset();
     logic [31:0] value;
+    int          accepted;
+    longint      limit;
     note("core_rst_n low for 100 edges: core registers read their reset values, the aclk domain keeps its own");
     write_register(REG_SCRATCH, 32'h5eed_0001);
     write_register(REG_CONTROL, 32'd1);
     u_west_sender.push(broadcast_beat(4'd0));
     wait_error(32'd1 << ERROR_BCAST_TYPE, "reserved beat before the long reset");
+
+    // Offer a stream beat from the last edge in reset, which PAUSE must hold off
+    accepted = u_nz.accepted_total;
+    offer_stream = 1'b1;
     fork
       reset_sequence(1'b1, 1'b0, 1'b0, 1'b0, 0, 0, 100);
       begin
@@ -1994,7 +2000,25 @@ module isc_unit_tb;
     expect_register(REG_SCRATCH, 32'h5eed_0001, "SCRATCH after a core reset");
     expect_register(REG_ERROR, 32'd0, "ERROR after a core reset");
     expect_register(REG_FINAL_M0, 32'd0, "FINAL_M0 after a core reset");
+
+    // Check that PAUSE, kept through the core reset, still holds the stream
+    if (nz_ready || u_nz.accepted_total != accepted) begin
+      fail("stream beat taken after a core reset while CONTROL.PAUSE is 1");
+    end
     write_register(REG_CONTROL, 32'd0);
+
+    // Release the beat, which is taken and dropped in IDLE
+    limit = cycle + 100;
+    while (!u_nz.hold && cycle < limit) begin
+      @(negedge core_clk);
+    end
+    if (!u_nz.hold) begin
+      fail("stream beat not taken after CONTROL.PAUSE was cleared");
+    end
+    wait_error(32'd1 << ERROR_NZ_PHASE, "stream beat in IDLE after PAUSE was cleared");
+    clear_error(32'd1 << ERROR_NZ_PHASE);
+    u_nz.hold = 1'b0;
+    note("stream beat released by clearing CONTROL.PAUSE after the core reset");
   endtask
 
   // Core reset landing on each cycle of an AXI4-Lite transfer
