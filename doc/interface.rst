@@ -349,7 +349,8 @@ sender has a credit. The local copy never stalls the chain.
    * - 4
      - CHALLENGE
      - [123:0] the round challenge r_j
-     - In CHALLENGE (the unit waits for r_j)
+     - In CHALLENGE: sampled on ``bcast_in`` at or after the edge from which the unit drives the
+       round's third beat on ``rsum_out`` (west FIFO empty)
    * - 0, 5 to 15
      - reserved
      - 
@@ -434,12 +435,18 @@ Nonzeros follow with tags in the order A, B, C. A tag may be skipped, and rows a
 in any order. The last nonzero carries the last flag. A window with no nonzeros is closed by one
 nonzero of value zero with the last flag, which adds nothing.
 
-``nz_ready`` is registered, so the macro accepts beats into a small input buffer and checks
-them there. A stall at the buffer's head (a tag change, or a nonzero that waits for the load to
-finish) lowers ``nz_ready`` at most two edges after the head stops being taken. A beat with
-several faults raises one flag, the first of NZ_PHASE, NZ_FORMAT, WITNESS_COUNT and TAG_ORDER.
-START drops a nonzero that waits at the head, without an error. Beats still in the buffer are
-checked against the new proof.
+``nz_ready`` is registered, so the macro accepts beats into an input buffer and checks them at
+its head. A beat waits at the head at a tag change, or while a nonzero waits for the load to
+finish. At most three beats are taken behind a beat that waits at the head. A beat with several
+faults raises one flag, the first of NZ_PHASE, NZ_FORMAT, WITNESS_COUNT and TAG_ORDER. START
+drops a nonzero that waits at the head, without an error. Beats still in the buffer are checked
+against the new proof. A beat that the port takes two or more edges after START is sampled on
+``bcast_in`` (west FIFO empty, east credit available) is checked against the new proof. Start
+the new stream from that edge, and end the old one before it.
+
+A nonzero after the last one is never added. One that reaches the head before SUM waits there,
+without an error, until START drops it. Beats behind it wait in the buffer and raise NZ_PHASE
+once SUM begins.
 
 Proof sequence
 --------------
@@ -514,7 +521,7 @@ A nonzero takes four M31 products (its weight's four components times its value)
 lanes the unit issues at most three nonzeros in any four successive cycles to the product
 engine, and the pacing is applied there, where ACCUMULATE issues nonzeros. The stream itself is
 not paced: ``nz_ready`` falls only when the input buffer fills, by the rule of the nonzero
-stream (at most two edges after the head stops being taken), or while CONTROL.PAUSE is set. The
+stream (at most three beats behind a beat that waits at the head), or while CONTROL.PAUSE is set. The
 stream backs up into the buffer, and ``nz_ready`` then follows the rate at which nonzeros leave
 it. Witness beats never wait for the lanes, and a beat that is dropped waits only behind the
 nonzeros ahead of it in the buffer. Outside ACCUMULATE, and for witness beats in LOAD, a stream of
@@ -597,14 +604,16 @@ SLVERR. Bits not listed read as zero.
      - RW
      - 0
      - aclk
-     - [0] PAUSE: while 1, ``nz_ready`` is held low
+     - [0] PAUSE: while 1, ``nz_ready`` is held low. ``nz_ready`` follows PAUSE from the third
+       core_clk edge after the edge on which ``axi_bvalid`` rises
    * - 0x008
      - STATUS
      - RO
      - 0
      - core_clk
      - [2:0] PHASE, [7:4] ROUND (1 to 10, 0 outside the rounds), [9:8] PROOF, [10] LINK_WEST_UP,
-       [11] LINK_EAST_UP, [12] EAST_END, [14:13] TAG (current tag)
+       [11] LINK_EAST_UP, [12] EAST_END, [14:13] TAG (tag of the nonzeros being added: 0 from
+       START, the new tag from the first cycle of SCALE, kept until the next START)
    * - 0x00C
      - ERROR
      - W1C
@@ -662,10 +671,11 @@ SLVERR. Bits not listed read as zero.
      - [3:0] number of M31 multiply lanes of this build (3 or 4)
 
 START clears WEIGHT_COUNT, WITNESS_COUNT, NZ_COUNT, FINAL_M and FINAL_Z, and sets PROOF. It does
-not clear ERROR. STATUS.TAG takes the new tag in the first cycle of SCALE. NZ_COUNT counts a
+not clear ERROR. NZ_COUNT counts a
 nonzero when its product is added, the NZ_COUNT delay of the cycle table after the port takes
 it, or later by the cycles that it waits in the input buffer or at the head. A SCALE phase that START
-aborts leaves its partial length in SCALE_CYCLES.
+aborts leaves its partial length in SCALE_CYCLES. A read returns a core_clk register as it stood
+after the core_clk edge before the aclk edge on which ``axi_rvalid`` rises.
 
 The slave takes one write and one read at a time. It raises ``axi_awready`` and ``axi_wready``
 together for one aclk cycle, at least one aclk cycle after both valids are high and while no
@@ -735,8 +745,10 @@ Ordering where requests meet
    * - AXI4-Lite write and read, accepted on the same aclk edge
      - Both complete independently. A read of the written register returns the value from before
        the write
-   * - ERROR set by an event and cleared by a write on the same edge
-     - The flag stays set
+   * - ERROR set by an event and cleared by a write
+     - A write to ERROR clears on the aclk edge after the one on which ``axi_bvalid`` rises. A
+       flag whose beat a port samples on or after the edge on which ``axi_bvalid`` rises stays
+       set
    * - A broadcast WEIGHT beat and the unit's own use of the weight memory
      - They cannot meet. Weights are written only in LOAD, and the unit reads the weight memory
        only in ACCUMULATE, SCALE and the rounds
