@@ -298,12 +298,14 @@ the RTL with Verilator 5.046 at both lane counts, and the times at three lanes.
      - ``core_rst_n`` alone in LOAD with traffic on both chains and the stream, then in round 2
        with the neighbors leaving reset at a random skew of up to 3 cycles. Accesses in the first
        cycle after each reset. Stale round sums of the old proof are dropped. A whole proof with
-       the round-sum sender held to its 4 credits. A 100-cycle reset in which core registers
-       read their reset values and the aclk domain keeps its own. A reset in each of 8 cycles of
-       a STATUS read and of an ERROR clear
-     - 41,815
-     - 41,755
-     - 0.40
+       the round-sum sender held to its 4 credits. A 100-cycle reset with CONTROL.PAUSE set, in
+       which core registers read their reset values and the aclk domain keeps its own. A stream
+       beat offered from its last edge in reset must wait while CONTROL reads 1, and must be
+       taken and dropped with NZ_PHASE once CONTROL is cleared. A reset in each of 8 cycles of a
+       STATUS read and of an ERROR clear
+     - 41,847
+     - 41,787
+     - 0.37
    * - ``reset_axi``
      - basic
      - ``aresetn`` alone while a write is offered, with PAUSE set, which it must release. In
@@ -316,7 +318,7 @@ the RTL with Verilator 5.046 at both lane counts, and the times at three lanes.
      - basic
      - ``core_rst_n`` alone, then both resets together, each at its minimum length after a
        random stretch of traffic (``+seed``). Then ``aresetn`` alone in a third proof, which must
-       finish correctly
+       finish correctly. Fails at three lanes (see Limitations)
      - 40,395
      - 38,345
      - 0.26
@@ -619,3 +621,9 @@ Limitations
 - STATUS is polled, so the order of short phases is not checked. The phase is checked in LOAD,
   before each challenge and in DONE.
 - Scan mode is not exercised.
+- ``reset_both`` fails at three lanes. Its random traffic (seed 7) leaves CONTROL.PAUSE at 1
+  before the core reset alone, and the run then requires the stream beat offered after that
+  reset to be taken within 100 cycles. Interface of isc_unit (CONTROL row and Resets) holds
+  ``nz_ready`` low there, and ``reset_core`` checks that. At four lanes the same seed leaves PAUSE
+  at 0 and the run passes. The miss is listed in ``signoff/pending``. Coverage and mutants need
+  every run to pass, so they are not measured at three lanes while it stands.
