@@ -346,3 +346,12 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - not run
      - 23,667 (cells and SRAMs)
      - ``2026-12-28-place3.rst``
+   * - route-21
+     - three lanes (2153a75) from the clock tree to ``make signoff`` in a working build (flow of 3513f97 to the route, d172458 for the ECO and sign-off); ``isc_unit`` FAIL on ``electrical`` alone (three pins of one net at 0.329 ns against 0.32), ``isc_pair`` FAIL on ``levels`` alone; own checks pass: insertion 329.2 ps at SS, registers spread 66.2 ps
+     - −29.65 at global route before repair, +10.27 after; −12.45 after detailed route; −4.2 after the ECO's route; +9.04 at sign-off
+     - −42.07 after detailed route; 0 at sign-off
+     - 368 ECO hold buffers; +7.5 at FF in ``func``, +7.0 in ``shift`` at sign-off
+     - 0
+     - 0 after detailed route and after the ECO's route; sign-off ``drc`` passes
+     - 83,045 cells, 51.80 % utilization
+     - ``2026-12-29-route21.rst``
