@@ -57,10 +57,15 @@ proc report_slack {min_max corner label} {
 proc buffer_delay {name kind} {
   set in [get_property [get_pins $name/A] arrival_${kind}_rise]
   set out [get_property [get_pins $name/Y] arrival_${kind}_rise]
-  if {$in eq "" || $out eq ""} {
+  if {![finite_time $in] || ![finite_time $out]} {
     return 0.0
   }
   return [expr {$out - $in}]
+}
+
+# Whether an arrival is a number: a pin that no clock reaches reads empty or infinite
+proc finite_time {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
 # Median delay of the hold cell, read from the hold buffers already placed
@@ -482,7 +487,13 @@ proc clock_buffer_delay {} {
   set delays {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    lappend delays [buffer_delay [$inst getName] max]
+    set name [$inst getName]
+    if {![finite_time [get_property [get_pins $name/A] arrival_max_rise]]
+        || ![finite_time [get_property [get_pins $name/Y] arrival_max_rise]]} {
+      puts "ECO clock buffer $name has no finite arrival, left out of the median"
+      continue
+    }
+    lappend delays [buffer_delay $name max]
     if {[llength $delays] >= 200} break
   }
   set delays [lsort -real $delays]

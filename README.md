@@ -142,6 +142,11 @@ Known weaknesses of release 1.1, each with the run record or document that shows
 - Two mutants of the pair's draw (99 and 108) survived release 1.1's tests. They were later
   proved to change no output (`make proofs`, also run on release 1.1's RTL with
   `RTL=<copy of its rtl/>`; document Mutant proofs); no test can kill them.
+- A core reset alone while CONTROL.PAUSE is 1 lets one stream beat through. The core_clk copy of
+  PAUSE is cleared by the core reset and loaded again only on an aclk edge, so `nz_ready` is high
+  for one cycle after the reset, and a beat waiting on the pins is taken and dropped with
+  ERROR.NZ_PHASE. The testbench run `reset_core` shows it at three and four lanes; commit 5a22c03
+  mends it on main.
 - Paths that touch the SRAMs are timed on their typical-only views, and power and static drop
   take the SRAMs from those views and activity from a run without cell delays, as the sign-off's
   notes say. The kit has no LVS deck: the sign-off traces metal and vias to the cells' pins.
