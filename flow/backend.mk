@@ -27,7 +27,7 @@ isc_unit-image-tree: $(ISC_BUILD)/tree.png
 isc_unit-views: $(ISC_HANDOFF)
 
 # Stage inputs
-$(ISC_BUILD)/cts.stamp: $(ISC_BUILD)/7_repair.odb flow/cts.tcl $(ISC_TCL)
+$(ISC_BUILD)/cts.stamp: $(ISC_BUILD)/7_repair.odb flow/cts.tcl flow/buffer_loops.tcl $(ISC_TCL)
 $(ISC_BUILD)/cts_repair.stamp: $(ISC_BUILD)/8_cts.odb flow/cts_repair.tcl $(ISC_TCL) constraints/isc_unit.shift.sdc
 $(ISC_BUILD)/groute.stamp: $(ISC_BUILD)/9_cts_repair.odb flow/global_route.tcl $(ISC_TCL)
 $(ISC_BUILD)/route.stamp: $(ISC_BUILD)/10_groute.odb flow/route.tcl $(ISC_TCL)

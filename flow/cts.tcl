@@ -1,6 +1,7 @@
 # Clock tree of isc_unit
 
 source flow/load.tcl
+source flow/buffer_loops.tcl
 
 # Open the placed design at the slow and fast corners
 # The tree is balanced at both, because its spine wire scales less between them than its buffers do.
@@ -287,7 +288,10 @@ dict for {root insts} $leaves {
   if {[llength $insts] < 2} continue
   foreach leaf $insts {
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
+      # Only register clock pins move: a buffer's input moved to the nearest leaf could land on its own
+      # output net (route-22: two leaf buffers of the weight-west tap, 49 registers left unclocked)
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || \
+          [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
       set register [$iterm getInst]
       set current [distance_um $register $leaf]
       if {$current < 20.0} continue
@@ -310,6 +314,7 @@ dict for {root insts} $leaves {
   }
 }
 puts "CTS $moved registers moved to a nearer leaf of their tree"
+check_buffer_loops
 
 # Give the registers still far from their leaf a buffer of their own
 # Some gated trees have a few registers 100 um from all the rest (beat_data[124] to [127], 125 um from the

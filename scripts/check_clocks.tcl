@@ -370,8 +370,9 @@ foreach pin $registers {
   set name [get_full_name $pin]
   set max [get_property $pin arrival_max_rise]
   set min [get_property $pin arrival_min_rise]
-  if {![string is double -strict $max] || ![string is double -strict $min]} {
-    miss "no clock arrival at $name"
+  if {![string is double -strict $max] || ![string is double -strict $min]
+      || abs($max) > 1e20 || abs($min) > 1e20} {
+    miss "no clock arrival at $name (late $max, early $min)"
     continue
   }
   dict set late $name $max
