@@ -355,3 +355,12 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 0 after detailed route and after the ECO's route; sign-off ``drc`` passes
      - 83,045 cells, 51.80 % utilization
      - ``2026-12-29-route21.rst``
+   * - route-22
+     - three lanes with the PAUSE mend: ``make signoff`` in a clean clone of 5a22c03 to the detailed route (the ECO's skew step stopped on an infinite clock arrival), then the same clone at cadd84d from the ECO; ``isc_unit`` SIGNOFF FAIL: two leaf buffers of the tree drive their own inputs, 48 registers without a clock (tree stage mended in 73dc89d, not rebuilt), one V1 spacing marker; bench, coverage and mutants open on ``reset_both``
+     - −20.52 at global route before repair, +10.03 after; −8.91 after detailed route; −9.0 after the ECO's route; +8.0 at sign-off
+     - −16.32 after detailed route; 0 at sign-off
+     - 524 ECO hold buffers; +1.8 at FF in ``func`` and ``shift`` at sign-off
+     - 0
+     - 0 after detailed route and after the ECO's route; sign-off ``drc`` 1 marker (V1.S.2)
+     - 83,228 cells, 51.75 % utilization
+     - ``2026-12-30-route22.rst``

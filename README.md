@@ -14,30 +14,48 @@ close.
 **Status.** Release 1.1 is the signed-off release: four lanes, commit bdab80e, run route-20, SIGNOFF
 PASS at `isc_unit` and `isc_pair`. A checkout of bdab80e rebuilds it with `make signoff`, and its
 sign-off stands as recorded against the specification's limits of its time (section Releases).
-Main is the three-lane derivative, taken through placement and not yet through the clock tree,
-routing or sign-off. What stands on main:
+Main is the three-lane derivative with the CONTROL.PAUSE mend of commit 5a22c03. Its layout
+is not signed off at either level, so release 2.0 is not made. What stands on main:
 
 - Closed: the three-lane specification (cycle table, pacing, LANES register), the testbench at
-  three and four lanes from the same files, the three-lane RTL, mutants on the unit's draw (50
-  caught, none survive), coverage (100 % of lines and branches), the first synthesis count
-  of the frozen RTL (75,882 cells), the outline (63 steps, 108.864 x 439.020 um) and placed
-  timing at SS (+29.9 ps after placement repair, run place3-3).
-- Open: the cell count against the estimate (in `signoff/pending`), and the layout of the
-  derivative from the clock tree to GDS, its models, the pair and the hand-off, which are the
-  work of its release 2.0.
-- Mutants at three lanes: the unit's draw has 50 caught and none surviving. The pair's draw left
-  four survivors: the new pair run `pair_banks` and the unmapped-address check of every pair run
-  kill two (5 and 107), and `make proofs` proves by k-induction that the other two (99 and 109,
-  release 1.1's 99 and 108) change no output of `isc_unit` for any input sequence from reset
-  (document Mutant proofs).
+  three and four lanes from the same files, the three-lane RTL, the outline (63 steps, 108.864 x
+  439.020 um), the first synthesis count of the frozen RTL (75,882 cells, run place3-3) and placed
+  timing at SS (+29.9 ps after placement repair, place3-3).
+- Layout, run route-22 (`make signoff` in a clone of 5a22c03 to the detailed route, then of
+  cadd84d from the ECO; record `runs/2026-12-30-route22.rst`): 0 router markers after the route
+  and after the ECO's route, setup +8.0 ps at SS, hold +1.8 ps at FF, `electrical` passes (the
+  slew miss of route-21 is gone), utilization 51.75 %, SLVT 2.19 %. Its clock tree put the inputs
+  of two leaf buffers on their own output nets, so 48 registers of the round engine have no
+  clock. The unit's sign-off fails on that (structure, equiv, rtl, crossings, constrained, power,
+  ir and the final netlist's gate-level runs), on one V1 spacing marker (drc), and the scan flush
+  and the clock check fail on it too. Commit 73dc89d mends the tree stage and makes it stop on
+  such a loop; the layout has not been rebuilt since. Each miss is a row of `signoff/pending`.
+- Listed misses of the testbench: `reset_both` (seed 7) fails at three lanes on the mended RTL.
+  Its core reset alone follows random traffic that leaves CONTROL.PAUSE at 1, and it then
+  requires the waiting stream beat to be taken, which the specification forbids and `reset_core`
+  checks (document Testbench, Limitations). Coverage and mutants need every run to pass, so they
+  are not measured on this RTL, and the gate-level runs fail that run alone. The bench's row in
+  `signoff/pending` is a `tool:` row: a row for the three-lane build can't be narrowed to it, since
+  its name is the configuration's name and so covers the four-lane variant too, where the run
+  passes and a plain row would fail for matching nothing. The four-lane run of the same item is
+  the check that stands in there.
+- Open as well: the cell count against the estimate (in `signoff/pending`), the pair's sign-off on
+  a signed-off unit, the models, the hand-off, and keeping the clock nets' routes through the
+  ECO's route.
+- Mutant proofs: `make proofs` proves by k-induction that the pair's two surviving mutants (99 and
+  109, release 1.1's 99 and 108) change no output of `isc_unit` for any input sequence from reset
+  (document Mutant proofs); the pair's other survivors are killed by `pair_banks` and the
+  unmapped-address check.
 
-Figures for main come from the frozen RTL of commit 2153a75, its testbench runs and run place3-3
-(layout) unless a row names another run. Figures for release 1.1 come from route-19 and route-20.
+Figures for main come from run route-22 unless a row names another run; the frozen RTL's figures
+come from place3-3 and the benches of commit 9326edb. Figures for release 1.1 come from route-19
+and route-20.
 
 **RTL freeze of the derivative.** The three-lane RTL is frozen at commit 2153a75: the RTL of commit
 94c9bbf with the two fixes of the fresh reading in the design review (rows D6 and D13). A later
 change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit.
-Release 1.1's RTL was frozen at commit 437319f and changed after that three times, each with a
+It has changed once since: commit 5a22c03 loads the core_clk copy of CONTROL.PAUSE in the core
+reset too (the testbench run `reset_core` failed without it). Release 1.1's RTL was frozen at commit 437319f and changed after that three times, each with a
 reason: the divider became a kit clock gate (the clocks report of route-3), a phase high at two
 edges counts once (review R16), and every assertion block waits for a reset (the pair's
 gate-level simulation).
@@ -46,14 +64,14 @@ gate-level simulation).
 
 | Figure | Specification | Four lanes | Three lanes (main) | Run |
 |---|---|---|---|---|
-| Cells | about 50,000 placed (ceiling 150,000 at synthesis) | 79,494 synthesized, 83,264 after placement repair, 87,411 placed in the final layout (release 1.1) | 75,882 synthesized, 79,131 after placement repair | route-19; place3-3 |
+| Cells | about 50,000 placed (ceiling 150,000 at synthesis) | 79,494 synthesized, 83,264 after placement repair, 87,411 placed in the final layout (release 1.1) | 75,882 synthesized, 79,131 after placement repair (2153a75); 76,033 synthesized and 83,228 placed in the final layout (5a22c03) | route-19; place3-3; route-22 |
 | Outline | strip about 4:1, rows 439.020 um tall | 112.320 x 439.020 um, 65 steps (release 1.1) | 108.864 x 439.020 um, 63 steps | route-19; place3-3 |
-| Utilization | 51 to 52 % | 51.41 % final (50.4 % after placement repair) | 51.91 % estimated by the floorplan stage, 50.8 % after placement repair | route-19; place3-3 |
+| Utilization | 51 to 52 % | 51.41 % final (50.4 % after placement repair) | 51.91 % estimated by the floorplan stage, 50.8 % after placement repair; 51.75 % final | route-19; place3-3; route-22 |
 | Setup at SS after placement repair | within 5 % of the period (−47 ps) | +39.9 ps | +29.9 ps | route-19; place3-3 |
-| Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100.00 % of 1 | 100.02 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb |
-| Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % of 1 | 99.95 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb |
+| Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100.00 % of 1 | 100.02 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb and 5a22c03 |
+| Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % of 1 | 99.95 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb and 5a22c03 |
 | Scaling length | 3,104 cycles at both counts | 3,104 | 3,104 | both benches |
-| Coverage | 90 % of lines and branches | unit 100 % and 100 % (release 1.1) | unit 100 % and 100 % | route-19; `make coverage` on 94c9bbf and in CI |
+| Coverage | 90 % of lines and branches | unit 100 % and 100 % (release 1.1) | unit 100 % and 100 % on 94c9bbf; not measured on 5a22c03, where `reset_both` fails | route-19; `make coverage` |
 
 The four-lane figures of the benches come from the same files built with `ISC_LANES=4`; release
 1.1's own run gave the same rates. The plan (section Size and lane count) gives where the cells
@@ -105,6 +123,8 @@ Runs are recorded under `runs/`; release 1.0's figures (route-7) are in its reco
 | 1.1 (not made) | 642717e | route-18 | SIGNOFF FAIL on `slack` alone: hold −0.08 ps at FF at one scan hop | SIGNOFF FAIL on `levels` alone; setup +24.9 ps at SS, hold +16.5 ps at FF from the models | the unit's hold |
 | 1.1 (the same layout) | c4830b1 | route-19 | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | SIGNOFF PASS (`--release`, 28 groups); within `make signoff` FAIL on `levels` alone, its sign-off run beside the unit's | cell count |
 | 1.1 | bdab80e | route-20 | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | cell count |
+| 2.0 (not made) | 3513f97 to d172458, in a working build | route-21 | SIGNOFF FAIL on `electrical` alone: three pins of one net at 0.329 ns against 0.32 | SIGNOFF FAIL on `levels` alone (the unit is not signed off) | the unit's slew, cell count |
+| 2.0 (not made) | 5a22c03 to the route, cadd84d from the ECO | route-22 | SIGNOFF FAIL: 48 registers without a clock behind two looped leaf buffers, one V1 spacing marker; bench, coverage and mutants open on `reset_both` | see `runs/2026-12-30-route22.rst` | the clock tree's loop (mended in 73dc89d, not rebuilt), `reset_both`, cell count |
 
 Release 1.1 is the build of commit bdab80e by run route-20, and a checkout of that commit rebuilds
 it; route-19 built the same layout from c4830b1. `runs/signoff.csv` holds the figures that
@@ -198,8 +218,10 @@ you keep.
 
 The figures in `runs/signoff.csv` are route-20's, written by its `make signoff`, and the same as route-19's.
 They are release 1.1's four-lane figures. On main, `make signoff` builds the three-lane unit, whose
-figures will differ from them by more than 2 %, so its `record` group fails until the
-derivative's first full run writes its own record; a checkout of bdab80e still matches them.
+figures will differ from them by more than 2 %, so its `record` group fails until a full run of
+the derivative writes a record that is kept; route-21 and route-22 wrote theirs in their own
+clones, and neither was kept, since neither layout signed off. A checkout of bdab80e still
+matches them.
 
 ## Documents
 
