@@ -114,3 +114,6 @@ The pair's flow built on the unit's views: the feed points matched the finish st
 Its flat timing check failed on ranking alone: at FF the model's worst port setup endpoint is
 ``link_west_out`` (167.65 ps) and the flat run's is ``rsum_out_data[91]`` (170.75 ps); every
 other comparison agreed. That was not traced.
+
+``isc_pair``: SIGNOFF FAIL on ``levels`` alone (26 groups passed), since the unit's report says
+FAIL. From the unit's models: setup +20.6 ps at SS, hold +16.2 ps at FF; power 187.3 mW.

@@ -124,7 +124,7 @@ Runs are recorded under `runs/`; release 1.0's figures (route-7) are in its reco
 | 1.1 (the same layout) | c4830b1 | route-19 | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | SIGNOFF PASS (`--release`, 28 groups); within `make signoff` FAIL on `levels` alone, its sign-off run beside the unit's | cell count |
 | 1.1 | bdab80e | route-20 | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | cell count |
 | 2.0 (not made) | 3513f97 to d172458, in a working build | route-21 | SIGNOFF FAIL on `electrical` alone: three pins of one net at 0.329 ns against 0.32 | SIGNOFF FAIL on `levels` alone (the unit is not signed off) | the unit's slew, cell count |
-| 2.0 (not made) | 5a22c03 to the route, cadd84d from the ECO | route-22 | SIGNOFF FAIL: 48 registers without a clock behind two looped leaf buffers, one V1 spacing marker; bench, coverage and mutants open on `reset_both` | see `runs/2026-12-30-route22.rst` | the clock tree's loop (mended in 73dc89d, not rebuilt), `reset_both`, cell count |
+| 2.0 (not made) | 5a22c03 to the route, cadd84d from the ECO | route-22 | SIGNOFF FAIL: 48 registers without a clock behind two looped leaf buffers, one V1 spacing marker; bench, coverage and mutants open on `reset_both` | SIGNOFF FAIL on `levels` alone (26 groups passed; the unit is not signed off) | the clock tree's loop (mended in 73dc89d, not rebuilt), `reset_both`, cell count |
 
 Release 1.1 is the build of commit bdab80e by run route-20, and a checkout of that commit rebuilds
 it; route-19 built the same layout from c4830b1. `runs/signoff.csv` holds the figures that
