@@ -1920,7 +1920,7 @@ module isc_unit_tb;
 
   // Core reset, alone or with aresetn and the neighbors, with accesses at the first edge after it
   task automatic core_reset(input string what, input bit neighbors, input int west_skew = 0,
-                            input int east_skew = 0, input bit axi = 1'b0);
+                            input int east_skew = 0, input bit axi = 1'b0, input bit paused = 1'b0);
     int          read_number;
     int          first_number;
     logic [31:0] value;
@@ -1950,6 +1950,15 @@ module isc_unit_tb;
     end
     abort = 1'b0;
     wait_links(what);
+
+    // Check that CONTROL.PAUSE, which a core reset alone leaves set, holds the beat until cleared
+    if (paused && !axi) begin
+      wait_cycles(20);
+      if (nz_ready || u_nz.hold) begin
+        fail($sformatf("%s: stream beat taken after a core reset while CONTROL.PAUSE is 1", what));
+      end
+      write_register(REG_CONTROL, 32'd0);
+    end
 
     // The stream beat offered at the first edge is taken and dropped in IDLE
     limit = cycle + 100;
@@ -2235,23 +2244,27 @@ module isc_unit_tb;
 
   // Both resets and each alone from a random point of a proof, then whole proofs
 
-  task automatic random_traffic(input int length);
+  task automatic random_traffic(input int length, output bit pause);
     longint limit;
     logic [31:0] scratch;
     limit = cycle + length;
+    pause = 1'b0;
     while (cycle < limit) begin
       scratch = $urandom;
       write_register(REG_SCRATCH, scratch);
-      write_register(REG_CONTROL, 32'($urandom_range(1)));
+      pause = 1'($urandom_range(1));
+      write_register(REG_CONTROL, 32'(pause));
       wait_cycles($urandom_range(200));
       if ($urandom_range(3) == 0) begin
         write_register(REG_CONTROL, 32'd0);
+        pause = 1'b0;
       end
     end
   endtask
 
   task automatic test_reset_both();
     int length;
+    bit pause;
     note("reset_both: resets from a random point of a proof, at their minimum lengths");
     for (int mode = 0; mode < 2; mode++) begin
       length = 200 + $urandom_range(6000);
@@ -2263,12 +2276,12 @@ module isc_unit_tb;
         feed_east();
         run_rounds();
         begin
-          random_traffic(length);
+          random_traffic(length, pause);
           abort = 1'b1;
           u_east_sender.flush();
           if (mode == 0) begin
-            note($sformatf("core_rst_n alone after %0d cycles of traffic", length));
-            core_reset("core reset from a random state", 1'b0);
+            note($sformatf("core_rst_n alone after %0d cycles of traffic, CONTROL.PAUSE at %0d", length, pause));
+            core_reset("core reset from a random state", 1'b0, 0, 0, 1'b0, pause);
           end else begin
             note($sformatf("both resets together after %0d cycles of traffic", length));
             core_reset("both resets from a random state", 1'b0, 0, 0, 1'b1);
@@ -2294,7 +2307,7 @@ module isc_unit_tb;
       feed_east();
       run_rounds();
       begin
-        random_traffic(length);
+        random_traffic(length, pause);
         note($sformatf("aresetn alone after %0d cycles of traffic", length));
         axi_reset("aclk reset from a random state");
         expect_register(REG_SCRATCH, 32'd0, "SCRATCH after aresetn");
