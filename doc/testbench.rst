@@ -318,10 +318,14 @@ the RTL with Verilator 5.046 at both lane counts, and the times at three lanes.
      - basic
      - ``core_rst_n`` alone, then both resets together, each at its minimum length after a
        random stretch of traffic (``+seed``). Then ``aresetn`` alone in a third proof, which must
-       finish correctly. Fails at three lanes (see Limitations)
-     - 40,395
+       finish correctly. After the core reset alone, a stream beat is offered from the last edge
+       in reset. Where the traffic left CONTROL.PAUSE at 1 (seed 7 at three lanes), 20 cycles after
+       the links are up the beat must not have been taken and ``nz_ready`` must be low; the run
+       then clears CONTROL and the beat must be taken and dropped with NZ_PHASE. Where it left 0,
+       the beat must be taken and dropped with NZ_PHASE. The note names the value of PAUSE at that reset
+     - 38,953
      - 38,345
-     - 0.26
+     - 0.28
    * - ``links``
      - empty
      - The unit's reset with both neighbors leaving reset 3 cycles before to 3 after it. Credits
@@ -621,9 +625,3 @@ Limitations
 - STATUS is polled, so the order of short phases is not checked. The phase is checked in LOAD,
   before each challenge and in DONE.
 - Scan mode is not exercised.
-- ``reset_both`` fails at three lanes. Its random traffic (seed 7) leaves CONTROL.PAUSE at 1
-  before the core reset alone, and the run then requires the stream beat offered after that
-  reset to be taken within 100 cycles. Interface of isc_unit (CONTROL row and Resets) holds
-  ``nz_ready`` low there, and ``reset_core`` checks that. At four lanes the same seed leaves PAUSE
-  at 0 and the run passes. The miss is listed in ``signoff/pending``. Coverage and mutants need
-  every run to pass, so they are not measured at three lanes while it stands.

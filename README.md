@@ -30,15 +30,6 @@ is not signed off at either level, so release 2.0 is not made. What stands on ma
   ir and the final netlist's gate-level runs), on one V1 spacing marker (drc), and the scan flush
   and the clock check fail on it too. Commit 73dc89d mends the tree stage and makes it stop on
   such a loop; the layout has not been rebuilt since. Each miss is a row of `signoff/pending`.
-- Listed misses of the testbench: `reset_both` (seed 7) fails at three lanes on the mended RTL.
-  Its core reset alone follows random traffic that leaves CONTROL.PAUSE at 1, and it then
-  requires the waiting stream beat to be taken, which the specification forbids and `reset_core`
-  checks (document Testbench, Limitations). Coverage and mutants need every run to pass, so they
-  are not measured on this RTL, and the gate-level runs fail that run alone. The bench's row in
-  `signoff/pending` is a `tool:` row: a row for the three-lane build can't be narrowed to it, since
-  its name is the configuration's name and so covers the four-lane variant too, where the run
-  passes and a plain row would fail for matching nothing. The four-lane run of the same item is
-  the check that stands in there.
 - Open as well: the cell count against the estimate (in `signoff/pending`), the pair's sign-off on
   a signed-off unit, the models, the hand-off, and keeping the clock nets' routes through the
   ECO's route.
@@ -71,7 +62,7 @@ gate-level simulation).
 | Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100.00 % of 1 | 100.02 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb and 5a22c03 |
 | Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % of 1 | 99.95 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb and 5a22c03 |
 | Scaling length | 3,104 cycles at both counts | 3,104 | 3,104 | both benches |
-| Coverage | 90 % of lines and branches | unit 100 % and 100 % (release 1.1) | unit 100 % and 100 % on 94c9bbf; not measured on 5a22c03, where `reset_both` fails | route-19; `make coverage` |
+| Coverage | 90 % of lines and branches | unit 100 % and 100 % (release 1.1) | unit 100 % and 100 % on f4d5f99 (the PAUSE mend and the specification's present testbench) | route-19; `make coverage` on f4d5f99 |
 
 The four-lane figures of the benches come from the same files built with `ISC_LANES=4`; release
 1.1's own run gave the same rates. The plan (section Size and lane count) gives where the cells
