@@ -304,6 +304,14 @@ alike. With both changes, route-7's netlists and its FF and SS views, written ag
 notes, give ``rsum_out_data[65]`` +4.8 ps of hold at FF from the models and +3.4 ps flat, and
 ``bcast_in_data[28]`` +16.3 and +16.6 ps.
 
+In the flat timing a net that leaves a unit is one net with one driver, and the parasitics file read
+last sets its parasitics. The units' files are read after the pair's, so such a net keeps the unit's
+wire from its driver to the unit's pin and leaves out the pair's wire beyond it (about 1 fF at
+``link_west_out``). In the other order run route-23's flat netlists lost the 21 fF wire across the
+unit from the BUFx2 that drives ``link_west_out``, and read that port's setup at SS as +138.4 ps
+against +45.5 ps from the models. With the units' files last the same netlists read +51.8 ps
+(``flat_timing.tcl`` of the present tree on route-23's build).
+
 Each model's input setup and hold arcs include the unit's own derates (see the integration notes),
 which a derate in the pair's SDC does not reach inside a model. With underated arcs, route-4's
 models put ``rsum_in_data[70]`` at +64.6 ps of setup at SS and the flat netlists at +9.9 ps. The

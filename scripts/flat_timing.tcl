@@ -140,10 +140,14 @@ proc time_view {view corner} {
   # Read the parasitics, each unit's under its instance
   # The pair's constraints take each unit's clock latency from the extracted clock wire, so they come after.
   # Each unit's file must annotate at least 40% of all drivers and the pair's file some, so a file of another
-  # design fails here.
+  # design fails here. A net that leaves a unit is one net flat, with one driver, and the file read last sets
+  # its parasitics, so the units' files come last: their wire from the driver to the unit's pin is the longer
+  # part, and the pair's wire from that pin on (about 1 fF at link_west_out) is left out. Read the other way
+  # round, run route-23's flat netlists lost the 21 fF wire across the unit from the BUFx2 that drives
+  # link_west_out and read that port 93 ps early at SS.
   set files [list $pair_spef {} 0.0]
   if {$view eq "flat"} {
-    set files [list $unit_spef u_unit0 0.4 $unit_spef u_unit1 0.4 $pair_spef {} 0.0]
+    set files [list $pair_spef {} 0.0 $unit_spef u_unit0 0.4 $unit_spef u_unit1 0.4]
   }
   set total [unannotated_drivers]
   set count $total
