@@ -364,3 +364,12 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 0 after detailed route and after the ECO's route; sign-off ``drc`` 1 marker (V1.S.2)
      - 83,228 cells, 51.75 % utilization
      - ``2026-12-30-route22.rst``
+   * - route-23
+     - three lanes with the PAUSE mend, the mended tree stage and the present testbench: ``make signoff`` in a clean clone of f4d5f99; ``isc_unit`` SIGNOFF FAIL on ``electrical`` (three pins of one net at 0.3254 ns against 0.32) and ``drc`` (one V1.S.2 marker at a clock gate's CLK pin); bench, coverage, mutants and gate-level runs pass; ``isc_pair`` FAIL on ``levels`` alone; own checks pass but the pair's flat timing (mended in b41eb08)
+     - −21.57 at global route before repair, +9.60 after; −13.70 after detailed route; −12.2 after the ECO's route; +9.7 at sign-off
+     - −46.33 after detailed route; 0 at sign-off
+     - 681 ECO hold buffers; +4.4 at FF in ``func`` and ``shift`` at sign-off
+     - 0
+     - 0 after detailed route and after the ECO's route; sign-off ``drc`` 1 marker (V1.S.2)
+     - 83,405 cells, 51.78 % utilization
+     - ``2026-12-30-route23.rst``

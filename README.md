@@ -21,15 +21,17 @@ is not signed off at either level, so release 2.0 is not made. What stands on ma
   three and four lanes from the same files, the three-lane RTL, the outline (63 steps, 108.864 x
   439.020 um), the first synthesis count of the frozen RTL (75,882 cells, run place3-3) and placed
   timing at SS (+29.9 ps after placement repair, place3-3).
-- Layout, run route-22 (`make signoff` in a clone of 5a22c03 to the detailed route, then of
-  cadd84d from the ECO; record `runs/2026-12-30-route22.rst`): 0 router markers after the route
-  and after the ECO's route, setup +8.0 ps at SS, hold +1.8 ps at FF, `electrical` passes (the
-  slew miss of route-21 is gone), utilization 51.75 %, SLVT 2.19 %. Its clock tree put the inputs
-  of two leaf buffers on their own output nets, so 48 registers of the round engine have no
-  clock. The unit's sign-off fails on that (structure, equiv, rtl, crossings, constrained, power,
-  ir and the final netlist's gate-level runs), on one V1 spacing marker (drc), and the scan flush
-  and the clock check fail on it too. Commit 73dc89d mends the tree stage and makes it stop on
-  such a loop; the layout has not been rebuilt since. Each miss is a row of `signoff/pending`.
+- Layout, run route-23 (`make signoff` in a clean clone of f4d5f99; record
+  `runs/2026-12-30-route23.rst`): 0 router markers after the route and after the ECO's route,
+  setup +9.7 ps at SS, hold +4.4 ps at FF, utilization 51.78 %, SLVT 2.23 %, core_clk insertion
+  326.1 ps at SS. The testbench, coverage (100 % of lines and branches), mutants (100 %), the
+  gate-level runs, equivalence with the mended RTL and the project's own checks pass. The unit's
+  sign-off fails on two items, each a row of `signoff/pending` with its traced cause: three pins of
+  one net at 0.3254 ns against the 0.32 ns slew limit at SS (the ECO's route of every net lengthened
+  a 145 um net whose driver has no stronger size), and one V1 corner spacing marker (V1.S.2) where
+  the router dropped a VIA12 next to the V1 inside a clock gate's CLK pin, a rule that the kit's
+  technology LEF does not give the router. Neither mend is built yet. `isc_pair` fails on `levels`
+  alone, since the unit is not signed off.
 - Open as well: the cell count against the estimate (in `signoff/pending`), the pair's sign-off on
   a signed-off unit, the models, the hand-off, and keeping the clock nets' routes through the
   ECO's route.
@@ -38,7 +40,7 @@ is not signed off at either level, so release 2.0 is not made. What stands on ma
   (document Mutant proofs); the pair's other survivors are killed by `pair_banks` and the
   unmapped-address check.
 
-Figures for main come from run route-22 unless a row names another run; the frozen RTL's figures
+Figures for main come from run route-23 unless a row names another run; the frozen RTL's figures
 come from place3-3 and the benches of commit 9326edb. Figures for release 1.1 come from route-19
 and route-20.
 
@@ -55,9 +57,9 @@ gate-level simulation).
 
 | Figure | Specification | Four lanes | Three lanes (main) | Run |
 |---|---|---|---|---|
-| Cells | about 50,000 placed (ceiling 150,000 at synthesis) | 79,494 synthesized, 83,264 after placement repair, 87,411 placed in the final layout (release 1.1) | 75,882 synthesized, 79,131 after placement repair (2153a75); 76,033 synthesized and 83,228 placed in the final layout (5a22c03) | route-19; place3-3; route-22 |
+| Cells | about 50,000 placed (ceiling 150,000 at synthesis) | 79,494 synthesized, 83,264 after placement repair, 87,411 placed in the final layout (release 1.1) | 75,882 synthesized, 79,131 after placement repair (2153a75); 76,033 synthesized and 83,405 placed in the final layout (f4d5f99) | route-19; place3-3; route-23 |
 | Outline | strip about 4:1, rows 439.020 um tall | 112.320 x 439.020 um, 65 steps (release 1.1) | 108.864 x 439.020 um, 63 steps | route-19; place3-3 |
-| Utilization | 51 to 52 % | 51.41 % final (50.4 % after placement repair) | 51.91 % estimated by the floorplan stage, 50.8 % after placement repair; 51.75 % final | route-19; place3-3; route-22 |
+| Utilization | 51 to 52 % | 51.41 % final (50.4 % after placement repair) | 51.91 % estimated by the floorplan stage, 50.8 % after placement repair; 51.78 % final | route-19; place3-3; route-23 |
 | Setup at SS after placement repair | within 5 % of the period (−47 ps) | +39.9 ps | +29.9 ps | route-19; place3-3 |
 | Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100.00 % of 1 | 100.02 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb and 5a22c03 |
 | Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % of 1 | 99.95 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb and 5a22c03 |
@@ -116,6 +118,7 @@ Runs are recorded under `runs/`; release 1.0's figures (route-7) are in its reco
 | 1.1 | bdab80e | route-20 | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | cell count |
 | 2.0 (not made) | 3513f97 to d172458, in a working build | route-21 | SIGNOFF FAIL on `electrical` alone: three pins of one net at 0.329 ns against 0.32 | SIGNOFF FAIL on `levels` alone (the unit is not signed off) | the unit's slew, cell count |
 | 2.0 (not made) | 5a22c03 to the route, cadd84d from the ECO | route-22 | SIGNOFF FAIL: 48 registers without a clock behind two looped leaf buffers, one V1 spacing marker; bench, coverage and mutants open on `reset_both` | SIGNOFF FAIL on `levels` alone (26 groups passed; the unit is not signed off) | the clock tree's loop (mended in 73dc89d, not rebuilt), `reset_both`, cell count |
+| 2.0 (not made) | f4d5f99 | route-23 | SIGNOFF FAIL on `electrical` (one net at 0.3254 ns against 0.32) and `drc` (one V1.S.2 marker at a clock gate's CLK pin); now OPEN with both listed | SIGNOFF FAIL on `levels` alone (26 groups passed; the unit is not signed off) | the unit's slew and V1 spacing, cell count |
 
 Release 1.1 is the build of commit bdab80e by run route-20, and a checkout of that commit rebuilds
 it; route-19 built the same layout from c4830b1. `runs/signoff.csv` holds the figures that
@@ -210,8 +213,8 @@ you keep.
 The figures in `runs/signoff.csv` are route-20's, written by its `make signoff`, and the same as route-19's.
 They are release 1.1's four-lane figures. On main, `make signoff` builds the three-lane unit, whose
 figures will differ from them by more than 2 %, so its `record` group fails until a full run of
-the derivative writes a record that is kept; route-21 and route-22 wrote theirs in their own
-clones, and neither was kept, since neither layout signed off. A checkout of bdab80e still
+the derivative writes a record that is kept; route-21, route-22 and route-23 wrote theirs in their
+own clones, and none was kept, since no layout of them signed off. A checkout of bdab80e still
 matches them.
 
 ## Documents
