@@ -104,4 +104,8 @@ mend belongs in the ECO: a round after its route for nets over the limit, as it 
 Route-23b: ``make signoff`` at b41eb08
 -------------------------------------
 
-See the last section of this record's table row in ``runs.rst``.
+Only the sign-off, the own checks and the pair's flow reran, since the stages are keyed on their inputs'
+content. ``isc_unit``: SIGNOFF OPEN, 25 groups passed, ``drc`` and ``electrical`` open on their rows
+of ``signoff/pending``. ``isc_pair``: SIGNOFF OPEN, 26 groups passed, ``levels`` open since the unit
+is. Own checks: reset from X, scan, Vt, utilization, clocks, Liberty and the pair's flat timing
+(``CHECK flat_timing PASS``) pass.

@@ -30,8 +30,9 @@ is not signed off at either level, so release 2.0 is not made. What stands on ma
   one net at 0.3254 ns against the 0.32 ns slew limit at SS (the ECO's route of every net lengthened
   a 145 um net whose driver has no stronger size), and one V1 corner spacing marker (V1.S.2) where
   the router dropped a VIA12 next to the V1 inside a clock gate's CLK pin, a rule that the kit's
-  technology LEF does not give the router. Neither mend is built yet. `isc_pair` fails on `levels`
-  alone, since the unit is not signed off.
+  technology LEF does not give the router. Neither mend is built yet. With those rows the unit
+  reads SIGNOFF OPEN and `isc_pair` SIGNOFF OPEN on `levels` alone (run route-23b, the same clone
+  at b41eb08), so neither is signed off.
 - Open as well: the cell count against the estimate (in `signoff/pending`), the pair's sign-off on
   a signed-off unit, the models, the hand-off, and keeping the clock nets' routes through the
   ECO's route.
@@ -118,7 +119,7 @@ Runs are recorded under `runs/`; release 1.0's figures (route-7) are in its reco
 | 1.1 | bdab80e | route-20 | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | SIGNOFF PASS (`make signoff`, 27 groups; `--release`, 28 groups) | cell count |
 | 2.0 (not made) | 3513f97 to d172458, in a working build | route-21 | SIGNOFF FAIL on `electrical` alone: three pins of one net at 0.329 ns against 0.32 | SIGNOFF FAIL on `levels` alone (the unit is not signed off) | the unit's slew, cell count |
 | 2.0 (not made) | 5a22c03 to the route, cadd84d from the ECO | route-22 | SIGNOFF FAIL: 48 registers without a clock behind two looped leaf buffers, one V1 spacing marker; bench, coverage and mutants open on `reset_both` | SIGNOFF FAIL on `levels` alone (26 groups passed; the unit is not signed off) | the clock tree's loop (mended in 73dc89d, not rebuilt), `reset_both`, cell count |
-| 2.0 (not made) | f4d5f99 | route-23 | SIGNOFF FAIL on `electrical` (one net at 0.3254 ns against 0.32) and `drc` (one V1.S.2 marker at a clock gate's CLK pin); now OPEN with both listed | SIGNOFF FAIL on `levels` alone (26 groups passed; the unit is not signed off) | the unit's slew and V1 spacing, cell count |
+| 2.0 (not made) | f4d5f99 | route-23 | SIGNOFF FAIL on `electrical` (one net at 0.3254 ns against 0.32) and `drc` (one V1.S.2 marker at a clock gate's CLK pin); SIGNOFF OPEN at b41eb08 with both listed (route-23b) | SIGNOFF FAIL on `levels` alone (26 groups passed); OPEN at b41eb08 (route-23b) | the unit's slew and V1 spacing, cell count |
 
 Release 1.1 is the build of commit bdab80e by run route-20, and a checkout of that commit rebuilds
 it; route-19 built the same layout from c4830b1. `runs/signoff.csv` holds the figures that
