@@ -20,6 +20,9 @@ set port_target 30.0
 # Nets are mended for slew down to this share of the limit, since the ECO's full route moves them: on route-21
 # one net under 0.85 of the limit before it ended at 329 ps against 320.
 set slew_target 0.75
+# After the ECO's route, nets over this share of the limit are mended and routed again (up to two rounds), so
+# that sign-off's extraction, which reads a little apart from OpenROAD's, finds them under the limit
+set slew_route_target 0.95
 set hold_cell BUFx2_ASAP7_75t_R
 # Hold is repaired to this margin on the detailed route's parasitics, since the ECO's own route moves it:
 # by +3.0 ps on run route-14, and by 6.4 ps or more the other way on run route-17, whose margin of 5 ps
@@ -274,6 +277,180 @@ proc slew_drivers {fraction} {
     }
   }
   return $drivers
+}
+
+# Give each driver of a net over a share of the slew limit the weakest stronger cell of its family, with the
+# same pins, that brings every pin of its net under that share
+# A driver with none left is reported, and a net driven by a port is left to the port's buffer. Returns the
+# drivers upsized and the drivers left as they were.
+proc upsize_for_slew {fraction} {
+  set upsized {}
+  set unmended {}
+  set given_up {}
+  set drivers [slew_drivers $fraction]
+  for {set round 0} {$round < 3 && [llength $drivers]} {incr round} {
+    foreach driver $drivers {
+      set master [$driver getMaster]
+      set mended 0
+      foreach stronger [stronger_cells $master] {
+        if {![replace_cell [$driver getName] $stronger]} continue
+        if {$driver ni [slew_drivers $fraction]} {
+          set mended 1
+          break
+        }
+      }
+      if {$mended} {
+        lappend upsized $driver
+        puts "ECO [$driver getName]: [$master getName] to [[$driver getMaster] getName] for slew"
+      } else {
+        replace_cell [$driver getName] [$master getName]
+        lappend unmended "[$driver getName] ([$master getName])"
+        lappend given_up $driver
+      }
+    }
+    # Read the list again, since a stronger driver loads its own driver more
+    set next {}
+    foreach driver [slew_drivers $fraction] {
+      if {$driver ni $given_up} {
+        lappend next $driver
+      }
+    }
+    set drivers $next
+  }
+  puts "ECO [llength $upsized] drivers upsized for slew, [llength $unmended] without a stronger cell: $unmended"
+  return [list $upsized $given_up]
+}
+
+# Put a buffer at x y (database units) that drives every load of a driver's output net, and return it
+# A net that a port drives or loads is left alone, and none is returned.
+proc buffer_loads {driver name x y} {
+  set block [ord::get_db_block]
+  set net "NULL"
+  set loads {}
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+  }
+  if {![llength $loads] || [llength [$net getBTerms]]} {
+    return {}
+  }
+  set output [odb::dbNet_create $block ${name}_net]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "ECO $name drives the [llength $loads] loads of [$driver getName] for slew"
+  return $inst
+}
+
+# Legalize the given cells with every other cell locked, the added ones kept two sites from their
+# neighbours, and return the nets on their pins
+# Abutted to an existing register, or one site from it, a buffer left the register's scan input without
+# an access point for the router (DRT-1231 on route-6).
+proc legalize_cells {changed added} {
+  set moving {}
+  foreach inst $changed {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $added]} {
+    set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 2 -right 2
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "ECO [llength $changed] new or resized cells legalized"
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Keep the router's V1 cuts away from the V1 cuts inside clock-gate pins
+# The deck asks 23 nm corner to corner between V1s (V1.S.2), and the kit's technology LEF gives V1 a spacing of
+# 18 nm alone. On route-22 and route-23 the router put a VIA12 on the M1 part of an ICGx8DC's CLK pin 18.4 nm
+# corner to corner from the cell's own V1. A V1 obstruction over each such cut, pin_cut_keepout nm wider on
+# every side, keeps the router's cuts 18 nm from it and so 24 nm or more from the cut; the pin's M2 bar and the
+# rest of its M1 stay open to the router. The obstructions last from the global route to the detailed route.
+set pin_cut_keepout 6
+proc block_pin_cuts {} {
+  global pin_cut_keepout
+  unblock_pin_cuts
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer V1]
+  set grow [expr {round($pin_cut_keepout * [$block getDbUnitsPerMicron] / 1000.0)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set bb [$inst getBBox]
+    set lx [$bb xMin]
+    set ly [$bb yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "V1"} continue
+          set x1 [$box xMin]
+          set x2 [$box xMax]
+          set y1 [$box yMin]
+          set y2 [$box yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+          } elseif {$orient ni {R0 MX}} {
+            error "block_pin_cuts: [$inst getName] has orientation $orient"
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+          }
+          odb::dbObstruction_create $block $layer [expr {$lx + $x1 - $grow}] [expr {$ly + $y1 - $grow}] \
+            [expr {$lx + $x2 + $grow}] [expr {$ly + $y2 + $grow}]
+          incr count
+        }
+      }
+    }
+  }
+  puts "ECO $count V1 obstructions over clock-gate pin cuts"
+  return $count
+}
+
+# Take every V1 obstruction away, and return how many there were
+proc unblock_pin_cuts {} {
+  set count 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+      odb::dbObstruction_destroy $obstruction
+      incr count
+    }
+  }
+  return $count
 }
 
 # Swap a cell to the next threshold-voltage flavor, faster (RVT to LVT to SLVT) or slower, and return
@@ -1008,119 +1185,38 @@ if {$step eq "find"} {
   unset_dont_touch [get_cells {hold* eco_hold*}]
   report_slack max SS repaired
 
-  # Give each net over the slew target a stronger driver of the same family
+  # Give each net over the slew target a stronger driver of the same family, and buffer the loads of a
+  # driver that has none
   # Once routed, a few long nets miss the slew limit that the placement estimates met (route-6: _128031_, an
-  # AO21x1 on 65 um, 0.338 ns at SS against 0.32). A driver takes the weakest stronger cell of its family, with
-  # the same pins, that brings every pin of its net under slew_target of the limit. A driver with none left is
-  # reported, and a net driven by a port is left to the port's buffer.
-  set upsized 0
-  set unmended {}
-  set given_up {}
-  set drivers [slew_drivers $slew_target]
-  for {set round 0} {$round < 3 && [llength $drivers]} {incr round} {
-    foreach driver $drivers {
-      set master [$driver getMaster]
-      set mended 0
-      foreach stronger [stronger_cells $master] {
-        if {![replace_cell [$driver getName] $stronger]} continue
-        if {$driver ni [slew_drivers $slew_target]} {
-          set mended 1
-          break
-        }
-      }
-      if {$mended} {
-        incr upsized
-        puts "ECO [$driver getName]: [$master getName] to [[$driver getMaster] getName] for slew"
-      } else {
-        replace_cell [$driver getName] [$master getName]
-        lappend unmended "[$driver getName] ([$master getName])"
-        lappend given_up $driver
-      }
-    }
-    # Read the list again, since a stronger driver loads its own driver more
-    set next {}
-    foreach driver [slew_drivers $slew_target] {
-      if {$driver ni $given_up} {
-        lappend next $driver
-      }
-    }
-    set drivers $next
-  }
-  puts "ECO $upsized drivers upsized for slew, [llength $unmended] without a stronger cell: $unmended"
-
-  # Buffer the loads of each driver that has no stronger cell
-  # Route-21 left three such pins 9 ps over the limit at sign-off (OA21x2 drivers, which have no larger
-  # size). A stronger buffer beside the driver takes over the long wire.
-  set slew_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  # AO21x1 on 65 um, 0.338 ns at SS against 0.32). Route-21 left three such pins 9 ps over the limit at
+  # sign-off (OA21x2 drivers, which have no larger size), so a stronger buffer beside such a driver takes
+  # over the long wire.
+  lassign [upsize_for_slew $slew_target] upsized given_up
   set buffered 0
   foreach driver $given_up {
-    set loads {}
-    foreach iterm [$driver getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads $load
-        }
-      }
+    set location [$driver getLocation]
+    if {[llength [buffer_loads $driver slew_buffer_$buffered {*}$location]]} {
+      incr buffered
     }
-    if {![llength $loads] || [llength [$net getBTerms]]} continue
-    set name slew_buffer_$buffered
-    set output [odb::dbNet_create $block ${name}_net]
-    set inst [odb::dbInst_create $block $slew_buffer $name]
-    foreach load $loads {
-      $load disconnect
-      $load connect $output
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    $inst setLocation {*}[$driver getLocation]
-    $inst setPlacementStatus PLACED
-    puts "ECO $name drives the [llength $loads] loads of [$driver getName] for slew"
-    incr buffered
   }
   if {$buffered} {
     report_slack max SS "slew buffers placed"
   }
 
-  # Legalize only the new and resized cells
-  # A new cell keeps two sites free on each side: abutted to an existing register, or one site from it, a
-  # buffer left the register's scan input without an access point for the router (DRT-1231 on route-6).
+  # Legalize only the new and resized cells, and drop the wires of every changed net, so that the detailed
+  # router connects it again
   set changed {}
   set added {}
-  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
       lappend changed $inst
-      lappend added $name
+      lappend added $inst
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
       lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
     }
   }
-  if {[llength $added]} {
-    set_placement_padding -instances [get_cells $added] -left 2 -right 2
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  puts "ECO [llength $changed] new or resized cells legalized"
-
-  # Drop the wires of every changed net, so that the detailed router connects it again
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend touched [$net getName]
-      }
-    }
-  }
-  set touched [lsort -unique $touched]
+  set touched [lsort -unique [concat $touched [legalize_cells $changed $added]]]
   foreach name $touched {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -1149,6 +1245,7 @@ if {$step eq "find"} {
     exit 0
   }
   puts "ECO [llength $touched] nets changed, every net routed again (round $round)"
+  block_pin_cuts
   eco_global_route
   write_db $build/12_eco_groute.odb
 } elseif {$step eq "route"} {
@@ -1169,6 +1266,7 @@ if {$step eq "find"} {
   set_propagated_clock [all_clocks]
   set report [expr {$round ? "$build/reports/12_eco_drc_$round.rpt" : "$build/reports/12_eco_drc.rpt"}]
   detailed_route -output_drc $report -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+  puts "ECO [unblock_pin_cuts] V1 obstructions taken away"
   set markers [drc_markers $report]
   puts "ECO $markers DRC markers after round $round"
 
@@ -1195,6 +1293,55 @@ if {$step eq "find"} {
   report_slack max SS after
   if {$markers} {
     error "$markers DRC markers after the ECO route"
+  }
+
+  # Mend the nets over the slew limit, for a new route
+  # The route of every net moves their wires: on route-23 it took net _019330_ from 20.4 fF of wire to 34.4 fF,
+  # along the clock spine, after the step above had judged it on the first detailed route, and left its OA21x2
+  # driver, which has no stronger size and no faster flavor, at 0.3254 ns against 0.32 at SS. A driver over the
+  # limit takes a stronger cell, or else a buffer halfway between it and its loads drives them; the next round
+  # routes again. In the last round the steps below swap drivers to a faster flavor alone.
+  if {$round < 2 && [llength [slew_drivers $slew_route_target]]} {
+    set block [ord::get_db_block]
+    lassign [upsize_for_slew $slew_route_target] upsized given_up
+    set added {}
+    foreach driver $given_up {
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach iterm [$driver getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lassign [[$load getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr loads
+          }
+        }
+      }
+      if {!$loads} continue
+      lassign [$driver getLocation] x y
+      set x [expr {($x + $sum_x / $loads) / 2}]
+      set y [expr {($y + $sum_y / $loads) / 2}]
+      set inst [buffer_loads $driver slew_buffer_r${round}_[llength $added] $x $y]
+      if {[llength $inst]} {
+        lappend added $inst
+      }
+    }
+    if {[llength $upsized] || [llength $added]} {
+      set nets [legalize_cells [concat $upsized $added] $added]
+      connect_supplies
+      set source [open $changed_nets]
+      set touched [string trim [read $source]]
+      close $source
+      set out [open $changed_nets w]
+      puts $out [lsort -unique [concat $touched $nets]]
+      close $out
+      write_db $build/12_eco_placed.odb
+      puts "ECO [llength $upsized] drivers upsized and [llength $added] buffers placed for slew, to route again"
+      exit 3
+    }
   }
 } elseif {$step eq "vt"} {
   # Swap cells on the paths still short of setup to a faster threshold voltage
