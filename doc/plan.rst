@@ -965,10 +965,12 @@ them, which is usually the branch from the early register that the hold path sta
 first ECO left ``current_tag[0]`` 4.2 ps short at FF with 14.3 ps of setup at its pin; the second
 put its buffer one gate back and left no hold miss.
 
-Last, the ECO gives each net whose slew exceeds 90 % of the 320 ps limit at SS a stronger driver
-of the same family, clock nets and hold and delay cells aside. Route-6 had one net over the limit
-after routing, a 65 um wire from an AO21x1 at 0.338 ns; route-7's ECO upsized three drivers, and
-its worst pin is at 0.294 ns.
+Last, the ECO gives each net whose slew exceeds 75 % of the 320 ps limit at SS a stronger driver
+of the same family, clock nets and hold and delay cells aside, and a driver with no stronger size
+gets a BUFx6f (LVT) beside it that drives its loads. Route-6 had one net over the limit after
+routing, a 65 um wire from an AO21x1 at 0.338 ns; route-7's ECO upsized three drivers, and its
+worst pin is at 0.294 ns. Route-21's sign-off found three pins 9 ps over the limit behind OA21x2
+drivers, which have no larger size.
 
 The ECO's cells are legalized with every other cell locked and two free sites on each side. Its
 route then drops every signal wire, routes every net globally on the ECO's placement, with the
@@ -994,8 +996,27 @@ global-route parasitics to −3.1 ps extracted (route-8's route from the old gui
 7.5 ps). Route-14's route still took it from +19.8 ps to −1.4 ps, at one port register, and left
 two pins over the slew limit on a net that the slew step had brought under 90 % of it.
 
+The route step therefore reads the slew of its extracted result. In the first two rounds, each
+driver over 95 % of the limit at SS gets a stronger cell of its family or, with none, a BUFx6f
+(LVT) halfway between it and its loads' mean position, which drives the loads; the new cell is
+legalized with every other cell locked, and the step exits with status 3 for another round. The
+margin below the limit allows for sign-off's extraction. On route-23 the route of every net took
+net ``_019330_`` from 20.4 fF of wire to 34.4 fF along the clock spine, after the ECO had judged
+it on the first detailed route, and left its OA21x2 (SLVT, with no stronger size and no faster
+flavor) at 0.3254 ns against 0.32 at sign-off; on a copy of route-23's routed ECO database the
+step finds that driver alone and buffers it.
+
+The global route also puts a V1 obstruction, 6 nm wider on each side, over each V1 cut inside the
+pins of every clock gate, and the detailed route takes them away when it is done. The deck asks
+23 nm corner to corner between V1 cuts with M2 end-caps (V1.S.2), and the kit's technology LEF
+gives V1 a spacing of 18 nm alone, so on route-22 and route-23 the router set a VIA12 on the M1 of
+an ICGx8DC's CLK pin 18.4 nm corner to corner from the cell's own cut, where the pin's M2 bar
+joins its M1. The router keeps its cuts 18 nm from an obstruction, and so 24 nm or more from the
+cut. The flow's first detailed route has no such obstructions, since the ECO's route replaces all
+of its wires; a layout whose ECO changed nothing would keep them.
+
 The ECO therefore ends with a step on the routed database, timed with its extracted parasitics:
-every cell on a path still under 5 ps of setup at SS, and the driver of every net over 90 % of the
+every cell on a path still under 5 ps of setup at SS, and the driver of every net over 75 % of the
 slew limit, goes to the next threshold-voltage flavor (RVT to LVT, LVT to SLVT). The flavors share
 outline and pins, so no wire changes and the parasitics stay valid. Registers, clock cells and
 hold buffers keep their flavor, because a faster one would take hold from the paths through them.
