@@ -373,3 +373,12 @@ One row per run of the flow of ``isc_unit`` that decided something. Slack is at 
      - 0 after detailed route and after the ECO's route; sign-off ``drc`` 1 marker (V1.S.2)
      - 83,405 cells, 51.78 % utilization
      - ``2026-12-30-route23.rst``
+   * - route-24
+     - route-23's layout from its first detailed route on, with the ECO's slew round after its route and V1 obstructions over clock-gate pin cuts (724cdd5; build copied from route-23's, stages keyed on content); round 0 left one driver over 95 % of the slew limit, round 1 routed again with its buffer; ``isc_unit`` FAIL only on route-23's two pending rows, which matched nothing; the pair's flat check passes; stopped in the pair's sign-off. Route-24b, the same build in a clean clone of 0d59e66 (rows removed): SIGNOFF PASS at ``isc_unit`` and ``isc_pair``, 27 groups each
+     - −12.2 after the ECO's first route; +1.6 after its second; +12.0 at sign-off
+     - 0 at sign-off
+     - 681 ECO hold buffers; +4.2 at FF in ``func`` and ``shift`` at sign-off
+     - 0
+     - 0 after both ECO routes; sign-off ``drc`` 0 markers
+     - 83,406 cells, 51.78 % utilization
+     - ``2026-12-31-route24.rst``

@@ -11,37 +11,41 @@ close.
 
 ![Placed three-lane isc_unit on its 63-step outline: SRAMs in dark red, cells in blue and grey (run place3-3)](runs/isc_unit_place3.png)
 
+![Routed three-lane isc_unit, signed off at both levels (run route-24, signed off in route-24b)](runs/isc_unit_route24.png)
+
 **Status.** Release 1.1 is the signed-off release: four lanes, commit bdab80e, run route-20, SIGNOFF
 PASS at `isc_unit` and `isc_pair`. A checkout of bdab80e rebuilds it with `make signoff`, and its
 sign-off stands as recorded against the specification's limits of its time (section Releases).
-Main is the three-lane derivative with the CONTROL.PAUSE mend of commit 5a22c03. Its layout
-is not signed off at either level, so release 2.0 is not made. What stands on main:
+Main is the three-lane derivative with the CONTROL.PAUSE mend of commit 5a22c03. Its layout is
+signed off at both levels: SIGNOFF PASS at `isc_unit` and `isc_pair` in run route-24b (`make
+signoff` in a clean clone of 0d59e66). Release 2.0 is not yet made: its release runs
+(`signoff run --release`), its hand-off and the integration notes' three-lane figures are still to
+do. What stands on main:
 
 - Closed: the three-lane specification (cycle table, pacing, LANES register), the testbench at
   three and four lanes from the same files, the three-lane RTL, the outline (63 steps, 108.864 x
   439.020 um), the first synthesis count of the frozen RTL (75,882 cells, run place3-3) and placed
   timing at SS (+29.9 ps after placement repair, place3-3).
-- Layout, run route-23 (`make signoff` in a clean clone of f4d5f99; record
-  `runs/2026-12-30-route23.rst`): 0 router markers after the route and after the ECO's route,
-  setup +9.7 ps at SS, hold +4.4 ps at FF, utilization 51.78 %, SLVT 2.23 %, core_clk insertion
-  326.1 ps at SS. The testbench, coverage (100 % of lines and branches), mutants (100 %), the
-  gate-level runs, equivalence with the mended RTL and the project's own checks pass. The unit's
-  sign-off fails on two items, each a row of `signoff/pending` with its traced cause: three pins of
-  one net at 0.3254 ns against the 0.32 ns slew limit at SS (the ECO's route of every net lengthened
-  a 145 um net whose driver has no stronger size), and one V1 corner spacing marker (V1.S.2) where
-  the router dropped a VIA12 next to the V1 inside a clock gate's CLK pin, a rule that the kit's
-  technology LEF does not give the router. Neither mend is built yet. With those rows the unit
-  reads SIGNOFF OPEN and `isc_pair` SIGNOFF OPEN on `levels` alone (run route-23b, the same clone
-  at b41eb08), so neither is signed off.
-- Open as well: the cell count against the estimate (in `signoff/pending`), the pair's sign-off on
-  a signed-off unit, the models, the hand-off, and keeping the clock nets' routes through the
-  ECO's route.
+- Layout, run route-24 (`make signoff` in a clean clone of 724cdd5 whose build reused route-23's
+  stages up to the first detailed route, keyed on their inputs' content; record
+  `runs/2026-12-31-route24.rst`): 0 router markers after the route and after both rounds of the
+  ECO's route, setup +12.0 ps at SS, hold +4.2 ps at FF, utilization 51.78 %, SLVT 2.22 %,
+  core_clk insertion 324.8 ps at SS, no pin over the slew limit and no DRC marker. The ECO's route
+  now reads slew after it routes and routes again around a buffer where a net ends over 95 % of
+  the limit, and keeps the router's V1 cuts off the cuts inside clock-gate pins (plan, section on
+  the routed ECO); these cleared route-23's two misses. The testbench, coverage (100 % of lines and
+  branches), mutants (100 %), the gate-level runs, equivalence with the mended RTL and the
+  project's own checks pass. Route-24b, the same build in a clean clone of 0d59e66 (route-23's two
+  pending rows removed), reads SIGNOFF PASS at `isc_unit` (27 groups) and at `isc_pair` (27 groups;
+  setup +24.6 ps at SS and hold +16.9 ps at FF from the unit's models, IR drop 1.55 %).
+- Open as well: the cell count against the estimate (in `signoff/pending`), the release runs and
+  the hand-off of release 2.0, and keeping the clock nets' routes through the ECO's route.
 - Mutant proofs: `make proofs` proves by k-induction that the pair's two surviving mutants (99 and
   109, release 1.1's 99 and 108) change no output of `isc_unit` for any input sequence from reset
   (document Mutant proofs); the pair's other survivors are killed by `pair_banks` and the
   unmapped-address check.
 
-Figures for main come from run route-23 unless a row names another run; the frozen RTL's figures
+Figures for main come from run route-24 unless a row names another run; the frozen RTL's figures
 come from place3-3 and the benches of commit 9326edb. Figures for release 1.1 come from route-19
 and route-20.
 
@@ -58,9 +62,9 @@ gate-level simulation).
 
 | Figure | Specification | Four lanes | Three lanes (main) | Run |
 |---|---|---|---|---|
-| Cells | about 50,000 placed (ceiling 150,000 at synthesis) | 79,494 synthesized, 83,264 after placement repair, 87,411 placed in the final layout (release 1.1) | 75,882 synthesized, 79,131 after placement repair (2153a75); 76,033 synthesized and 83,405 placed in the final layout (f4d5f99) | route-19; place3-3; route-23 |
+| Cells | about 50,000 placed (ceiling 150,000 at synthesis) | 79,494 synthesized, 83,264 after placement repair, 87,411 placed in the final layout (release 1.1) | 75,882 synthesized, 79,131 after placement repair (2153a75); 76,033 synthesized (f4d5f99) and 83,406 placed in the final layout (724cdd5) | route-19; place3-3; route-24 |
 | Outline | strip about 4:1, rows 439.020 um tall | 112.320 x 439.020 um, 65 steps (release 1.1) | 108.864 x 439.020 um, 63 steps | route-19; place3-3 |
-| Utilization | 51 to 52 % | 51.41 % final (50.4 % after placement repair) | 51.91 % estimated by the floorplan stage, 50.8 % after placement repair; 51.78 % final | route-19; place3-3; route-23 |
+| Utilization | 51 to 52 % | 51.41 % final (50.4 % after placement repair) | 51.91 % estimated by the floorplan stage, 50.8 % after placement repair; 51.78 % final | route-19; place3-3; route-24 |
 | Setup at SS after placement repair | within 5 % of the period (−47 ps) | +39.9 ps | +29.9 ps | route-19; place3-3 |
 | Distinct-bank rate | ≥ 99 % of min(1, LANES/4) | 100.00 % of 1 | 100.02 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb and 5a22c03 |
 | Random-column rate | ≥ 75 % of min(1, LANES/4) | 97.39 % of 1 | 99.95 % of 0.75 | `make bench-lanes4`; `make bench`, on 9326edb and 5a22c03 |
@@ -120,9 +124,10 @@ Runs are recorded under `runs/`; release 1.0's figures (route-7) are in its reco
 | 2.0 (not made) | 3513f97 to d172458, in a working build | route-21 | SIGNOFF FAIL on `electrical` alone: three pins of one net at 0.329 ns against 0.32 | SIGNOFF FAIL on `levels` alone (the unit is not signed off) | the unit's slew, cell count |
 | 2.0 (not made) | 5a22c03 to the route, cadd84d from the ECO | route-22 | SIGNOFF FAIL: 48 registers without a clock behind two looped leaf buffers, one V1 spacing marker; bench, coverage and mutants open on `reset_both` | SIGNOFF FAIL on `levels` alone (26 groups passed; the unit is not signed off) | the clock tree's loop (mended in 73dc89d, not rebuilt), `reset_both`, cell count |
 | 2.0 (not made) | f4d5f99 | route-23 | SIGNOFF FAIL on `electrical` (one net at 0.3254 ns against 0.32) and `drc` (one V1.S.2 marker at a clock gate's CLK pin); SIGNOFF OPEN at b41eb08 with both listed (route-23b) | SIGNOFF FAIL on `levels` alone (26 groups passed); OPEN at b41eb08 (route-23b) | the unit's slew and V1 spacing, cell count |
+| 2.0 (not made) | 724cdd5, signed off at 0d59e66 | route-24, route-24b | SIGNOFF PASS at 0d59e66 (27 groups, route-24b); at 724cdd5 FAIL only on route-23's two pending rows, which matched nothing (route-24) | SIGNOFF PASS at 0d59e66 (27 groups, route-24b) | release runs and hand-off not made, cell count |
 
 Release 1.1 is the build of commit bdab80e by run route-20, and a checkout of that commit rebuilds
-it; route-19 built the same layout from c4830b1. `runs/signoff.csv` holds the figures that
+it; route-19 built the same layout from c4830b1. `runs/signoff.csv` at bdab80e holds the figures that
 route-20's `make signoff` wrote with `--record` (the same as route-19's), and the release runs
 compared their figures with them. The hand-off (`make handoff HANDOFF_RUN=route-20`) was built from
 route-20's build; its manifest names commit bdab80e, and its pin order matches its LEF abstract on
@@ -211,12 +216,10 @@ logs are in `build/signoff/steps/`. `--record` writes each run's figures to `run
 against which later runs are held within 2 %, so commit that file only after a run whose figures
 you keep.
 
-The figures in `runs/signoff.csv` are route-20's, written by its `make signoff`, and the same as route-19's.
-They are release 1.1's four-lane figures. On main, `make signoff` builds the three-lane unit, whose
-figures will differ from them by more than 2 %, so its `record` group fails until a full run of
-the derivative writes a record that is kept; route-21, route-22 and route-23 wrote theirs in their
-own clones, and none was kept, since no layout of them signed off. A checkout of bdab80e still
-matches them.
+The figures in `runs/signoff.csv` are route-24b's, written by its `make signoff` (the three-lane
+layout signed off at both levels). Route-21 to route-23 wrote theirs in their own clones, and none
+was kept, since no layout of them signed off. Release 1.1's four-lane figures are route-20's, in
+the file at bdab80e, which a checkout of that commit still matches.
 
 ## Documents
 
